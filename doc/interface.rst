@@ -1,0 +1,208 @@
+LANNER-FBC interface
+====================
+
+LANNER-FBC is seen by three neighbours: the capture block that sends fails on the west edge, the result DMA that takes signature records on the east edge, and the host that programs the engine through the register port on the south edge. This note gives everything that can be observed at those ports. Where two requests can meet on one address or resource, it gives the outcome, or says that the order is free.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``.
+
+============================ ===== ==== ===== =========== ===========================================
+Port                         Dir   Bits Edge  Clock       Function
+============================ ===== ==== ===== =========== ===========================================
+``clk``                      in    1    west  \-          core clock, 127.5 MHz, enters at the north end
+``rst_n``                    in    1    west  async       core reset, asserted asynchronously
+``fail_valid``               in    1    west  ``clk``     a beat is offered
+``fail_lane_valid``          in    2    west  ``clk``     bit i set: lane i carries a fail
+``fail_addr0``, ``fail_addr1`` in  32   west  ``clk``     logical address of lane 0 and lane 1
+``fail_dq0``, ``fail_dq1``   in    4    west  ``clk``     DQ index of lane 0 and lane 1
+``fail_eoc``                 in    1    west  ``clk``     end of capture for the current tile
+``fail_ready``               out   1    west  ``clk``     the engine takes a beat on this edge
+``rec_valid``                out   1    east  ``clk``     ``rec_data`` holds a record
+``rec_data``                 out   64   east  ``clk``     signature record
+``rec_ready``                in    1    east  ``clk``     the DMA takes the record on this edge
+``reg_clk``                  in    1    south \-          register port clock, 50 MHz, asynchronous to ``clk``
+``reg_rst_n``                in    1    south async       register port reset
+``reg_req``                  in    1    south ``reg_clk`` request, four-phase handshake
+``reg_we``                   in    1    south ``reg_clk`` write when set, read when clear
+``reg_addr``                 in    16   south ``reg_clk`` byte address
+``reg_wdata``                in    32   south ``reg_clk`` write data
+``reg_ack``                  out   1    south ``reg_clk`` acknowledge
+``reg_rdata``                out   32   south ``reg_clk`` read data, valid while ``reg_ack`` is high
+``test_mode``                in    1    north static      scan test; low in functional use
+``scan_en``                  in    1    north static      scan shift enable; low in functional use
+``scan_in``                  in    17   north shift       chain inputs, 16 chains in ``clk``, chain 16 in ``reg_clk``
+``scan_out``                 out   17   north shift       chain outputs
+============================ ===== ==== ===== =========== ===========================================
+
+Every functional input except ``rec_ready`` is registered at its edge, and every output leaves a register at its edge. ``rec_ready`` drives the record output register's load enable and the queue pop directly.
+
+Fail bus
+--------
+
+A beat is transferred on a rising edge of ``clk`` where ``fail_valid`` and ``fail_ready`` are both high. A beat carries zero, one or two fails. Bit i of ``fail_lane_valid`` marks lane i; a clear bit means that lane's address and DQ are ignored. A beat may carry ``fail_eoc`` with or without fails, and its fails belong to the tile that it ends.
+
+``fail_ready`` rises once the engine is enabled (``CTRL.enable``) and the bitmap and count tables are clear. It falls on the edge after the beat that carries ``fail_eoc`` has been taken, so exactly one more beat can be taken on that edge. That beat, and only that beat, is held in the engine and belongs to the next tile. ``fail_ready`` then stays low until the tile has been scanned, its end-of-tile record has left the record port, and the bitmap, count tables and line flags have been cleared. It also falls for one or more cycles while the engine's two-entry input queue is full, and while ``CTRL.enable`` is clear.
+
+Descrambling
+~~~~~~~~~~~~
+
+Each lane forms a 36-bit input word ``in``: ``in[31:0]`` is the address and ``in[35:32]`` the DQ index. Input bits 36 to 63 read as zero. Output bit k (0 to 35) is
+
+``out[k] = in[MAP_k.sel] ^ (MAP_k.xen & in[MAP_k.xsel]) ^ MAP_k.inv``
+
+and the output word splits into ``col = out[8:0]``, ``row = out[17:9]`` and ``tile = out[35:18]``. Both lanes use the same map registers. With the reset values the map is the identity, so ``col = addr[8:0]``, ``row = addr[17:9]`` and ``tile = {dq, addr[31:18]}``.
+
+Capture
+~~~~~~~
+
+A fail whose tile equals ``TILE.tile`` is captured: its bit is set in the bitmap, and its row count and column count each increase by one. A fail of any other tile is dropped and counted in ``DROP_COUNT``. The bitmap is an OR, so a bit reported twice is set once, while the counts count fail events and so count it twice. Counts saturate at 65,535.
+
+Row r of the tile lies in bitmap bank ``r mod 8`` at word ``{r[8:3], c[8:6]}``, bit ``c[5:0]``. The row counts lie in two tables split by ``r[0]`` and indexed by ``r[8:1]``, and the column counts likewise by ``c[0]`` and ``c[8:1]``.
+
+The two captured fails of one beat can meet on a resource. The outcomes are:
+
+========================================= ===========================================================
+Case (both fails captured)                Outcome
+========================================= ===========================================================
+same bitmap word (same row, same ``c[8:6]``) one masked write sets both bits; no wait
+same bank, different word                 bank conflict: lane 1 is written one cycle after lane 0
+same row                                  the row count increases by 2 in one update; no wait
+different rows of one parity              row table conflict: lane 1 waits one cycle
+same column                               the column count increases by 2 in one update; no wait
+different columns of one parity           column table conflict: lane 1 waits one cycle
+same bit (same row and column)            the bit is set, both counts increase by 2
+========================================= ===========================================================
+
+A conflict of any kind makes the beat take two cycles of the capture unit instead of one: lane 0 first, then lane 1 alone. A dropped fail never conflicts. Beats are processed in the order taken, and an increment still in flight in a count table is forwarded to the next update of the same entry, so every increment is counted exactly once whatever the spacing of two fails to one entry.
+
+The capture unit takes two fails a cycle for beats without conflicts, which is the rate for sequential tester addresses, since adjacent rows and columns fall into different banks and different parity tables. Beats whose two fails keep hitting one bank or one parity table run at one fail a cycle. This is expected, and the input queue turns it into ``fail_ready`` low cycles.
+
+A line flag is set for a row (or a column) when an update leaves its count at or above ``LINE_ROW.threshold`` (or ``LINE_COL.threshold``). Flags are only set during capture and are cleared with the tables.
+
+Scan and classification
+-----------------------
+
+After the beat with ``fail_eoc`` has been captured, the engine scans the tile. Every set bit at row r and column c gets one record. Let n3, n5 and n8 be the numbers of set bits in the rows r-1 to r+1 and columns c-1 to c+1 (3x3), rows r-2 to r+2 and columns c-2 to c+2 (5x5), and rows r-4 to r+3 and columns c-4 to c+3 (8x8), the bit itself included. Positions outside the tile count as clear. The class is the first rule in this table that holds:
+
+======= ==== =========================================================================
+Class   Code Rule
+======= ==== =========================================================================
+line    5    the row flag of r or the column flag of c is set
+block   4    n8 >= ``MASK_THRESH.block``
+cluster 3    n5 >= ``MASK_THRESH.cluster``, or n3 >= 3
+pair    2    n3 = 2
+single  1    n3 = 1
+======= ==== =========================================================================
+
+Records leave in scan order. The scan makes eight passes over column words (pass p covers columns 64p-3 to 64p+60, pass 0 from column 0, pass 7 up to column 511), and each pass visits the 64 row groups of eight rows in ascending order. Within a row group, records follow the rows in ascending order and, within a row, the columns in ascending order. So records are sorted by (pass, row, column), and every set bit of the tile is reported exactly once.
+
+After the last fail record of the tile, the engine sends one end-of-tile record.
+
+Records
+-------
+
+A record is taken on a rising edge of ``clk`` where ``rec_valid`` and ``rec_ready`` are both high. While ``rec_valid`` is high and ``rec_ready`` low, ``rec_valid`` and ``rec_data`` hold. ``rec_ready`` may change in any cycle. Every record is sent exactly once and in order, whatever the pattern of ``rec_ready``.
+
+A fail record:
+
+===== ===========================================================
+Bits  Field
+===== ===========================================================
+63:61 class code (1 to 5)
+60:43 tile
+42:34 row
+33:25 column
+24:6  index: fail records of this tile sent before this one
+5:0   zero
+===== ===========================================================
+
+The end-of-tile record:
+
+===== ===========================================================
+Bits  Field
+===== ===========================================================
+63:61 7
+60:43 tile
+42:24 record count: fail records sent for this tile
+23:0  zero
+===== ===========================================================
+
+The record count and the index are 19 bits, enough for a tile in which every bit fails. A tile without fails still ends with an end-of-tile record, with a count of zero. Class code 0 and 6 are never sent.
+
+Record timing
+~~~~~~~~~~~~~
+
+These limits hold while ``rec_ready`` is high. They are the throughput and latency of the engine, and the testbench measures them.
+
+- Latency. A row group's first record is taken at most 10 cycles after the edge that issues the last bitmap read that its windows need. Without records of earlier groups still waiting it is taken after 8 cycles.
+- Gap. The records of one row group are taken on consecutive edges.
+- Scan rate. The scan issues one bitmap read a cycle at ``LANES`` = 8 and one every two cycles at ``LANES`` = 4, so a tile takes 512 x 8 / ``LANES`` read cycles, plus stalls. A stall holds back a read only while records of earlier row groups would otherwise break the latency limit, and while ``rec_ready`` is low.
+
+The engine measures two of these itself, in ``SCAN_CYCLES`` and ``LATENCY_MAX``.
+
+Register port
+-------------
+
+The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and the engine drops ``reg_ack``. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. A request takes about 6 ``reg_clk`` cycles, since it crosses into ``clk`` and back.
+
+Each access is performed exactly once. Reads have no side effects. Writes to read-only registers and to unmapped addresses are acknowledged and change nothing; unmapped addresses read as zero. ``reg_rdata`` is zero for writes.
+
+Registers
+~~~~~~~~~
+
+Addresses are byte addresses, and every register is 32 bits wide. Bits not listed read as zero. A configuration register (kind *config*) can only be written while the engine is idle, which means enabled or not, its tables cleared, and no beat of the next tile taken (``STATUS.busy`` clear). A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counters (kind *count*) are cleared by any write, and a clear wins over an increment in the same cycle. Counters wrap at 2^32.
+
+======== =============== ====== ================================================ ===========
+Address  Name            Kind   Fields                                           Reset
+======== =============== ====== ================================================ ===========
+0x0000   ID              ro     [31:8] 0xFBC001, [7:0] ``LANES``                 0xFBC001xx
+0x0004   CTRL            rw     [0] enable: ``fail_ready`` may rise               0
+0x0008   STATUS          ro/w1c [0] busy, [1] cfg_error (write 1 to clear),       0x00000001
+                                [2] scanning, [3] clearing
+0x0010   TILE            config [17:0] active tile                                0
+0x0014   LINE_ROW        config [15:0] row line threshold                         16
+0x0018   LINE_COL        config [15:0] column line threshold                      16
+0x001C   MASK_THRESH     config [6:0] block threshold (8x8), [12:8] cluster      0x0000060C
+                                threshold (5x5)
+0x0040   DROP_COUNT      count  fails dropped outside the active tile             0
+0x0044   COUNT_SINGLE    count  single records sent                               0
+0x0048   COUNT_PAIR      count  pair records sent                                 0
+0x004C   COUNT_CLUSTER   count  cluster records sent                              0
+0x0050   COUNT_BLOCK     count  block records sent                                0
+0x0054   COUNT_LINE      count  line records sent                                 0
+0x0058   COUNT_EOT       count  end-of-tile records sent                          0
+0x0060   SCAN_CYCLES     ro     [15:0] cycles from the first to the last bitmap   0
+                                read of the last finished scan, both included
+0x0064   LATENCY_MAX     count  [7:0] worst record latency seen (see below)       0
+0x0100+4k MAP_k (k 0-35) config [5:0] sel, [13:8] xsel, [16] xen, [24] inv        sel = k
+======== =============== ====== ================================================ ===========
+
+``MASK_THRESH`` resets to a block threshold of 12 and a cluster threshold of 6. A threshold above the largest possible count (64 and 25) switches that rule off.
+
+``STATUS.busy`` is set from the edge where the first beat of a tile is taken at the port until the clear after that tile ends, and during the clear after ``rst_n``. ``STATUS.scanning`` is set from the first bitmap read of the scan to the end-of-tile record, and ``STATUS.clearing`` during each clear.
+
+``LATENCY_MAX`` holds the largest number of cycles from the last bitmap read that a row group's windows need to the edge that takes its first record, over every row group with at least one fail whose first record was taken with ``rec_ready`` high since that read. Groups that waited on ``rec_ready`` low are not measured.
+
+Crossings and resets
+--------------------
+
+The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled.
+
+============================================ ==============================================================
+Case                                         Outcome
+============================================ ==============================================================
+``rst_n`` asserted, register request pending The request is not acknowledged while the core is in reset. It is served after the release, once. ``reg_ack`` is forced low during the core reset, so an acknowledge already crossing toward the port never appears.
+``rst_n`` alone                              Config registers return to their reset values and counters clear. ``fail_ready`` and ``rec_valid`` go low and stay low until the clear after the release has finished. Records not yet taken are lost.
+``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped; a write that the core has already sampled is performed whole, otherwise not at all, and no other register changes. The host issues the request again after the release.
+An access in the first cycle after a reset   It is served normally.
+Beat offered while ``rst_n`` is low          Not taken: ``fail_ready`` is low.
+============================================ ==============================================================
+
+Both resets are released through a synchronizer in their own clock. In ``test_mode`` the reset ports drive the flops directly.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are low in functional use. In shift, ``scan_en`` is high, both clock ports carry the 25 MHz shift clock, and the SRAM enables are held low. Chains 0 to 15 hold the ``clk`` flops and chain 16 the ``reg_clk`` flops; no chain mixes clocks. ``scan_out`` is low in functional mode before the chains are stitched.
