@@ -8,33 +8,33 @@ Ports
 
 All ports are active high unless the name ends in ``_n``.
 
-============================ ===== ==== ===== =========== ===========================================
-Port                         Dir   Bits Edge  Clock       Function
-============================ ===== ==== ===== =========== ===========================================
-``clk``                      in    1    west  \-          core clock, 127.5 MHz, enters at the north end
-``rst_n``                    in    1    west  async       core reset, asserted asynchronously
-``fail_valid``               in    1    west  ``clk``     a beat is offered
-``fail_lane_valid``          in    2    west  ``clk``     bit i set: lane i carries a fail
+============================== === ==== ===== =========== ===========================================================
+Port                           Dir Bits Edge  Clock       Function
+============================== === ==== ===== =========== ===========================================================
+``clk``                        in  1    west  \-          core clock, 127.5 MHz, enters at the north end
+``rst_n``                      in  1    west  async       core reset, asserted asynchronously
+``fail_valid``                 in  1    west  ``clk``     a beat is offered
+``fail_lane_valid``            in  2    west  ``clk``     bit i set: lane i carries a fail
 ``fail_addr0``, ``fail_addr1`` in  32   west  ``clk``     logical address of lane 0 and lane 1
-``fail_dq0``, ``fail_dq1``   in    4    west  ``clk``     DQ index of lane 0 and lane 1
-``fail_eoc``                 in    1    west  ``clk``     end of capture for the current tile
-``fail_ready``               out   1    west  ``clk``     the engine takes a beat on this edge
-``rec_valid``                out   1    east  ``clk``     ``rec_data`` holds a record
-``rec_data``                 out   64   east  ``clk``     signature record
-``rec_ready``                in    1    east  ``clk``     the DMA takes the record on this edge
-``reg_clk``                  in    1    south \-          register port clock, 50 MHz, asynchronous to ``clk``
-``reg_rst_n``                in    1    south async       register port reset
-``reg_req``                  in    1    south ``reg_clk`` request, four-phase handshake
-``reg_we``                   in    1    south ``reg_clk`` write when set, read when clear
-``reg_addr``                 in    16   south ``reg_clk`` byte address
-``reg_wdata``                in    32   south ``reg_clk`` write data
-``reg_ack``                  out   1    south ``reg_clk`` acknowledge
-``reg_rdata``                out   32   south ``reg_clk`` read data, valid while ``reg_ack`` is high
-``test_mode``                in    1    north static      scan test; low in functional use
-``scan_en``                  in    1    north static      scan shift enable; low in functional use
-``scan_in``                  in    17   north shift       chain inputs, 16 chains in ``clk``, chain 16 in ``reg_clk``
-``scan_out``                 out   17   north shift       chain outputs
-============================ ===== ==== ===== =========== ===========================================
+``fail_dq0``, ``fail_dq1``     in  4    west  ``clk``     DQ index of lane 0 and lane 1
+``fail_eoc``                   in  1    west  ``clk``     end of capture for the current tile
+``fail_ready``                 out 1    west  ``clk``     the engine takes a beat on this edge
+``rec_valid``                  out 1    east  ``clk``     ``rec_data`` holds a record
+``rec_data``                   out 64   east  ``clk``     signature record
+``rec_ready``                  in  1    east  ``clk``     the DMA takes the record on this edge
+``reg_clk``                    in  1    south \-          register port clock, 50 MHz, asynchronous to ``clk``
+``reg_rst_n``                  in  1    south async       register port reset
+``reg_req``                    in  1    south ``reg_clk`` request, four-phase handshake
+``reg_we``                     in  1    south ``reg_clk`` write when set, read when clear
+``reg_addr``                   in  16   south ``reg_clk`` byte address
+``reg_wdata``                  in  32   south ``reg_clk`` write data
+``reg_ack``                    out 1    south ``reg_clk`` acknowledge
+``reg_rdata``                  out 32   south ``reg_clk`` read data, valid while ``reg_ack`` is high
+``test_mode``                  in  1    north static      scan test; low in functional use
+``scan_en``                    in  1    north static      scan shift enable; low in functional use
+``scan_in``                    in  17   north shift       chain inputs, 16 chains in ``clk``, chain 16 in ``reg_clk``
+``scan_out``                   out 17   north shift       chain outputs
+============================== === ==== ===== =========== ===========================================================
 
 Every functional input except ``rec_ready`` is registered at its edge, and every output leaves a register at its edge. ``rec_ready`` drives the record output register's load enable and the queue pop directly.
 
@@ -63,17 +63,17 @@ Row r of the tile lies in bitmap bank ``r mod 8`` at word ``{r[8:3], c[8:6]}``, 
 
 The two captured fails of one beat can meet on a resource. The outcomes are:
 
-========================================= ===========================================================
-Case (both fails captured)                Outcome
-========================================= ===========================================================
+============================================ ===========================================================
+Case (both fails captured)                   Outcome
+============================================ ===========================================================
 same bitmap word (same row, same ``c[8:6]``) one masked write sets both bits; no wait
-same bank, different word                 bank conflict: lane 1 is written one cycle after lane 0
-same row                                  the row count increases by 2 in one update; no wait
-different rows of one parity              row table conflict: lane 1 waits one cycle
-same column                               the column count increases by 2 in one update; no wait
-different columns of one parity           column table conflict: lane 1 waits one cycle
-same bit (same row and column)            the bit is set, both counts increase by 2
-========================================= ===========================================================
+same bank, different word                    bank conflict: lane 1 is written one cycle after lane 0
+same row                                     the row count increases by 2 in one update; no wait
+different rows of one parity                 row table conflict: lane 1 waits one cycle
+same column                                  the column count increases by 2 in one update; no wait
+different columns of one parity              column table conflict: lane 1 waits one cycle
+same bit (same row and column)               the bit is set, both counts increase by 2
+============================================ ===========================================================
 
 A conflict of any kind makes the beat take two cycles of the capture unit instead of one: lane 0 first, then lane 1 alone. A dropped fail never conflicts. Beats are processed in the order taken, and an increment still in flight in a count table is forwarded to the next update of the same entry, so every increment is counted exactly once whatever the spacing of two fails to one entry.
 
@@ -138,7 +138,7 @@ These limits hold while ``rec_ready`` is high. They are the throughput and laten
 
 - Latency. A row group's first record is taken at most 10 cycles after the edge that issues the last bitmap read that its windows need. Without records of earlier groups still waiting it is taken after 8 cycles.
 - Gap. The records of one row group are taken on consecutive edges.
-- Scan rate. The scan issues one bitmap read a cycle at ``LANES`` = 8 and one every two cycles at ``LANES`` = 4, so a tile takes 512 x 8 / ``LANES`` read cycles, plus stalls. A stall holds back a read only while records of earlier row groups would otherwise break the latency limit, and while ``rec_ready`` is low.
+- Scan rate. The scan issues one bitmap read a cycle at ``LANES`` = 8 and one every two cycles at ``LANES`` = 4. Each pass reads its 64 words and then its last word a second time, so a tile takes 520 x 8 / ``LANES`` read cycles, plus stalls. A stall holds back a read only while records of earlier row groups would otherwise break the latency limit or find no labeled buffer free, and while ``rec_ready`` is low.
 
 The engine measures two of these itself, in ``SCAN_CYCLES`` and ``LATENCY_MAX``.
 
@@ -154,30 +154,100 @@ Registers
 
 Addresses are byte addresses, and every register is 32 bits wide. Bits not listed read as zero. A configuration register (kind *config*) can only be written while the engine is idle, which means enabled or not, its tables cleared, and no beat of the next tile taken (``STATUS.busy`` clear). A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counters (kind *count*) are cleared by any write, and a clear wins over an increment in the same cycle. Counters wrap at 2^32.
 
-======== =============== ====== ================================================ ===========
-Address  Name            Kind   Fields                                           Reset
-======== =============== ====== ================================================ ===========
-0x0000   ID              ro     [31:8] 0xFBC001, [7:0] ``LANES``                 0xFBC001xx
-0x0004   CTRL            rw     [0] enable: ``fail_ready`` may rise               0
-0x0008   STATUS          ro/w1c [0] busy, [1] cfg_error (write 1 to clear),       0x00000001
-                                [2] scanning, [3] clearing
-0x0010   TILE            config [17:0] active tile                                0
-0x0014   LINE_ROW        config [15:0] row line threshold                         16
-0x0018   LINE_COL        config [15:0] column line threshold                      16
-0x001C   MASK_THRESH     config [6:0] block threshold (8x8), [12:8] cluster      0x0000060C
-                                threshold (5x5)
-0x0040   DROP_COUNT      count  fails dropped outside the active tile             0
-0x0044   COUNT_SINGLE    count  single records sent                               0
-0x0048   COUNT_PAIR      count  pair records sent                                 0
-0x004C   COUNT_CLUSTER   count  cluster records sent                              0
-0x0050   COUNT_BLOCK     count  block records sent                                0
-0x0054   COUNT_LINE      count  line records sent                                 0
-0x0058   COUNT_EOT       count  end-of-tile records sent                          0
-0x0060   SCAN_CYCLES     ro     [15:0] cycles from the first to the last bitmap   0
-                                read of the last finished scan, both included
-0x0064   LATENCY_MAX     count  [7:0] worst record latency seen (see below)       0
-0x0100+4k MAP_k (k 0-35) config [5:0] sel, [13:8] xsel, [16] xen, [24] inv        sel = k
-======== =============== ====== ================================================ ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 48 14
+
+   * - Address
+     - Name
+     - Kind
+     - Fields
+     - Reset
+   * - 0x0000
+     - ID
+     - ro
+     - [31:8] 0xFBC001, [7:0] ``LANES``
+     - 0xFBC001, ``LANES``
+   * - 0x0004
+     - CTRL
+     - rw
+     - [0] enable: ``fail_ready`` may rise
+     - 0
+   * - 0x0008
+     - STATUS
+     - ro, w1c
+     - [0] busy, [1] cfg_error (write 1 to clear), [2] scanning, [3] clearing
+     - busy and clearing set
+   * - 0x0010
+     - TILE
+     - config
+     - [17:0] active tile
+     - 0
+   * - 0x0014
+     - LINE_ROW
+     - config
+     - [15:0] row line threshold
+     - 16
+   * - 0x0018
+     - LINE_COL
+     - config
+     - [15:0] column line threshold
+     - 16
+   * - 0x001C
+     - MASK_THRESH
+     - config
+     - [6:0] block threshold (8x8), [12:8] cluster threshold (5x5)
+     - 0x0000060C
+   * - 0x0040
+     - DROP_COUNT
+     - count
+     - fails dropped outside the active tile
+     - 0
+   * - 0x0044
+     - COUNT_SINGLE
+     - count
+     - single records sent
+     - 0
+   * - 0x0048
+     - COUNT_PAIR
+     - count
+     - pair records sent
+     - 0
+   * - 0x004C
+     - COUNT_CLUSTER
+     - count
+     - cluster records sent
+     - 0
+   * - 0x0050
+     - COUNT_BLOCK
+     - count
+     - block records sent
+     - 0
+   * - 0x0054
+     - COUNT_LINE
+     - count
+     - line records sent
+     - 0
+   * - 0x0058
+     - COUNT_EOT
+     - count
+     - end-of-tile records sent
+     - 0
+   * - 0x0060
+     - SCAN_CYCLES
+     - ro
+     - [15:0] cycles from the first to the last bitmap read of the last finished scan, both included; 520 x 8 / ``LANES`` without stalls
+     - 0
+   * - 0x0064
+     - LATENCY_MAX
+     - count
+     - [7:0] worst record latency seen (see below)
+     - 0
+   * - 0x0100 + 4k
+     - MAP_k, k = 0 to 35
+     - config
+     - [5:0] sel, [13:8] xsel, [16] xen, [24] inv
+     - sel = k, others 0
 
 ``MASK_THRESH`` resets to a block threshold of 12 and a cluster threshold of 6. A threshold above the largest possible count (64 and 25) switches that rule off.
 

@@ -1,0 +1,382 @@
+LANNER-FBC specification
+========================
+
+LANNER-FBC maps the fails of a memory tester into a 512 x 512 bitmap tile and, once the capture of a tile ends, labels every fail bit by the pattern of fails around it. It is one flat block in IHP SG13G2, clocked at 127.5 MHz, with 14 SRAM macros and about 105,000 cells. Four of these engines sit in the tester's fail-processing ASIC, one for each pair of DUT sites.
+
+The ports, the registers, the record format and order, the outcome of every conflict and the effect of each reset are given in the LANNER-FBC interface and are not repeated here.
+
+Function
+--------
+
+A beat on the fail bus carries up to two fails. Each fail is a 32-bit logical address and a 4-bit DQ index. Two descramblers, one for each lane, apply the programmable bit permutation and XOR map and produce tile, row and column. A fail of another tile than the active one is counted and dropped. The capture unit ORs every other fail into the bitmap and increments the fail count of its row and of its column. When a count reaches its line threshold, a line flag is set for that row or column.
+
+The beat with the end-of-capture marker closes the tile. The scan engine then reads the bitmap in column-word passes and builds a window of rows around every row group. Each lane counts the fails under the 3x3, 5x5 and 8x8 masks at each of its positions and labels every fail bit single, pair, cluster, block or line. The record unit sends one 64-bit record for every labeled bit in scan order, then an end-of-tile record, and keeps a counter per class. The bitmap, the count tables and the flags are then cleared, and the next tile can start.
+
+A host programs the map, the active tile and the thresholds and reads the counters through a request/acknowledge port in its own clock.
+
+Units
+-----
+
+``LANES`` in ``fbc_pkg`` sets the number of lanes, which is 8 in the plan and may be 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - Unit
+     - Module
+     - Instances
+     - Contents
+   * - fail input
+     - ``fbc_fail_in``
+     - 1
+     - port registers forming a two-entry skid queue, so that ``fail_ready`` can leave a register
+   * - descrambler
+     - ``fbc_descrambler``
+     - 2
+     - 36-bit input word (address and DQ), permutation select, XOR map and inversion per output bit, registered tile (18 bits), row (9) and column (9), with one set of map registers for both
+   * - capture
+     - ``fbc_capture``
+     - 1
+     - active-tile check, drop counter, conflict detection and split of a beat, masked bank writes and count increments
+   * - count tables
+     - ``fbc_count``
+     - 1
+     - four 2P 256x16 tables (even rows, odd rows, even columns, odd columns), read-modify-write with forwarding, 512 row and 512 column line flags
+   * - bitmap bank
+     - ``fbc_bank``
+     - 8
+     - 1P 512x64 macro, selection of clear, write and read, output register beside the macro
+   * - scan sequencer
+     - ``fbc_scan_ctrl``
+     - 1
+     - tile states, passes and row groups, read stalls, edge buffer addresses, clear, clock enables
+   * - window
+     - ``fbc_window``
+     - 1
+     - rows of the current and previous row groups, left context from the edge buffer (two 2P 256x32)
+   * - lane
+     - ``fbc_lane``
+     - ``LANES``
+     - mask counts and class at 67 positions of one row, in three stages
+   * - record
+     - ``fbc_record``
+     - 1
+     - two labeled row group buffers, find-first-and-clear, record format, short FIFO, output register, class counters, latency measurement
+   * - registers
+     - ``fbc_regs``, ``fbc_regport``
+     - 1 each
+     - register file in ``clk``, front end and crossing in ``reg_clk``
+   * - wrappers
+     - ``fbc_sram_1p``, ``fbc_sram_2p``, ``fbc_clock_gate``, ``fbc_sync``, ``fbc_reset_sync``
+     -
+     - SRAM macros, the kit's clock gate ``sg13g2_slgcp_1``, two-flop synchronizers, reset synchronizers
+
+Cycle plan
+----------
+
+Capture
+~~~~~~~
+
+A beat leaves the skid queue when the capture unit is ready, and the descramblers register its coordinates on that edge. In the next cycle the capture unit checks the tile, detects conflicts and registers the bank writes and count increments. A bank write is one masked write with DIN all ones and the fail's bit set in BM, so the OR needs no read. Two fails of one word go in one write with both bits set.
+
+Each count table does one read-modify-write a cycle. Port A reads, DOUT is registered before the add because of the 2P read time, and port B writes the sum. Every update still in flight is forwarded to a later update of the same entry, so increments of one entry on consecutive cycles all count. Counts saturate at 65,535. A count that reaches its threshold sets its flag in the same update, so the scan reads 1,024 flag bits and never the tables.
+
+``fail_ready`` leaves a register, so it is still high in the cycle after the end-of-capture beat is taken. A beat taken in that cycle stays in the skid queue and is released only after the clear, as the first beat of the next tile. The scan starts when the capture unit and the count tables are idle and the last bank write has landed.
+
+Scan
+~~~~
+
+The scan makes 8 passes, one per column word p = 0 to 7, and each pass visits the 64 row groups g = 0 to 63 of eight rows in ascending order. A read of word {g, p} in all eight banks gives rows 8g to 8g+7 and columns 64p to 64p+63. The edge buffer is read in the same cycle, so its word reaches the window with the bank words.
+
+The 8x8 mask covers rows r-4 to r+3 and columns c-4 to c+3, and the 3x3 and 5x5 masks are centered. Row group g therefore needs rows 8g-4 to 8g+10, which is the last four rows of group g-1, its own rows and the first three of group g+1. The window keeps the last four rows of the previous group, and group g is labeled in the slot of the read of group g+1. Rows and columns outside the tile read as zero.
+
+Pass p labels columns 64p-3 to 64p+60, which is 64 positions in each row. Pass 7 also labels columns 509 to 511, since nothing lies right of them, so each lane has 67 positions and the last three are used in pass 7 only. The left context of pass p, columns 64p-7 to 64p-1, comes from the edge buffer (see Memories). Every column of the tile is labeled in exactly one pass.
+
+The lane stages are horizontal sums, vertical sums, and compare and classify. Lanes that need the same row share its horizontal sums. The latency of the first record of a row group, counted from the edge t that issues the last read its windows need, is:
+
+========= ===========================================================
+Edge      Stage
+========= ===========================================================
+t         bank and edge buffer read issued
+t+1       bank and edge buffer output registers
+t+2       window register
+t+3       lane stage 1, horizontal sums
+t+4       lane stage 2, vertical sums
+t+5       lane stage 3, class, written into a labeled buffer
+t+6       find-first-and-clear selects the first pending fail
+t+7       record in the output register, ``rec_valid`` high
+t+8       record taken with ``rec_ready`` high
+========= ===========================================================
+
+The limit is 10 cycles, so a group may wait two cycles behind records of earlier groups. At ``LANES`` = 4 the second half of a group is labeled one cycle after the first, so a group whose fails all lie in its last four rows has one cycle of slack.
+
+The find-first-and-clear takes the first pending fail of the older buffer in row-major order and clears it in one cycle, so the records of one group leave on consecutive edges. The record is formatted from the selected index straight into the output register, or into the FIFO while the output register is full. A group without fails takes no buffer cycle.
+
+Stall rule
+~~~~~~~~~~
+
+The sequencer counts the fails of each group as its words leave the bank output registers, and from these counts it knows when each buffer will be free and when each group's first record would be taken. It holds back the read that completes the window of group g while either of these holds:
+
+* the first record of group g would be taken more than 10 cycles after that read,
+* no labeled buffer would be free when group g reaches it, 5 edges after that read.
+
+Stalls for the record rate therefore happen before a read is issued, and no group waits inside the pipeline while ``rec_ready`` is high. The second condition is needed because two buffers can still be held by groups g-2 and g-1 when g arrives, for example when g-2 has three records and g-1 one. Only ``rec_ready`` low holds the pipeline, and the latency limit does not apply to a group that waited on it. A record format that needs a count table read would not fit in this chain.
+
+Pass boundaries
+~~~~~~~~~~~~~~~
+
+Group 62 completes its window with the read of group 63, and group 63 needs no further rows, because rows 512 to 514 lie outside the tile. If both groups counted their latency from that one read, group 63 would be labeled behind every record of group 62, and with three or more records in group 62 its first record would be taken 11 or more cycles after the read. No stall could separate them (LANNER-FBC design review, R12).
+
+Each pass therefore reads word {63, p} a second time, in a 65th slot after the read of group 63. The window takes group 63's rows from this second read, with zeros in place of the rows below the tile, and the stall rule holds the second read back like any other read that completes a window. Group 63 then counts its latency from the second read, which waits until the records of group 62 allow it. Group 0 of the next pass needs no rows above the tile, which read as zero.
+
+Scan rate and clear
+~~~~~~~~~~~~~~~~~~~
+
+The scan issues one read a cycle at 8 lanes and one every two cycles at 4 lanes. A pass takes 65 reads, so a tile takes 8 x 65 = 520 read cycles at 8 lanes and 1,040 at 4 lanes, plus stalls. The sign-off goal on the product of ``FIGURE tile_scan_cycles`` and ``FIGURE lanes`` is 4,300. Without stalls the product is 520 x 8 = 4,160 at 8 lanes and 1,040 x 4 = 4,160 at 4 lanes, which leaves 17 cycles for stalls at 8 lanes and 35 at 4. The throughput tile has no fails in adjacent row groups, so it needs no stall.
+
+After the end-of-tile record has been taken, the sequencer clears the eight banks in 512 cycles (DIN zero, BM all ones), the four tables in 128 cycles with both ports writing, and the flags at once. The same clear runs after ``rst_n``, because the macros keep their contents through a reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 16 12 20 16
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2 each)
+     - Use
+     - Ports used
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - 784.48 x 191.34
+     - 150,102
+     - bitmap banks
+     - one port, masked write or read
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 4
+     - 419.95 x 136.97
+     - 57,521
+     - row and column counts, split by parity
+     - A reads and B writes, both write in the clear
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 702.83 x 136.97
+     - 96,267
+     - edge buffer, side by side as one 64-bit word
+     - A reads, B writes
+
+Bitmap. Row r lies in bank r mod 8, at word {r[8:3], c[8:6]} and bit c[5:0]. A bank does one access a cycle, which is a clear, a capture write or a scan read, in that order of priority. They never coincide in normal operation, because capture, scan and clear take turns by tile state.
+
+Count tables. The row counts are split by r[0] into two tables indexed by r[8:1], and the column counts by c[0] into two tables indexed by c[8:1]. The parity split puts adjacent rows and adjacent columns in different tables.
+
+Edge buffer. Pass p writes its own columns 64p+57 to 64p+63 of each row group (7 columns of 8 rows, 56 of the 64 bits) at address {p[0], g}, and reads the word that pass p-1 wrote at {~p[0], g}. A read and a write therefore never meet on one address, and only 128 of the 256 words are used. In pass 0 the window takes zeros in place of the word read, because the buffer still holds the last pass of the previous tile (or nothing defined after power-up) and is not cleared. The words written in pass 7 are never read.
+
+Classification
+--------------
+
+A fail bit is labeled line when the flag of its row or its column is set, otherwise block, cluster, pair or single by its mask counts, in that order of priority. The exact rule, the class codes and the register fields are given in the LANNER-FBC interface, sections "Scan and classification" and "Registers". The defaults are:
+
+===================== ======= ======================================
+Threshold             Default Rule
+===================== ======= ======================================
+row line              16      row count at or above
+column line           16      column count at or above
+block                 12      8x8 count at or above
+cluster               6       5x5 count at or above
+cluster, fixed        3       3x3 count at or above
+===================== ======= ======================================
+
+A block or cluster threshold above 64 or 25 switches its rule off.
+
+Conflicts and capture rates
+---------------------------
+
+The eight bitmap banks and the four count tables are all banks, each with one access a cycle. Two fails of one beat conflict when they need one bank at two different words, or one count table at two different entries. Lane 1 then waits one cycle and the beat takes two cycles of the capture unit. Two fails of one word share a write, and two increments of one entry are one increment of 2, so neither waits. The outcomes are listed in the LANNER-FBC interface, "Capture".
+
+No queue can lift the rate of a stream whose fails keep hitting one table parity, since a 2P table does one read-modify-write a cycle. The resulting rates are:
+
+* Sequential tester addresses put the two fails of a beat in adjacent rows or columns, hence in different banks and parities, and run at 2 fails a cycle. The testbench measures this as ``FIGURE capture_rate`` (goal at least 1.95).
+* Alternate-row patterns, such as (row 0, column 100) with (row 2, column 100), hit one row parity every beat and run at 1 fail a cycle.
+* Random fails avoid a row table conflict with a probability of 1/2 + 1/512 and a column table conflict likewise, so a beat is free of conflicts with a probability of about 0.251 (a bank conflict always implies a row table conflict but for fails in one row). The rate is 2 / (2 - 0.251) = about 1.14 fails a cycle.
+
+The input queue turns the slower rates into ``fail_ready`` low cycles.
+
+Resets and configuration
+------------------------
+
+``rst_n`` alone returns the core to idle with default registers and cleared counters, holds ``fail_ready`` and ``rec_valid`` low, and runs the clear after the release. ``rst_n`` also clears the front end's acknowledge synchronizer and ``reg_ack`` asynchronously, so an acknowledge already on its way to the port is dropped. A register request pending across the reset is seen again after the release and served once.
+
+``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset, so a reset that lands while the core samples them cannot produce a write to a half-cleared address.
+
+A configuration register is written only while ``STATUS.busy`` is clear. The map, the active tile and the thresholds are used by capture and scan throughout a tile, and a change in the middle would label one tile by two settings. A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counter writes and ``CTRL`` are accepted at any time. The outcomes seen at the ports are given in the LANNER-FBC interface, "Crossings and resets".
+
+Clocks and crossings
+--------------------
+
+=========== ========== =============================================================
+Clock       Frequency  Use
+=========== ========== =============================================================
+``clk``     127.5 MHz  core, period 7.843 ns
+``reg_clk`` 50 MHz     register front end, asynchronous to ``clk``
+shift       25 MHz     both clock ports in scan shift, period 40 ns
+=========== ========== =============================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - request
+     - ``reg_clk`` to ``clk``
+     - request register through a two-flop ``fbc_sync``, reset by the core reset
+   * - address, data, write enable
+     - ``reg_clk`` to ``clk``
+     - held registers without reset, loaded in the ``reg_clk`` cycle where the request rises and sampled by the core only after the synchronized request is seen
+   * - acknowledge
+     - ``clk`` to ``reg_clk``
+     - two-flop ``fbc_sync``, then ``reg_ack`` as the synchronized acknowledge gated by the front end's request register
+   * - read data
+     - ``clk`` to ``reg_clk``
+     - held by the core while its acknowledge is high, loaded into ``reg_rdata`` when the synchronized acknowledge first rises
+   * - ``rst_n``
+     - asynchronous
+     - asserted asynchronously, released through ``fbc_reset_sync`` in ``clk``. It also clears the acknowledge path in ``reg_clk``, which is released through a reset synchronizer there
+   * - ``reg_rst_n``
+     - asynchronous
+     - asserted asynchronously, released through ``fbc_reset_sync`` in ``reg_clk``
+
+The qualified signals are stable for at least two ``clk`` cycles before they are sampled, so their paths are bounded by a maximum delay of one ``clk`` period (7.843 ns) and need no other exception. In ``test_mode`` the reset synchronizers pass the reset ports through.
+
+Clock gating
+------------
+
+Two unit-level gates sit behind ``fbc_clock_gate``, which holds ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable. ``clk_scan`` clocks the window and the lanes and runs from the first read to the end of the pipeline drain. ``clk_capture`` clocks the descramblers and stops during the scan. The capture unit stays on ``clk``, because it holds the drop counter, which a register write can clear at any time. Both enables come from registers in the sequencer. Synthesis adds gates for register banks with an enable.
+
+Test
+----
+
+Every flop is a scan flop. There are 16 chains in ``clk``, balanced within 1%, and one chain in ``reg_clk``. No chain mixes clocks, because the cell list has no lockup latch. The gated clocks are ``clk`` in shift, since ``scan_en`` opens their gates. Scan ports are declared in the RTL with the outputs tied low, and the chains are stitched by location after the first global placement. ``scan_en`` gets a buffer tree. In shift the SRAM enables are held low.
+
+Floorplan and clocking
+----------------------
+
+Macros
+~~~~~~
+
+The macros are placed by the data flow. The bank row feeds one central window, the count tables sit beside the capture logic near the fail pins, and the edge buffer faces the window from the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macro
+     - Placement
+   * - 1P 512x64, 8
+     - along the north edge, turned so that the pin edge is vertical, in four facing pairs from x = 760 to 2,700 um. Each pair shares an 80 um pin channel that holds its two bank wrappers
+   * - 2P 256x32, 2
+     - side by side along the south edge, east of the register port, unturned and mirrored so that the pins face north toward the window
+   * - 2P 256x16, 4
+     - in the west band north of the fail pins, unturned, as two facing pairs that share a pin channel with the count pipelines
+
+The fail input, the descramblers, capture and the count pipelines sit in the west band, the register port and the register file in the south-west. The window is in the center below the bank row with the lanes around it, and the record unit is at the east edge. Every SRAM signal pin lies on one edge of its macro on Metal2, and each pin edge faces its logic across at least 40 um of channel. A_DLY and B_DLY are tied to 1.
+
+A pair of banks is 2 x 191.34 + 80 = 462.7 um wide, so four pairs take 1,850.7 um of the 1,940 um between x = 760 and 2,700, with about 30 um between pairs. The bank row reaches 784.5 um down from the north edge.
+
+Pins
+~~~~
+
+===== ============================================================= ====
+Edge  Ports                                                         Pins
+===== ============================================================= ====
+west  ``clk`` at the north end, ``rst_n``, fail bus                  79
+east  record port                                                   66
+south ``reg_clk``, ``reg_rst_n``, register port                      85
+north ``test_mode``, ``scan_en``, scan chains, west of the bank row  36
+===== ============================================================= ====
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the north-west corner. A root buffer at the pin drives a Metal5 trunk, at double width and spacing, to the centroid of the sinks, and a balanced tree runs from there. The insertion delay is at most 3.0 ns at the slow corner, and we aim at 2.5 ns. The skew is at most 0.6 ns over all sinks. Registers lie within a window of 0.35 ns around their mean arrival, and the SRAM clock pins arrive 0.2 to 0.3 ns before that mean. The widest spread is then 0.3 + 0.35 / 2 = 0.475 ns, inside the skew limit. The early SRAM clock gives the 1P read path room and eases the hold at the SRAM inputs. ``reg_clk`` enters on the south edge and drives a small local tree.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply pins. Nothing is drawn on TopMetal2, which belongs to the chip. VDDARRAY is joined to VDD.
+
+The 2P macros are unturned, so their vertical Metal4 supply pins are crossed by Metal5 straps. Most of their VDD pins (16 of 24 on the 256x16, 32 of 40 on the 256x32) end 47.0 um from the pin edge, and the VDDARRAY pins start at 53.4 um, so each macro needs a VDD strap in each of these bands.
+
+The turned banks have horizontal Metal4 supply pins at 11.24 um pitch, which a Metal5 strap would only run along. At least three TopMetal1 straps cross each bank instead and reach its Metal4 pins with stacked vias. 64 of the 68 VDD pins of a bank end 38.8 um from the pin edge, and the VDDARRAY pins start at 45.5 um, so the straps over a bank include a VDD strap within 38.8 um of its pin edge, a VDD strap over the array and a VSS strap. The static drop is at most 3% on each rail. The block is one level, so the whole 3% is measured from its TopMetal1 pins.
+
+Sizes and margins
+-----------------
+
+Macro area
+~~~~~~~~~~
+
+* 1P 512x64: 784.48 x 191.34 = 150,102 um2, and 8 x 150,102 = 1,200,819 um2.
+* 2P 256x16: 419.95 x 136.97 = 57,521 um2, and 4 x 57,521 = 230,082 um2.
+* 2P 256x32: 702.83 x 136.97 = 96,267 um2, and 2 x 96,267 = 192,533 um2.
+
+The macros cover 1,623,435 um2, or 1.623 mm2. The first estimate of 1.5 mm2 took 0.04 and 0.06 mm2 for the two 2P macros.
+
+Cells and outline
+~~~~~~~~~~~~~~~~~
+
+We estimate 105,000 cells at 8 lanes, most of them in the lanes, at about 18 um2 on average, which is 1.9 mm2. At 62% starting utilization the core is (1.623 + 1.9) / 0.62 = 5.68 mm2. A 1.4:1 rectangle of that area is sqrt(5.68 / 1.4) = 2.015 mm high and 1.4 x 2.015 = 2.821 mm wide.
+
+The outline of about 2,820 x 2,015 um is a trial outline until RTL freeze. It is corrected from the first synthesis, and ``LANES`` is then set to the legal value nearest the planned size. The macros take 29% of the core, and the cells 47% of what remains.
+
+Measured size
+~~~~~~~~~~~~~
+
+The first synthesis count is recorded in the run records.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The figures are for the slow corner with 5% OCV, a period of 7.843 ns and a setup uncertainty of 0.24 ns. Port budgets count from the mean clock arrival at the registers, so the insertion delay does not reduce them, and the port registers must lie within the sign-off's port skew of that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Path
+     - Arithmetic
+     - Left
+   * - 1P read to bank output register
+     - clock to DOUT 6.42 ns, and 6.42 x 1.05 = 6.74 ns with OCV. 7.843 - 6.74 - 0.24 = 0.86 ns before the flop's setup
+     - about 0.7 ns after a setup of 0.13 ns or more, plus 0.2 to 0.3 ns from the early SRAM clock. No logic, and the register beside the macro
+   * - 2P read to register
+     - clock to DOUT 5.07 to 5.25 ns, and 5.25 x 1.05 = 5.51 ns with OCV. 7.843 - 5.51 - 0.24 = 2.09 ns
+     - registered before use
+   * - SRAM input hold
+     - 0.85 to 1.05 ns at slow and 0.32 to 0.41 ns at fast. With the SRAM clock at least 0.2 ns early, 1.05 - 0.2 = 0.85 ns and 0.41 - 0.2 = 0.21 ns remain
+     - from clock to Q, wire and hold buffers
+   * - bank output register to window
+     - one cycle, up to 1.5 mm of wire
+     - no logic
+   * - fail bus inputs and ``fail_ready``
+     - 3.1 ns outside, so 7.843 - 3.1 - 0.24 = 4.50 ns
+     - about 4.2 ns after OCV and setup
+   * - record output
+     - 4.3 ns outside, so 7.843 - 4.3 - 0.24 = 3.30 ns for clock to Q and wire from the east edge register
+     - 3.30 ns
+   * - ``rec_ready``
+     - 4.3 ns outside, used directly as the load enable of the output register and the FIFO pop
+     - 3.30 ns before OCV and setup
+   * - register port
+     - 9 ns of 20 outside, each way, so 20 - 9 - 0.24 = 10.76 ns
+     - 10.76 ns
+   * - scan shift ports
+     - 20 ns of 40, each way
+     - 19.76 ns
+   * - find-first-and-clear
+     - one cycle over ``LANES`` x 67 bits, 536 at 8 lanes
+     -
