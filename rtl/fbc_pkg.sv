@@ -16,6 +16,15 @@ package fbc_pkg;
   localparam int COUNT_BITS = 16;
   localparam int MAP_BITS   = 36;
 
+  // SCAN WINDOW AND RECORD QUEUE
+  localparam int EDGE_COLS          = 7;                      // left context kept in the edge buffer
+  localparam int WINDOW_COLS        = EDGE_COLS + WORD_BITS;  // columns of one window row
+  localparam int VIEW_ROWS          = LANES + 7;              // rows seen by the lanes in one slot
+  localparam int LABEL_BUFFERS      = (LANES == 8) ? 3 : 4;   // labeled slots held for the record queue
+  localparam int SLOT_COUNT_BITS    = 10;                     // fails of one slot, up to LANES x 67
+  localparam int RECORD_FIFO_DEPTH  = 4;
+  localparam int STAMP_BITS         = 8;                      // read time stamps for the latency figure
+
   // CLASS CODES
   localparam logic [2:0] CLASS_SINGLE  = 3'd1;
   localparam logic [2:0] CLASS_PAIR    = 3'd2;

@@ -314,9 +314,38 @@ module fbc_top
     );
   end
 
-  // SCAN SEQUENCER, WINDOW, LANES AND RECORD QUEUE
-  // The scan-side connections below belong to those four units and may change with them.
-  logic eot_taken;
+  // SCAN SEQUENCER
+  logic                                         eot_taken;
+  logic                                         read_first_pass;
+  logic                                         edge_rd_en;
+  logic [7:0]                                   edge_rd_addr;
+  logic                                         edge_wr_en;
+  logic [7:0]                                   edge_wr_addr;
+  logic                                         br_last_pass;
+  logic                                         window_shift;
+  logic                                         view_first;
+  logic                                         view_last;
+  logic                                         view_half;
+  logic [1:0][6:0]                              br_fails;
+  logic [6:0]                                   br_fails_all;
+  logic [1:0][8:0]                              next_fails;
+  logic [LANES-1:0]                             label_row_flag;
+  logic [POSITIONS-1:0]                         label_col_flag;
+  logic [POSITIONS-1:0]                         label_col_active;
+  logic                                         record_room;
+  logic                                         record_empty;
+  logic                                         port_quiet;
+  logic                                         scan_advance;
+  logic [STAMP_BITS-1:0]                        cycle_stamp;
+  logic                                         label_valid;
+  logic                                         label_end;
+  logic [SLOT_COUNT_BITS-1:0]                   label_count;
+  logic [2:0]                                   label_pass;
+  logic [5:0]                                   label_group;
+  logic                                         label_half;
+  logic                                         label_first;
+  logic [STAMP_BITS-1:0]                        label_stamp;
+  logic                                         label_quiet;
 
   fbc_scan_ctrl u_scan_ctrl (
     .clk               (clk),
@@ -335,33 +364,137 @@ module fbc_top
     .status_clearing   (status_clearing),
     .scan_clk_en       (scan_clk_en),
     .capture_clk_en    (capture_clk_en),
+    .scan_cycles       (scan_cycles),
     .bank_rd_en        (bank_rd_en),
     .bank_rd_word      (bank_rd_word),
     .bank_clr_en       (bank_clr_en),
     .bank_clr_word     (bank_clr_word),
     .count_clear_start (count_clear_start),
-    .scan_cycles       (scan_cycles)
+    .read_first_pass   (read_first_pass),
+    .edge_rd_en        (edge_rd_en),
+    .edge_rd_addr      (edge_rd_addr),
+    .edge_wr_en        (edge_wr_en),
+    .edge_wr_addr      (edge_wr_addr),
+    .br_last_pass      (br_last_pass),
+    .window_shift      (window_shift),
+    .view_first        (view_first),
+    .view_last         (view_last),
+    .view_half         (view_half),
+    .br_fails          (br_fails),
+    .br_fails_all      (br_fails_all),
+    .next_fails        (next_fails),
+    .row_flags         (row_flags),
+    .col_flags         (col_flags),
+    .label_row_flag    (label_row_flag),
+    .label_col_flag    (label_col_flag),
+    .label_col_active  (label_col_active),
+    .record_room       (record_room),
+    .record_empty      (record_empty),
+    .port_quiet        (port_quiet),
+    .advance           (scan_advance),
+    .cycle_stamp       (cycle_stamp),
+    .label_valid       (label_valid),
+    .label_end         (label_end),
+    .label_count       (label_count),
+    .label_pass        (label_pass),
+    .label_group       (label_group),
+    .label_half        (label_half),
+    .label_first       (label_first),
+    .label_stamp       (label_stamp),
+    .label_quiet       (label_quiet)
   );
+
+  // WINDOW
+  logic [VIEW_ROWS-1:0][WINDOW_COLS-1:0]        view;
 
   fbc_window u_window (
-    .clk          (clk_scan),
-    .rst_n        (core_rst_n),
-    .bank_rd_data (bank_rd_data)
+    .clk             (clk),
+    .clk_scan        (clk_scan),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .bank_rd_data    (bank_rd_data),
+    .read_issue      (bank_rd_en),
+    .read_first_pass (read_first_pass),
+    .edge_rd_en      (edge_rd_en),
+    .edge_rd_addr    (edge_rd_addr),
+    .edge_wr_en      (edge_wr_en),
+    .edge_wr_addr    (edge_wr_addr),
+    .br_last_pass    (br_last_pass),
+    .window_shift    (window_shift),
+    .view_first      (view_first),
+    .view_last       (view_last),
+    .view_half       (view_half),
+    .view            (view),
+    .br_fails        (br_fails),
+    .br_fails_all    (br_fails_all),
+    .next_fails      (next_fails)
   );
 
+  // LANES
+  // Each view row has its horizontal sums computed once, by the lane that owns it: lane 0 also
+  // owns the four rows above, the last lane the three rows below.
+  logic [LANES-1:0][VIEW_ROWS-1:0][POSITIONS-1:0][1:0] lane_sum3;
+  logic [LANES-1:0][VIEW_ROWS-1:0][POSITIONS-1:0][2:0] lane_sum5;
+  logic [LANES-1:0][VIEW_ROWS-1:0][POSITIONS-1:0][3:0] lane_sum8;
+  logic [VIEW_ROWS-1:0][POSITIONS-1:0][1:0]            row_sum3;
+  logic [VIEW_ROWS-1:0][POSITIONS-1:0][2:0]            row_sum5;
+  logic [VIEW_ROWS-1:0][POSITIONS-1:0][3:0]            row_sum8;
+  logic [LANES-1:0][POSITIONS-1:0]                     lane_fail;
+  logic [LANES-1:0][POSITIONS-1:0][2:0]                lane_class;
+
+  for (genvar row = 0; row < VIEW_ROWS; row++) begin : g_row_sum
+    localparam int OWNER = (row < 4) ? 0 : ((row - 4 >= LANES) ? LANES - 1 : row - 4);
+    assign row_sum3[row] = lane_sum3[OWNER][row];
+    assign row_sum5[row] = lane_sum5[OWNER][row];
+    assign row_sum8[row] = lane_sum8[OWNER][row];
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    fbc_lane u_lane (
+    fbc_lane #(
+      .LANE      (l),
+      .FIRST_ROW ((l == 0) ? 0 : l + 4),
+      .LAST_ROW  ((l == LANES - 1) ? VIEW_ROWS - 1 : l + 4)
+    ) u_lane (
       .clk         (clk_scan),
       .rst_n       (core_rst_n),
+      .view        (view),
+      .sum3_out    (lane_sum3[l]),
+      .sum5_out    (lane_sum5[l]),
+      .sum8_out    (lane_sum8[l]),
+      .sum3_in     (row_sum3),
+      .sum5_in     (row_sum5),
+      .sum8_in     (row_sum8),
+      .row_flag    (label_row_flag[l]),
+      .col_flag    (label_col_flag),
+      .col_active  (label_col_active),
       .cfg_block   (cfg_block),
-      .cfg_cluster (cfg_cluster)
+      .cfg_cluster (cfg_cluster),
+      .fail        (lane_fail[l]),
+      .class_code  (lane_class[l])
     );
   end
 
+  // RECORD QUEUE
   fbc_record u_record (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .cfg_tile      (cfg_tile),
+    .advance       (scan_advance),
+    .cycle_stamp   (cycle_stamp),
+    .label_valid   (label_valid),
+    .label_end     (label_end),
+    .label_count   (label_count),
+    .label_pass    (label_pass),
+    .label_group   (label_group),
+    .label_half    (label_half),
+    .label_first   (label_first),
+    .label_stamp   (label_stamp),
+    .label_quiet   (label_quiet),
+    .label_fail    (lane_fail),
+    .label_class   (lane_class),
+    .record_room   (record_room),
+    .record_empty  (record_empty),
+    .port_quiet    (port_quiet),
     .rec_valid     (rec_valid),
     .rec_data      (rec_data),
     .rec_ready     (rec_ready),
