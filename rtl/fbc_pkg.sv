@@ -2,7 +2,7 @@
 package fbc_pkg;
 
   // SIZING
-  parameter int LANES = 8;                  // rows labeled per scan cycle, 4 or 8
+  parameter int LANES = 4;                  // rows labeled per scan cycle, 4 or 8
   localparam int GROUP_SLOTS = 8 / LANES;   // scan cycles per row group
 
   // TILE AND BITMAP
