@@ -21,7 +21,7 @@ Findings of the review
    * - R1
      - Group g-1 holds three fails and group g one, ``rec_ready`` high. With a single labeled buffer and a stall that holds reads already issued, g's record is taken 11 cycles after its last read, or 72 behind a full line word.
      - serious
-     - Two labeled buffers, the record formatted straight into the output register (taken at t+8), and a stall that holds back the read completing a group's window while the records ahead would break the limit. Only ``rec_ready`` low holds the pipeline.
+     - Two labeled buffers (three or four slots as built, see R13), the record formatted straight into the output register (taken at t+8), and a stall that holds back the read completing a group's window while the records ahead would break the limit. Only ``rec_ready`` low holds the pipeline.
      - ``+test=workload``, ``FIGURE record_latency`` at most 10 over every group. ``+test=dense`` with a cluster, a block and a full line word just before a single.
      - planned
    * - R2
@@ -107,7 +107,7 @@ Found after the review
    * - R13
      - Groups g-2, g-1 and g hold 3, 1 and 1 fails and are read back to back. The latency rule alone stalls nothing, but both buffers are still held when g reaches them, so g waits inside the pipeline with ``rec_ready`` high.
      - serious
-     - The stall rule also holds back a read while no labeled buffer would be free when its group arrives (LANNER-FBC specification, "Stall rule").
+     - Three labeled slots at 8 lanes and four at 4 lanes in place of two, so that every group the latency rule lets through finds a slot (LANNER-FBC specification, "Stall rule").
      - ``+test=dense`` with that sequence
      - planned
    * - R14

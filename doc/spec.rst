@@ -62,7 +62,7 @@ Units
    * - record
      - ``fbc_record``
      - 1
-     - two labeled row group buffers, find-first-and-clear, record format, short FIFO, output register, class counters, latency measurement
+     - labeled slot buffers (three at 8 lanes, four at 4), find-first-and-clear, record format, four-entry FIFO, output register, class counters, latency measurement
    * - registers
      - ``fbc_regs``, ``fbc_regport``
      - 1 each
@@ -116,12 +116,11 @@ The find-first-and-clear takes the first pending fail of the older buffer in row
 Stall rule
 ~~~~~~~~~~
 
-The sequencer counts the fails of each group as its words leave the bank output registers, and from these counts it knows when each buffer will be free and when each group's first record would be taken. It holds back the read that completes the window of group g while either of these holds:
+The sequencer keeps a lead: the number of cycles until the last record known so far is picked, if ``rec_ready`` stays high. The fail count of each slot is taken from the bank output registers in the cycle after the read, capped at 7, and corrected by the exact count three edges later. Because of the cap, every decision in between errs on the side of a stall. A read that completes the window of group g is issued only when group g's first record would be picked by t+6 and so taken by t+8, which leaves the two cycles of the limit for the rounding of the cap and for the slot of the other half of a group at 4 lanes. The record FIFO must also be empty.
 
-* the first record of group g would be taken more than 10 cycles after that read,
-* no labeled buffer would be free when group g reaches it, 5 edges after that read.
+The plan had two labeled buffers. With two, a run of groups of one record each behind a backlog of two could fill both buffers while a third group is already in the lanes, and that group would wait inside the pipeline with ``rec_ready`` high (LANNER-FBC design review, R13). We keep three labeled slots at 8 lanes and four at 4 lanes instead, which is enough for every group that the latency rule lets through. Stalls for the record rate therefore happen before a read is issued, and no group waits inside the pipeline while ``rec_ready`` is high.
 
-Stalls for the record rate therefore happen before a read is issued, and no group waits inside the pipeline while ``rec_ready`` is high. The second condition is needed because two buffers can still be held by groups g-2 and g-1 when g arrives, for example when g-2 has three records and g-1 one. Only ``rec_ready`` low holds the pipeline, and the latency limit does not apply to a group that waited on it. A record format that needs a count table read would not fit in this chain.
+When ``rec_ready`` is low, the FIFO fills, and once it could overflow the whole scan pipeline (reads, window, lanes and picks) is held by stopping the scan clock. The latency limit does not apply to a group that waited on ``rec_ready``. A record format that needs a count table read would not fit in this chain.
 
 Pass boundaries
 ~~~~~~~~~~~~~~~
