@@ -34,7 +34,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=dense", "+test=conflicts", "+test=edges", "+test=drops",
-                 "+test=backpressure", "+test=regs", "+test=resets", "+test=ack", "+test=regreset", "+test=eoc"],
+                 "+test=backpressure", "+test=regs", "+test=resets", "+test=ack_sweep", "+test=regrst_sweep", "+test=eoc"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,1573 @@
+module fbc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fbc_model_pkg::*;
+
+  typedef struct {
+    logic [17:0] tile;
+    int          row;
+    int          column;
+  } fail_t;
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_PATTERN} ready_mode_t;
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        fail_valid = 1'b0;
+  logic [1:0]  fail_lane_valid = '0;
+  logic [31:0] fail_addr0 = '0;
+  logic [31:0] fail_addr1 = '0;
+  logic [3:0]  fail_dq0 = '0;
+  logic [3:0]  fail_dq1 = '0;
+  logic        fail_eoc = 1'b0;
+  wire         fail_ready;
+  wire         rec_valid;
+  wire  [63:0] rec_data;
+  logic        rec_ready = 1'b0;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+  wire  [16:0] scan_out;
+
+  fbc_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fail_valid      (fail_valid),
+    .fail_lane_valid (fail_lane_valid),
+    .fail_addr0      (fail_addr0),
+    .fail_addr1      (fail_addr1),
+    .fail_dq0        (fail_dq0),
+    .fail_dq1        (fail_dq1),
+    .fail_eoc        (fail_eoc),
+    .fail_ready      (fail_ready),
+    .rec_valid       (rec_valid),
+    .rec_data        (rec_data),
+    .rec_ready       (rec_ready),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (17'b0),
+    .scan_out        (scan_out)
+  );
+
+  // CLOCKS
+  real period_ns = 7.843;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Offset so that the two clocks drift through every phase.
+  initial begin
+    #3.3;
+    forever #10.0 reg_clk = ~reg_clk;
+  end
+
+  // BENCH STATE
+  fbc_model model = new();
+  string test_name = "workload";
+  int errors = 0;
+  bit checks_on = 1'b0;
+  longint unsigned cycle = 0;
+  int lanes = 8;
+  int worst_latency = 0;
+  int worst_gap = 0;
+  real watchdog_ns = 1.5e6;
+  bit trace = 1'b0;
+
+  // Reset checks wait one edge, so that a reset landing on an edge does not race the outputs.
+  logic rst_before = 1'b1;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_before <= rst_n;
+  end
+
+  function automatic void error(string text);
+    errors++;
+    if (errors <= 40)
+      $display("[%0.1f ns, cycle %0d] ERROR %s", $realtime, cycle, text);
+  endfunction
+
+  // FAIL BUS DRIVER
+  beat_t offer_queue[$];
+  beat_t current_beat;
+  bit presenting = 1'b0;
+  bit offer_hold = 1'b0;
+  int pending_ends = 0;                 // eoc beats taken whose end-of-tile record is still due
+  longint unsigned end_cycle = 0;       // edge that took the first of them
+  longint unsigned take_first [int];
+  longint unsigned take_last [int];
+  int take_count [int];
+  int ready_low [int];
+  record_t expected[$];
+
+  function automatic void beat_taken(beat_t beat);
+    if (pending_ends > 1 || (pending_ends == 1 && cycle != end_cycle + 1))
+      error($sformatf("beat (tag %0d) taken %0d cycles after an end-of-capture beat whose tile is not done",
+                      beat.tag, cycle - end_cycle));
+    if (beat.eoc) begin
+      if (pending_ends == 0)
+        end_cycle = cycle;
+      pending_ends++;
+    end
+    if (!take_count.exists(beat.tag)) begin
+      take_first[beat.tag] = cycle;
+      take_count[beat.tag] = 0;
+    end
+    take_last[beat.tag] = cycle;
+    take_count[beat.tag]++;
+    if (trace)
+      $display("cycle %0d beat tag %0d lanes %b eoc %b", cycle, beat.tag, beat.lanes, beat.eoc);
+    model.capture_beat(beat);
+    if (beat.eoc)
+      model.scan(expected);
+  endfunction
+
+  always @(posedge clk) begin
+    if (checks_on && !rst_n && !rst_before && fail_ready !== 1'b0)
+      error("fail_ready not low during the core reset");
+    if (checks_on && rst_n && $isunknown(fail_ready))
+      error("fail_ready unknown");
+    if (presenting && rst_n && fail_ready === 1'b1) begin
+      beat_taken(current_beat);
+      presenting = 1'b0;
+    end
+    else if (presenting && rst_n) begin
+      if (ready_low.exists(current_beat.tag))
+        ready_low[current_beat.tag]++;
+      else
+        ready_low[current_beat.tag] = 1;
+    end
+
+    if (!presenting && !offer_hold && offer_queue.size() > 0) begin
+      if (offer_queue[0].gap > 0)
+        offer_queue[0].gap--;
+      else begin
+        current_beat = offer_queue.pop_front();
+        presenting = 1'b1;
+      end
+    end
+
+    // Inputs change 1 ns after the edge that sampled them, so that no clock tree or
+    // simulator can order them against that edge. Lanes without a fail carry random
+    // addresses, which the engine must ignore.
+    #1.0;
+    fail_valid = presenting;
+    if (presenting) begin
+      fail_lane_valid = current_beat.lanes;
+      fail_addr0 = current_beat.lanes[0] ? current_beat.addr0 : $urandom;
+      fail_dq0 = current_beat.lanes[0] ? current_beat.dq0 : 4'($urandom);
+      fail_addr1 = current_beat.lanes[1] ? current_beat.addr1 : $urandom;
+      fail_dq1 = current_beat.lanes[1] ? current_beat.dq1 : 4'($urandom);
+      fail_eoc = current_beat.eoc;
+    end
+    else begin
+      fail_lane_valid = 2'($urandom);
+      fail_addr0 = $urandom;
+      fail_addr1 = $urandom;
+      fail_dq0 = 4'($urandom);
+      fail_dq1 = 4'($urandom);
+      fail_eoc = 1'($urandom);
+    end
+  end
+
+  // RECORD MONITOR
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_percent = 50;
+  bit [31:0] ready_pattern = 32'b11011;
+  int pattern_length = 5;
+  int pattern_index = 0;
+  int tiles_done = 0;
+  int records_taken = 0;
+  bit holding = 1'b0;
+  logic [63:0] held_data;
+  longint unsigned last_record_cycle = 0;
+  int last_group = -2;
+  bit ready_run = 1'b0;
+
+  always @(posedge clk) begin
+    #1.0;
+    case (ready_mode)
+      READY_HIGH:    rec_ready = 1'b1;
+      READY_LOW:     rec_ready = 1'b0;
+      READY_RANDOM:  rec_ready = ($urandom_range(99) < ready_percent);
+      READY_PATTERN: begin
+        rec_ready = ready_pattern[pattern_index];
+        pattern_index = (pattern_index + 1) % pattern_length;
+      end
+    endcase
+  end
+
+  function automatic void record_taken(logic [63:0] data);
+    record_t entry;
+    records_taken++;
+    if (expected.size() == 0) begin
+      error($sformatf("unexpected record %s", record_text(data)));
+      return;
+    end
+    entry = expected.pop_front();
+    if (trace)
+      $display("cycle %0d record %s", cycle, record_text(data));
+    if (data !== entry.data)
+      error($sformatf("record %0d: got %s, expected %s", records_taken, record_text(data), record_text(entry.data)));
+    if (entry.group >= 0 && entry.group == last_group && ready_run && int'(cycle - last_record_cycle) > worst_gap)
+      worst_gap = int'(cycle - last_record_cycle);
+    last_group = entry.group;
+    last_record_cycle = cycle;
+    ready_run = 1'b1;
+    model.count_record(data);
+    if (record_class(entry.data) == CLASS_END) begin
+      tiles_done++;
+      if (pending_ends > 0)
+        pending_ends--;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (checks_on && !rst_before && rec_valid !== 1'b0)
+        error("rec_valid not low during the core reset");
+      holding = 1'b0;
+      last_group = -2;
+    end
+    else if (checks_on) begin
+      if ($isunknown(rec_valid) || (rec_valid && $isunknown(rec_data)))
+        error("record port unknown");
+      if (holding && (rec_valid !== 1'b1 || rec_data !== held_data))
+        error($sformatf("record changed while rec_ready was low: %s became %s",
+                        record_text(held_data), record_text(rec_data)));
+      holding = rec_valid && !rec_ready;
+      held_data = rec_data;
+      if (!rec_ready)
+        ready_run = 1'b0;
+      if (rec_valid && rec_ready)
+        record_taken(rec_data);
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime + 1.0);
+    error($sformatf("watchdog expired in run %s: %0d beats offered, %0d records taken, %0d expected%s", test_name,
+                    offer_queue.size(), records_taken, expected.size(),
+                    expected.size() != 0 ? {", next ", record_text(expected[0].data)} : ""));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // REGISTER PORT MONITOR
+  // The host samples and drives 1 ns after each reg_clk edge, so that no simulator
+  // can order a request change against the edge that samples it.
+  logic ack_before = 1'b0;
+  logic req_before = 1'b0;
+  realtime reg_edge_time = 0.0;
+
+  always @(posedge reg_clk) begin
+    reg_edge_time = $realtime;
+    #1.0;
+    if (checks_on) begin
+      if (!rst_n && reg_ack !== 1'b0)
+        error("reg_ack high during the core reset");
+      if (!reg_rst_n && reg_ack !== 1'b0)
+        error("reg_ack high during the register port reset");
+      if (reg_ack === 1'b1 && !ack_before && !req_before)
+        error("reg_ack rose without a request");
+      if (rst_n && reg_rst_n && $isunknown(reg_ack))
+        error("reg_ack unknown");
+    end
+    if (trace && (reg_ack !== ack_before || reg_req !== req_before))
+      $display("%0.1f ns reg_clk edge: req %b ack %b we %b addr %04h wdata %08h rdata %08h rst_n %b reg_rst_n %b",
+               $realtime - 1.0, reg_req, reg_ack, reg_we, reg_addr, reg_wdata, reg_rdata, rst_n, reg_rst_n);
+    ack_before = reg_ack;
+    req_before = reg_req;
+  end
+
+  always @(posedge reg_ack) begin
+    if (checks_on && !rst_n)
+      error("reg_ack rose during the core reset");
+  end
+
+  // REGISTER ACCESS
+  localparam logic [15:0] ADDRESSES_COUNTERS [7] = '{ADDR_DROP_COUNT, ADDR_COUNT_SINGLE, ADDR_COUNT_PAIR,
+                                                     ADDR_COUNT_CLUSTER, ADDR_COUNT_BLOCK, ADDR_COUNT_LINE,
+                                                     ADDR_COUNT_EOT};
+  int reg_gap = 0;                      // reg_clk cycles between an acknowledge falling and the next request
+  bit reg_busy = 1'b0;
+
+  task automatic reg_edge();
+    @(posedge reg_clk);
+    #1.0;
+  endtask
+
+  // Steps off a reg_clk edge before the host drives the port.
+  task automatic reg_settle();
+    if ($realtime - reg_edge_time < 0.5)
+      #1.0;
+  endtask
+
+  task automatic reg_drive(input bit request, input bit write, input logic [15:0] address, input logic [31:0] data);
+    reg_req = request;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+  endtask
+
+  // A register port reset cuts the request off; it is issued again in the first cycle after the release.
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata);
+    int waited;
+    bit done = 1'b0;
+    while (reg_busy)
+      reg_edge();
+    reg_busy = 1'b1;
+    repeat (reg_gap)
+      reg_edge();
+    reg_settle();
+    while (!done) begin
+      while (!reg_rst_n)
+        reg_edge();
+      reg_drive(1'b1, write, address, data);
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b1 && reg_rst_n && waited < 5000);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        continue;
+      end
+      if (waited >= 5000)
+        error($sformatf("no acknowledge for %s of 0x%04h", write ? "write" : "read", address));
+      rdata = reg_rdata;
+      if (write && rdata !== 32'b0)
+        error($sformatf("reg_rdata 0x%08h for a write", rdata));
+      reg_drive(1'b0, 1'($urandom), 16'($urandom), $urandom);
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b0 && reg_rst_n && waited < 5000);
+      if (waited >= 5000)
+        error("reg_ack stuck high");
+      done = 1'b1;
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, 32'b0, value);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    reg_access(1'b1, address, value, unused);
+  endtask
+
+  task automatic check_register(input logic [15:0] address);
+    logic [31:0] value;
+    logic [31:0] want;
+    bit exact;
+    reg_read(address, value);
+    want = model.read_value(address, lanes, exact);
+    if (exact && value !== want)
+      error($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h", address, value, want));
+  endtask
+
+  function automatic void mapped_addresses(ref logic [15:0] list[$]);
+    list = {ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TILE, ADDR_LINE_ROW, ADDR_LINE_COL, ADDR_MASK_THRESH,
+            ADDR_DROP_COUNT, ADDR_COUNT_SINGLE, ADDR_COUNT_PAIR, ADDR_COUNT_CLUSTER, ADDR_COUNT_BLOCK,
+            ADDR_COUNT_LINE, ADDR_COUNT_EOT, ADDR_SCAN_CYCLES, ADDR_LATENCY_MAX};
+    for (int k = 0; k < MAP_BITS; k++)
+      list.push_back(ADDR_MAP + 16'(4 * k));
+  endfunction
+
+  task automatic check_all_registers();
+    logic [15:0] list[$];
+    mapped_addresses(list);
+    foreach (list[i])
+      check_register(list[i]);
+  endtask
+
+  task automatic check_counters();
+    foreach (ADDRESSES_COUNTERS[i])
+      check_register(ADDRESSES_COUNTERS[i]);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+    if (status[31:4] != 0)
+      error($sformatf("STATUS 0x%08h has bits above 3", status));
+    if ((status[2] || status[3]) && !status[0])
+      error($sformatf("STATUS 0x%08h scanning or clearing without busy", status));
+  endtask
+
+  // Waits until the engine is idle: no tile, no scan, no clear.
+  task automatic wait_idle();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((status & (STATUS_BUSY | STATUS_SCANNING | STATUS_CLEARING)) != 0 && polls < 400);
+    if (polls >= 400)
+      error($sformatf("engine not idle, STATUS 0x%08h", status));
+  endtask
+
+  task automatic config_write(input logic [15:0] address, input logic [31:0] value);
+    wait_idle();
+    reg_write(address, value);
+    model.config_write(address, value);
+    check_register(address);
+  endtask
+
+  task automatic counter_clear(input logic [15:0] address);
+    reg_write(address, $urandom);
+    model.counter_clear(address);
+  endtask
+
+  task automatic enable_engine(input bit value);
+    reg_write(ADDR_CTRL, {31'b0, value});
+    model.enable = value;
+  endtask
+
+  task automatic read_latency();
+    logic [31:0] value;
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value[31:8] != 0)
+      error($sformatf("LATENCY_MAX 0x%08h has bits above 7", value));
+    if (value[7:0] > 10 && int'(value[7:0]) > worst_latency)
+      error($sformatf("LATENCY_MAX %0d above 10 cycles", value[7:0]));
+    if (int'(value[7:0]) > worst_latency)
+      worst_latency = int'(value[7:0]);
+  endtask
+
+  // FAIL LISTS
+  fail_t fails[$];
+
+  function automatic void add(int row, int column);
+    fail_t entry;
+    entry.tile = model.tile;
+    entry.row = row;
+    entry.column = column;
+    fails.push_back(entry);
+  endfunction
+
+  // Bit 17 stays, since the scrambled map of the regs run holds that tile bit constant.
+  function automatic void add_other_tile(int row, int column);
+    fail_t entry;
+    entry.tile = model.tile ^ 18'(1 << $urandom_range(16));
+    entry.row = row;
+    entry.column = column;
+    fails.push_back(entry);
+  endfunction
+
+  function automatic void add_area(int row, int column, int height, int width, int percent);
+    for (int r = row; r < row + height; r++) begin
+      for (int c = column; c < column + width; c++) begin
+        if (r >= 0 && r < SIZE && c >= 0 && c < SIZE && $urandom_range(99) < percent)
+          add(r, c);
+      end
+    end
+  endfunction
+
+  function automatic void add_random(int count, int row, int column, int height, int width);
+    repeat (count)
+      add($urandom_range(row + height - 1, row), $urandom_range(column + width - 1, column));
+  endfunction
+
+  function automatic void shuffle_fails();
+    fail_t swap;
+    int other;
+    for (int i = fails.size() - 1; i > 0; i--) begin
+      other = $urandom_range(i);
+      swap = fails[i];
+      fails[i] = fails[other];
+      fails[other] = swap;
+    end
+  endfunction
+
+  function automatic beat_t make_beat(fail_t first, bit first_valid, fail_t second, bit second_valid);
+    beat_t beat;
+    beat.lanes = {second_valid, first_valid};
+    beat.addr0 = $urandom;
+    beat.addr1 = $urandom;
+    beat.dq0 = 4'($urandom);
+    beat.dq1 = 4'($urandom);
+    if (first_valid && !model.encode(first.tile, first.row, first.column, beat.addr0, beat.dq0))
+      error("no address maps to a fail of the test");
+    if (second_valid && !model.encode(second.tile, second.row, second.column, beat.addr1, beat.dq1))
+      error("no address maps to a fail of the test");
+    beat.eoc = 1'b0;
+    beat.gap = 0;
+    beat.tag = 0;
+    return beat;
+  endfunction
+
+  function automatic fail_t at(int row, int column);
+    return at_tile(row, column, model.tile);
+  endfunction
+
+  function automatic fail_t at_tile(int row, int column, logic [17:0] tile);
+    fail_t entry;
+    entry.tile = tile;
+    entry.row = row;
+    entry.column = column;
+    return entry;
+  endfunction
+
+  // Puts the list on the bus two fails a beat; a lone fail goes on a random lane.
+  function automatic void send_fails(int tag, bit eoc, int gap_max = 0);
+    beat_t beat;
+    int i = 0;
+    while (i < fails.size()) begin
+      if (i + 1 < fails.size())
+        beat = make_beat(fails[i], 1'b1, fails[i + 1], 1'b1);
+      else if ($urandom_range(1))
+        beat = make_beat(fails[i], 1'b1, fails[i], 1'b0);
+      else
+        beat = make_beat(fails[i], 1'b0, fails[i], 1'b1);
+      i += 2;
+      beat.tag = tag;
+      beat.gap = (gap_max > 0) ? $urandom_range(gap_max) : 0;
+      beat.eoc = eoc && i >= fails.size();
+      offer_queue.push_back(beat);
+    end
+    if (eoc && fails.size() == 0) begin
+      beat = make_beat(at(0, 0), 1'b0, at(0, 0), 1'b0);
+      beat.tag = tag;
+      beat.eoc = 1'b1;
+      offer_queue.push_back(beat);
+    end
+    fails.delete();
+  endfunction
+
+  function automatic void send_beat(beat_t beat, int tag, int gap = 0, bit eoc = 1'b0);
+    beat.tag = tag;
+    beat.gap = gap;
+    beat.eoc = eoc;
+    offer_queue.push_back(beat);
+  endfunction
+
+  task automatic clocks(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // Waits until every offered beat has been taken and every expected record has left.
+  task automatic wait_records(int limit = 400000);
+    int waited = 0;
+    while ((offer_queue.size() != 0 || presenting || expected.size() != 0 || pending_ends != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit && expected.size() != 0)
+      error($sformatf("records still due: %0d beats offered, %0d records expected, next %s", offer_queue.size(),
+                      expected.size(), record_text(expected[0].data)));
+    else if (waited >= limit)
+      error($sformatf("beats still due: %0d offered, %0d ends pending", offer_queue.size(), pending_ends));
+  endtask
+
+  task automatic wait_beats(int tag, int count, int limit = 20000);
+    int waited = 0;
+    while ((!take_count.exists(tag) || take_count[tag] < count) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      error($sformatf("beats of tag %0d not taken", tag));
+  endtask
+
+  task automatic run_tile(int tag, int gap_max = 0);
+    send_fails(tag, 1'b1, gap_max);
+    wait_records();
+    wait_idle();
+  endtask
+
+  // RESET
+  task automatic start_up();
+    logic [31:0] value;
+    void'($value$plusargs("test=%s", test_name));
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    clocks(4);
+    checks_on = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    #7.0;
+    reg_rst_n = 1'b1;
+    reg_read(ADDR_ID, value);
+    if (value[31:8] != 24'hFBC001 || !(value[7:0] inside {8'd4, 8'd8}))
+      error($sformatf("ID reads 0x%08h", value));
+    lanes = int'(value[7:0]);
+    read_status(value);
+    if ((value & (STATUS_BUSY | STATUS_CLEARING)) != (STATUS_BUSY | STATUS_CLEARING))
+      error($sformatf("STATUS 0x%08h right after the core reset, busy and clearing expected", value));
+    wait_idle();
+  endtask
+
+  task automatic core_reset(real low_ns);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    model.reset();
+    expected.delete();
+    pending_ends = 0;
+    #(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    wait_records();
+    read_latency();
+    if (expected.size() != 0)
+      error($sformatf("%0d records never sent", expected.size()));
+    if (worst_gap > 1)
+      error($sformatf("records of one row group %0d cycles apart", worst_gap));
+    $display("FIGURE record_latency %0d", worst_latency);
+    $display("FIGURE record_gap %0d", worst_gap);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // TILE CONTENTS
+  // 256 fails as singles and pairs, at most one labeled group in two holding fails.
+  function automatic void throughput_tile();
+    int row;
+    int column;
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int half = 0; half < 32; half++) begin
+        if (half % 4 == 3)
+          continue;
+        row = 16 * half + (half + 3 * pass) % 8;
+        column = 64 * pass + 8 + (5 * half) % 40;
+        add(row, column);
+        if (half % 4 == 2)
+          add(row, column + 1);
+      end
+    end
+  endfunction
+
+  function automatic void scattered_tile(int blobs, int singles);
+    int row;
+    int column;
+    repeat (blobs) begin
+      row = $urandom_range(SIZE - 1);
+      column = $urandom_range(SIZE - 1);
+      add_area(row - 4, column - 4, $urandom_range(9, 2), $urandom_range(9, 2), $urandom_range(80, 20));
+    end
+    add_random(singles, 0, 0, SIZE, SIZE);
+    shuffle_fails();
+  endfunction
+
+  // RUNS
+  task automatic test_workload();
+    logic [31:0] value;
+    beat_t beat;
+    int burst = 1024;
+    real rate;
+    enable_engine(1'b1);
+
+    reg_write(ADDR_LATENCY_MAX, 0);
+    throughput_tile();
+    run_tile(1);
+    reg_read(ADDR_SCAN_CYCLES, value);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE tile_scan_cycles %0d", value[15:0]);
+    if (value !== 32'(SCAN_READS / lanes))
+      error($sformatf("SCAN_CYCLES %0d for the throughput tile, expected %0d", value, SCAN_READS / lanes));
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value !== 32'd8)
+      error($sformatf("LATENCY_MAX %0d for the throughput tile, expected 8", value));
+    read_latency();
+
+    // Sequential addresses, two a beat, offered back to back.
+    for (int i = 0; i < burst; i += 2) begin
+      beat = make_beat(at(100 + i / 512, i % 512), 1'b1, at(100 + (i + 1) / 512, (i + 1) % 512), 1'b1);
+      send_beat(beat, 2, 0, i + 2 >= burst);
+    end
+    wait_beats(2, burst / 2);
+    rate = real'(burst) / real'(take_last[2] - take_first[2] + 1);
+    $display("FIGURE capture_rate %0.3f", rate);
+    wait_records();
+    wait_idle();
+    read_latency();
+
+    scattered_tile(60, 900);
+    run_tile(3);
+    scattered_tile(30, 1500);
+    run_tile(4);
+    read_latency();
+    check_counters();
+  endtask
+
+  task automatic test_dense();
+    enable_engine(1'b1);
+
+    // Defaults: lines, clusters, blocks, duplicates and threshold edges
+    for (int i = 0; i < 20; i++)
+      add(37, 25 * i + 3);
+    for (int i = 0; i < 18; i++)
+      add(27 * i + 5, 300);
+    for (int i = 0; i < 15; i++)
+      add(45, 31 * i + 7);
+    for (int i = 0; i < 15; i++)
+      add(29 * i + 11, 420);
+    repeat (16)
+      add(200, 200);
+    add_area(60, 100, 3, 3, 100);
+    add(80, 150); add(80, 154); add(82, 152); add(84, 150); add(84, 154); add(82, 150);
+    for (int r = 120; r < 128; r += 2)
+      for (int c = 200; c < 208; c += 2)
+        add(r, c);
+    add_area(140, 230, 8, 8, 40);
+    add_area(250, 60, 6, 6, 60);
+    add_area(400, 380, 5, 5, 30);
+    shuffle_fails();
+    run_tile(1);
+    read_latency();
+
+    // Full row words, each just before a single in the next row group
+    for (int c = 61; c <= 124; c++)
+      add(8 * 10 + 5, c);
+    add(8 * 11 + 1, 90);
+    for (int c = 256; c < 320; c++)
+      add(8 * 30 + 7, c);
+    add(8 * 31 + 0, 300);
+    for (int c = 0; c < 61; c++)
+      add(8 * 40 + 2, c);
+    add(8 * 41 + 6, 30);
+    add(8 * 41 + 6, 31);
+    for (int c = 445; c < 512; c++)
+      add(8 * 63 + 3, c);
+    add(8 * 62 + 1, 470);
+    run_tile(2);
+    read_latency();
+
+    // Row groups 62 and 63 of a pass complete their windows with one read, and groups
+    // holding 3, 1 and 1 fails are read back to back
+    add_area(8 * 62, 10, 3, 3, 100);
+    add(8 * 63 + 2, 30);
+    add(8 * 62, 200); add(8 * 62 + 3, 210); add(8 * 62 + 6, 220);
+    add(8 * 63 + 5, 230);
+    add(8 * 20, 130); add(8 * 20 + 3, 140); add(8 * 20 + 6, 150);
+    add(8 * 21 + 2, 160);
+    add(8 * 22 + 4, 170);
+    run_tile(9);
+    read_latency();
+
+    // Lower thresholds
+    config_write(ADDR_LINE_ROW, 5);
+    config_write(ADDR_LINE_COL, 3);
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd4, 1'b0, 7'd8});
+    for (int i = 0; i < 5; i++)
+      add(300, 40 * i + 10);
+    for (int i = 0; i < 4; i++)
+      add(310, 40 * i + 30);
+    for (int i = 0; i < 3; i++)
+      add(100 * i + 20, 333);
+    for (int i = 0; i < 2; i++)
+      add(100 * i + 40, 343);
+    scattered_tile(25, 60);
+    run_tile(3);
+    read_latency();
+
+    // Mask rules at their largest thresholds, lines off
+    config_write(ADDR_LINE_ROW, 16'hFFFF);
+    config_write(ADDR_LINE_COL, 16'hFFFF);
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd25, 1'b0, 7'd64});
+    add_area(16, 16, 8, 8, 100);
+    add_area(100, 300, 5, 5, 100);
+    add_area(200, 64, 9, 9, 100);
+    add_area(300, 450, 8, 8, 90);
+    run_tile(4);
+    read_latency();
+
+    // Rules switched off, then thresholds of zero
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd31, 1'b0, 7'd127});
+    add_area(16, 16, 8, 8, 100);
+    add_area(400, 100, 3, 3, 100);
+    add(10, 10); add(10, 11);
+    run_tile(5);
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd0, 1'b0, 7'd0});
+    add(5, 5); add(500, 500); add(250, 251); add(250, 252);
+    run_tile(6);
+    config_write(ADDR_LINE_ROW, 0);
+    add(7, 7); add(7, 9); add(300, 300);
+    run_tile(7);
+    read_latency();
+
+    // Defaults again on a dense random tile
+    config_write(ADDR_LINE_ROW, 16);
+    config_write(ADDR_LINE_COL, 16);
+    config_write(ADDR_MASK_THRESH, 32'h060C);
+    scattered_tile(90, 400);
+    run_tile(8);
+    read_latency();
+    check_counters();
+  endtask
+
+  // Beats offered back to back; a conflict costs one cycle a beat, visible as fail_ready low.
+  task automatic conflict_stream(string name, int tag, bit conflict);
+    int count = offer_queue.size();
+    int span;
+    foreach (offer_queue[i])
+      offer_queue[i].tag = tag;
+    offer_hold = 1'b0;
+    wait_beats(tag, count);
+    span = int'(take_last[tag] - take_first[tag]);
+    if (!conflict && span > count)
+      error($sformatf("%s: %0d beats took %0d cycles without conflicts", name, count, span + 1));
+    if (conflict && (span + 4 < 2 * (count - 1) || span > 2 * (count - 1) + 2))
+      error($sformatf("%s: %0d conflicting beats took %0d cycles", name, count, span + 1));
+    if (conflict && (!ready_low.exists(tag) || ready_low[tag] == 0))
+      error($sformatf("%s: fail_ready never fell", name));
+    clocks(12);
+    offer_hold = 1'b1;
+  endtask
+
+  // Rows and columns reach the line threshold exactly or stop one short, so that a lost
+  // or doubled increment changes a class.
+  task automatic test_conflicts();
+    int column;
+    enable_engine(1'b1);
+    offer_hold = 1'b1;
+
+    // Same word, one write with both bits
+    for (int k = 0; k < 8; k++)
+      send_beat(make_beat(at(16, 64 * k + 2), 1'b1, at(16, 64 * k + 3), 1'b1), 0);
+    for (int k = 0; k < 7; k++)
+      send_beat(make_beat(at(18, 64 * k + 4), 1'b1, at(18, 64 * k + 5), 1'b1), 0);
+    conflict_stream("same word", 10, 1'b0);
+
+    // Same bank, different word, in one row
+    for (int k = 0; k < 8; k++)
+      send_beat(make_beat(at(24, 64 * k + 8), 1'b1, at(24, (64 * k + 8 + 65) % 512), 1'b1), 0);
+    for (int k = 0; k < 7; k++)
+      send_beat(make_beat(at(26, 64 * k + 10), 1'b1, at(26, 64 * k + 10 + 65), 1'b1), 0);
+    conflict_stream("same bank", 11, 1'b1);
+
+    // Same row and word, columns of one parity
+    for (int k = 0; k < 8; k++)
+      send_beat(make_beat(at(32, 64 * k + 14), 1'b1, at(32, 64 * k + 16), 1'b1), 0);
+    for (int k = 0; k < 7; k++)
+      send_beat(make_beat(at(34, 64 * k + 18), 1'b1, at(34, 64 * k + 20), 1'b1), 0);
+    conflict_stream("same row, column parity", 12, 1'b1);
+
+    // Same bit
+    for (int k = 0; k < 8; k++)
+      send_beat(make_beat(at(40, 64 * k + 26), 1'b1, at(40, 64 * k + 26), 1'b1), 0);
+    for (int k = 0; k < 7; k++)
+      send_beat(make_beat(at(42, 64 * k + 28), 1'b1, at(42, 64 * k + 28), 1'b1), 0);
+    conflict_stream("same bit", 13, 1'b0);
+
+    // Different rows of one parity
+    for (int k = 0; k < 16; k++)
+      send_beat(make_beat(at(48, 32 * k + 20), 1'b1, at(50, 32 * k + 21), 1'b1), 0);
+    for (int k = 0; k < 15; k++)
+      send_beat(make_beat(at(56, 32 * k + 22), 1'b1, at(58, 32 * k + 23), 1'b1), 0);
+    conflict_stream("row parity", 14, 1'b1);
+
+    // Same column
+    for (int k = 0; k < 8; k++)
+      send_beat(make_beat(at(100 + 2 * k, 312), 1'b1, at(101 + 2 * k, 312), 1'b1), 0);
+    for (int k = 0; k < 7; k++)
+      send_beat(make_beat(at(120 + 2 * k, 316), 1'b1, at(121 + 2 * k, 316), 1'b1), 0);
+    conflict_stream("same column", 15, 1'b0);
+
+    // Different columns of one parity
+    for (int k = 0; k < 16; k++)
+      send_beat(make_beat(at(150 + 2 * k, 376), 1'b1, at(151 + 2 * k, 378), 1'b1), 0);
+    for (int k = 0; k < 15; k++)
+      send_beat(make_beat(at(190 + 2 * k, 380), 1'b1, at(191 + 2 * k, 382), 1'b1), 0);
+    conflict_stream("column parity", 16, 1'b1);
+
+    // A dropped fail never conflicts
+    for (int k = 0; k < 12; k++) begin
+      column = 64 * (k % 7) + 32;
+      send_beat(make_beat(at_tile(64, column + 64, model.tile ^ 18'h00100), 1'b1, at(64, column), 1'b1), 0);
+    end
+    conflict_stream("dropped lane", 17, 1'b0);
+
+    // One more fail on each short row and column, then the end of capture
+    send_beat(make_beat(at(18, 492), 1'b1, at(26, 493), 1'b1), 18);
+    send_beat(make_beat(at(34, 494), 1'b1, at(42, 495), 1'b1), 18);
+    send_beat(make_beat(at(250, 316), 1'b1, at(251, 316), 1'b0), 18, 0, 1'b1);
+    offer_hold = 1'b0;
+    wait_records();
+    wait_idle();
+    check_counters();
+
+    // Random beats on a small area, thresholds near the mean count
+    config_write(ADDR_LINE_ROW, 31);
+    config_write(ADDR_LINE_COL, 31);
+    for (int k = 0; k < 250; k++)
+      send_beat(make_beat(at($urandom_range(463, 448), $urandom_range(215, 200)), $urandom_range(7) != 0,
+                          at_tile($urandom_range(463, 448), $urandom_range(215, 200),
+                                  $urandom_range(9) == 0 ? model.tile ^ 18'h1 : model.tile), 1'b1), 19,
+                $urandom_range(3) == 0 ? $urandom_range(2) : 0, k == 249);
+    wait_records();
+    wait_idle();
+    read_latency();
+    check_counters();
+  endtask
+
+  task automatic test_edges();
+    enable_engine(1'b1);
+
+    // Right columns of the first, middle and last rows
+    add(0, 508); add(0, 511); add(255, 509); add(255, 510); add(511, 510); add(511, 511);
+    add(254, 508); add(0, 0); add(511, 0); add(255, 0);
+    run_tile(1);
+
+    // Lines on the outer rows and columns
+    for (int i = 0; i < 20; i++)
+      add(25 * i + 7, 511);
+    for (int i = 0; i < 17; i++)
+      add(511, 29 * i + 3);
+    for (int i = 0; i < 16; i++)
+      add(0, 31 * i + 1);
+    for (int i = 0; i < 16; i++)
+      add(30 * i + 13, 0);
+    run_tile(2);
+
+    // Pass boundaries, row group boundaries and corners
+    for (int pass = 1; pass < 8; pass++) begin
+      add_area($urandom_range(500), 64 * pass - 6, 5, 12, 35);
+      add(8 * $urandom_range(63) + 7, 64 * pass - 4);
+      add(8 * $urandom_range(63) + 3, 64 * pass + 60);
+      add(8 * $urandom_range(63) + 4, 64 * pass + 61);
+      add(8 * $urandom_range(63), 64 * pass - 3);
+    end
+    for (int c = 60; c <= 67; c++)
+      add(77, c);
+    add_area(4, 58, 8, 8, 100);
+    add_area(0, 0, 3, 3, 100);
+    add_area(509, 509, 3, 3, 100);
+    add_area(0, 505, 4, 7, 50);
+    add_area(506, 0, 6, 6, 50);
+    add_area(252, 187, 8, 6, 45);
+    run_tile(3);
+
+    // Lower mask thresholds along every boundary
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd4, 1'b0, 7'd6});
+    for (int pass = 1; pass < 8; pass++)
+      add_area(0, 64 * pass - 5, 512, 9, 3);
+    add_area(0, 0, 6, 512, 3);
+    add_area(506, 0, 6, 512, 3);
+    for (int group = 1; group < 64; group += 9)
+      add_area(8 * group - 3, 0, 6, 512, 2);
+    add_area(0, 506, 512, 6, 3);
+    run_tile(4);
+    read_latency();
+    check_counters();
+  endtask
+
+  task automatic test_drops();
+    int column;
+    enable_engine(1'b1);
+    config_write(ADDR_TILE, 18'h2A5C3);
+
+    for (int i = 0; i < 40; i++) begin
+      add(i * 12, (i * 37) % 512);
+      add_other_tile(i * 12 + 1, (i * 37) % 512);
+      add_other_tile(i * 12 + 3, (i * 41) % 512);
+    end
+    shuffle_fails();
+    send_fails(1, 1'b0);
+    send_beat(make_beat(at_tile(7, 7, 18'h3FFFF), 1'b1, at_tile(8, 8, 18'h0), 1'b1), 1, 0, 1'b1);
+    wait_records();
+    wait_idle();
+    check_counters();
+
+    // Dropped lane 0 beside a lane 1 fail that would conflict with it
+    offer_hold = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      column = 64 * (k % 7) + 5;
+      send_beat(make_beat(at_tile(300 + k, column, model.tile ^ 18'h20000), 1'b1, at(300 + k, column + 64), 1'b1), 0);
+    end
+    conflict_stream("dropped lane", 2, 1'b0);
+    offer_hold = 1'b0;
+    send_beat(make_beat(at_tile(3, 3, model.tile ^ 18'h1), 1'b1, at_tile(3, 3, model.tile ^ 18'h2), 1'b1), 2, 0, 1'b1);
+    wait_records();
+    wait_idle();
+    check_counters();
+
+    counter_clear(ADDR_DROP_COUNT);
+    check_counters();
+    for (int i = 0; i < 100; i++) begin
+      if (i % 3 == 0)
+        add(i * 5, i * 3);
+      else
+        add_other_tile(i * 5, i * 3);
+    end
+    run_tile(3);
+    check_counters();
+    check_all_registers();
+  endtask
+
+  task automatic test_backpressure();
+    enable_engine(1'b1);
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    scattered_tile(40, 300);
+    for (int i = 0; i < 20; i++)
+      add(333, 25 * i + 1);
+    run_tile(1);
+    check_counters();
+
+    ready_mode = READY_PATTERN;
+    ready_pattern = 32'b11011;
+    pattern_length = 5;
+    scattered_tile(40, 300);
+    run_tile(2);
+    check_counters();
+
+    ready_pattern = 32'b0111_1111_1111_1110_1111_1111_1011_1111;
+    pattern_length = 32;
+    scattered_tile(30, 200);
+    run_tile(3);
+
+    // Long stalls with a full queue
+    ready_mode = READY_LOW;
+    scattered_tile(30, 200);
+    send_fails(4, 1'b1);
+    clocks(3000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 10;
+    clocks(600);
+    ready_mode = READY_HIGH;
+    wait_records();
+    wait_idle();
+    check_counters();
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    scattered_tile(60, 400);
+    run_tile(5);
+    ready_mode = READY_HIGH;
+    read_latency();
+    check_counters();
+  endtask
+
+  // A non-identity map: a random permutation, XOR terms, inversions and one constant tile bit.
+  // Each XOR term selects an input bit that is already known when the output is inverted,
+  // so the model can find an address for any row and column.
+  task automatic program_map();
+    int order [MAP_BITS];
+    int swap;
+    int other;
+    int known[$];
+    logic [5:0] xsel;
+    bit xen;
+    bit inv;
+    foreach (order[i])
+      order[i] = i;
+    for (int i = MAP_BITS - 1; i > 0; i--) begin
+      other = $urandom_range(i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    known.push_back(order[35]);
+    for (int k = 0; k < 28; k++)
+      known.push_back(MAP_BITS + k);
+    for (int k = 0; k < MAP_BITS; k++) begin
+      xen = (k < 35) && $urandom_range(2) == 0;
+      xsel = xen ? 6'(known[$urandom_range(known.size() - 1)]) : 6'($urandom_range(63));
+      inv = (k == 35) ? 1'b1 : 1'($urandom_range(1));
+      config_write(ADDR_MAP + 16'(4 * k), {7'b0, inv, 7'b0, xen, 2'b0, xsel, 2'b0, (k == 35) ? 6'd47 : 6'(order[k])});
+      if (k < 35)
+        known.push_back(order[k]);
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [15:0] list[$];
+    logic [15:0] unmapped[$];
+    bit found;
+    int tiles_before;
+
+    // Reset values and field widths
+    check_all_registers();
+    mapped_addresses(list);
+    foreach (list[i]) begin
+      if (model.is_config(list[i]))
+        config_write(list[i], 32'hFFFF_FFFF);
+    end
+    check_all_registers();
+    foreach (list[i]) begin
+      if (model.is_config(list[i]))
+        config_write(list[i], $urandom);
+    end
+    check_all_registers();
+    enable_engine(1'b1);
+    check_register(ADDR_CTRL);
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    model.enable = 1'b0;
+    check_register(ADDR_CTRL);
+    reg_write(ADDR_CTRL, 32'h0000_0003);
+    model.enable = 1'b1;
+    check_register(ADDR_CTRL);
+
+    // The next request from 0 to 7 reg_clk cycles after the acknowledge falls
+    for (int gap = 0; gap < 8; gap++) begin
+      reg_gap = gap;
+      reg_write(ADDR_LINE_ROW, 32'(100 + gap));
+      model.config_write(ADDR_LINE_ROW, 32'(100 + gap));
+      check_register(ADDR_LINE_ROW);
+      reg_write(ADDR_LINE_COL, 32'(200 + gap));
+      model.config_write(ADDR_LINE_COL, 32'(200 + gap));
+      check_register(ADDR_LINE_ROW);
+      check_register(ADDR_LINE_COL);
+    end
+    reg_gap = 0;
+
+    // Read-only registers and unmapped addresses change nothing
+    reg_write(ADDR_ID, 32'h1234_5678);
+    reg_write(ADDR_SCAN_CYCLES, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFD);
+    unmapped = {16'h000C, 16'h0020, 16'h003C, 16'h005C, 16'h0068, 16'h00FC, 16'h0190, 16'h0200,
+                16'h1010, 16'h4004, 16'h8010, 16'hFFFC, 16'h0F00, 16'h0110 + 16'h1000};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], $urandom);
+      reg_read(unmapped[i], value);
+      if (value !== 32'b0)
+        error($sformatf("unmapped address 0x%04h reads 0x%08h", unmapped[i], value));
+    end
+    check_all_registers();
+    reg_read(ADDR_SCAN_CYCLES, value);
+    if (value !== 32'b0)
+      error($sformatf("SCAN_CYCLES 0x%08h before any scan", value));
+
+    // Defaults back, then the descrambler with a scrambled map
+    foreach (list[i]) begin
+      if (list[i] >= ADDR_MAP)
+        config_write(list[i], 32'(list[i] - ADDR_MAP) / 4);
+    end
+    config_write(ADDR_LINE_ROW, 16);
+    config_write(ADDR_LINE_COL, 16);
+    config_write(ADDR_MASK_THRESH, 32'h060C);
+    program_map();
+    config_write(ADDR_TILE, 18'h20000 | 18'($urandom));
+    scattered_tile(20, 200);
+    for (int i = 0; i < 50; i++)
+      add_other_tile($urandom_range(511), $urandom_range(511));
+    shuffle_fails();
+    run_tile(1);
+    check_all_registers();
+    reg_read(ADDR_SCAN_CYCLES, value);
+    if (value[31:16] != 0 || value[15:0] < 16'(SCAN_READS / lanes))
+      error($sformatf("SCAN_CYCLES %0d, below %0d", value, SCAN_READS / lanes));
+
+    // Configuration writes while busy: capture, scan held by rec_ready, clear
+    tiles_before = tiles_done;
+    add(1, 1); add(2, 2);
+    send_fails(2, 1'b0);
+    wait_beats(2, 1);
+    read_status(status);
+    if (status[0] !== 1'b1 || status[2] !== 1'b0)
+      error($sformatf("STATUS 0x%08h during capture", status));
+    reg_write(ADDR_TILE, 18'h00123);
+    reg_write(ADDR_MAP + 16'd8, 32'h0000_0003);
+    read_status(status);
+    if (status[1] !== 1'b1)
+      error($sformatf("STATUS 0x%08h: cfg_error not set by a write while busy", status));
+    check_all_registers();
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFD);
+    read_status(status);
+    if (status[1] !== 1'b1)
+      error("cfg_error cleared by a write of 0");
+    reg_write(ADDR_STATUS, STATUS_CFG_ERROR);
+    read_status(status);
+    if (status[1] !== 1'b0)
+      error("cfg_error not cleared by a write of 1");
+
+    // Enable cleared while busy stops the bus
+    enable_engine(1'b0);
+    add(3, 3); add(4, 4); add(5, 5); add(6, 6);
+    send_fails(3, 1'b0);
+    clocks(200);
+    if (take_count.exists(3))
+      error("beat taken while CTRL.enable was clear");
+    enable_engine(1'b1);
+    wait_beats(3, 2);
+
+    ready_mode = READY_LOW;
+    add(9, 9); add(9, 10);
+    send_fails(4, 1'b1);
+    wait_beats(4, 1);
+    found = 0;
+    for (int i = 0; i < 40 && !found; i++) begin
+      read_status(status);
+      found = status[2];
+    end
+    if (!found)
+      error($sformatf("STATUS 0x%08h: scanning never set while records were held", status));
+    config_write_busy(ADDR_LINE_ROW, 32'd3);
+    ready_mode = READY_HIGH;
+
+    // A write just after the end-of-tile record lands in the clear; whether it is refused
+    // depends on the clear's length, so only its agreement with cfg_error is checked.
+    wait (tiles_done == tiles_before + 1);
+    @(posedge clk);
+    reg_write(ADDR_MASK_THRESH, 32'h0101);
+    read_status(status);
+    if (status[1] === 1'b1)
+      reg_write(ADDR_STATUS, STATUS_CFG_ERROR);
+    else
+      model.config_write(ADDR_MASK_THRESH, 32'h0101);
+    found = 0;
+    for (int i = 0; i < 40 && !found; i++) begin
+      read_status(status);
+      found = status[3];
+    end
+    if (!found)
+      error("STATUS.clearing never seen after an end-of-tile record");
+    wait_idle();
+    check_all_registers();
+
+    // Counters clear on any write
+    check_counters();
+    foreach (ADDRESSES_COUNTERS[i]) begin
+      counter_clear(ADDRESSES_COUNTERS[i]);
+      check_counters();
+    end
+    reg_write(ADDR_LATENCY_MAX, $urandom);
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value !== 32'b0)
+      error($sformatf("LATENCY_MAX %0d after a write", value));
+    scattered_tile(10, 30);
+    run_tile(5);
+    read_latency();
+    check_all_registers();
+  endtask
+
+  // A configuration write that must be refused because the engine is busy.
+  task automatic config_write_busy(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] status;
+    reg_write(address, value);
+    read_status(status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b1)
+      error($sformatf("STATUS 0x%08h after a configuration write while busy", status));
+    check_register(address);
+    reg_write(ADDR_STATUS, STATUS_CFG_ERROR);
+  endtask
+
+  task automatic check_config_registers();
+    logic [15:0] list[$];
+    mapped_addresses(list);
+    foreach (list[i]) begin
+      if (model.is_config(list[i]) || list[i] == ADDR_CTRL)
+        check_register(list[i]);
+    end
+  endtask
+
+  // Enables the engine with a request raised in the first reg_clk cycle after a reset.
+  task automatic enable_at_release();
+    enable_engine(1'b1);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] status;
+    int records_before;
+
+    // Core reset in mid-capture; a beat stays offered through it
+    enable_engine(1'b1);
+    config_write(ADDR_TILE, 18'h00077);
+    config_write(ADDR_LINE_ROW, 40);
+    config_write(ADDR_MASK_THRESH, 32'h0303);
+    for (int i = 0; i < 15; i++)
+      add(100, 30 * i + 2);
+    for (int i = 0; i < 15; i++)
+      add(30 * i + 1, 50);
+    scattered_tile(10, 40);
+    send_fails(1, 1'b0, 2);
+    wait_beats(1, 30);
+    offer_queue.delete();
+    core_reset(10 * period_ns);
+    enable_at_release();
+    read_status(status);
+    if (status[0] !== 1'b1)
+      error($sformatf("STATUS 0x%08h after the core reset", status));
+    check_config_registers();
+
+    // The offered beat belonged to tile 0x77 and is dropped; stale bits or counts would show here
+    add(100, 400);
+    add(3, 50);
+    add(200, 201);
+    run_tile(2);
+    check_all_registers();
+
+    // Core reset in mid-scan; a beat waits on the bus through it
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    scattered_tile(50, 300);
+    send_fails(3, 1'b1);
+    records_before = records_taken;
+    wait (pending_ends != 0);
+    wait (records_taken > records_before + 100);
+    read_latency();
+    add(10, 10);
+    send_fails(4, 1'b0);
+    core_reset(6 * period_ns);
+    ready_mode = READY_HIGH;
+    enable_at_release();
+    check_config_registers();
+    add(11, 12);
+    add(300, 300);
+    run_tile(5);
+    check_counters();
+
+    // Register port resets with accesses in flight, during capture and scan
+    config_write(ADDR_LINE_COL, 9);
+    scattered_tile(40, 400);
+    send_fails(6, 1'b1, 1);
+    for (int round = 0; round < 6; round++) begin
+      fork
+        check_register(ADDR_LINE_COL);
+      join_none
+      repeat (round + 1)
+        @(posedge reg_clk);
+      #3.0;
+      reg_rst_n = 1'b0;
+      #(30.0 + 7.0 * round);
+      reg_rst_n = 1'b1;
+      #1;
+      wait (!reg_busy);
+      check_register(ADDR_TILE);
+    end
+    wait_records();
+    wait_idle();
+    check_all_registers();
+
+    // Register port reset while idle, then an access in the first cycle
+    @(posedge reg_clk);
+    #4.0;
+    reg_rst_n = 1'b0;
+    #45.0;
+    reg_rst_n = 1'b1;
+    check_register(ADDR_LINE_COL);
+    add(50, 50);
+    run_tile(7);
+    read_latency();
+    check_counters();
+  endtask
+
+  // Core reset from 0 to 100 ns after the request of a write to CTRL. The reset lands
+  // 0.25 ns past each step, so that it never falls on a reg_clk edge.
+  task automatic test_ack();
+    logic [31:0] value;
+    realtime reset_at;
+    realtime ack_at;
+    int waited;
+    for (int delay = 0; delay <= 100; delay++) begin
+      while (!reg_rst_n || reg_busy)
+        reg_edge();
+      reg_busy = 1'b1;
+      reg_settle();
+      reg_drive(1'b1, 1'b1, ADDR_CTRL, 32'h1);
+      reset_at = $realtime + delay + 0.25;
+      fork
+        begin
+          #(real'(delay) + 0.25);
+          rst_n = 1'b0;
+          model.reset();
+          expected.delete();
+          pending_ends = 0;
+          #(25.0 + 0.5 * (delay % 7));
+          rst_n = 1'b1;
+        end
+      join_none
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 400);
+      if (waited >= 400)
+        error($sformatf("no acknowledge for a write %0d ns before the core reset", delay));
+      ack_at = $realtime;
+      reg_drive(1'b0, 1'b0, 16'($urandom), $urandom);
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 400);
+      reg_busy = 1'b0;
+      while ($realtime <= reset_at || !rst_n)
+        reg_edge();
+      reg_read(ADDR_CTRL, value);
+      if (ack_at > reset_at && value !== 32'h1)
+        error($sformatf("CTRL 0x%08h after a write acknowledged after the core reset (%0d ns)", value, delay));
+      if (ack_at < reset_at && value !== 32'h0)
+        error($sformatf("CTRL 0x%08h after a write that the core reset undid (%0d ns)", value, delay));
+      model.enable = value[0];
+    end
+    wait_idle();
+    check_all_registers();
+    enable_engine(1'b1);
+    scattered_tile(10, 50);
+    run_tile(1);
+    read_latency();
+    check_counters();
+  endtask
+
+  // Register port reset at every reg_clk offset of a write.
+  task automatic test_regreset();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [15:0] targets [3] = '{ADDR_LINE_COL, ADDR_MAP + 16'd4, ADDR_TILE};
+    logic [31:0] old_values [3] = '{32'h0000_0010, 32'h0000_0001, 32'h0000_0000};
+    logic [31:0] new_values [3] = '{32'h0000_5A5A, 32'h0101_2A15, 32'h0001_3C69};
+    bit acked;
+    bit exact;
+    enable_engine(1'b1);
+    for (int target = 0; target < 3; target++) begin
+      for (int offset = 0; offset < 18; offset++) begin
+        config_write(targets[target], old_values[target]);
+        reg_busy = 1'b1;
+        reg_settle();
+        reg_drive(1'b1, 1'b1, targets[target], new_values[target]);
+        acked = 1'b0;
+        repeat (offset / 2) begin
+          reg_edge();
+          if (reg_ack === 1'b1)
+            acked = 1'b1;
+        end
+        #((offset % 2) ? 13.0 : 3.0);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        #40.0;
+        reg_rst_n = 1'b1;
+        reg_busy = 1'b0;
+        reg_read(targets[target], value);
+        if (trace)
+          $display("register port reset at offset %0d: acknowledged %b, 0x%04h reads 0x%08h", offset, acked,
+                   targets[target], value);
+        if (value !== old_values[target] && value !== new_values[target])
+          error($sformatf("register 0x%04h reads 0x%08h after a register port reset during its write",
+                          targets[target], value));
+        if (acked && value !== new_values[target])
+          error($sformatf("acknowledged write to 0x%04h lost", targets[target]));
+        model.config_write(targets[target], value);
+        check_all_registers();
+        config_write(targets[target], new_values[target]);
+      end
+      config_write(targets[target], old_values[target]);
+    end
+    read_status(status);
+    if (status[1] !== 1'b0)
+      error($sformatf("STATUS 0x%08h after writes while idle", status));
+    scattered_tile(10, 50);
+    run_tile(1);
+    read_latency();
+    check_counters();
+  endtask
+
+  task automatic test_eoc();
+    enable_engine(1'b1);
+
+    // The beat right behind the end of capture belongs to the next tile
+    offer_hold = 1'b1;
+    add(10, 10); add(20, 20); add(30, 30); add(10, 11);
+    send_fails(1, 1'b1);
+    send_beat(make_beat(at(40, 40), 1'b1, at(10, 12), 1'b1), 2);
+    add(50, 50); add(10, 13);
+    send_fails(3, 1'b1);
+    offer_hold = 1'b0;
+    wait_beats(2, 1);
+    if (take_first[2] != take_last[1] + 1)
+      error($sformatf("beat behind the end of capture taken %0d cycles after it", take_first[2] - take_last[1]));
+    wait_records();
+    wait_idle();
+
+    // End of capture without fails, and an empty tile
+    add(60, 60); add(61, 61);
+    send_fails(4, 1'b0);
+    send_beat(make_beat(at(0, 0), 1'b0, at(0, 0), 1'b0), 4, 3, 1'b1);
+    send_beat(make_beat(at(0, 0), 1'b0, at(0, 0), 1'b0), 5, 0, 1'b1);
+    wait_records();
+    wait_idle();
+    send_beat(make_beat(at(0, 0), 1'b0, at(0, 0), 1'b0), 6, 0, 1'b1);
+    wait_records();
+    wait_idle();
+
+    // The held beat ends its own tile
+    offer_hold = 1'b1;
+    add(70, 70); add(71, 72);
+    send_fails(7, 1'b1);
+    send_beat(make_beat(at(80, 80), 1'b1, at(70, 70), 1'b1), 8, 0, 1'b1);
+    offer_hold = 1'b0;
+    wait_records();
+    wait_idle();
+
+    // End of capture with dropped fails, then behind a queue of conflicting beats
+    send_beat(make_beat(at_tile(90, 90, model.tile ^ 18'h4), 1'b1, at(91, 91), 1'b1), 9, 0, 1'b1);
+    wait_records();
+    wait_idle();
+    offer_hold = 1'b1;
+    for (int k = 0; k < 10; k++)
+      send_beat(make_beat(at(100 + 2 * k, 5), 1'b1, at(102 + 2 * k, 7), 1'b1), 10, 0, k == 9);
+    for (int k = 0; k < 4; k++)
+      send_beat(make_beat(at(200 + k, 9), 1'b1, at(300 + k, 11), 1'b1), 11, 0, k == 3);
+    offer_hold = 1'b0;
+    wait_records();
+    wait_idle();
+    scattered_tile(20, 100);
+    send_fails(12, 1'b1);
+    add(1, 1);
+    send_fails(13, 1'b1);
+    wait_records();
+    wait_idle();
+    read_latency();
+    check_counters();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    void'($urandom(32'h5EED_0000 + test_name.len()));
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "dense":        test_dense();
+      "conflicts":    test_conflicts();
+      "edges":        test_edges();
+      "drops":        test_drops();
+      "backpressure": test_backpressure();
+      "regs":         test_regs();
+      "resets":       test_resets();
+      "ack_sweep":    test_ack();
+      "regrst_sweep": test_regreset();
+      "eoc":          test_eoc();
+      default:        error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
