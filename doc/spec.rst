@@ -335,7 +335,7 @@ The outline of about 2,820 x 2,015 um is a trial outline until RTL freeze. It is
 Measured size
 ~~~~~~~~~~~~~
 
-The first synthesis count is recorded in the run records.
+The first synthesis gave about 195,000 cells at 8 lanes and 127,500 at 4, against the 105,000 estimated. The lanes, the labeled slots of the record unit and the flops (every one a scan flop with a reset pin, at 64 um2) are larger than the estimate allowed. We set ``LANES`` to 4, the legal value nearest the plan, and correct the planned size to about 128,000 cells, or 2.0 mm2 of cells. The core then comes to (1.623 + 2.0) / 0.62 = 5.84 mm2, about 2,855 x 2,045 um. The counts per unit are in the run records (sizing-1).
 
 Timing budgets
 ~~~~~~~~~~~~~~
