@@ -231,26 +231,24 @@ module fbc_scan_ctrl
   logic       have_prev;       // a read of this tile has been issued
   logic [2:0] rd_pass;
   logic [5:0] rd_group;
-  logic       rd_flush;        // every word read, the flush slot is next
+  logic       rd_repeat;       // the second read of group 63 is next
   logic       rd_done;
   logic       issue_ok;
   logic       go_read;
-  logic       go_flush;
-  logic       event_now;
 
   assign issue_ok = in_scan & ~rd_done & advance & record_room;
 
   // EVENT PIPELINE
-  // Stage A holds the read or flush issued on the last advancing edge, stage B the one before,
-  // whose data sits in the bank output registers.
+  // Stage A holds the read issued on the last advancing edge, stage B the one before, whose
+  // data sits in the bank output registers.
   logic                  eva_valid;
-  logic                  eva_read;
+  logic                  eva_new;          // not the second read of group 63
   logic [2:0]            eva_pass;
   logic [5:0]            eva_group;
   logic [STAMP_BITS-1:0] eva_stamp;
   logic                  eva_quiet;
   logic                  evb_valid;
-  logic                  evb_read;
+  logic                  evb_new;
   logic [2:0]            evb_pass;
   logic [5:0]            evb_group;
   logic [STAMP_BITS-1:0] evb_stamp;
@@ -294,8 +292,8 @@ module fbc_scan_ctrl
 
     // A group captured now whose slot edge was the last event is ahead of the group that this
     // read completes.
-    assign add_ahead = evb_read & eva_valid;
-    assign add_own = ((evb_read & ~eva_valid) | pending) & event_now;
+    assign add_ahead = evb_new & eva_valid;
+    assign add_own = ((evb_new & ~eva_valid) | pending) & go_read;
 
     always_comb begin
       if (fails == 3'd0) begin
@@ -315,21 +313,15 @@ module fbc_scan_ctrl
 
     assign add_any = add_ahead | add_own;
 
-    // The read of group 63 is also the last read of group 63 itself, whose records follow all of
-    // group 62's. It waits until group 62 can start on time, which is the best group 63 can get;
-    // more than two records in group 62 put group 63 past the limit whatever the stall.
     always_comb begin
       if (rd_group == 6'd0) begin
         read_allowed = 1'b1;
-      end else if (rd_group == 6'd63) begin
-        read_allowed = record_empty & (add_ahead ? fits_after(lead_small, br_fails_all, 5) : (lead_small <= 4'd5));
       end else begin
         read_allowed = record_empty & (add_ahead ? fits_after(lead_small, br_fails_all, 7) : (lead_small <= 4'd7));
       end
     end
 
-    assign go_read = issue_ok & ~rd_flush & read_allowed;
-    assign go_flush = issue_ok & rd_flush;
+    assign go_read = issue_ok & read_allowed;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -337,9 +329,9 @@ module fbc_scan_ctrl
       end else if (!in_scan) begin
         pending <= 1'b0;
       end else if (advance) begin
-        if (event_now) begin
+        if (go_read) begin
           pending <= 1'b0;
-        end else if (evb_read && !eva_valid) begin
+        end else if (evb_new && !eva_valid) begin
           pending <= 1'b1;
         end
       end
@@ -348,13 +340,14 @@ module fbc_scan_ctrl
     // Both slots of the completed group are added on its slot edge, A before B.
     logic [2:0]           fails_a;
     logic [2:0]           fails_b;
-    logic [4:0]           after_a;
-    logic [4:0]           after_b;
 
     assign fails_a = capped_value(br_fails[0]);
     assign fails_b = capped_value(br_fails[1]);
     assign correction = excess({1'b0, next_fails[0]}) + excess({1'b0, next_fails[1]});
-    assign add_any = event_now & have_prev;
+
+    // A read of group 0 completes no group. The bank registers then hold the second read of
+    // group 63, whose fails were already added on its own slot edge.
+    assign add_any = go_read & (rd_group != 6'd0);
 
     always_comb begin
       if (!add_any || (fails_a == 3'd0 && fails_b == 3'd0)) begin
@@ -369,26 +362,18 @@ module fbc_scan_ctrl
       end
     end
 
-    // The same sums on the capped lead, for the decision.
-    assign after_a = (fails_a == 3'd0) ? {1'b0, lead_small} : ((lead_small > 4'd4) ? {1'b0, lead_small} : 5'd4) + {2'b0, fails_a};
-    assign after_b = (fails_b == 3'd0) ? after_a : ((after_a > 5'd5) ? after_a : 5'd5) + {2'b0, fails_b};
-
     always_comb begin
       if (rd_group == 6'd0) begin
         read_allowed = 1'b1;
-      end else if (rd_group == 6'd63) begin
-        read_allowed = record_empty & ((after_b <= 5'd7) | (lead_small <= 4'd4));
       end else begin
         read_allowed = record_empty & (lead_small <= 4'd7);
       end
     end
 
     // One read every two cycles.
-    assign go_read = issue_ok & ~eva_valid & ~rd_flush & read_allowed;
-    assign go_flush = issue_ok & ~eva_valid & rd_flush;
+    assign go_read = issue_ok & ~eva_valid & read_allowed;
   end
 
-  assign event_now = go_read | go_flush;
   // The exact count of a slot added on edge e is out of the window after edge e+1; its excess
   // is registered on edge e+2 and joins the lead on edge e+3. Counts capped at 7 keep every
   // read decision before then on the held side.
@@ -415,7 +400,7 @@ module fbc_scan_ctrl
   assign bank_rd_en = go_read;
   assign bank_rd_word = {rd_group, rd_pass};
   assign read_first_pass = (rd_pass == 3'd0);
-  assign edge_rd_en = in_scan & ~rd_flush & ~rd_done & (rd_pass != 3'd0);
+  assign edge_rd_en = in_scan & ~rd_done & (rd_pass != 3'd0);
   assign edge_rd_addr = {1'b0, ~rd_pass[0], rd_group};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -423,56 +408,59 @@ module fbc_scan_ctrl
       have_prev <= 1'b0;
       rd_pass <= '0;
       rd_group <= '0;
-      rd_flush <= 1'b0;
+      rd_repeat <= 1'b0;
       rd_done <= 1'b0;
     end else if (!in_scan) begin
       have_prev <= 1'b0;
       rd_pass <= '0;
       rd_group <= '0;
-      rd_flush <= 1'b0;
+      rd_repeat <= 1'b0;
       rd_done <= 1'b0;
     end else if (go_read) begin
       have_prev <= 1'b1;
-      rd_group <= rd_group + 6'd1;
-      if (rd_group == 6'd63) begin
+      if (rd_group != 6'd63) begin
+        rd_group <= rd_group + 6'd1;
+      end else if (!rd_repeat) begin
+        rd_repeat <= 1'b1;
+      end else begin
+        rd_group <= '0;
+        rd_repeat <= 1'b0;
         rd_pass <= rd_pass + 3'd1;
-        rd_flush <= (rd_pass == 3'd7);
+        rd_done <= (rd_pass == 3'd7);
       end
-    end else if (go_flush) begin
-      rd_done <= 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eva_valid <= 1'b0;
-      eva_read <= 1'b0;
+      eva_new <= 1'b0;
       eva_pass <= '0;
       eva_group <= '0;
       eva_stamp <= '0;
       evb_valid <= 1'b0;
-      evb_read <= 1'b0;
+      evb_new <= 1'b0;
       evb_pass <= '0;
       evb_group <= '0;
       evb_stamp <= '0;
       br_pass <= '0;
     end else if (!in_scan) begin
       eva_valid <= 1'b0;
-      eva_read <= 1'b0;
+      eva_new <= 1'b0;
       evb_valid <= 1'b0;
-      evb_read <= 1'b0;
+      evb_new <= 1'b0;
     end else if (advance) begin
-      eva_valid <= event_now;
-      eva_read <= go_read;
+      eva_valid <= go_read;
+      eva_new <= go_read & ~rd_repeat;
       eva_pass <= rd_pass;
       eva_group <= rd_group;
       eva_stamp <= cycle_stamp;
       evb_valid <= eva_valid;
-      evb_read <= eva_read;
+      evb_new <= eva_new;
       evb_pass <= eva_pass;
       evb_group <= eva_group;
       evb_stamp <= eva_stamp;
-      if (eva_read) begin
+      if (eva_new) begin
         br_pass <= eva_pass;
       end
     end
@@ -484,7 +472,7 @@ module fbc_scan_ctrl
       eva_quiet <= 1'b0;
       evb_quiet <= 1'b0;
     end else if (advance) begin
-      eva_quiet <= event_now | (eva_quiet & port_quiet);
+      eva_quiet <= go_read | (eva_quiet & port_quiet);
       evb_quiet <= eva_quiet & port_quiet;
     end else begin
       eva_quiet <= eva_quiet & port_quiet;
@@ -501,7 +489,7 @@ module fbc_scan_ctrl
       edge_wr_en <= 1'b0;
       edge_wr_addr <= '0;
     end else begin
-      edge_wr_en <= in_scan & advance & evb_read & (evb_pass != 3'd7);
+      edge_wr_en <= in_scan & advance & evb_new & (evb_pass != 3'd7);
       edge_wr_addr <= {1'b0, evb_pass[0], evb_group};
     end
   end
@@ -510,8 +498,6 @@ module fbc_scan_ctrl
   logic                  next_valid;
   logic [2:0]            next_pass;
   logic [5:0]            next_group;
-  logic [STAMP_BITS-1:0] next_stamp;
-  logic                  next_quiet;
   logic                  shifted;             // the window shifted on the last advancing edge
   logic                  slot_valid;          // the row group that moved into the current rows
   logic                  slot_end;
@@ -529,7 +515,6 @@ module fbc_scan_ctrl
       next_valid <= 1'b0;
       next_pass <= '0;
       next_group <= '0;
-      next_stamp <= '0;
       shifted <= 1'b0;
       slot_valid <= 1'b0;
       slot_end <= 1'b0;
@@ -545,17 +530,16 @@ module fbc_scan_ctrl
     end else if (advance) begin
       shifted <= evb_valid;
       if (evb_valid) begin
-        next_valid <= evb_read;
+        next_valid <= evb_new;
         next_pass <= evb_pass;
         next_group <= evb_group;
-        next_stamp <= evb_stamp;
-        // The slot of a group is stamped with its last read: the next group's read, or its own
-        // read for group 63.
+        // The slot of a group is stamped with its last read, which is the next group's read or,
+        // for group 63, the second read of the same word.
         slot_valid <= next_valid;
         slot_end <= next_valid & (next_pass == 3'd7) & next_is_last;
         slot_pass <= next_pass;
         slot_group <= next_group;
-        slot_stamp <= next_is_last ? next_stamp : evb_stamp;
+        slot_stamp <= evb_stamp;
         if (LANES == 8) begin
           view_first <= (next_group == 6'd0);
         end else begin
@@ -568,13 +552,10 @@ module fbc_scan_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_quiet <= 1'b0;
       slot_quiet <= 1'b0;
     end else if (advance && evb_valid) begin
-      next_quiet <= evb_quiet & port_quiet;
-      slot_quiet <= (next_is_last ? next_quiet : evb_quiet) & port_quiet;
+      slot_quiet <= evb_quiet & port_quiet;
     end else begin
-      next_quiet <= next_quiet & port_quiet;
       slot_quiet <= slot_quiet & port_quiet;
     end
   end
@@ -596,14 +577,10 @@ module fbc_scan_ctrl
   logic [SLOT_COUNT_BITS-1:0] s2_count;
   logic                       s2_quiet;
   logic                       slot_a_valid;
-  logic [STAMP_BITS-1:0]      slot_a_stamp;
-  logic                       slot_a_quiet;
   logic                       s1_quiet_d;
 
   // At four lanes the cycle before a shift labels rows 0-3 of the group in the next rows.
   assign slot_a_valid = (LANES == 4) & ~shifted & evb_valid & next_valid;
-  assign slot_a_stamp = next_is_last ? next_stamp : evb_stamp;
-  assign slot_a_quiet = next_is_last ? next_quiet : evb_quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -653,7 +630,7 @@ module fbc_scan_ctrl
         s1_half <= 1'b0;
         s1_first <= 1'b1;
         s1_count <= {1'b0, next_fails[0]};
-        s1_stamp <= slot_a_stamp;
+        s1_stamp <= evb_stamp;
       end
       s2_valid <= s1_valid;
       s2_end <= s1_end;
@@ -666,7 +643,7 @@ module fbc_scan_ctrl
     end
   end
 
-  assign s1_quiet_d = ((LANES == 8) | shifted) ? slot_quiet : slot_a_quiet;
+  assign s1_quiet_d = ((LANES == 8) | shifted) ? slot_quiet : evb_quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -747,11 +724,11 @@ module fbc_scan_ctrl
       if (go_read && !have_prev) begin
         scan_count <= 16'd1;
         status_scanning <= 1'b1;
-      end else if (in_scan && !rd_flush && !rd_done) begin
+      end else if (in_scan && !rd_done) begin
         scan_count <= scan_count + 16'd1;
       end
-      // At four lanes the last read still owns its second cycle, so a tile reads as 1,024.
-      if (go_read && rd_flush == 1'b0 && rd_pass == 3'd7 && rd_group == 6'd63) begin
+      // At four lanes the last read still owns its second cycle, so a tile reads as 1,040.
+      if (go_read && rd_repeat && rd_pass == 3'd7) begin
         scan_cycles <= scan_count + 16'(GROUP_SLOTS);
       end
       if (eot_taken) begin
