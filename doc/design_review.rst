@@ -101,7 +101,7 @@ Found after the review
    * - R12
      - Group 62 holds three fails and group 63 one, in one pass, ``rec_ready`` high. Both count their latency from the read of group 63, and group 63 is labeled one slot later behind group 62's records, so its first record is taken 11 cycles after that read. No stall separates the two groups.
      - serious
-     - Each pass reads word {63, p} a second time in a 65th slot. That read completes group 63's window, and the stall rule holds it back until group 62's records allow. A tile then takes 520 read cycles at 8 lanes, and the product with the lanes is 4,160, within the goal of 4,300. The change to the architecture has not been through the same review.
+     - Each pass reads word {63, p} a second time in a 65th slot, labels group 63 in that slot and counts its latency from that read. The stall rule holds the read back until group 62's records allow. The window keeps group 63's rows from the first read, which returned the same word, since nothing writes the banks during a scan. A tile then takes 520 read cycles at 8 lanes, and the product with the lanes is 4,160, within the goal of 4,300. The change to the architecture has not been through the same review.
      - ``+test=dense`` with three fails in rows 496 to 503 and one in rows 504 to 511 of one pass
      - planned
    * - R13

@@ -127,7 +127,7 @@ Pass boundaries
 
 Group 62 completes its window with the read of group 63, and group 63 needs no further rows, because rows 512 to 514 lie outside the tile. If both groups counted their latency from that one read, group 63 would be labeled behind every record of group 62, and with three or more records in group 62 its first record would be taken 11 or more cycles after the read. No stall could separate them (LANNER-FBC design review, R12).
 
-Each pass therefore reads word {63, p} a second time, in a 65th slot after the read of group 63. The window takes group 63's rows from this second read, with zeros in place of the rows below the tile, and the stall rule holds the second read back like any other read that completes a window. Group 63 then counts its latency from the second read, which waits until the records of group 62 allow it. Group 0 of the next pass needs no rows above the tile, which read as zero.
+Each pass therefore reads word {63, p} a second time, in a 65th slot after the read of group 63, and group 63 is labeled in that slot and time-stamped with that read. The stall rule holds the second read back like any other read that completes a window, so it waits until the records of group 62 allow it. The banks are not written during a scan, so the second read returns the word that the window already holds. The window keeps group 63's rows from the first read and puts zeros in place of the second read's word, as for any rows below the tile. The second read writes nothing to the edge buffer. Group 0 of the next pass needs no rows above the tile, which read as zero.
 
 Scan rate and clear
 ~~~~~~~~~~~~~~~~~~~
