@@ -1,0 +1,47 @@
+# Testbench in the simulators: Poppy, and Verilator as the sign-off builds it.
+# Every run of design.json's bench is made once, with the first clock's period
+# appended, and passes when its log carries BENCH PASS and no BENCH FAIL.
+
+BENCH_DIR   := $(BUILD)/bench
+BENCH_JSON  := python3 -c 'import json, sys; bench = json.load(open("design.json"))["bench"]; print(" ".join(eval(sys.argv[1])))'
+BENCH_TOP   := $(shell $(BENCH_JSON) '[bench["top"]]')
+BENCH_FILES := $(shell $(BENCH_JSON) 'bench["files"]')
+BENCH_RUNS  := $(shell $(BENCH_JSON) '[entry.replace("+test=", "") for entry in bench["plusargs"]]')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Kit models of the three SRAM macros and of the clock gate cell.
+BENCH_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
+    RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: bench-sim bench-verilator
+
+$(BENCH_DIR)/files.f: design.json $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_MODELS) '-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v' \
+	    $(abspath $(RTL_FILES) $(BENCH_FILES)) > $@
+
+# $(call bench_check,LOG) fails unless the run's log ends its verdict with a pass.
+bench_check = grep -q '^BENCH PASS' $1 && ! grep -q '^BENCH FAIL' $1
+
+bench-sim: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/poppy
+	@status=0; for run in $(BENCH_RUNS); do \
+	    poppy sim -f $< --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --cache $(BENCH_DIR)/poppy/cache \
+	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$$run.log 2>&1; \
+	    if $(call bench_check,$(BENCH_DIR)/poppy/$$run.log); then echo "poppy $$run: pass"; \
+	    else echo "poppy $$run: FAIL, see $(BENCH_DIR)/poppy/$$run.log"; status=1; fi; \
+	done; exit $$status
+
+$(BENCH_DIR)/verilator/sim: $(BENCH_DIR)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+	    --top $(BENCH_TOP) -Mdir $(@D) -o sim -f $< > $(BENCH_DIR)/verilator.log 2>&1 || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench-verilator: $(BENCH_DIR)/verilator/sim
+	@status=0; for run in $(BENCH_RUNS); do \
+	    $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/verilator/$$run.log 2>&1; \
+	    if $(call bench_check,$(BENCH_DIR)/verilator/$$run.log); then echo "verilator $$run: pass"; \
+	    else echo "verilator $$run: FAIL, see $(BENCH_DIR)/verilator/$$run.log"; status=1; fi; \
+	done; exit $$status
