@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/fbc/synth/fbc.v"
-def = "build/fbc/final/fbc_top.def"
-gds = "build/fbc/final/fbc_top.gds"
+def = "build/fbc/finish/final.def"
+gds = "build/fbc/finish/final.gds"
 
 # The flow builds on the kit's own technology and cell LEFs, whose TopMetal1 rules and via generators differ from
 # the stock flow platform's, so sign-off reads the layout with the same files.

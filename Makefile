@@ -1,0 +1,129 @@
+BLOCK   := fbc
+TOP     := fbc_top
+BUILD   ?= build/$(BLOCK)
+THREADS ?= 4
+SDC     ?= constraints/fbc.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FLOW_COMMON := flow/setup.tcl flow/config.tcl
+TECH := $(BUILD)/tech/tech.tcl
+NETLIST := $(BUILD)/synth/fbc.v
+FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
+PLACE := $(BUILD)/place/place.odb
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/lib/*.lib \
+    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef $(KIT)/sg13g2_sram/lib/$(macro)_*.lib) \
+    $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.*.magic.rules)
+
+.PHONY: all setup synth floorplan place cts route finish eco equiv check-tools check-floorplan check-floorplan-bad picture ci clean FORCE
+all: place
+
+# STAGE CHECKSUMS
+# Each stage depends on a checksum file, which is rewritten only when the sums
+# of the stage's inputs differ from those it holds, so a stage is redone when
+# the content of an input changes and never for a date alone.
+# $(call checksum,STAMP,FILES,WORDS)
+define checksum
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2 | sed 's/ .*\// /'; echo '$3'; } > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+# Environment of the place-and-route stages.
+STAGE_ENV = FBC_TECH=$(abspath $(TECH)) FBC_SDC=$(abspath $(SDC)) FBC_BUILD=$(BUILD)
+
+include tools/flow.mk
+-include tools/bench.mk
+
+# TECHNOLOGY SET-UP
+setup: $(TECH)
+$(BUILD)/tech/inputs.sha: FORCE
+	$(call checksum,$@,flow/tech.tcl $(KIT_FILES),$(MACROS))
+$(TECH): $(BUILD)/tech/inputs.sha
+	tclsh flow/tech.tcl $(@D) $(MACROS)
+
+# SYNTHESIS (recipe in tools/flow.mk)
+synth: $(NETLIST)
+$(BUILD)/synth/inputs.sha: $(TECH) FORCE
+	$(call checksum,$@,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPTS) $(TECH),$(TOP))
+
+# FLOORPLAN AND POWER GRID
+floorplan: $(FLOORPLAN)
+$(BUILD)/floorplan/inputs.sha: $(NETLIST) $(TECH) FORCE
+	$(call checksum,$@,$(NETLIST) $(SDC) $(TECH) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,)
+$(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
+	$(STAGE_ENV) FBC_NETLIST=$(NETLIST) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/floorplan.log flow/floorplan.tcl
+
+# PLACEMENT AND SCAN
+place: $(PLACE)
+$(BUILD)/place/inputs.sha: $(FLOORPLAN) FORCE
+	$(call checksum,$@,$(FLOORPLAN) $(SDC) $(TECH) $(FLOW_COMMON) flow/place.tcl flow/scan.tcl,)
+$(PLACE): $(BUILD)/place/inputs.sha
+	$(STAGE_ENV) FBC_IN=$(FLOORPLAN) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/place.log flow/place.tcl
+
+# CLOCK TREE
+CTS := $(BUILD)/cts/cts.odb
+cts: $(CTS)
+$(BUILD)/cts/inputs.sha: $(PLACE) FORCE
+	$(call checksum,$@,$(PLACE) $(SDC) $(TECH) $(FLOW_COMMON) flow/cts.tcl,)
+$(CTS): $(BUILD)/cts/inputs.sha
+	$(STAGE_ENV) FBC_IN=$(PLACE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/cts.log flow/cts.tcl
+
+# ROUTING
+ROUTE := $(BUILD)/route/route.odb
+route: $(ROUTE)
+$(BUILD)/route/inputs.sha: $(CTS) FORCE
+	$(call checksum,$@,$(CTS) $(SDC) $(TECH) $(FLOW_COMMON) flow/route.tcl,)
+$(ROUTE): $(BUILD)/route/inputs.sha
+	$(STAGE_ENV) FBC_IN=$(CTS) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/route.log flow/route.tcl
+
+# FINISH
+FINAL := $(BUILD)/finish/final.odb
+finish: $(FINAL)
+$(BUILD)/finish/inputs.sha: $(ROUTE) FORCE
+	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/finish.tcl,)
+$(FINAL): $(BUILD)/finish/inputs.sha
+	$(STAGE_ENV) FBC_IN=$(ROUTE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/finish.log flow/finish.tcl
+
+# TIMING ECO
+# A repair round on the finished layout against its extracted parasitics,
+# run on demand; it writes a database of its own beside the others.
+eco: $(FINAL)
+	mkdir -p $(BUILD)/eco && $(STAGE_ENV) FBC_IN=$(FINAL) FBC_OUT=$(BUILD)/eco $(PNR_RUN) $(BUILD)/eco/eco.log flow/eco.tcl
+
+# PROJECT CHECKS AND PICTURE
+# check-floorplan holds the placed design to the floorplan and scan targets
+# of the flow's settings; check-floorplan-bad runs it on a broken copy of the
+# design from tests/cases and passes only if every rule that the case breaks
+# is reported.
+CHECK = $(STAGE_ENV) FBC_PLACED=$(BUILD)/place/place.def FBC_FLOORPLAN=$(BUILD)/floorplan/floorplan.def \
+    openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+check-floorplan: $(PLACE)
+	$(CHECK) > $(BUILD)/place/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|check-floorplan)' $(BUILD)/place/check_floorplan.log; exit $$status
+check-floorplan-bad: $(PLACE)
+	@if FBC_CASE=tests/cases/floorplan_bad.tcl $(CHECK) > $(BUILD)/place/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the broken case passed"; exit 1; fi
+	@for rule in $$(sed -n 's/^# breaks: //p' tests/cases/floorplan_bad.tcl); do \
+	    grep -q "^FAIL $$rule" $(BUILD)/place/check_floorplan_bad.log || { echo "case not caught: $$rule"; exit 1; }; \
+	done
+	@grep -q '^check-floorplan: FAIL' $(BUILD)/place/check_floorplan_bad.log
+	@echo "check-floorplan-bad: every broken rule was reported"
+
+picture: $(BUILD)/place/place.png
+$(BUILD)/place/place.png: $(PLACE) flow/picture.tcl
+	$(STAGE_ENV) FBC_DEF=$(BUILD)/place/place.def FBC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) THREADS=8 check-tools synth place equiv check-floorplan check-floorplan-bad signoff-ci
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Sign-off targets, kept beside the Makefile by their owners.
+-include signoff.mk

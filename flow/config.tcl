@@ -1,0 +1,35 @@
+# FLOORPLAN
+set fbc(utilization)     0.62      ;# cells and macros over the core
+set fbc(aspect)          1.4       ;# width over height
+set fbc(core_margin)     9.6       ;# die edge to core edge, um
+set fbc(macro_halo)      10.0      ;# cell keep-out around every macro, um
+set fbc(pin_channel)     40.0      ;# least channel in front of a macro pin edge, um
+set fbc(bank_channel)    80.0      ;# shared pin channel of a facing bank pair, um
+set fbc(table_channel)   80.0      ;# shared pin channel of a facing count table pair, um
+set fbc(back_gap)        20.0      ;# between the back edges of neighbouring macros, um
+set fbc(east_band)       120.0     ;# record unit column east of the bank row, um
+set fbc(channel_density) 1.0       ;# most cell density in a pin channel
+
+# Three TopMetal1 straps cross each turned bank at the least; more are used
+# where the bank width allows them at the pitch below.
+set fbc(bank_straps)     3
+
+# ROUTING LAYERS
+set fbc(signal_layers)   {Metal2 TopMetal1}
+set fbc(pin_layer_h)     Metal3
+set fbc(pin_layer_v)     Metal2
+
+# PLACEMENT
+set fbc(place_density)   0.70
+set fbc(setup_margin)    0.0       ;# ns, on top of the SDC's uncertainty
+
+# SCAN
+set fbc(chains_clk)      16
+set fbc(chains_reg_clk)  1
+set fbc(chain_balance)   0.01      ;# longest over shortest chain in clk, less one
+
+# CLOCK TREE
+set fbc(cts_cluster)     8         ;# the Liberty fanout limit of 8 binds the leaves
+set fbc(cts_buf_distance) 200      ;# um between buffers of the upper levels
+set fbc(max_skew)        0.35      ;# ns, over the registers
+set fbc(hold_margin)     0.1       ;# ns, for the SRAM inputs above all

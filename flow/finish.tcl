@@ -1,0 +1,42 @@
+source [file dirname [info script]]/setup.tcl
+set out $::env(FBC_OUT)
+file mkdir $out
+load_stage $::env(FBC_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FBC_SDC)
+set_propagated_clock [all_clocks]
+
+# FILL
+# Fill cells alone: the kit's decap cells break Metal1 spacing beside
+# routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# EXTRACTION
+# Each corner takes the kit's rules of its own side of nominal.
+foreach {corner rules} [list slow $rcx_slow fast $rcx_fast] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/$corner.spef
+    read_spef -corner $corner $out/$corner.spef
+}
+
+# REPORTS
+set report [open $out/timing.rpt w]
+puts $report "extracted parasitics, propagated clocks"
+puts $report "setup wns [format %.3f [sta::worst_slack -corner slow -max]] ns, tns [format %.3f [sta::total_negative_slack -corner slow -max]] ns (slow)"
+puts $report "hold wns [format %.3f [sta::worst_slack -corner fast -min]] ns, tns [format %.3f [sta::total_negative_slack -corner fast -min]] ns (fast)"
+close $report
+report_clock_skew > $out/clock_skew.rpt
+set ends [find_timing_paths -corner slow -path_delay max -group_path_count 200 -sort_by_slack]
+with_output_to_variable paths { sta::report_path_ends [lrange $ends 0 19] }
+set report [open $out/worst_paths.rpt w]
+puts $report $paths
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

@@ -1,0 +1,38 @@
+source [file dirname [info script]]/setup.tcl
+set out $::env(FBC_OUT)
+file mkdir $out
+load_stage $::env(FBC_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FBC_SDC)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTING
+# Metal2 and Metal3 carry the pin access of the cells and macros, so less of
+# them is offered to global routes; this shortened detailed routing at this
+# size on this kit.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $fbc(hold_margin)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+
+set report [open $out/global_timing.rpt w]
+estimate_parasitics -global_routing
+puts $report "global route parasitics, propagated clocks"
+puts $report "setup wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
+puts $report "hold wns [format %.3f [sta::worst_slack -min]] ns, tns [format %.3f [sta::total_negative_slack -min]] ns"
+close $report
+write_db $out/global_route.odb
+
+# DETAILED ROUTING
+detailed_route -output_drc $out/drc.rpt -verbose 1
+check_antennas -report_file $out/antenna.rpt
+
+write_db $out/route.odb
+write_def $out/route.def
