@@ -77,6 +77,30 @@ module fbc_record
   logic [OCC_BITS-1:0]                                     load_index;
   slot_tag_t                                               label_tag;
 
+  // NEXT BUFFER UP
+  // The buffers move down by one when the head is done; the top buffer takes nothing from above.
+  logic [LABEL_BUFFERS-1:0][LANES-1:0][POSITIONS-1:0]      above_fail;
+  logic [LABEL_BUFFERS-1:0][LANES-1:0][POSITIONS-1:0][2:0] above_class;
+  logic [LABEL_BUFFERS-1:0][SLOT_COUNT_BITS-1:0]           above_left;
+  slot_tag_t [LABEL_BUFFERS-1:0]                           above_tag;
+  logic [LABEL_BUFFERS-1:0]                                above_quiet;
+
+  for (genvar index = 0; index < LABEL_BUFFERS; index++) begin : g_above
+    if (index + 1 < LABEL_BUFFERS) begin : g_next
+      assign above_fail[index] = buffer_fail[index+1];
+      assign above_class[index] = buffer_class[index+1];
+      assign above_left[index] = buffer_left[index+1];
+      assign above_tag[index] = buffer_tag[index+1];
+      assign above_quiet[index] = buffer_quiet[index+1];
+    end else begin : g_top
+      assign above_fail[index] = '0;
+      assign above_class[index] = '0;
+      assign above_left[index] = '0;
+      assign above_tag[index] = '0;
+      assign above_quiet[index] = 1'b0;
+    end
+  end
+
   assign label_tag = '{pass: label_pass, group: label_group, half: label_half,
                        first: label_first, stamp: label_stamp};
 
@@ -132,10 +156,10 @@ module fbc_record
     end else if (advance) begin
       for (int index = 0; index < LABEL_BUFFERS; index++) begin
         if (head_done && index + 1 < int'(occupancy)) begin
-          buffer_fail[index] <= buffer_fail[index+1];
-          buffer_class[index] <= buffer_class[index+1];
-          buffer_left[index] <= buffer_left[index+1];
-          buffer_tag[index] <= buffer_tag[index+1];
+          buffer_fail[index] <= above_fail[index];
+          buffer_class[index] <= above_class[index];
+          buffer_left[index] <= above_left[index];
+          buffer_tag[index] <= above_tag[index];
         end else if (loading && index == int'(load_index)) begin
           buffer_fail[index] <= label_fail;
           buffer_class[index] <= label_class;
@@ -163,7 +187,7 @@ module fbc_record
     end else begin
       for (int index = 0; index < LABEL_BUFFERS; index++) begin
         if (advance && head_done && index + 1 < int'(occupancy)) begin
-          buffer_quiet[index] <= buffer_quiet[index+1] & port_quiet;
+          buffer_quiet[index] <= above_quiet[index] & port_quiet;
         end else if (advance && loading && index == int'(load_index)) begin
           buffer_quiet[index] <= label_quiet & port_quiet;
         end else begin
