@@ -16,7 +16,7 @@ KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/li
     $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef $(KIT)/sg13g2_sram/lib/$(macro)_*.lib) \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.*.magic.rules)
 
-.PHONY: all setup synth floorplan place cts route finish eco equiv check-tools check-floorplan check-floorplan-bad picture ci clean FORCE
+.PHONY: all setup synth floorplan place cts route finish eco equiv check-tools check-floorplan check-floorplan-bad picture readme-picture ci clean FORCE
 all: place
 
 # STAGE CHECKSUMS
@@ -115,6 +115,10 @@ picture: $(BUILD)/place/place.png
 $(BUILD)/place/place.png: $(PLACE) flow/picture.tcl
 	$(STAGE_ENV) FBC_DEF=$(BUILD)/place/place.def FBC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# The README's picture is this one, made smaller (ImageMagick).
+readme-picture: $(BUILD)/place/place.png
+	convert $< -resize 640x -colors 32 PNG8:doc/place.png
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,0 +1,58 @@
+Runs
+====
+
+One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV and the SDC's uncertainty. Overflow is the global router's, in tracks over the hard capacity; DRC is the detailed router's count at the end. Area is the cell area with macros, and the utilization of the core. Each run that decided something has a record of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS ns
+     - TNS ns
+     - Hold WNS ns
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - sizing-1
+     - 9acdec3, at 8 and 4 lanes
+     - synthesis
+     - estimate met by 0.10 (4 lanes)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4.64 and 3.62 mm2
+     - sizing-1
+   * - bench-r12
+     - 8e010f7 and its parent
+     - testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r12-latency
+   * - trial-1
+     - RTL 8e010f7, flow 88421a1
+     - detailed route, extraction
+     - -2.157 (extracted), -1.60 (global route), -1.10 (tree)
+     - -33.7
+     - -0.046
+     - 0 (529 over the adjusted capacity)
+     - 0
+     - about 65%
+     - trial-1
+   * - place-1
+     - 9e04247
+     - placement, scan stitched
+     - -0.948
+     - -126.7
+     - \-
+     - \-
+     - \-
+     - 4.06 mm2, 64.4%
+     - place-1

@@ -1,0 +1,64 @@
+# LANNER-FBC
+
+LANNER-FBC is the fail-bitmap descrambler and defect-signature classifier of a memory tester's fail-processing ASIC. It takes two fails a cycle from the capture block, descrambles each logical address into tile, row and column, ORs the fails of the active tile into a 512 x 512 bitmap held in eight SRAM banks and counts them per row and column. After the end of capture it scans the tile with 3x3, 5x5 and 8x8 masks, labels every fail bit single, pair, cluster, block or line, and sends one 64-bit record per fail bit to the result DMA. It is one flat block in IHP SG13G2 at 127.5 MHz, with 14 SRAM macros and, at `LANES` = 4, about 128,000 cells.
+
+![Placed LANNER-FBC](doc/place.png)
+
+The picture shows the placed database of run `place-1`: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the cells between them.
+
+## Status
+
+Figures are from commit 9e04247 and the runs named in the table (records in [runs/](runs/README.rst)).
+
+The design is at the trial-netlist milestone: specification, model, RTL at full size, testbench, constraints and the flow through placement. It is not signed off. Clock tree, routing, GDS and the whole sign-off run come next.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | placed setup WNS -0.948 ns, TNS -126.7 ns (ideal clocks); the milestone asks for -0.39 ns or better | `place-1` |
+| capture rate | at least 1.95 fails a cycle (conflict-free burst) | 2.000 | bench `workload` |
+| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 | bench `workload` |
+| lanes | 4 to 8 | 4 | bench `workload` |
+| record latency | at most 10 cycles | 10 | bench, worst over all runs |
+| record gap | at most 1 | 1 | bench, worst over all runs |
+| macro area | at least 1,623,000 um2 | 1,623,435 um2 | `place-1` |
+| outline | 1.4:1 at 62% starting utilization | core 2,968.80 x 2,120.58 um (1.400:1), 61.9% at the floorplan, 64.4% after placement | `place-1` |
+| cells | about 105,000 planned (128,000 at 4 lanes after the first synthesis); 210,000 in the limits | 126,209 after synthesis | `place-1` |
+| clock insertion, skew | at most 3.0 ns, 0.6 ns | not built yet | |
+| static IR drop | at most 3% per rail | not run yet | |
+| layer RC, slack correlation | within 5%, within 0.3 ns | not run yet | |
+
+Closed at this milestone: the testbench passes all eleven runs against the model (`signoff run --only lock,design,bench`), the constraints pass the sign-off's early checks on the placed design in both modes, the synthesized netlist is proved equal to the RTL, and the placed design meets the floorplan and scan targets of the project's own check (`make check-floorplan`, seen to fail on the broken case in `tests/cases/`).
+
+Open, each in `signoff/pending` or below:
+
+- Placed setup WNS is -0.948 ns against the milestone's -0.39 ns. The worst path is the record stall rule, from the bank output registers through the capped fail count to the sequencer's lead counter (run `place-1`).
+- Mutants: 25 of 30 caught in the draw over all modules, one short of the bar; the control draw passes.
+- The clock tree is the stock one: a trial through routing (run `trial-1`) gave 5.4 to 5.7 ns of insertion delay against 3.0 ns, and -2.16 ns of extracted setup slack. The planned Metal5 trunk and early SRAM clocks are not built yet.
+- Not run yet: the whole sign-off, IR drop, DRC and LVS, gate-level simulation, coverage, the layer RC and slack correlation tables. The scan shift simulation (`make -C tests/scan_shift run`) passed on an earlier 8-lane netlist, not on this one.
+- The engine's `LATENCY_MAX` counter gives the record latency figure, since bitmap reads are not visible at the ports, and it reaches the limit of 10 exactly.
+
+## Using it
+
+Tools the project needs, preinstalled on the build machine: the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off), the team's synthesis, place-and-route, simulation and equivalence tools (see [tools/README.rst](tools/README.rst) for versions and which tool runs each step), OpenROAD, Yosys, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+The test command, which CI runs:
+
+    make ci
+
+It synthesizes the block, lays it out through placement with scan stitched, proves the netlist against the RTL, runs the floorplan check on the placed design and on a broken case, and runs `signoff run signoff/fbc.toml --only lock,design,bench` and `signoff run signoff/fbc.toml --early` on the placed DEF.
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `equiv`, `check-floorplan`, `picture`, and the testbench in either simulator, `bench-sim` and `bench-verilator`. Each stage writes one database under `build/fbc/` and is redone only when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `fbc_pkg.sv` holds `LANES` |
+| `model/`, `tb/` | reference model and self-checking testbench |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | the Tcl flow library: technology set-up, floorplan, grid, placement, scan, clock tree, routing, finish, ECO |
+| `tools/` | everything that names the team's tools: make include, synthesis script, log excerpts, versions |
+| `signoff/` | sign-off configuration, the locked limits, open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/` | scan shift simulation, cases for the project's own checks |
