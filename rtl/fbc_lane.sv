@@ -128,6 +128,22 @@ module fbc_lane
     end
   end
 
+  // THRESHOLD COPY
+  // The thresholds only change while no tile is busy, so a local copy loaded on every scan edge
+  // holds the register values well before the first compare.
+  logic [6:0] block_threshold;
+  logic [4:0] cluster_threshold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_threshold <= BLOCK_DEFAULT;
+      cluster_threshold <= CLUSTER_DEFAULT;
+    end else begin
+      block_threshold <= cfg_block;
+      cluster_threshold <= cfg_cluster;
+    end
+  end
+
   // STAGE 2: VERTICAL SUMS
   // The 3x3 count is kept only up to 3, which is all the class rules distinguish.
   for (genvar position = 0; position < POSITIONS; position++) begin : g_vertical
@@ -175,8 +191,8 @@ module fbc_lane
     logic cluster;
 
     assign line = row_flag | col_flag[position];
-    assign block = count8_q >= cfg_block;
-    assign cluster = ({2'b0, count5_q} >= {2'b0, cfg_cluster}) | (count3_q == 2'd3);
+    assign block = count8_q >= block_threshold;
+    assign cluster = ({2'b0, count5_q} >= {2'b0, cluster_threshold}) | (count3_q == 2'd3);
     assign fail[position] = center2[position] & col_active[position];
 
     always_comb begin

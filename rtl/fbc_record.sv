@@ -140,6 +140,26 @@ module fbc_record
     node_class[0] = '0;
   end
 
+  // EARLIER FAILS
+  // A fail stays pending after the pick only if an earlier one exists. The left siblings on the
+  // path from its leaf to the root cover every earlier leaf, so the clear needs no index decode.
+  logic [LANES-1:0][POSITIONS-1:0] earlier_fail;
+
+  always_comb begin
+    int node;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = 0; position < POSITIONS; position++) begin
+        earlier_fail[lane][position] = 1'b0;
+        for (int level = 0; level < LEAF_BITS; level++) begin
+          node = (LEAVES + 128 * lane + position) >> level;
+          if (node % 2 == 1) begin
+            earlier_fail[lane][position] = earlier_fail[lane][position] | node_valid[node-1];
+          end
+        end
+      end
+    end
+  end
+
   assign pick_lane = node_index[1][LEAF_BITS-1:7];
   assign pick_position = node_index[1][6:0];
   assign pick_class = node_class[1];
@@ -166,13 +186,7 @@ module fbc_record
           buffer_left[index] <= label_count;
           buffer_tag[index] <= label_tag;
         end else if (index == 0 && picking) begin
-          for (int lane = 0; lane < LANES; lane++) begin
-            for (int position = 0; position < POSITIONS; position++) begin
-              if (pick_lane == LANE_BITS'(lane) && pick_position == 7'(position)) begin
-                buffer_fail[0][lane][position] <= 1'b0;
-              end
-            end
-          end
+          buffer_fail[0] <= buffer_fail[0] & earlier_fail;
           buffer_left[0] <= buffer_left[0] - 10'd1;
         end
       end

@@ -337,28 +337,55 @@ module fbc_scan_ctrl
       end
     end
   end else begin : g_lead4
-    // Both slots of the completed group are added on its slot edge, A before B.
-    logic [2:0]           fails_a;
-    logic [2:0]           fails_b;
+    // Both slots of the completed group join the lead in two steps: the read edge starts them
+    // at lead 4 or 5 and registers their capped counts, and the next advancing edge adds the
+    // counts. No read can be issued on that next edge, so the lead in between is never read.
+    logic                 any_a;
+    logic                 any_b;
+    logic                 late_add;         // the registered counts join the lead on this edge
+    logic [6:0]           late_a;
+    logic [6:0]           late_b;
+    logic [6:0]           late_all;
+    logic [3:0]           late_fails;
 
-    assign fails_a = capped_value(br_fails[0]);
-    assign fails_b = capped_value(br_fails[1]);
+    assign any_a = br_fails[0][0];
+    assign any_b = br_fails[1][0];
     assign correction = excess({1'b0, next_fails[0]}) + excess({1'b0, next_fails[1]});
+    assign late_fails = {1'b0, capped_value(late_a)} + {1'b0, capped_value(late_b)};
 
     // A read of group 0 completes no group. The bank registers then hold the second read of
     // group 63, whose fails were already added on its own slot edge.
     assign add_any = go_read & (rd_group != 6'd0);
 
     always_comb begin
-      if (!add_any || (fails_a == 3'd0 && fails_b == 3'd0)) begin
+      if (late_add) begin
+        lead_following = late_sum(lead_plain, late_fails);
+        small_following = capped_sum(lead_plain, late_all);
+      end else if (!add_any || (!any_a && !any_b)) begin
         lead_following = lead_plain;
         small_following = capped_sum(lead_plain, 7'd0);
-      end else if (fails_a == 3'd0) begin
-        lead_following = late_sum(lead_from5, {1'b0, fails_b});
-        small_following = capped_sum(lead_from5, br_fails[1]);
+      end else if (!any_a) begin
+        lead_following = lead_from5;
+        small_following = capped_sum(lead_from5, 7'd0);
       end else begin
-        lead_following = late_sum(lead_from4, {1'b0, fails_a} + {1'b0, fails_b});
-        small_following = capped_sum(lead_from4, br_fails_all);
+        lead_following = lead_from4;
+        small_following = capped_sum(lead_from4, 7'd0);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        late_add <= 1'b0;
+        late_a <= '0;
+        late_b <= '0;
+        late_all <= '0;
+      end else if (!in_scan) begin
+        late_add <= 1'b0;
+      end else if (advance) begin
+        late_add <= add_any & (any_a | any_b);
+        late_a <= br_fails[0];
+        late_b <= br_fails[1];
+        late_all <= br_fails_all;
       end
     end
 

@@ -64,14 +64,15 @@ module fbc_window
     return node[1];
   endfunction
 
-  function automatic logic [8:0] exact_count(input logic [HALF_BITS-1:0] bits);
-    logic [8:0] node [2*LEAVES];
-    for (int leaf = 0; leaf < LEAVES; leaf++) begin
-      node[LEAVES+leaf] = (leaf < HALF_BITS) ? {8'b0, bits[leaf]} : 9'd0;
+  function automatic logic [6:0] row_count(input logic [WINDOW_COLS-1:0] bits);
+    logic [6:0] node [256];
+    for (int leaf = 0; leaf < 128; leaf++) begin
+      node[128+leaf] = (leaf < WINDOW_COLS) ? {6'b0, bits[leaf]} : 7'd0;
     end
-    for (int index = LEAVES - 1; index >= 1; index--) begin
+    for (int index = 127; index >= 1; index--) begin
       node[index] = node[2*index] + node[2*index+1];
     end
+    node[0] = '0;
     return node[1];
   endfunction
 
@@ -135,17 +136,14 @@ module fbc_window
   // front: those registers hold between reads, so the copy only changes when a read has landed.
   logic [BANKS-1:0][WINDOW_COLS-1:0] next_rows;
   logic [BANKS-1:0][WINDOW_COLS-1:0] cur_rows;
-  logic                              next_last_pass;
 
   always_ff @(posedge clk_scan or negedge rst_n) begin
     if (!rst_n) begin
       next_rows <= '0;
-      next_last_pass <= 1'b0;
     end else begin
       for (int row = 0; row < BANKS; row++) begin
         next_rows[row] <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
       end
-      next_last_pass <= br_last_pass;
     end
   end
 
@@ -162,17 +160,30 @@ module fbc_window
   end
 
   // VIEW
-  // Rows outside the tile read as zero: the rows above group 0 and below group 63.
+  // Rows outside the tile read as zero: the rows above group 0 and below group 63. The lanes read
+  // the next rows from copies of their own, loaded exactly like next_rows, so each copy can be
+  // placed beside the lane that sums it.
   if (LANES == 8) begin : g_view8
     // The last four rows of the previous group are kept only at eight lanes; at four lanes
     // slot A takes them from the current rows.
     logic [3:0][WINDOW_COLS-1:0] prev_rows;
+    logic [2:0][WINDOW_COLS-1:0] last_lane_rows;   // next rows 0-2 for lane 7
 
     always_ff @(posedge clk_scan or negedge rst_n) begin
       if (!rst_n) begin
         prev_rows <= '0;
       end else if (window_shift) begin
         prev_rows <= cur_rows[7:4];
+      end
+    end
+
+    always_ff @(posedge clk_scan or negedge rst_n) begin
+      if (!rst_n) begin
+        last_lane_rows <= '0;
+      end else begin
+        for (int row = 0; row < 3; row++) begin
+          last_lane_rows[row] <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
+        end
       end
     end
 
@@ -184,54 +195,84 @@ module fbc_window
         view[4+row] = cur_rows[row];
       end
       for (int row = 0; row < 3; row++) begin
-        view[12+row] = view_last ? '0 : next_rows[row];
+        view[12+row] = view_last ? '0 : last_lane_rows[row];
       end
     end
   end else begin : g_view4
     // Slot B labels rows 4-7 of the current group, slot A rows 0-3 of the next one.
+    logic [2:0][WINDOW_COLS-1:0] lane_rows;        // next rows 0-2 for lanes 0-2
+    logic [6:0][WINDOW_COLS-1:0] last_lane_rows;   // next rows 0-6 for lane 3
+
+    always_ff @(posedge clk_scan or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_rows <= '0;
+        last_lane_rows <= '0;
+      end else begin
+        for (int row = 0; row < 3; row++) begin
+          lane_rows[row] <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
+        end
+        for (int row = 0; row < 7; row++) begin
+          last_lane_rows[row] <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
+        end
+      end
+    end
+
     always_comb begin
       if (view_half) begin
         for (int row = 0; row < 4; row++) begin
           view[row] = view_first ? '0 : cur_rows[4+row];
         end
-        for (int row = 0; row < 7; row++) begin
-          view[4+row] = next_rows[row];
+        for (int row = 0; row < 3; row++) begin
+          view[4+row] = lane_rows[row];
+        end
+        for (int row = 3; row < 7; row++) begin
+          view[4+row] = last_lane_rows[row];
         end
       end else begin
         for (int row = 0; row < 8; row++) begin
           view[row] = cur_rows[row];
         end
         for (int row = 0; row < 3; row++) begin
-          view[8+row] = view_last ? '0 : next_rows[row];
+          view[8+row] = view_last ? '0 : last_lane_rows[row];
         end
       end
     end
   end
 
   // FAIL COUNTS
-  // Only labeled columns count: 64p-3 to 64p+60, and up to 64p+63 in pass 7.
+  // Only labeled columns count: 64p-3 to 64p+60, and up to 64p+63 in pass 7. The exact count of
+  // each row is taken from the bank output registers and loaded beside the next rows, so the
+  // halves of the next group only add four row counts.
   logic [WINDOW_COLS-1:0]            br_mask;
-  logic [WINDOW_COLS-1:0]            next_mask;
   logic [1:0][HALF_BITS-1:0]         br_bits;
-  logic [1:0][HALF_BITS-1:0]         next_bits;
+  logic [BANKS-1:0][6:0]             row_fails_d;
+  logic [BANKS-1:0][6:0]             next_row_fails;
   logic [1:0][8:0]                   next_fails_d;
 
   assign br_mask = {{3{br_last_pass}}, 64'hFFFF_FFFF_FFFF_FFFF, 4'b0000};
-  assign next_mask = {{3{next_last_pass}}, 64'hFFFF_FFFF_FFFF_FFFF, 4'b0000};
 
   for (genvar half = 0; half < 2; half++) begin : g_count
     for (genvar row = 0; row < 4; row++) begin : g_row
       localparam int BANK_ROW = 4 * half + row;
       assign br_bits[half][WINDOW_COLS*row+:WINDOW_COLS] =
         {bank_rd_data[BANK_ROW], edge_q[EDGE_COLS*BANK_ROW+:EDGE_COLS]} & br_mask;
-      assign next_bits[half][WINDOW_COLS*row+:WINDOW_COLS] = next_rows[BANK_ROW] & next_mask;
+      assign row_fails_d[BANK_ROW] = row_count(br_bits[half][WINDOW_COLS*row+:WINDOW_COLS]);
     end
 
     assign br_fails[half] = capped_count(br_bits[half]);
-    assign next_fails_d[half] = exact_count(next_bits[half]);
+    assign next_fails_d[half] = ({2'b0, next_row_fails[4*half]} + {2'b0, next_row_fails[4*half+1]})
+                              + ({2'b0, next_row_fails[4*half+2]} + {2'b0, next_row_fails[4*half+3]});
   end
 
   assign br_fails_all = capped_add(br_fails[0], br_fails[1]);
+
+  always_ff @(posedge clk_scan or negedge rst_n) begin
+    if (!rst_n) begin
+      next_row_fails <= '0;
+    end else begin
+      next_row_fails <= row_fails_d;
+    end
+  end
 
   always_ff @(posedge clk_scan or negedge rst_n) begin
     if (!rst_n) begin
