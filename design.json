@@ -34,7 +34,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=dense", "+test=conflicts", "+test=edges", "+test=drops",
-                 "+test=backpressure", "+test=regs", "+test=resets", "+test=ack_sweep", "+test=regrst_sweep", "+test=eoc"],
+                 "+test=backpressure", "+test=regs", "+test=resets", "+test=ack_sweep", "+test=regrst_sweep", "+test=eoc",
+                 "+test=masks"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

@@ -136,7 +136,7 @@ Record timing
 
 These limits hold while ``rec_ready`` is high. They are the throughput and latency of the engine, and the testbench measures them.
 
-- Latency. A row group's first record is taken at most 10 cycles after the edge that issues the last bitmap read that its windows need. Without records of earlier groups still waiting it is taken after 8 cycles.
+- Latency. A row group's first record is taken at most 10 cycles after the edge that issues the last bitmap read that its windows need. Without records of earlier groups still waiting it is taken after 8 cycles, or after 7 at ``LANES`` = 4 when all its fails lie in its first four rows, which are labeled one slot earlier.
 - Gap. The records of one row group are taken on consecutive edges.
 - Scan rate. The scan issues one bitmap read a cycle at ``LANES`` = 8 and one every two cycles at ``LANES`` = 4. Each pass reads its 64 words and then its last word a second time, so a tile takes 520 x 8 / ``LANES`` read cycles, plus stalls. A stall holds back a read only while records of earlier row groups would otherwise break the latency limit, and while ``rec_ready`` is low.
 

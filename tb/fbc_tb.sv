@@ -310,6 +310,7 @@ module fbc_tb;
                                                      ADDR_COUNT_CLUSTER, ADDR_COUNT_BLOCK, ADDR_COUNT_LINE,
                                                      ADDR_COUNT_EOT};
   int reg_gap = 0;                      // reg_clk cycles between an acknowledge falling and the next request
+  int reg_hold = 0;                     // reg_clk cycles that reg_req stays high after the acknowledge
   bit reg_busy = 1'b0;
 
   task automatic reg_edge();
@@ -359,6 +360,17 @@ module fbc_tb;
       rdata = reg_rdata;
       if (write && rdata !== 32'b0)
         error($sformatf("reg_rdata 0x%08h for a write", rdata));
+
+      // Bus changed once the acknowledge is up, as the handshake allows
+      if (reg_hold > 0) begin
+        reg_drive(1'b1, 1'($urandom), 16'($urandom), $urandom);
+        repeat (reg_hold) begin
+          reg_edge();
+          if (reg_ack !== 1'b1 || reg_rdata !== rdata)
+            error($sformatf("reg_ack %b, reg_rdata 0x%08h while reg_req is held after the acknowledge of 0x%04h",
+                            reg_ack, reg_rdata, address));
+        end
+      end
       reg_drive(1'b0, 1'($urandom), 16'($urandom), $urandom);
       waited = 0;
       do begin
@@ -1147,6 +1159,17 @@ module fbc_tb;
     end
     reg_gap = 0;
 
+    // Address, data and write enable changed while reg_req stays high after the acknowledge
+    for (int hold = 1; hold < 4; hold++) begin
+      reg_hold = hold;
+      reg_write(ADDR_LINE_ROW, 32'(300 + hold));
+      model.config_write(ADDR_LINE_ROW, 32'(300 + hold));
+      reg_write(ADDR_MAP + 16'(4 * hold), 32'h0100_0000 | 32'(hold));
+      model.config_write(ADDR_MAP + 16'(4 * hold), 32'h0100_0000 | 32'(hold));
+      check_all_registers();
+    end
+    reg_hold = 0;
+
     // Read-only registers and unmapped addresses change nothing
     reg_write(ADDR_ID, 32'h1234_5678);
     reg_write(ADDR_SCAN_CYCLES, 32'hFFFF_FFFF);
@@ -1420,6 +1443,7 @@ module fbc_tb;
       reg_busy = 1'b0;
       while ($realtime <= reset_at || !rst_n)
         reg_edge();
+      check_register(ADDR_ID);
       reg_read(ADDR_CTRL, value);
       if (ack_at > reset_at && value !== 32'h1)
         error($sformatf("CTRL 0x%08h after a write acknowledged after the core reset (%0d ns)", value, delay));
@@ -1427,6 +1451,51 @@ module fbc_tb;
         error($sformatf("CTRL 0x%08h after a write that the core reset undid (%0d ns)", value, delay));
       model.enable = value[0];
     end
+
+    // Core reset from 0 to 50 ns after the acknowledge of a write to CTRL, while the engine
+    // still waits for the request to fall. The write is undone, and the next reads must be
+    // served with their own data.
+    for (int delay = 0; delay <= 50; delay++) begin
+      while (!reg_rst_n || reg_busy || !rst_n)
+        reg_edge();
+      reg_busy = 1'b1;
+      reg_settle();
+      reg_drive(1'b1, 1'b1, ADDR_CTRL, 32'h1);
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 400);
+      if (waited >= 400)
+        error($sformatf("no acknowledge for a write to CTRL (%0d ns)", delay));
+      reg_drive(1'b0, 1'b1, ADDR_CTRL, 32'h1);
+      reset_at = $realtime + delay + 0.25;
+      fork
+        begin
+          #(real'(delay) + 0.25);
+          rst_n = 1'b0;
+          model.reset();
+          expected.delete();
+          pending_ends = 0;
+          #(25.0 + 0.5 * (delay % 7));
+          rst_n = 1'b1;
+        end
+      join_none
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 400);
+      if (waited >= 400)
+        error($sformatf("reg_ack stuck high after a write to CTRL (%0d ns)", delay));
+      reg_busy = 1'b0;
+      while ($realtime <= reset_at || !rst_n)
+        reg_edge();
+      check_register(ADDR_ID);
+      check_register(ADDR_CTRL);
+      check_register(ADDR_LINE_ROW);
+    end
+
     wait_idle();
     check_all_registers();
     enable_engine(1'b1);
@@ -1443,6 +1512,7 @@ module fbc_tb;
     logic [15:0] targets [3] = '{ADDR_LINE_COL, ADDR_MAP + 16'd4, ADDR_TILE};
     logic [31:0] old_values [3] = '{32'h0000_0010, 32'h0000_0001, 32'h0000_0000};
     logic [31:0] new_values [3] = '{32'h0000_5A5A, 32'h0101_2A15, 32'h0001_3C69};
+    logic [15:0] other_targets [3] = '{ADDR_LINE_ROW, ADDR_MAP + 16'd8, ADDR_MASK_THRESH};
     bit acked;
     bit exact;
     enable_engine(1'b1);
@@ -1460,7 +1530,12 @@ module fbc_tb;
         end
         #((offset % 2) ? 13.0 : 3.0);
         reg_rst_n = 1'b0;
-        reg_req = 1'b0;
+
+        // The host drops the request and puts another write on the bus, which no register may take
+        if ((offset / 2) % 2)
+          reg_drive(1'b0, 1'b1, targets[target], 32'h0000_0C3B);
+        else
+          reg_drive(1'b0, 1'b1, other_targets[target], 32'h0000_0B0B);
         #40.0;
         reg_rst_n = 1'b1;
         reg_busy = 1'b0;
@@ -1489,6 +1564,7 @@ module fbc_tb;
   endtask
 
   task automatic test_eoc();
+    logic [31:0] status;
     enable_engine(1'b1);
 
     // The beat right behind the end of capture belongs to the next tile
@@ -1543,6 +1619,110 @@ module fbc_tb;
     send_fails(13, 1'b1);
     wait_records();
     wait_idle();
+
+    // End-of-tile record held at the port well past a scan and a clear, with the next tile
+    // offered behind it. Its fails touch the held tile's, so an early clear or a lost beat
+    // changes a record.
+    ready_mode = READY_LOW;
+    add(150, 150); add(151, 300); add(152, 152);
+    send_fails(14, 1'b1);
+    add(150, 151); add(151, 301); add(151, 151); add(400, 400); add(151, 299); add(153, 153);
+    send_fails(15, 1'b1);
+    wait_beats(14, 2);
+    clocks(2 * SCAN_READS / lanes);
+    repeat (8) begin
+      read_status(status);
+      if (status[3] !== 1'b0)
+        error($sformatf("STATUS 0x%08h: clearing while the end-of-tile record is held", status));
+    end
+    clocks(2000);
+    if (take_count.exists(15) && (take_count[15] > 1 || take_first[15] != take_last[14] + 1))
+      error($sformatf("%0d beats of the next tile taken while the end-of-tile record was held", take_count[15]));
+    ready_mode = READY_HIGH;
+    wait_records();
+    wait_idle();
+
+    // The same with rec_ready dropped only for the last records of a tile
+    scattered_tile(10, 60);
+    send_fails(16, 1'b1);
+    add(20, 20); add(21, 21); add(300, 22); add(301, 300);
+    send_fails(17, 1'b1);
+    wait (pending_ends != 0 && expected.size() <= 3);
+    ready_mode = READY_LOW;
+    clocks(SCAN_READS / lanes + 2000);
+    if (take_count.exists(17) && (take_count[17] > 1 || take_first[17] != take_last[16] + 1))
+      error($sformatf("%0d beats of the next tile taken while the end-of-tile record was held", take_count[17]));
+    ready_mode = READY_HIGH;
+    wait_records();
+    wait_idle();
+    read_latency();
+    check_counters();
+  endtask
+
+  task automatic check_scan_figures(string name, int latency);
+    logic [31:0] value;
+    reg_read(ADDR_SCAN_CYCLES, value);
+    if (value !== 32'(SCAN_READS / lanes))
+      error($sformatf("SCAN_CYCLES %0d for %s, expected %0d", value, name, SCAN_READS / lanes));
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value > 32'(latency))
+      error($sformatf("LATENCY_MAX %0d for %s, at most %0d expected", value, name, latency));
+    reg_write(ADDR_LATENCY_MAX, 0);
+  endtask
+
+  task automatic test_masks();
+    int base;
+    int parity;
+    int offset;
+    enable_engine(1'b1);
+    reg_write(ADDR_LATENCY_MAX, 0);
+
+    // Every row group of every pass holds as many fails as the scan reads in its slot, all in
+    // the first four rows and inside the pass's own columns, so no read may stall and no
+    // first record waits behind another group
+    for (int per_group = 1; per_group <= 8 / lanes; per_group++) begin
+      for (int pass = 0; pass < 8; pass++) begin
+        for (int group = 0; group < 64; group++) begin
+          for (int k = 0; k < per_group; k++)
+            add(8 * group + 2 * k + pass % 2, 64 * pass + 4 + (7 * group + 23 * k) % 50);
+        end
+      end
+      run_tile(per_group);
+      check_scan_figures($sformatf("a tile of %0d fails in every row group", per_group), 8);
+    end
+
+    // One fail in every row and every column, a line by its row flag and then by its column flag
+    config_write(ADDR_LINE_ROW, 1);
+    config_write(ADDR_LINE_COL, 16'hFFFF);
+    for (int row = 0; row < SIZE; row++)
+      add(row, (37 * row + 11) % SIZE);
+    run_tile(3);
+    config_write(ADDR_LINE_ROW, 16'hFFFF);
+    config_write(ADDR_LINE_COL, 1);
+    for (int row = 0; row < SIZE; row++)
+      add(row, (101 * row + 200) % SIZE);
+    run_tile(4);
+    check_counters();
+
+    // Column pairs {4k, 4k+1} on every other row, in four bands of two row parities and two
+    // column offsets. Inside a band n3 = 2, n5 = 6 and n8 = 16, one below the cluster and
+    // block thresholds, at every lane and position of the band's middle row group.
+    config_write(ADDR_LINE_COL, 16'hFFFF);
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd7, 1'b0, 7'd17});
+    for (int band = 0; band < 4; band++) begin
+      base = 8 * (10 + 8 * band);
+      parity = band % 2;
+      offset = 2 * (band / 2);
+      for (int row = base - 4; row <= base + 10; row++) begin
+        if (row % 2 != parity)
+          continue;
+        for (int column = offset; column < SIZE; column += 4) begin
+          add(row, column);
+          add(row, column + 1);
+        end
+      end
+    end
+    run_tile(5);
     read_latency();
     check_counters();
   endtask
@@ -1565,6 +1745,7 @@ module fbc_tb;
       "ack_sweep":    test_ack();
       "regrst_sweep": test_regreset();
       "eoc":          test_eoc();
+      "masks":        test_masks();
       default:        error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
