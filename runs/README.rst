@@ -56,3 +56,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - 4.06 mm2, 64.4%
      - place-1
+   * - place-2
+     - 501c2f0
+     - placement, scan stitched
+     - +0.313
+     - 0
+     - \-
+     - \-
+     - \-
+     - 4.10 mm2, 64.4%
+     - place-2

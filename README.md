@@ -4,25 +4,25 @@ LANNER-FBC is the fail-bitmap descrambler and defect-signature classifier of a m
 
 ![Placed LANNER-FBC](doc/place.png)
 
-The picture shows the placed database of run `place-1`: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the cells between them.
+The picture shows the placed database of run `place-2`: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the cells between them.
 
 ## Status
 
-Figures are from commit 9e04247 and the runs named in the table (records in [runs/](runs/README.rst)).
+Figures are from commit 501c2f0 (RTL and flow; later commits change the testbench and documents only) and the runs named in the table (records in [runs/](runs/README.rst)).
 
 The design is at the trial-netlist milestone: specification, model, RTL at full size, testbench, constraints and the flow through placement. It is not signed off. Clock tree, routing, GDS and the whole sign-off run come next.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | placed setup WNS -0.948 ns, TNS -126.7 ns (ideal clocks); the milestone asks for -0.39 ns or better | `place-1` |
+| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | placed setup WNS +0.313 ns, TNS 0 (ideal clocks, placement parasitics); routed and extracted timing not closed yet | `place-2` |
 | capture rate | at least 1.95 fails a cycle (conflict-free burst) | 2.000 | bench `workload` |
 | scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 | bench `workload` |
 | lanes | 4 to 8 | 4 | bench `workload` |
 | record latency | at most 10 cycles | 10 | bench, worst over all runs |
 | record gap | at most 1 | 1 | bench, worst over all runs |
-| macro area | at least 1,623,000 um2 | 1,623,435 um2 | `place-1` |
-| outline | 1.4:1 at 62% starting utilization | core 2,968.80 x 2,120.58 um (1.400:1), 61.9% at the floorplan, 64.4% after placement | `place-1` |
-| cells | about 105,000 planned (128,000 at 4 lanes after the first synthesis); 210,000 in the limits | 126,209 after synthesis | `place-1` |
+| macro area | at least 1,623,000 um2 | 1,623,435 um2 | `place-2` |
+| outline | 1.4:1 at 62% starting utilization | core 2,984.64 x 2,131.92 um (1.400:1), 62.0% at the floorplan, 64.4% after placement | `place-2` |
+| cells | about 105,000 planned (128,000 at 4 lanes after the first synthesis); 210,000 in the limits | 126,235 after synthesis | `place-2` |
 | clock insertion, skew | at most 3.0 ns, 0.6 ns | not built yet | |
 | static IR drop | at most 3% per rail | not run yet | |
 | layer RC, slack correlation | within 5%, within 0.3 ns | not run yet | |
@@ -31,7 +31,7 @@ Closed at this milestone: the testbench passes all eleven runs against the model
 
 Open, each in `signoff/pending` or below:
 
-- Placed setup WNS is -0.948 ns against the milestone's -0.39 ns. The worst path is the record stall rule, from the bank output registers through the capped fail count to the sequencer's lead counter (run `place-1`).
+- Four slew violations remain after placement on buffers that the repair added (run `place-2`); the sign-off's electrical checks have not been run on this layout.
 - Mutants: 25 of 30 caught in the draw over all modules, one short of the bar; the control draw passes.
 - The clock tree is the stock one: a trial through routing (run `trial-1`) gave 5.4 to 5.7 ns of insertion delay against 3.0 ns, and -2.16 ns of extracted setup slack. The planned Metal5 trunk and early SRAM clocks are not built yet.
 - Not run yet: the whole sign-off, IR drop, DRC and LVS, gate-level simulation, coverage, the layer RC and slack correlation tables. The scan shift simulation (`make -C tests/scan_shift run`) passed on an earlier 8-lane netlist, not on this one.
