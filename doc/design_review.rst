@@ -3,7 +3,7 @@ LANNER-FBC design review
 
 The plan was reviewed before design work, against the requirements and the plan alone, by working concrete cases through it. R1 to R11 are its findings with the fix now in the LANNER-FBC specification, or the reason for none. R12 to R14 were found while the specification was written and have not been through a review.
 
-No test or check named here has run yet, so each is marked planned until its run is recorded in the run records. Tests are runs of the testbench, selected by ``+test=NAME``.
+Tests are runs of the testbench, selected by ``+test=NAME``. The status gives the last result: the bench rows passed in the sign-off's bench check on commit b505864, and rows marked planned have not run yet.
 
 Findings of the review
 ----------------------
@@ -23,61 +23,61 @@ Findings of the review
      - serious
      - Two labeled buffers (three or four slots as built, see R13), the record formatted straight into the output register (taken at t+8), and a stall that holds back the read completing a group's window while the records ahead would break the limit. Only ``rec_ready`` low holds the pipeline.
      - ``+test=workload``, ``FIGURE record_latency`` at most 10 over every group. ``+test=dense`` with a cluster, a block and a full line word just before a single.
-     - planned
+     - passed
    * - R2
      - 64 positions a pass reach 509 columns, so a single at row 0, column 511 gives no record.
      - serious
      - 67 positions a lane, the last three used in pass 7 only. Buffers and find-first-and-clear are ``LANES`` x 67.
      - ``+test=edges`` with singles in columns 508 to 511 of rows 0, 255 and 511 and a line on column 511
-     - planned
+     - passed
    * - R3
      - ``rec_ready`` of 1, 1, 0, 1, 1 on five edges with a registered ready. The output stage acts on the ready of the edge before, so one record is skipped, the next is taken twice, and the class counters disagree.
      - serious
      - ``rec_ready`` is not registered. It drives the output register's load enable and the FIFO pop directly, with 3.30 ns left.
      - ``+test=backpressure`` with random and single-cycle drops, every record once and in order, counters read back. Sign-off ``timing`` for the path.
-     - planned
+     - passed (bench); timing planned
    * - R4
      - ``fail_ready`` is still high in the cycle after the end-of-capture beat. The beat taken there is ORed into the closing tile, labeled with it and then cleared.
      - serious
      - That beat waits in the skid queue and is captured into the next tile after the clear.
      - ``+test=eoc`` with a valid beat of the next tile right after the end-of-capture beat, whose fail appears once, in the second tile
-     - planned
+     - passed
    * - R5
      - A threshold write is performed and acknowledged in ``clk``, and ``rst_n`` asserts 25 ns later. The acknowledge already in the ``reg_clk`` synchronizer reaches the port during the reset, for a write that the reset has undone.
      - serious
      - ``rst_n`` also clears the acknowledge synchronizer and ``reg_ack`` asynchronously, released through a reset synchronizer in ``reg_clk``. The held request is served after the release.
      - ``+test=ack_sweep``, ``rst_n`` from 0 to 100 ns after ``reg_req`` in 1 ns steps, and ``+test=resets``
-     - planned
+     - passed
    * - R6
      - The 1P banks have vertical Metal4 supply pins at 11.24 um pitch. Turned, these run horizontally along the horizontal Metal5 straps, which then join them only by chance.
      - serious
      - At least three TopMetal1 straps cross each turned bank and reach its Metal4 pins with stacked vias. Metal5 straps serve the cells and the unturned 2P macros.
      - sign-off ``grid``, and ``ir`` with the scan workload's activity, and the floorplan check
-     - planned
+     - floorplan check passed; grid and ir planned
    * - R7
      - With one buffer a group of k fails costs k read cycles, so 200 singles and 150 pairs in separate groups take 662 read cycles instead of 512.
      - serious
      - Second labeled buffer, groups without fails take no buffer cycle, and reads stall only while records are really backed up (R1).
      - ``+test=workload``, ``FIGURE tile_scan_cycles`` on the throughput tile with pairs, goal ``scan_lane_cycles`` at most 4,300
-     - planned
+     - passed
    * - R8
      - Beats of (row 0, column 100) with (row 2, column 100) hit banks 0 and 2 but one even-row table, so lane 1 waits every beat and the rate is 1 fail a cycle. Random fails give about 1.14.
      - serious
      - No change to the memories, which the requirements fix. A 2P table does one read-modify-write a cycle, so no queue lifts such a stream. The specification counts the tables as banks and states the rates. Sequential addresses run at 2 a cycle.
      - ``+test=workload``, ``FIGURE capture_rate`` at least 1.95 on a conflict-free burst of 1,000 fails. ``+test=conflicts`` for the one-cycle wait on same-bank and same-table beats, with no fail lost or doubled.
-     - planned
+     - passed
    * - R9
      - ``reg_rst_n`` clears the front end's address, data and write enable while the core samples them, so a write can land at a half-cleared address.
      - minor
      - These registers have no reset. Only the request and acknowledge registers have.
      - ``+test=regrst_sweep``, ``reg_rst_n`` at each cycle offset of a write, no register but the addressed one changes, and ``+test=resets``
-     - planned
+     - passed
    * - R10
      - In functional mode the stitched ``scan_out`` carries the last flop of its chain, while the RTL drives 0, so equivalence fails.
      - minor
      - No change. The scan ports are listed as inserted ports in the sign-off configuration, and the scan outputs are removed from both sides of the equivalence job.
      - sign-off ``rtl`` and ``equiv`` on the routed netlist
-     - planned
+     - synthesized netlist proved; routed netlist planned
    * - R11
      - The claim was that the record output has 7.843 - 4.3 - 0.24 = 3.30 ns from the clock pin, less 3.0 ns of insertion delay.
      - rejected
@@ -103,16 +103,16 @@ Found after the review
      - serious
      - Each pass reads word {63, p} a second time in a 65th slot, labels group 63 in that slot and counts its latency from that read. The stall rule holds the read back until group 62's records allow. The window keeps group 63's rows from the first read, which returned the same word, since nothing writes the banks during a scan. A tile then takes 520 read cycles at 8 lanes, and the product with the lanes is 4,160, within the goal of 4,300. The change to the architecture has not been through the same review.
      - ``+test=dense`` with three fails in rows 496 to 503 and one in rows 504 to 511 of one pass
-     - planned
+     - passed
    * - R13
      - Groups g-2, g-1 and g hold 3, 1 and 1 fails and are read back to back. The latency rule alone stalls nothing, but both buffers are still held when g reaches them, so g waits inside the pipeline with ``rec_ready`` high.
      - serious
      - Three labeled slots at 8 lanes and four at 4 lanes in place of two, so that every group the latency rule lets through finds a slot (LANNER-FBC specification, "Stall rule").
      - ``+test=dense`` with that sequence
-     - planned
+     - passed
    * - R14
      - TopMetal1 straps at an even pitch over a turned bank, for example 40, 100 and 160 um from its pin edge, miss the 64 of its 68 VDD pins that end 38.8 um from that edge. The macro joins its VDD pins inside, so the grid check would still pass while the periphery is fed through four pins.
      - minor
      - Straps are placed by band from the macro's pin shapes, with a VDD strap within 38.8 um of the pin edge of every bank and in the 47.0 um band of every 2P macro (LANNER-FBC specification, "Power grid").
      - sign-off ``ir`` and the floorplan check
-     - planned
+     - floorplan check passed; ir planned
