@@ -3,7 +3,7 @@ LANNER-FBC design review
 
 The plan was reviewed before design work, against the requirements and the plan alone, by working concrete cases through it. R1 to R11 are its findings with the fix now in the LANNER-FBC specification, or the reason for none. R12 to R14 were found while the specification was written and have not been through a review.
 
-Tests are runs of the testbench, selected by ``+test=NAME``. The status gives the last result: the bench rows passed in the sign-off's bench check on commit b505864, and rows marked planned have not run yet.
+Tests are runs of the testbench, selected by ``+test=NAME``. The status gives the last result: the bench rows passed in the sign-off's bench check in a CI run on commit 60ecda7, and rows marked planned have not run yet.
 
 Findings of the review
 ----------------------
