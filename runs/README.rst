@@ -66,3 +66,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - 4.10 mm2, 64.4%
      - place-2
+   * - scan-1
+     - 501c2f0
+     - scan shift simulation of the placed netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - PASS, 17 chains, 20,436 flops

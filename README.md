@@ -27,14 +27,14 @@ The design is at the trial-netlist milestone: specification, model, RTL at full 
 | static IR drop | at most 3% per rail | not run yet | |
 | layer RC, slack correlation | within 5%, within 0.3 ns | not run yet | |
 
-Closed at this milestone: the testbench passes all eleven runs against the model (`signoff run --only lock,design,bench`), the constraints pass the sign-off's early checks on the placed design in both modes, the synthesized netlist is proved equal to the RTL, and the placed design meets the floorplan and scan targets of the project's own check (`make check-floorplan`, seen to fail on the broken case in `tests/cases/`).
+Closed at this milestone: the testbench passes all eleven runs against the model (`signoff run --only lock,design,bench`), the constraints pass the sign-off's early checks on the placed design in both modes, the synthesized netlist is proved equal to the RTL, the placed design meets the floorplan and scan targets of the project's own check (`make check-floorplan`, seen to fail on the broken case in `tests/cases/`), and a pattern shifts through all 17 chains of the placed netlist (`make -C tests/scan_shift run`, run `scan-1`: 16 chains of 1,272 or 1,273 flops in `clk`, one of 76 in `reg_clk`).
 
 Open, each in `signoff/pending` or below:
 
 - Four slew violations remain after placement on buffers that the repair added (run `place-2`); the sign-off's electrical checks have not been run on this layout.
 - Mutants: 25 of 30 caught in the draw over all modules, one short of the bar; the control draw passes.
 - The clock tree is the stock one: a trial through routing (run `trial-1`) gave 5.4 to 5.7 ns of insertion delay against 3.0 ns, and -2.16 ns of extracted setup slack. The planned Metal5 trunk and early SRAM clocks are not built yet.
-- Not run yet: the whole sign-off, IR drop, DRC and LVS, gate-level simulation, coverage, the layer RC and slack correlation tables. The scan shift simulation (`make -C tests/scan_shift run`) passed on an earlier 8-lane netlist, not on this one.
+- Not run yet: the whole sign-off, IR drop, DRC and LVS, gate-level simulation, coverage, the layer RC and slack correlation tables.
 - The engine's `LATENCY_MAX` counter gives the record latency figure, since bitmap reads are not visible at the ports, and it reaches the limit of 10 exactly.
 
 ## Using it
