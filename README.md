@@ -27,7 +27,7 @@ The design is at the trial-netlist milestone: specification, model, RTL at full 
 | static IR drop | at most 3% per rail | not run yet | |
 | layer RC, slack correlation | within 5%, within 0.3 ns | not run yet | |
 
-Closed at this milestone: the testbench passes all eleven runs against the model (`signoff run --only lock,design,bench`), the constraints pass the sign-off's early checks on the placed design in both modes, the synthesized netlist is proved equal to the RTL, the placed design meets the floorplan and scan targets of the project's own check (`make check-floorplan`, seen to fail on the broken case in `tests/cases/`), and a pattern shifts through all 17 chains of the placed netlist (`make -C tests/scan_shift run`, run `scan-1`: 16 chains of 1,272 or 1,273 flops in `clk`, one of 76 in `reg_clk`).
+Closed at this milestone: the testbench passes all twelve runs against the model (`signoff run --only lock,design,bench`), the constraints pass the sign-off's early checks on the placed design in both modes, the synthesized netlist is proved equal to the RTL, the placed design meets the floorplan and scan targets of the project's own check (`make check-floorplan`, seen to fail on the broken case in `tests/cases/`), and a pattern shifts through all 17 chains of the placed netlist (`make -C tests/scan_shift run`, run `scan-1`: 16 chains of 1,272 or 1,273 flops in `clk`, one of 76 in `reg_clk`).
 
 Open, each in `signoff/pending` or below:
 
