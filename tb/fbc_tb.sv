@@ -1725,6 +1725,63 @@ module fbc_tb;
     run_tile(5);
     read_latency();
     check_counters();
+
+    // Probes with n3 = 1 and n5 from the cluster threshold to three above it, in every column
+    // of pass 7 on rows 8g+1 and 8g+5. Each threshold has bit 2 clear, so a threshold raised
+    // by 4 turns the probes into singles.
+    config_write(ADDR_LINE_ROW, 16'hFFFF);
+    config_write(ADDR_LINE_COL, 16'hFFFF);
+
+    // Full rows two above and two below, n5 = 11 (9 in column 510, 7 in column 511)
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd8, 1'b0, 7'd64});
+    for (int phase = 0; phase < 3; phase++) begin
+      base = 8 * (30 + 2 * phase);
+      for (int column = 443; column < SIZE; column++) begin
+        add(base - 1, column);
+        add(base + 3, column);
+        add(base + 7, column);
+      end
+      for (int column = 445 + phase; column < SIZE; column += 3) begin
+        add(base + 1, column);
+        add(base + 5, column);
+      end
+    end
+    run_tile(6);
+
+    // Full rows two above and two below, and columns c-2 and c+2 on the three rows between, n5 = 17
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd17, 1'b0, 7'd64});
+    for (int phase = 0; phase < 4; phase++) begin
+      base = 8 * (30 + 2 * phase);
+      for (int column = 443; column < SIZE; column++) begin
+        add(base - 1, column);
+        add(base + 3, column);
+        add(base + 7, column);
+      end
+      for (int row = base; row <= base + 6; row++) begin
+        if (row == base + 3)
+          continue;
+        for (int column = 443 + phase; column < SIZE; column += 4)
+          add(row, column);
+      end
+      for (int column = 445 + phase; column < SIZE; column += 4) begin
+        add(base + 1, column);
+        add(base + 5, column);
+      end
+    end
+    run_tile(7);
+
+    // Single fails on every odd row of a group, n5 = 3
+    config_write(ADDR_MASK_THRESH, {19'b0, 5'd3, 1'b0, 7'd64});
+    for (int phase = 0; phase < 3; phase++) begin
+      base = 8 * (30 + 2 * phase);
+      for (int row = base - 1; row <= base + 7; row += 2) begin
+        for (int column = 445 + phase; column < SIZE; column += 3)
+          add(row, column);
+      end
+    end
+    run_tile(8);
+    read_latency();
+    check_counters();
   endtask
 
   // RUN SELECTION

@@ -32,7 +32,7 @@ Closed at this milestone: the testbench passes all twelve runs against the model
 Open, each in `signoff/pending` or below:
 
 - Four slew violations remain after placement on buffers that the repair added (run `place-2`); the sign-off's electrical checks have not been run on this layout.
-- Mutants: 25 of 30 caught in the draw over all modules, one short of the bar; the control draw passes.
+- Mutants pass their bars (26 of 30 over all modules, 18 of 20 in control logic), but six survivors have no test that reaches them: the core reset synchronizer's first stage, two terms of the sequencer's capped fail count and one bit of its lead counter (all three show only in stall timing, which the specification does not fix cycle by cycle), the register file's acknowledge across a core reset, and one condition of the clear's start.
 - The clock tree is the stock one: a trial through routing (run `trial-1`) gave 5.4 to 5.7 ns of insertion delay against 3.0 ns, and -2.16 ns of extracted setup slack. The planned Metal5 trunk and early SRAM clocks are not built yet.
 - Not run yet: the whole sign-off, IR drop, DRC and LVS, gate-level simulation, coverage, the layer RC and slack correlation tables.
 - The engine's `LATENCY_MAX` counter gives the record latency figure, since bitmap reads are not visible at the ports, and it reaches the limit of 10 exactly.
