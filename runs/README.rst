@@ -76,3 +76,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - \-
      - PASS, 17 chains, 20,436 flops
+   * - mutants-1, mutants-2
+     - before 501c2f0; 71b8490
+     - mutant check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1
