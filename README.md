@@ -8,7 +8,7 @@ The picture shows the placed database of run `place-2`: the eight bitmap banks t
 
 ## Status
 
-Figures are from commit 501c2f0 (RTL and flow; later commits change the testbench and documents only) and the runs named in the table (records in [runs/](runs/README.rst)).
+Layout figures are from commit 501c2f0 (RTL and flow; later commits change the testbench and documents only), bench figures from the CI run of `make ci` on commit 96cc901 (28 minutes on a clean clone with an empty HOME), and each row names its run (records in [runs/](runs/README.rst)).
 
 The design is at the trial-netlist milestone: specification, model, RTL at full size, testbench, constraints and the flow through placement. It is not signed off. Clock tree, routing, GDS and the whole sign-off run come next.
 
@@ -29,7 +29,7 @@ The design is at the trial-netlist milestone: specification, model, RTL at full 
 
 Closed at this milestone: the testbench passes all twelve runs against the model (`signoff run --only lock,design,bench`), the constraints pass the sign-off's early checks on the placed design in both modes, the synthesized netlist is proved equal to the RTL, the placed design meets the floorplan and scan targets of the project's own check (`make check-floorplan`, seen to fail on the broken case in `tests/cases/`), and a pattern shifts through all 17 chains of the placed netlist (`make -C tests/scan_shift run`, run `scan-1`: 16 chains of 1,272 or 1,273 flops in `clk`, one of 76 in `reg_clk`).
 
-Open, each in `signoff/pending` or below:
+Open (`signoff/pending` is empty at this milestone, since nothing that CI runs fails):
 
 - Four slew violations remain after placement on buffers that the repair added (run `place-2`); the sign-off's electrical checks have not been run on this layout.
 - Mutants pass their bars (26 of 30 over all modules, 18 of 20 in control logic), but six survivors have no test that reaches them: the core reset synchronizer's first stage, two terms of the sequencer's capped fail count and one bit of its lead counter (all three show only in stall timing, which the specification does not fix cycle by cycle), the register file's acknowledge across a core reset, and one condition of the clear's start.
