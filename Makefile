@@ -131,3 +131,6 @@ FORCE:
 
 # Sign-off targets, kept beside the Makefile by their owners.
 -include signoff.mk
+
+# The project's own checks of the layout and netlists, one file each.
+-include $(sort $(wildcard checks/*.mk))
