@@ -16,7 +16,7 @@ KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/li
     $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef $(KIT)/sg13g2_sram/lib/$(macro)_*.lib) \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.*.magic.rules)
 
-.PHONY: all setup synth floorplan place cts route finish eco equiv check-tools check-floorplan check-floorplan-bad picture readme-picture ci clean FORCE
+.PHONY: all setup synth floorplan place cts route finish gds eco equiv check-tools check-floorplan check-floorplan-bad picture readme-picture ci clean FORCE
 all: place
 
 # STAGE CHECKSUMS
@@ -66,7 +66,7 @@ $(PLACE): $(BUILD)/place/inputs.sha
 CTS := $(BUILD)/cts/cts.odb
 cts: $(CTS)
 $(BUILD)/cts/inputs.sha: $(PLACE) FORCE
-	$(call checksum,$@,$(PLACE) $(SDC) $(TECH) $(FLOW_COMMON) flow/cts.tcl,)
+	$(call checksum,$@,$(PLACE) $(SDC) $(TECH) $(FLOW_COMMON) flow/cts.tcl flow/clock.tcl,)
 $(CTS): $(BUILD)/cts/inputs.sha
 	$(STAGE_ENV) FBC_IN=$(PLACE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/cts.log flow/cts.tcl
 
@@ -85,6 +85,19 @@ $(BUILD)/finish/inputs.sha: $(ROUTE) FORCE
 	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/finish.tcl,)
 $(FINAL): $(BUILD)/finish/inputs.sha
 	$(STAGE_ENV) FBC_IN=$(ROUTE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/finish.log flow/finish.tcl
+
+# GDS MERGE (KLayout)
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+GDS := $(BUILD)/finish/final.gds
+gds: $(GDS)
+$(GDS): $(FINAL) flow/gds.py
+	python3 flow/gds.py --def $(BUILD)/finish/final.def --top $(TOP) --out $@ \
+	    --lyt $(KLAYOUT_TECH)/sg13g2.lyt --map $(KLAYOUT_TECH)/sg13g2.map \
+	    --lef $(BUILD)/tech/lef/sg13g2_tech.lef --lef $(BUILD)/tech/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(MACROS),--lef $(BUILD)/tech/lef/$(macro).lef --gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
+	    --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@if grep -q Warning $(@D)/gds.log; then grep Warning $(@D)/gds.log | sort | uniq -c | head; exit 1; fi
+	@tail -1 $(@D)/gds.log
 
 # TIMING ECO
 # A repair round on the finished layout against its extracted parasitics,

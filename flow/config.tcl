@@ -30,6 +30,13 @@ set fbc(chain_balance)   0.01      ;# longest over shortest chain in clk, less o
 
 # CLOCK TREE
 set fbc(cts_cluster)     8         ;# the Liberty fanout limit of 8 binds the leaves
-set fbc(cts_buf_distance) 200      ;# um between buffers of the upper levels
 set fbc(max_skew)        0.35      ;# ns, over the registers
+set fbc(clock_cell)      sg13g2_inv_16 ;# root, trunk and H-tree
+set fbc(balance_cell)    sg13g2_buf_16 ;# in place of the scan clock gate on the free side, and at leaves
+set fbc(macro_clock_cell) sg13g2_buf_4 ;# delay chain to the SRAM clock pins
+set fbc(macro_clock_stages) 2      ;# cells in that chain
+set fbc(clock_upper_layers) Metal5-TopMetal1 ;# trunk and H-tree
+set fbc(trunk_step)      900.0     ;# um between trunk repeaters
+set fbc(gated_levels)    3         ;# H-tree levels behind the scan clock gate
+set fbc(free_levels)     3         ;# H-tree levels of the other sinks
 set fbc(hold_margin)     0.1       ;# ns, for the SRAM inputs above all

@@ -1,13 +1,36 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock.tcl
 set out $::env(FBC_OUT)
 file mkdir $out
 load_stage $::env(FBC_IN)
+set block [ord::get_db_block]
 
-# TREES
-# The upper levels get the tool's double-spacing rule; the root buffer sits
-# at the clock pin in the north-west corner and the tree balances from there.
-clock_tree_synthesis -sink_clustering_size $fbc(cts_cluster) -distance_between_buffers $fbc(cts_buf_distance) \
-    -max_skew $fbc(max_skew) -apply_ndr root_only
+# UPPER LEVELS OF CLK
+set tree_nets [clock_build_upper]
+detailed_placement
+foreach cell $::clock_hand_cells { set_dont_touch [$cell getName] }
+
+# The trunk and the H-tree run at double width and spacing on the two upper
+# layers, which have the room; the tree builder takes over at the leaves.
+create_ndr -name clock_double -width *2 -spacing *2
+foreach net $::clock_hand_nets {
+    if {[lsearch -exact $tree_nets $net] >= 0} continue
+    set_dont_touch [$net getName]
+    assign_ndr -ndr clock_double -net [$net getName]
+    set_net_routing -layers $fbc(clock_upper_layers) [get_nets [$net getName]]
+}
+
+# LOWER LEVELS
+# Trees below the H-tree's register leaves, behind every other clock gate,
+# and for reg_clk.
+foreach inst [$block getInsts] {
+    if {![string match *gcp* [[$inst getMaster] getName]] || [$inst getName] eq "u_scan_clock_gate.u_cell"} continue
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+}
+lappend tree_nets [$block findNet reg_clk]
+set names {}
+foreach net $tree_nets { lappend names [$net getName] }
+clock_tree_synthesis -clk_nets $names -sink_clustering_size $fbc(cts_cluster) -max_skew $fbc(max_skew) -apply_ndr none
 detailed_placement
 
 # PORT BUDGETS BEHIND THE TREE
@@ -19,7 +42,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $fbc(setup_margin)
 repair_timing -hold -hold_margin $fbc(hold_margin)
 detailed_placement
 check_placement -verbose
@@ -31,6 +54,7 @@ puts $report "placement parasitics, propagated clocks"
 puts $report "setup wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
 puts $report "hold wns [format %.3f [sta::worst_slack -min]] ns, tns [format %.3f [sta::total_negative_slack -min]] ns"
 close $report
+clock_report $out/clock_arrival.rpt
 report_clock_skew > $out/clock_skew.rpt
 set ends [find_timing_paths -corner slow -path_delay max -group_path_count 20 -sort_by_slack]
 with_output_to_variable paths { sta::report_path_ends [lrange $ends 0 19] }

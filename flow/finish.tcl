@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock.tcl
 set out $::env(FBC_OUT)
 file mkdir $out
 load_stage $::env(FBC_IN)
@@ -34,6 +35,7 @@ puts $report "setup wns [format %.3f [sta::worst_slack -corner slow -max]] ns, t
 puts $report "hold wns [format %.3f [sta::worst_slack -corner fast -min]] ns, tns [format %.3f [sta::total_negative_slack -corner fast -min]] ns (fast)"
 close $report
 report_clock_skew > $out/clock_skew.rpt
+clock_report $out/clock_arrival.rpt
 set ends [find_timing_paths -corner slow -path_delay max -group_path_count 200 -sort_by_slack]
 with_output_to_variable paths { sta::report_path_ends [lrange $ends 0 19] }
 set report [open $out/worst_paths.rpt w]

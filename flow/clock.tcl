@@ -1,0 +1,212 @@
+# Upper levels of the clk tree, built by hand: a root buffer at the pin, a
+# trunk of repeaters to the middle of the sinks, and one H-tree for the
+# registers behind the scan clock gate and one for all other sinks. The tree
+# builder then makes the local trees below the H-tree leaves.
+
+proc clock_master {name} {
+    return [[ord::get_db] findMaster $name]
+}
+
+proc clock_box_center {box} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# Places a new buffer or inverter centred on {x y} (DBU), input on net from, output on a
+# new net; returns the output net.
+proc clock_buffer {name master from x y} {
+    set block [ord::get_db_block]
+    set cell [clock_master $master]
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setLocation [expr {round($x - [$cell getWidth] / 2)}] [expr {round($y - [$cell getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach pin [$inst getITerms] {
+        if {[$pin getSigType] ne "SIGNAL"} continue
+        if {[$pin isInputSignal]} { $pin connect $from } else { $pin connect $net }
+    }
+    lappend ::clock_hand_cells $inst
+    lappend ::clock_hand_nets $net
+    return $net
+}
+
+proc clock_pin_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_bounds {pins} {
+    set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+    foreach pin $pins {
+        lassign [clock_pin_point $pin] x y
+        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Kind of a clock sink: a macro, a clock gate or a register.
+proc clock_sink_kind {pin} {
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock]} { return macro }
+    if {[string match *gcp* [$master getName]]} { return gate }
+    return register
+}
+
+# H-tree over box. Each node is an inverter at its box's centre that drives
+# a grid of child boxes: two by two, or four by two along a side that is
+# over twice the other. A leaf node is a buffer where the edge is already
+# true, so that every leaf gives the true edge. Registers at a leaf go on a
+# net of their own for the tree builder. Clock gates hang on a second net
+# with no tree, because the trees behind them make up for the levels that
+# they skip. Macros hang on a third, behind a short chain that puts them
+# ahead of the registers. Returns the nets for the tree builder.
+proc clock_htree {name from box levels pins {inverted 0}} {
+    global fbc
+    lassign [clock_box_center $box] x y
+    if {$levels == 0} {
+        set kinds [dict create]
+        foreach pin $pins { dict lappend kinds [clock_sink_kind $pin] $pin }
+        set leaves {}
+        dict for {kind part} $kinds {
+            set cell [expr {$inverted ? $fbc(clock_cell) : $fbc(balance_cell)}]
+            set net [clock_buffer ${name}_$kind $cell $from $x $y]
+            if {$kind eq "macro"} {
+                for {set i 1} {$i <= $fbc(macro_clock_stages)} {incr i} {
+                    set net [clock_buffer ${name}_${kind}_$i $fbc(macro_clock_cell) $net $x $y]
+                }
+            }
+            foreach pin $part {
+                $pin disconnect
+                $pin connect $net
+            }
+            if {$kind eq "register"} { lappend leaves $net }
+        }
+        return $leaves
+    }
+    set net [clock_buffer $name $fbc(clock_cell) $from $x $y]
+    lassign $box x0 y0 x1 y1
+    set nx 2
+    set ny 2
+    if {$x1 - $x0 > 2 * ($y1 - $y0)} { set nx 4 }
+    if {$y1 - $y0 > 2 * ($x1 - $x0)} { set ny 4 }
+    set parts [dict create]
+    foreach pin $pins {
+        lassign [clock_pin_point $pin] px py
+        set i [expr {min($nx - 1, max(0, int(($px - $x0) * $nx / max(1, $x1 - $x0))))}]
+        set j [expr {min($ny - 1, max(0, int(($py - $y0) * $ny / max(1, $y1 - $y0))))}]
+        dict lappend parts "$i $j" $pin
+    }
+    set leaves {}
+    dict for {key part} $parts {
+        lassign $key i j
+        set child [list [expr {$x0 + ($x1 - $x0) * $i / $nx}] [expr {$y0 + ($y1 - $y0) * $j / $ny}] \
+            [expr {$x0 + ($x1 - $x0) * ($i + 1) / $nx}] [expr {$y0 + ($y1 - $y0) * ($j + 1) / $ny}]]
+        lappend leaves {*}[clock_htree ${name}_$i$j $net $child [expr {$levels - 1}] $part [expr {!$inverted}]]
+    }
+    return $leaves
+}
+
+# Builds the upper levels of clk and returns the nets that the tree builder
+# is to continue from.
+proc clock_build_upper {} {
+    global fbc
+    set block [ord::get_db_block]
+    set ::clock_hand_cells {}
+    set ::clock_hand_nets {}
+    set clk [$block findNet clk]
+    set gate [$block findInst u_scan_clock_gate.u_cell]
+
+    # SINKS
+    # The scan-gated registers go on their own H-tree behind the gate; every
+    # other clock pin of clk (registers, macros and the other clock gates)
+    # on the free H-tree.
+    set free {}
+    foreach pin [$clk getITerms] {
+        if {[$pin getInst] ne $gate} { lappend free $pin }
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+    set free_box [clock_bounds $free]
+    set gated_box [clock_bounds $gated]
+
+    # ROOT AND TRUNK
+    # The root buffer sits at the clk pin; repeaters at even steps carry the
+    # trunk to the point between the two H-tree roots.
+    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set px [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+    set py [expr {min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+    set root [clock_buffer clk_root $fbc(clock_cell) $clk [expr {$px + 4000}] [expr {$py - 4000}]]
+    foreach pin [concat $free [list [$gate findITerm CLK]]] {
+        $pin disconnect
+    }
+    lassign [clock_box_center $free_box] fx fy
+    lassign [clock_box_center $gated_box] gx gy
+    set tx [expr {($fx + $gx) / 2}]
+    set ty [expr {($fy + $gy) / 2}]
+    set dbu [$block getDbUnitsPerMicron]
+    set length [expr {(abs($tx - $px) + abs($ty - $py)) / double($dbu)}]
+    # The root and an odd count of repeaters, all inverters, give the gate
+    # the true edge.
+    set steps [expr {max(1, int(ceil($length / $fbc(trunk_step))))}]
+    if {$steps % 2 == 0} { incr steps }
+    set net $root
+    for {set i 1} {$i <= $steps} {incr i} {
+        set net [clock_buffer clk_trunk_$i $fbc(clock_cell) $net \
+            [expr {$px + ($tx - $px) * $i / $steps}] [expr {$py + ($ty - $py) * $i / $steps}]]
+    }
+    set trunk_end $net
+
+    # SCAN-GATED H-TREE
+    # The gate moves to the end of the trunk. Its cell has the drive of one
+    # inverter, so the H-tree's first node sits beside it.
+    set gate_cell [$gate getMaster]
+    $gate setLocation [expr {round($tx - [$gate_cell getWidth] / 2)}] [expr {round($ty - [$gate_cell getHeight] / 2)}]
+    [$gate findITerm CLK] connect $trunk_end
+    foreach pin $gated { $pin disconnect }
+    set drive [clock_buffer clk_gated $fbc(balance_cell) $gated_net $tx $ty]
+    set leaves [clock_htree clk_gated_h $drive $gated_box $fbc(gated_levels) $gated]
+
+    # FREE H-TREE
+    # One buffer stands in for the gate's delay on this side.
+    set balance [clock_buffer clk_free $fbc(balance_cell) $trunk_end $tx $ty]
+    lappend leaves {*}[clock_htree clk_free_h $balance $free_box $fbc(free_levels) $free]
+
+    puts "clock: trunk of $steps repeaters over [format %.0f $length] um, [llength $leaves] H-tree leaves, [llength $::clock_hand_cells] cells by hand"
+    return $leaves
+}
+
+# Arrival of clk at its sinks by kind: count, earliest, mean and latest, ns.
+proc clock_report {file} {
+    set block [ord::get_db_block]
+    set sums [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        foreach pin [$inst getITerms] {
+            set mterm [$pin getMTerm]
+            if {[$mterm getSigType] ne "CLOCK" && !([$master isBlock] && [string match *CLK [$mterm getName]])} continue
+            if {![$pin isInputSignal]} continue
+            set net [$pin getNet]
+            if {$net eq "NULL"} continue
+            set sta_pin [get_pins -quiet [$inst getName]/[$mterm getName]]
+            if {$sta_pin eq ""} continue
+            set clocks [get_property $sta_pin clocks]
+            if {[llength $clocks] != 1} continue
+            set arrival [get_property $sta_pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            set kind [get_name [lindex $clocks 0]]/[expr {[$master isBlock] ? "macro" : [string match *gcp* [$master getName]] ? "gate" : "register"}]
+            if {![dict exists $sums $kind]} { dict set sums $kind [list 0 0.0 1e9 -1e9] }
+            lassign [dict get $sums $kind] count total low high
+            dict set sums $kind [list [incr count] [expr {$total + $arrival}] [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+        }
+    }
+    set report [open $file w]
+    puts $report [format "%-20s %7s %8s %8s %8s" sinks count earliest mean latest]
+    dict for {kind figures} $sums {
+        lassign $figures count total low high
+        puts $report [format "%-20s %7d %8.3f %8.3f %8.3f" $kind $count $low [expr {$total / $count}] $high]
+    }
+    close $report
+}
