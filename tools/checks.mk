@@ -1,0 +1,5 @@
+# LAYOUT CHECKS
+# Checks that read the place-and-route tool's own databases run in it, at a
+# thread count of their own so that they can run beside a stage.
+CHECK_THREADS ?= 2
+PNR_CHECK = laypnr -exit -no_splash -threads $(CHECK_THREADS)
