@@ -34,6 +34,7 @@ endef
 STAGE_ENV = FBC_TECH=$(abspath $(TECH)) FBC_SDC=$(abspath $(SDC)) FBC_BUILD=$(BUILD)
 
 include tools/flow.mk
+include tools/checks.mk
 -include tools/bench.mk
 
 # TECHNOLOGY SET-UP
