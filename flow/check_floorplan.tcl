@@ -56,13 +56,78 @@ proc scan_loads {net} {
     list $flops $ports
 }
 
-# STARTING UTILIZATION
+# OUTLINE AND STARTING UTILIZATION
+# Both are judged on the floorplan, where the netlist stands as synthesized,
+# before repair adds any cell. The aspect may stray 1% from the target, the
+# utilization one point.
+set aspect_tolerance 0.01
+set utilization_tolerance 0.01
+set scope [expr {[info exists ::env(FBC_SCOPE)] ? $::env(FBC_SCOPE) : "all"}]
+set summary [expr {$scope eq "outline" ? "check-outline" : "check-floorplan"}]
+proc conclude {} {
+    if {$::failures} {
+        puts "$::summary: FAIL ($::failures [expr {$::failures == 1 ? "rule" : "rules"}])"
+        exit 1
+    }
+    puts "$::summary: PASS"
+    exit 0
+}
+if {![file isfile $::env(FBC_FLOORPLAN)]} {
+    verdict outline 0 "no floorplan at $::env(FBC_FLOORPLAN)"
+    conclude
+}
 read_def $::env(FBC_FLOORPLAN)
-lassign [box_um [[ord::get_db_block] getCoreArea]] x1 y1 x2 y2
-lassign [cell_area] cells macros
-set start [expr {($cells + $macros) / (($x2 - $x1) * ($y2 - $y1))}]
-verdict utilization [expr {abs($start - $fbc(utilization)) <= 0.01}] \
-    [format "%.1f%% of the core at the floorplan, target %.0f%%" [expr {100 * $start}] [expr {100 * $fbc(utilization)}]]
+set block [ord::get_db_block]
+# A test case edits the floorplan before it is judged.
+if {[info exists ::env(FBC_FLOORPLAN_CASE)] && $::env(FBC_FLOORPLAN_CASE) ne ""} {
+    puts "case: $::env(FBC_FLOORPLAN_CASE)"
+    source $::env(FBC_FLOORPLAN_CASE)
+}
+# The core is the bounding box of the rows, as the DEF gives it.
+proc row_box {block} {
+    set rows [$block getRows]
+    if {![llength $rows]} { return {0 0 0 0} }
+    set boxes [lmap row $rows { box_um [$row getBBox] }]
+    list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+}
+set outline {}
+set sizes {}
+foreach name {die core} box [list [box_um [$block getDieArea]] [row_box $block]] {
+    lassign $box x1 y1 x2 y2
+    set width [expr {$x2 - $x1}]
+    set height [expr {$y2 - $y1}]
+    dict set outline $name [list $x1 $y1 $x2 $y2]
+    lappend sizes [format "%-4s %9.2f x %9.2f um, %12.0f um2, %6.3f mm2" $name $width $height \
+        [expr {$width * $height}] [expr {$width * $height / 1e6}]]
+}
+foreach line $sizes { puts "INFO $line" }
+lassign [dict get $outline core] x1 y1 x2 y2
+if {$x2 - $x1 <= 0 || $y2 - $y1 <= 0} {
+    verdict outline 0 "the floorplan has no core rows"
+    verdict utilization 0 "no core area"
+} else {
+    set aspect [expr {($x2 - $x1) / ($y2 - $y1)}]
+    verdict outline [expr {abs($aspect / $fbc(aspect) - 1) <= $aspect_tolerance}] \
+        [format "core aspect %.4f, target %.2f within %.0f%%" $aspect $fbc(aspect) [expr {100 * $aspect_tolerance}]]
+    lassign [cell_area] cells macros
+    set start [expr {($cells + $macros) / (($x2 - $x1) * ($y2 - $y1))}]
+    verdict utilization [expr {$cells > 0 && $macros > 0 && abs($start - $fbc(utilization)) <= $utilization_tolerance}] \
+        [format "%.2f%% of the core at the floorplan (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f point" \
+            [expr {100 * $start}] $cells $macros [expr {100 * $fbc(utilization)}] [expr {100 * $utilization_tolerance}]]
+}
+if {[info exists ::env(FBC_OUTLINE_REPORT)]} {
+    set report [open $::env(FBC_OUTLINE_REPORT) w]
+    puts $report "floorplan $::env(FBC_FLOORPLAN)"
+    puts $report [join $sizes \n]
+    if {[info exists aspect]} {
+        puts $report [format "core aspect %.4f, target %.2f" $aspect $fbc(aspect)]
+        puts $report [format "starting utilization %.2f%%, target %.0f%%" [expr {100 * $start}] [expr {100 * $fbc(utilization)}]]
+    }
+    puts $report "$::failures failed rules"
+    close $report
+}
+if {$scope eq "outline"} conclude
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 # PLACED DESIGN
@@ -78,10 +143,16 @@ lassign $core core_left core_bottom core_right core_top
 set die [box_um [$block getDieArea]]
 lassign $die die_left die_bottom die_right die_top
 
-# OUTLINE
-set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
-verdict outline [expr {abs($aspect - $fbc(aspect)) <= 0.01}] \
-    [format "core %.2f x %.2f um, aspect %.3f" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect]
+# OUTLINE KEPT
+# Placement must leave the floorplan's die and core as they were.
+set moved {}
+foreach name {die core} box [list $die $core] {
+    foreach now $box then [dict get $outline $name] {
+        if {abs($now - $then) > 0.001} { lappend moved $name; break }
+    }
+}
+verdict outline_kept [expr {[llength $moved] == 0}] [expr {[llength $moved] ? "[join $moved { and }] differ from the floorplan"
+    : [format "die and core as at the floorplan, core %.2f x %.2f um" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]}]
 lassign [cell_area] cells macros
 set placed [expr {($cells + $macros) / (($core_right - $core_left) * ($core_top - $core_bottom))}]
 verdict placed_utilization [expr {$placed <= $fbc(place_density) + 0.05}] \
@@ -318,8 +389,4 @@ foreach {domain wanted} [list clk $fbc(chains_clk) reg_clk $fbc(chains_reg_clk)]
 }
 verdict scan_chains [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : [join $counts ", "]}]
 
-if {$failures} {
-    puts "check-floorplan: FAIL ($failures rules)"
-    exit 1
-}
-puts "check-floorplan: PASS"
+conclude
