@@ -54,38 +54,56 @@ proc clock_sink_kind {pin} {
     return register
 }
 
-# H-tree over box. Each node is an inverter at its box's centre that drives
-# a grid of child boxes: two by two, or four by two along a side that is
-# over twice the other. A leaf node is a buffer where the edge is already
-# true, so that every leaf gives the true edge. Registers at a leaf go on a
-# net of their own for the tree builder. Clock gates hang on a second net
-# with no tree, because the trees behind them make up for the levels that
-# they skip. Macros hang on a third, behind a short chain that puts them
-# ahead of the registers. Returns the nets for the tree builder.
+# Hangs pins on a new cell at {x y} driven from net from, true edge out:
+# a buffer, or an inverter where the edge comes in inverted. Returns the
+# cell's net.
+proc clock_hang {name from x y inverted pins} {
+    global fbc
+    set cell [expr {$inverted ? $fbc(clock_cell) : $fbc(balance_cell)}]
+    set net [clock_buffer $name $cell $from $x $y]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    return $net
+}
+
+# H-tree over box, whose centre net from reaches with the edge inverted or
+# not. The box is cut into a grid of child boxes, two by two, or four by two
+# along a side that is over twice the other, and an inverter at the centre
+# drives each child's branch on its own. At a leaf, registers go on a net of
+# their own for the tree builder, and macros on a net behind a short chain
+# that puts them ahead of the registers. Clock gates hang on a net with no
+# tree, fbc(gate_lift) levels above the leaves, because the trees behind them
+# make up for the levels that they skip. Returns the nets for the tree
+# builder.
 proc clock_htree {name from box levels pins {inverted 0}} {
     global fbc
     lassign [clock_box_center $box] x y
+    set kinds [dict create register {} macro {} gate {}]
+    foreach pin $pins { dict lappend kinds [clock_sink_kind $pin] $pin }
+    set leaves {}
+    if {$levels == $fbc(gate_lift) && [llength [dict get $kinds gate]] > 0} {
+        lappend ::clock_gate_nets [clock_hang ${name}_gate $from $x $y $inverted [dict get $kinds gate]]
+        set pins [concat [dict get $kinds register] [dict get $kinds macro]]
+    }
     if {$levels == 0} {
-        set kinds [dict create]
-        foreach pin $pins { dict lappend kinds [clock_sink_kind $pin] $pin }
-        set leaves {}
-        dict for {kind part} $kinds {
-            set cell [expr {$inverted ? $fbc(clock_cell) : $fbc(balance_cell)}]
-            set net [clock_buffer ${name}_$kind $cell $from $x $y]
-            if {$kind eq "macro"} {
-                for {set i 1} {$i <= $fbc(macro_clock_stages)} {incr i} {
-                    set net [clock_buffer ${name}_${kind}_$i $fbc(macro_clock_cell) $net $x $y]
-                }
+        if {[llength [dict get $kinds register]] > 0} {
+            lappend leaves [clock_hang ${name}_register $from $x $y $inverted [dict get $kinds register]]
+        }
+        if {[llength [dict get $kinds macro]] > 0} {
+            set net [clock_hang ${name}_macro $from $x $y $inverted {}]
+            for {set i 1} {$i <= $fbc(macro_clock_stages)} {incr i} {
+                set net [clock_buffer ${name}_macro_$i $fbc(macro_clock_cell) $net $x $y]
             }
-            foreach pin $part {
+            foreach pin [dict get $kinds macro] {
                 $pin disconnect
                 $pin connect $net
             }
-            if {$kind eq "register"} { lappend leaves $net }
+            lappend ::clock_macro_nets $net
         }
         return $leaves
     }
-    set net [clock_buffer $name $fbc(clock_cell) $from $x $y]
     lassign $box x0 y0 x1 y1
     set nx 2
     set ny 2
@@ -98,12 +116,12 @@ proc clock_htree {name from box levels pins {inverted 0}} {
         set j [expr {min($ny - 1, max(0, int(($py - $y0) * $ny / max(1, $y1 - $y0))))}]
         dict lappend parts "$i $j" $pin
     }
-    set leaves {}
     dict for {key part} $parts {
         lassign $key i j
         set child [list [expr {$x0 + ($x1 - $x0) * $i / $nx}] [expr {$y0 + ($y1 - $y0) * $j / $ny}] \
             [expr {$x0 + ($x1 - $x0) * ($i + 1) / $nx}] [expr {$y0 + ($y1 - $y0) * ($j + 1) / $ny}]]
-        lappend leaves {*}[clock_htree ${name}_$i$j $net $child [expr {$levels - 1}] $part [expr {!$inverted}]]
+        set branch [clock_buffer ${name}_$i$j $fbc(clock_cell) $from $x $y]
+        lappend leaves {*}[clock_htree ${name}_$i$j $branch $child [expr {$levels - 1}] $part [expr {!$inverted}]]
     }
     return $leaves
 }
@@ -115,6 +133,8 @@ proc clock_build_upper {} {
     set block [ord::get_db_block]
     set ::clock_hand_cells {}
     set ::clock_hand_nets {}
+    set ::clock_gate_nets {}
+    set ::clock_macro_nets {}
     set clk [$block findNet clk]
     set gate [$block findInst u_scan_clock_gate.u_cell]
 
@@ -209,4 +229,97 @@ proc clock_report {file} {
         puts $report [format "%-20s %7d %8.3f %8.3f %8.3f" $kind $count $low [expr {$total / $count}] $high]
     }
     close $report
+}
+
+# Net of the hand-built cell above a clock pin, found by walking up through
+# the tree builder's cells and the clock gates; empty if there is none.
+proc clock_group_of {pin} {
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[lsearch -exact $::clock_group_nets $net] >= 0} { return $net }
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq {}} { return {} }
+        set net NULL
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set net [$input getNet] }
+        }
+    }
+    return {}
+}
+
+# Mean late arrival, ns, at the register and macro clock pins below each
+# group net.
+proc clock_group_arrivals {} {
+    set block [ord::get_db_block]
+    set sums [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set pins {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal] && [string match *CLK [[$pin getMTerm] getName]]} { lappend pins $pin }
+            }
+        } elseif {[string match sg13g2_sdf* [$master getName]]} {
+            set pins [list [$inst findITerm CLK]]
+        } else {
+            continue
+        }
+        foreach pin $pins {
+            set group [clock_group_of $pin]
+            if {$group eq {}} continue
+            set arrival [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            dict lappend sums $group $arrival
+        }
+    }
+    set means [dict create]
+    dict for {group values} $sums {
+        set total 0.0
+        foreach value $values { set total [expr {$total + $value}] }
+        dict set means $group [expr {$total / [llength $values]}]
+    }
+    return $means
+}
+
+# The leaf trees differ in depth with their sink counts, and the trees
+# behind clock gates are deeper still, so each group below a hand-built
+# cell that arrives early is delayed by cells put in after that cell, up to
+# the latest group of the first round; macro groups aim fbc(macro_lead)
+# ahead of it. A round adds few cells to a group, as their delay is known
+# only once they are placed.
+proc clock_balance {} {
+    global fbc
+    set cells {}
+    for {set round 1} {$round <= $fbc(balance_rounds)} {incr round} {
+        estimate_parasitics -placement
+        set means [clock_group_arrivals]
+        if {$round == 1} {
+            set target -1e9
+            dict for {group mean} $means {
+                if {![string match *_macro* [$group getName]]} { set target [expr {max($target, $mean)}] }
+            }
+        }
+        set added 0
+        dict for {group mean} $means {
+            set aim $target
+            if {[string match *_macro* [$group getName]]} { set aim [expr {$target - $fbc(macro_lead)}] }
+            set stages [expr {min($fbc(balance_most), int(($aim - $mean) / $fbc(balance_step)))}]
+            for {set i 0} {$i < $stages} {incr i} {
+                set loads {}
+                foreach pin [$group getITerms] {
+                    if {[$pin isInputSignal]} { lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] }
+                }
+                lappend cells [insert_buffer -buffer_cell $fbc(balance_delay_cell) -load_pins $loads \
+                    -buffer_name clk_balance -net_name clk_balance]
+                incr added
+            }
+        }
+        puts "clock: balance round $round, target [format %.3f $target] ns, $added cells"
+        detailed_placement
+        if {$added == 0} break
+    }
+    foreach cell $cells { set_dont_touch [get_full_name $cell] }
 }

@@ -34,9 +34,15 @@ set fbc(max_skew)        0.35      ;# ns, over the registers
 set fbc(clock_cell)      sg13g2_inv_16 ;# root, trunk and H-tree
 set fbc(balance_cell)    sg13g2_buf_16 ;# in place of the scan clock gate on the free side, and at leaves
 set fbc(macro_clock_cell) sg13g2_buf_4 ;# delay chain to the SRAM clock pins
-set fbc(macro_clock_stages) 2      ;# cells in that chain
+set fbc(macro_clock_stages) 1      ;# cells in that chain
 set fbc(clock_upper_layers) Metal5-TopMetal1 ;# trunk and H-tree
 set fbc(trunk_step)      900.0     ;# um between trunk repeaters
 set fbc(gated_levels)    3         ;# H-tree levels behind the scan clock gate
 set fbc(free_levels)     3         ;# H-tree levels of the other sinks
+set fbc(gate_lift)       3         ;# H-tree levels between the clock gates and the leaves
+set fbc(macro_lead)      0.25      ;# ns, SRAM clock pins ahead of the latest register group
+set fbc(balance_delay_cell) sg13g2_buf_2 ;# delay cells that even out the leaf groups
+set fbc(balance_step)    0.10      ;# ns, least delay of one such cell
+set fbc(balance_most)    2         ;# cells added to a group in one round
+set fbc(balance_rounds)  8
 set fbc(hold_margin)     0.1       ;# ns, for the SRAM inputs above all

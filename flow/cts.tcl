@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 
 # UPPER LEVELS OF CLK
 set tree_nets [clock_build_upper]
+set ::clock_group_nets [concat $tree_nets $::clock_gate_nets $::clock_macro_nets]
 detailed_placement
 foreach cell $::clock_hand_cells { set_dont_touch [$cell getName] }
 
@@ -14,7 +15,7 @@ foreach cell $::clock_hand_cells { set_dont_touch [$cell getName] }
 # layers, which have the room; the tree builder takes over at the leaves.
 create_ndr -name clock_double -width *2 -spacing *2
 foreach net $::clock_hand_nets {
-    if {[lsearch -exact $tree_nets $net] >= 0} continue
+    if {[lsearch -exact $::clock_group_nets $net] >= 0} continue
     set_dont_touch [$net getName]
     assign_ndr -ndr clock_double -net [$net getName]
     set_net_routing -layers $fbc(clock_upper_layers) [get_nets [$net getName]]
@@ -32,6 +33,11 @@ set names {}
 foreach net $tree_nets { lappend names [$net getName] }
 clock_tree_synthesis -clk_nets $names -sink_clustering_size $fbc(cts_cluster) -max_skew $fbc(max_skew) -apply_ndr none
 detailed_placement
+
+# BALANCE
+# The propagated clocks see the tree that is built now.
+set_propagated_clock [all_clocks]
+clock_balance
 
 # PORT BUDGETS BEHIND THE TREE
 # The constraints count port delays from the mean register arrival once the
