@@ -19,13 +19,14 @@ proc load_stage {odb} {
 }
 
 # WIRE VALUES
-# Until this block's own extraction gives per-layer values, placed wires are
-# estimated from the technology LEF (signals on Metal2 and Metal3, clocks on
-# Metal4 and Metal5), and routed ones by the kit's slow-side extraction rules.
+# Estimates take the per-layer values that make layer-rc-table derives from
+# this block's own extraction, and routed wires are extracted with the kit's
+# slow-side rules. The rules are named first, since naming them after the
+# table would hand the estimates back to them.
+set layer_rc [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 proc set_wire_values {} {
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
     set_extraction_rules_file $::rcx_slow
+    source $::layer_rc
     set_routing_layers -signal [join $::fbc(signal_layers) -] -clock [join $::fbc(signal_layers) -]
     set_dont_use $::dont_use
 }
