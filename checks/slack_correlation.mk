@@ -1,0 +1,51 @@
+# SLACK CORRELATION
+# check-slack-correlation compares the setup slack that global routing
+# estimates with the extracted slack of the finished layout at the worst
+# extracted endpoints; check-slack-correlation-bad runs it on an estimate
+# with the changes of tests/cases/slack_shift.txt and passes only if every
+# changed endpoint is reported.
+LAYOUT ?= $(BUILD)
+SLACK_GLOBAL_ROUTE ?= $(LAYOUT)/route/global_route.odb
+SLACK_FINAL ?= $(LAYOUT)/finish/final.odb
+SLACK_SPEF ?= $(LAYOUT)/finish/slow.spef
+SLACK_DIR ?= $(BUILD)/slack
+SLACK_ENDPOINTS := 200
+SLACK_LIMIT := 0.3
+SLACK = python3 checks/slack_correlation.py
+SLACK_COMPARE = $(SLACK) compare --extracted $(SLACK_DIR)/extracted.txt --count $(SLACK_ENDPOINTS) --limit $(SLACK_LIMIT)
+
+.PHONY: check-slack-correlation check-slack-correlation-bad
+
+# Both come out of the stages that write the databases beside them.
+$(BUILD)/route/global_route.odb: $(ROUTE) ;
+$(BUILD)/finish/slow.spef: $(FINAL) ;
+
+$(SLACK_DIR)/extracted.sha: $(SLACK_FINAL) $(SLACK_SPEF) $(TECH) FORCE
+	$(call checksum,$@,$(SLACK_FINAL) $(SLACK_SPEF) $(SDC) $(TECH) $(FLOW_COMMON) flow/layer_rc.tcl checks/slack_endpoints.tcl,$(SLACK_ENDPOINTS))
+$(SLACK_DIR)/extracted.txt: $(SLACK_DIR)/extracted.sha
+	$(STAGE_ENV) FBC_IN=$(SLACK_FINAL) FBC_SPEF=$(SLACK_SPEF) FBC_ENDPOINTS=$(SLACK_ENDPOINTS) FBC_OUT=$@ \
+	    $(PNR_RUN) $(@D)/extracted.log checks/slack_endpoints.tcl
+
+$(SLACK_DIR)/estimated.sha: $(SLACK_GLOBAL_ROUTE) $(SLACK_DIR)/extracted.txt $(TECH) FORCE
+	$(call checksum,$@,$(SLACK_GLOBAL_ROUTE) $(SLACK_DIR)/extracted.txt $(SDC) $(TECH) $(FLOW_COMMON) flow/layer_rc.tcl checks/slack_endpoints.tcl,)
+$(SLACK_DIR)/estimated.txt: $(SLACK_DIR)/estimated.sha
+	$(STAGE_ENV) FBC_IN=$(SLACK_GLOBAL_ROUTE) FBC_ENDPOINT_FILE=$(SLACK_DIR)/extracted.txt FBC_OUT=$@ \
+	    $(PNR_RUN) $(@D)/estimated.log checks/slack_endpoints.tcl
+
+check-slack-correlation: $(SLACK_DIR)/extracted.txt $(SLACK_DIR)/estimated.txt
+	@$(SLACK_COMPARE) --estimated $(SLACK_DIR)/estimated.txt --report $(SLACK_DIR)/check_slack_correlation.rpt
+
+check-slack-correlation-bad: $(SLACK_DIR)/extracted.txt $(SLACK_DIR)/estimated.txt
+	@$(SLACK) shift --extracted $(SLACK_DIR)/extracted.txt --estimated $(SLACK_DIR)/estimated.txt \
+	    --case tests/cases/slack_shift.txt --out $(SLACK_DIR)/estimated_bad.txt
+	@if $(SLACK_COMPARE) --estimated $(SLACK_DIR)/estimated_bad.txt --report $(SLACK_DIR)/check_slack_correlation_bad.rpt \
+	    > $(SLACK_DIR)/check_slack_correlation_bad.log 2>&1; then \
+	    echo "check-slack-correlation-bad: the broken estimate passed"; exit 1; fi
+	@for rank in $$(awk '$$1 ~ /^[0-9]+$$/ {print $$1}' tests/cases/slack_shift.txt); do \
+	    grep -qE "^FAIL +$$rank " $(SLACK_DIR)/check_slack_correlation_bad.rpt || { echo "case not caught: rank $$rank"; exit 1; }; \
+	done
+	@for rank in $$(awk '$$2 == "drop" {print $$1}' tests/cases/slack_shift.txt); do \
+	    grep -qE "^FAIL +$$rank .* estimated missing$$" $(SLACK_DIR)/check_slack_correlation_bad.rpt || { echo "unmatched endpoint not reported: rank $$rank"; exit 1; }; \
+	done
+	@grep -q '^check-slack-correlation: FAIL' $(SLACK_DIR)/check_slack_correlation_bad.log
+	@echo "check-slack-correlation-bad: every changed endpoint was reported"
