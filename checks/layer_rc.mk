@@ -35,12 +35,12 @@ layer-rc-table: $(LAYER_RC_NETS)
 	@cat $(LAYER_RC_DIR)/table.rpt
 
 check-layer-rc: $(LAYER_RC_NETS)
-	@$(LAYER_RC) check --nets $< --table flow/layer_rc.tcl --layers $(LAYER_RC_LAYERS) \
+	@$(LAYER_RC) check --nets $< --layout $(LAYER_RC_FINAL) --table flow/layer_rc.tcl --layers $(LAYER_RC_LAYERS) \
 	    --report $(LAYER_RC_DIR)/check_layer_rc.rpt
 
 check-layer-rc-bad: $(LAYER_RC_NETS)
 	@$(LAYER_RC) break --table flow/layer_rc.tcl --case tests/cases/layer_rc_bad.txt --out $(LAYER_RC_DIR)/layer_rc_bad.tcl
-	@if $(LAYER_RC) check --nets $< --table $(LAYER_RC_DIR)/layer_rc_bad.tcl --layers $(LAYER_RC_LAYERS) \
+	@if $(LAYER_RC) check --nets $< --layout $(LAYER_RC_FINAL) --table $(LAYER_RC_DIR)/layer_rc_bad.tcl --layers $(LAYER_RC_LAYERS) \
 	    --report $(LAYER_RC_DIR)/check_layer_rc_bad.rpt > $(LAYER_RC_DIR)/check_layer_rc_bad.log 2>&1; then \
 	    echo "check-layer-rc-bad: the broken table passed"; exit 1; fi
 	@sed -n 's/^\([A-Za-z0-9]*\) \(resistance\|capacitance\) .*/\1 \2/p' tests/cases/layer_rc_bad.txt | while read layer quantity; do \

@@ -543,7 +543,7 @@ def check(args):
     closing = f"check-layer-rc: {'PASS' if failures == 0 else 'FAIL'} ({failures} of {len(lines)} lines fail)"
     with open(args.report, "w") as report:
         first = open(args.table).readline().strip()
-        report.write(f"table {args.table}\n  {first}\nextraction {args.nets}\n")
+        report.write(f"table {args.table}\n  {first}\nextraction of {args.layout} ({args.nets})\n")
         report.write(f"Tolerance {100 * TOLERANCE:.0f}%. Resistance is judged over all the wire of a layer, at least "
                      f"{LEAST_WIRE:,.0f} um, and taken as the table takes it, so on the layout that made the table the "
                      f"two agree by construction. Capacitance is judged on the nets with at least {100 * SHARE:.0f}% "
@@ -617,6 +617,7 @@ def main():
     judge.add_argument("--table", required=True)
     judge.add_argument("--layers", nargs="+", required=True)
     judge.add_argument("--report", required=True)
+    judge.add_argument("--layout", required=True, help="the database that was extracted, for the report")
 
     broken = commands.add_parser("break", help="a table with the changes of a test case")
     broken.add_argument("--table", required=True)

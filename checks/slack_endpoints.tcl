@@ -13,7 +13,7 @@ if {[info exists ::env(FBC_SPEF)]} {
 
     # EXTRACTED SIDE
     read_spef -corner slow $::env(FBC_SPEF)
-    puts $out "# extracted, wns [format %.4f [sta::worst_slack -corner slow -max]] ns"
+    puts $out "# extracted, $::env(FBC_IN) with $::env(FBC_SPEF), wns [format %.4f [sta::worst_slack -corner slow -max]] ns"
     set count $::env(FBC_ENDPOINTS)
     set worst [dict create]
     foreach end [find_timing_paths -corner slow -path_delay max -group_path_count $count -endpoint_path_count 1] {
@@ -31,7 +31,7 @@ if {[info exists ::env(FBC_SPEF)]} {
 
     # ESTIMATED SIDE
     estimate_parasitics -global_routing
-    puts $out "# estimated from global routing, wns [format %.4f [sta::worst_slack -corner slow -max]] ns"
+    puts $out "# estimated from global routing, $::env(FBC_IN), wns [format %.4f [sta::worst_slack -corner slow -max]] ns"
     set endpoints [open $::env(FBC_ENDPOINT_FILE)]
     foreach line [split [read $endpoints] \n] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
