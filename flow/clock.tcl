@@ -74,8 +74,9 @@ proc clock_hang {name from x y inverted pins} {
 # drives each child's branch on its own. At a leaf, registers go on a net of
 # their own for the tree builder, and macros on a net behind a short chain
 # that puts them ahead of the registers. Clock gates hang on a net with no
-# tree, fbc(gate_lift) levels above the leaves, because the trees behind them
-# make up for the levels that they skip. Returns the nets for the tree
+# tree, fbc(gate_lift) levels above the leaves, one driver for the gates in
+# each square of fbc(gate_cluster), because the trees behind them make up
+# for the levels that they skip. Returns the nets for the tree
 # builder.
 proc clock_htree {name from box levels pins {inverted 0}} {
     global fbc
@@ -84,7 +85,15 @@ proc clock_htree {name from box levels pins {inverted 0}} {
     foreach pin $pins { dict lappend kinds [clock_sink_kind $pin] $pin }
     set leaves {}
     if {$levels == $fbc(gate_lift) && [llength [dict get $kinds gate]] > 0} {
-        lappend ::clock_gate_nets [clock_hang ${name}_gate $from $x $y $inverted [dict get $kinds gate]]
+        set clusters [dict create]
+        foreach pin [dict get $kinds gate] {
+            lassign [clock_pin_point $pin] px py
+            set step [expr {$fbc(gate_cluster) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+            dict lappend clusters "[expr {int($px / $step)}]_[expr {int($py / $step)}]" $pin
+        }
+        dict for {key part} $clusters {
+            lappend ::clock_gate_nets [clock_hang ${name}_gate_$key $from $x $y $inverted $part]
+        }
         set pins [concat [dict get $kinds register] [dict get $kinds macro]]
     }
     if {$levels == 0} {
