@@ -16,7 +16,7 @@ KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/li
     $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef $(KIT)/sg13g2_sram/lib/$(macro)_*.lib) \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.*.magic.rules)
 
-.PHONY: all setup synth floorplan place cts route finish gds eco equiv check-tools check-floorplan check-floorplan-bad picture readme-picture ci clean FORCE
+.PHONY: all setup synth floorplan place cts route finish gds views eco equiv check-tools check-floorplan check-floorplan-bad picture readme-picture ci clean FORCE
 all: place
 
 # STAGE CHECKSUMS
@@ -99,6 +99,20 @@ $(GDS): $(FINAL) flow/gds.py
 	    --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@if grep -q Warning $(@D)/gds.log; then grep Warning $(@D)/gds.log | sort | uniq -c | head; exit 1; fi
 	@tail -1 $(@D)/gds.log
+
+# HAND-OFF VIEWS
+# GDS from the merge, SPEF from the finish stage's extraction, and LEF,
+# Liberty, netlist and SDC written here, each corner in a session of its own.
+VIEWS := $(BUILD)/views
+views: $(GDS)
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	    $(STAGE_ENV) FBC_IN=$(FINAL) FBC_OUT=$(VIEWS) FBC_SPEF_DIR=$(BUILD)/finish FBC_CORNER=$$corner \
+	        $(PNR_RUN) $(VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(GDS) $(VIEWS)/fbc_top.gds
+	for corner in slow fast; do cp $(BUILD)/finish/$$corner.spef $(VIEWS)/fbc_top_$$corner.spef; done
+	@ls $(VIEWS)
 
 # TIMING ECO
 # A repair round on the finished layout against its extracted parasitics,

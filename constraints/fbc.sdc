@@ -45,7 +45,11 @@ if {$mode eq "shift"} {
 }
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views leave the driver out, because the top level
+# charges its own driver into every arc of the block's model.
+if {![info exists ::fbc_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers once the tree is built.
