@@ -79,13 +79,23 @@ $(BUILD)/route/inputs.sha: $(CTS) FORCE
 $(ROUTE): $(BUILD)/route/inputs.sha
 	$(STAGE_ENV) FBC_IN=$(CTS) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/route.log flow/route.tcl
 
+# TIMING ECO
+# The last misses are repaired against the routed design's own extraction,
+# and only the nets of new or changed cells are routed again.
+ECO := $(BUILD)/eco/eco.odb
+eco: $(ECO)
+$(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
+	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco.tcl,)
+$(ECO): $(BUILD)/eco/inputs.sha
+	$(STAGE_ENV) FBC_IN=$(ROUTE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/eco.log flow/eco.tcl
+
 # FINISH
 FINAL := $(BUILD)/finish/final.odb
 finish: $(FINAL)
-$(BUILD)/finish/inputs.sha: $(ROUTE) FORCE
-	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/finish.tcl,)
+$(BUILD)/finish/inputs.sha: $(ECO) FORCE
+	$(call checksum,$@,$(ECO) $(SDC) $(TECH) $(FLOW_COMMON) flow/finish.tcl,)
 $(FINAL): $(BUILD)/finish/inputs.sha
-	$(STAGE_ENV) FBC_IN=$(ROUTE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/finish.log flow/finish.tcl
+	$(STAGE_ENV) FBC_IN=$(ECO) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/finish.log flow/finish.tcl
 
 # GDS MERGE (KLayout)
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -113,12 +123,6 @@ views: $(GDS)
 	cp $(GDS) $(VIEWS)/fbc_top.gds
 	for corner in slow fast; do cp $(BUILD)/finish/$$corner.spef $(VIEWS)/fbc_top_$$corner.spef; done
 	@ls $(VIEWS)
-
-# TIMING ECO
-# A repair round on the finished layout against its extracted parasitics,
-# run on demand; it writes a database of its own beside the others.
-eco: $(FINAL)
-	mkdir -p $(BUILD)/eco && $(STAGE_ENV) FBC_IN=$(FINAL) FBC_OUT=$(BUILD)/eco $(PNR_RUN) $(BUILD)/eco/eco.log flow/eco.tcl
 
 # PROJECT CHECKS AND PICTURE
 # check-floorplan holds the placed design to the floorplan and scan targets

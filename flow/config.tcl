@@ -47,3 +47,7 @@ set fbc(balance_step)    0.12      ;# ns, least delay of one such cell
 set fbc(balance_most)    2         ;# cells added to a group in one round
 set fbc(balance_rounds)  8
 set fbc(hold_margin)     0.1       ;# ns, for the SRAM inputs above all
+
+# ECO ON THE ROUTED DESIGN
+set fbc(eco_setup_margin) 0.05     ;# ns, against the extracted parasitics
+set fbc(eco_hold_margin)  0.05     ;# ns

@@ -5,10 +5,18 @@ load_stage $::env(FBC_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FBC_SDC)
 set_propagated_clock [all_clocks]
-set in_dir [file dirname $::env(FBC_IN)]
-foreach corner {slow fast} {
-    read_spef -corner $corner $in_dir/$corner.spef
+
+# EXTRACTION OF THE ROUTED DESIGN
+foreach {corner rules} [list slow $rcx_slow fast $rcx_fast] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/$corner.spef
+    read_spef -corner $corner $out/$corner.spef
 }
+set report [open $out/timing_before.rpt w]
+puts $report "extracted parasitics of the routed design, propagated clocks"
+puts $report "setup wns [format %.3f [sta::worst_slack -corner slow -max]] ns, tns [format %.3f [sta::total_negative_slack -corner slow -max]] ns (slow)"
+puts $report "hold wns [format %.3f [sta::worst_slack -corner fast -min]] ns, tns [format %.3f [sta::total_negative_slack -corner fast -min]] ns (fast)"
+close $report
 
 # EDITS
 # Cells that stay are locked, so that legalizing moves only new and resized
@@ -18,10 +26,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-remove_fillers
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $fbc(hold_margin)
+repair_timing -setup -setup_margin $fbc(eco_setup_margin)
+repair_timing -hold -hold_margin $fbc(eco_hold_margin)
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
@@ -45,9 +52,6 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $out/drc.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+check_antennas -report_file $out/antenna.rpt
 
 write_db $out/eco.odb
-write_def $out/eco.def
-write_verilog $out/eco.v
