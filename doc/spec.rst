@@ -10,9 +10,9 @@ Function
 
 A beat on the fail bus carries up to two fails. Each fail is a 32-bit logical address and a 4-bit DQ index. Two descramblers, one for each lane, apply the programmable bit permutation and XOR map and produce tile, row and column. A fail of another tile than the active one is counted and dropped. The capture unit ORs every other fail into the bitmap and increments the fail count of its row and of its column. When a count reaches its line threshold, a line flag is set for that row or column.
 
-The beat with the end-of-capture marker closes the tile. The scan engine then reads the bitmap in column-word passes and builds a window of rows around every row group. Each lane counts the fails under the 3x3, 5x5 and 8x8 masks at each of its positions and labels every fail bit single, pair, cluster, block or line. The record unit sends one 64-bit record for every labeled bit in scan order, then an end-of-tile record, and keeps a counter per class. The bitmap, the count tables and the flags are then cleared, and the next tile can start.
+The beat with the end-of-capture marker closes the tile. The scan engine then reads the bitmap in column-word passes and builds a window of rows around every row group. Each lane counts the fails under the 3x3, 5x5 and 8x8 masks at each of its positions and labels every fail bit single, pair, cluster, block or line. The record unit sends one 64-bit record for every labeled bit in scan order, then an end-of-tile record, and keeps a counter per class. The bitmap, the count tables and the flags are then cleared, and the next tile starts when the host sets the start bit.
 
-A host programs the map, the active tile and the thresholds and reads the counters through a request/acknowledge port in its own clock.
+A host programs the map, the active tile and the thresholds, starts each tile and reads the counters through a request/acknowledge port in its own clock.
 
 Units
 -----
@@ -30,7 +30,7 @@ Units
    * - fail input
      - ``fbc_fail_in``
      - 1
-     - port registers forming a two-entry skid queue, so that ``fail_ready`` can leave a register
+     - port registers forming a two-entry skid queue, so that ``fail_ready`` can leave a register, and the start gate of a tile
    * - descrambler
      - ``fbc_descrambler``
      - 2
@@ -82,7 +82,7 @@ A beat leaves the skid queue when the capture unit is ready, and the descrambler
 
 Each count table does one read-modify-write a cycle. Port A reads, DOUT is registered before the add because of the 2P read time, and port B writes the sum. Every update still in flight is forwarded to a later update of the same entry, so increments of one entry on consecutive cycles all count. Counts saturate at 65,535. A count that reaches its threshold sets its flag in the same update, so the scan reads 1,024 flag bits and never the tables.
 
-``fail_ready`` leaves a register, so it is still high in the cycle after the end-of-capture beat is taken. A beat taken in that cycle stays in the skid queue and is released only after the clear, as the first beat of the next tile. The scan starts when the capture unit and the count tables are idle and the last bank write has landed.
+``fail_ready`` leaves a register, so it is still high in the cycle after the end-of-capture beat is taken. A beat taken in that cycle stays in the skid queue and is released only after the clear and once ``CTRL.start`` is set, as the first beat of the next tile. The edge that takes the end-of-capture beat clears ``CTRL.start``. A flag set when ``CTRL.start`` is first seen after the clear keeps the way into capture open until the end-of-capture beat has entered, so the beats queued ahead of it are not held. The scan starts when the capture unit and the count tables are idle and the last bank write has landed.
 
 Scan
 ~~~~
@@ -207,11 +207,13 @@ The input queue turns the slower rates into ``fail_ready`` low cycles.
 Resets and configuration
 ------------------------
 
-``rst_n`` alone returns the core to idle with default registers and cleared counters, holds ``fail_ready`` and ``rec_valid`` low, and runs the clear after the release. ``rst_n`` also clears the front end's acknowledge synchronizer and ``reg_ack`` asynchronously, so an acknowledge already on its way to the port is dropped. A register request pending across the reset is seen again after the release and served once.
+``rst_n`` alone returns the core to idle with default registers, ``CTRL.start`` clear and cleared counters, holds ``fail_ready`` and ``rec_valid`` low, and runs the clear after the release. ``fail_ready`` stays low after the clear until the host sets ``CTRL.start``, so no fail is taken with the default map before the host can write it. ``rst_n`` also clears the front end's acknowledge synchronizer and ``reg_ack`` asynchronously, so an acknowledge already on its way to the port is dropped. A register request pending across the reset is seen again after the release and served once.
 
 ``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset, so a reset that lands while the core samples them cannot produce a write to a half-cleared address.
 
-A configuration register is written only while ``STATUS.busy`` is clear. The map, the active tile and the thresholds are used by capture and scan throughout a tile, and a change in the middle would label one tile by two settings. A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counter writes and ``CTRL`` are accepted at any time. The outcomes seen at the ports are given in the LANNER-FBC interface, "Crossings and resets".
+A configuration register is written only while ``STATUS.busy`` is clear. The map, the active tile and the thresholds are used by capture and scan throughout a tile, and a change in the middle would label one tile by two settings. A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counter writes and ``CTRL`` are accepted at any time.
+
+The start bit lets the host set up each tile before it begins. The beat taken after the end-of-capture beat waits in the skid queue through the scan and the clear, while ``STATUS.busy`` keeps the host from changing ``TILE``. Without the start bit that beat would enter capture as soon as the clear ended and be compared with the old tile. With it, ``STATUS.busy`` clears at the end of the clear, the host writes the configuration and sets ``CTRL.start``, and the beat enters capture under the new setting. A host that keeps one configuration can set ``CTRL.start`` during the scan or the clear, and it takes effect when the clear ends. The outcomes seen at the ports are given in the LANNER-FBC interface, "Fail bus", "Registers" and "Crossings and resets".
 
 Clocks and crossings
 --------------------
