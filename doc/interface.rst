@@ -147,7 +147,7 @@ The engine measures two of these itself, in ``SCAN_CYCLES`` and ``LATENCY_MAX``.
 Register port
 -------------
 
-The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and the engine drops ``reg_ack``. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. A request takes about 6 ``reg_clk`` cycles, since it crosses into ``clk`` and back.
+The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. A request takes about 6 ``reg_clk`` cycles, since it crosses into ``clk`` and back.
 
 Each access is performed exactly once. Reads have no side effects. Writes to read-only registers and to unmapped addresses are acknowledged and change nothing; unmapped addresses read as zero. ``reg_rdata`` is zero for writes.
 
@@ -262,12 +262,13 @@ A beat can enter capture when it waits in the input queue, the clear has finishe
 Crossings and resets
 --------------------
 
-The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled.
+The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled. The core reset crosses into ``reg_clk`` as data through a two-flop synchronizer of its own, and no ``reg_clk`` flop is cleared by ``rst_n``. ``reg_ack`` rises only on an edge where the acknowledge has crossed, the request is held and the synchronized core reset is released, and ``reg_rdata`` loads on that edge.
 
 ============================================ ==============================================================
 Case                                         Outcome
 ============================================ ==============================================================
-``rst_n`` asserted, register request pending The request is not acknowledged while the core is in reset. It is served after the release, once. ``reg_ack`` is forced low during the core reset, so an acknowledge already crossing toward the port never appears.
+``rst_n`` asserted, register request pending The request is not served while the core is in reset. It is served after the release, once.
+``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously.
 ``rst_n`` alone                              Config registers return to their reset values, ``CTRL.start`` is clear and counters clear. ``rec_valid`` goes low and stays low until the clear after the release has finished. ``fail_ready`` goes low and stays low until that clear has finished and the host has set ``CTRL.start``, so no fail is taken before the host has written the configuration. Records not yet taken are lost.
 ``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped; a write that the core has already sampled is performed whole, otherwise not at all, and no other register changes. The host issues the request again after the release.
 An access in the first cycle after a reset   It is served normally.

@@ -207,7 +207,11 @@ The input queue turns the slower rates into ``fail_ready`` low cycles.
 Resets and configuration
 ------------------------
 
-``rst_n`` alone returns the core to idle with default registers, ``CTRL.start`` clear and cleared counters, holds ``fail_ready`` and ``rec_valid`` low, and runs the clear after the release. ``fail_ready`` stays low after the clear until the host sets ``CTRL.start``, so no fail is taken with the default map before the host can write it. ``rst_n`` also clears the front end's acknowledge synchronizer and ``reg_ack`` asynchronously, so an acknowledge already on its way to the port is dropped. A register request pending across the reset is seen again after the release and served once.
+``rst_n`` alone returns the core to idle with default registers, ``CTRL.start`` clear and cleared counters, holds ``fail_ready`` and ``rec_valid`` low, and runs the clear after the release. ``fail_ready`` stays low after the clear until the host sets ``CTRL.start``, so no fail is taken with the default map before the host can write it.
+
+No ``reg_clk`` flop is cleared by ``rst_n``, because ``rst_n`` is unrelated to ``reg_clk`` and could otherwise move ``reg_ack`` inside the host's setup and hold window. The core reset reaches the front end as data instead. A ``clk`` flop that the core reset clears crosses into ``reg_clk`` through a two-flop synchronizer, and ``reg_ack`` rises only on an edge where the synchronized acknowledge, the front end's request register and this synchronized core reset are all high. Once high, ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low.
+
+The synchronizer leaves a window. An acknowledge already crossing when ``rst_n`` falls can still rise on the first two ``reg_clk`` edges after the fall, or three if the fall meets an edge. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. No later acknowledge can rise until the core has left reset. The core's request synchronizer is still reset by the core reset, so a request pending across the reset is seen again after the release and served once.
 
 ``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset, so a reset that lands while the core samples them cannot produce a write to a half-cleared address.
 
@@ -241,13 +245,16 @@ shift       25 MHz     both clock ports in scan shift, period 40 ns
      - held registers without reset, loaded in the ``reg_clk`` cycle where the request rises and sampled by the core only after the synchronized request is seen
    * - acknowledge
      - ``clk`` to ``reg_clk``
-     - two-flop ``fbc_sync``, then ``reg_ack`` as the synchronized acknowledge gated by the front end's request register
+     - two-flop ``fbc_sync``, then ``reg_ack``, which rises on an edge where the synchronized acknowledge, the front end's request register and the synchronized core reset are all high, and falls on the first edge where ``reg_req`` is low
    * - read data
      - ``clk`` to ``reg_clk``
-     - held by the core while its acknowledge is high, loaded into ``reg_rdata`` when the synchronized acknowledge first rises
+     - held by the core while its acknowledge is high, loaded into ``reg_rdata`` on the edge where ``reg_ack`` rises
+   * - core reset
+     - ``clk`` to ``reg_clk``
+     - a ``clk`` flop that the core reset clears, through a two-flop ``fbc_sync`` reset by the front-end reset
    * - ``rst_n``
      - asynchronous
-     - asserted asynchronously, released through ``fbc_reset_sync`` in ``clk``. It also clears the acknowledge path in ``reg_clk``, which is released through a reset synchronizer there
+     - asserted asynchronously, released through ``fbc_reset_sync`` in ``clk``. It clears no ``reg_clk`` flop
    * - ``reg_rst_n``
      - asynchronous
      - asserted asynchronously, released through ``fbc_reset_sync`` in ``reg_clk``

@@ -62,7 +62,6 @@ module fbc_top
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
     .clk        (clk),
-    .rst_n      (rst_n),
     .core_rst_n (core_rst_n),
     .test_mode  (test_mode),
     .reg_req    (reg_req),
