@@ -262,7 +262,7 @@ A beat can enter capture when it waits in the input queue, the clear has finishe
 Crossings and resets
 --------------------
 
-The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled. The core reset crosses into ``reg_clk`` as data through a two-flop synchronizer of its own, and no ``reg_clk`` flop is cleared by ``rst_n``. ``reg_ack`` rises only on an edge where the acknowledge has crossed, the request is held and the synchronized core reset is released, and ``reg_rdata`` loads on that edge.
+The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled. The core reset crosses into ``reg_clk`` as data through a two-flop synchronizer of its own, and no ``reg_clk`` flop is cleared by ``rst_n``. ``reg_ack`` rises only on an edge where the acknowledge has crossed, the request is held and the synchronized core reset is released, and ``reg_rdata`` loads on that edge. The address, data and write-enable registers load only on the ``reg_clk`` edge that takes a new request, never while the front-end reset is asserted, and hold at all other times.
 
 ============================================ ==============================================================
 Case                                         Outcome
@@ -270,7 +270,7 @@ Case                                         Outcome
 ``rst_n`` asserted, register request pending The request is not served while the core is in reset. It is served after the release, once.
 ``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously.
 ``rst_n`` alone                              Config registers return to their reset values, ``CTRL.start`` is clear and counters clear. ``rec_valid`` goes low and stays low until the clear after the release has finished. ``fail_ready`` goes low and stays low until that clear has finished and the host has set ``CTRL.start``, so no fail is taken before the host has written the configuration. Records not yet taken are lost.
-``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped; a write that the core has already sampled is performed whole, otherwise not at all, and no other register changes. The host issues the request again after the release.
+``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped. A write that the core has already sampled is performed whole, otherwise not at all, and no other register changes, because the address, data and write-enable registers hold through the reset whatever the host drives. The host issues the request again after the release.
 An access in the first cycle after a reset   It is served normally.
 Beat offered while ``rst_n`` is low          Not taken: ``fail_ready`` is low.
 ============================================ ==============================================================

@@ -213,7 +213,7 @@ No ``reg_clk`` flop is cleared by ``rst_n``, because ``rst_n`` is unrelated to `
 
 The synchronizer leaves a window. An acknowledge already crossing when ``rst_n`` falls can still rise on the first two ``reg_clk`` edges after the fall, or three if the fall meets an edge. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. No later acknowledge can rise until the core has left reset. The core's request synchronizer is still reset by the core reset, so a request pending across the reset is seen again after the release and served once.
 
-``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset, so a reset that lands while the core samples them cannot produce a write to a half-cleared address.
+``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset. They load only on the ``reg_clk`` edge that takes a new request, which is the edge that raises the request register, never while the front-end reset is asserted, and hold at all other times. A host in reset may drive zeros while ``reg_req`` is still high, and a reset that lands while the core samples these registers therefore cannot produce a write to a half-cleared address. They reload no earlier than the third ``reg_clk`` edge after ``reg_rst_n`` falls, while the core drops a cut-off request and its acknowledge within four ``clk`` edges, which holds only while the ``clk`` period stays well below the ``reg_clk`` period.
 
 A configuration register is written only while ``STATUS.busy`` is clear. The map, the active tile and the thresholds are used by capture and scan throughout a tile, and a change in the middle would label one tile by two settings. A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counter writes and ``CTRL`` are accepted at any time.
 
@@ -242,7 +242,7 @@ shift       25 MHz     both clock ports in scan shift, period 40 ns
      - request register through a two-flop ``fbc_sync``, reset by the core reset
    * - address, data, write enable
      - ``reg_clk`` to ``clk``
-     - held registers without reset, loaded in the ``reg_clk`` cycle where the request rises and sampled by the core only after the synchronized request is seen
+     - held registers without reset, loaded only on the ``reg_clk`` edge that raises the request register and never while the front-end reset is asserted, and sampled by the core only after the synchronized request is seen
    * - acknowledge
      - ``clk`` to ``reg_clk``
      - two-flop ``fbc_sync``, then ``reg_ack``, which rises on an edge where the synchronized acknowledge, the front end's request register and the synchronized core reset are all high, and falls on the first edge where ``reg_req`` is low

@@ -61,7 +61,7 @@ module fbc_regport (
   logic req_q;
   logic req_next;
   logic ack_synced;
-  logic accept;
+  logic take;
 
   // A new request is taken only once the previous acknowledge has dropped.
   assign req_next = reg_req & (req_q | !ack_synced);
@@ -74,15 +74,15 @@ module fbc_regport (
     end
   end
 
-  // Address, data and write enable have no reset, so a reg_rst_n that lands
-  // while the core samples them cannot turn a write into a mixed one. The core
-  // drops a cut-off request and its acknowledge within four clk edges, and
-  // these registers reload no earlier than three reg_clk edges after reg_rst_n,
-  // which holds only while the clk period stays well below the reg_clk period.
-  assign accept = reg_req & !req_q & !ack_synced;
+  // Address, data and write enable have no reset and load only on the edge that raises
+  // req_q. The reset term keeps them from following a host that drives zeros while
+  // reg_rst_n is low, so a write that the core samples at that moment stays whole. They
+  // reload no earlier than the third reg_clk edge after reg_rst_n falls, when the core
+  // has long dropped a cut-off request, as long as clk stays well faster than reg_clk.
+  assign take = port_rst_n & req_next & !req_q;
 
   always_ff @(posedge reg_clk) begin
-    if (accept) begin
+    if (take) begin
       core_we    <= reg_we;
       core_addr  <= reg_addr;
       core_wdata <= reg_wdata;
