@@ -332,3 +332,57 @@ proc clock_balance {} {
     }
     foreach cell $cells { set_dont_touch [get_full_name $cell] }
 }
+
+# Splits pins into runs of at most size along the longer side of their
+# bounding box.
+proc clock_runs {pins size} {
+    lassign [clock_bounds $pins] x0 y0 x1 y1
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set keyed {}
+    foreach pin $pins { lappend keyed [list [lindex [clock_pin_point $pin] $axis] $pin] }
+    set sorted {}
+    foreach item [lsort -real -index 0 $keyed] { lappend sorted [lindex $item 1] }
+    set runs {}
+    for {set i 0} {$i < [llength $sorted]} {incr i $size} {
+        lappend runs [lrange $sorted $i [expr {$i + $size - 1}]]
+    }
+    return $runs
+}
+
+# Tree behind a clock gate other than the scan gate, built by hand: these
+# gates drive at most a few dozen registers in a row beside a macro or a
+# unit, and two levels of strong cells serve them where the tree builder
+# takes four. Leaf cells drive runs of registers; an upper level is added
+# while there are more leaf cells than one cell may drive.
+proc clock_gate_tree {gate} {
+    global fbc
+    set out [$gate findITerm GCLK]
+    set net [$out getNet]
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $out]
+    foreach pin $sinks { $pin disconnect }
+    set name clk_gate_[string map {. _ / _ \[ _ \] _} [$gate getName]]
+    set level 0
+    while {[llength $sinks] > 0} {
+        set runs [clock_runs $sinks $fbc(cts_cluster)]
+        set master [expr {$level == 0 ? $fbc(gate_leaf_cell) : $fbc(balance_cell)}]
+        if {[llength $runs] == 1} {
+            lassign [clock_box_center [clock_bounds [lindex $runs 0]]] x y
+            set top [clock_buffer ${name}_$level $master $net $x $y]
+            foreach pin [lindex $runs 0] { $pin connect $top }
+            break
+        }
+        set drivers {}
+        set i 0
+        foreach run $runs {
+            lassign [clock_box_center [clock_bounds $run]] x y
+            set cell_net [clock_buffer ${name}_${level}_$i $master $net $x $y]
+            foreach pin $run { $pin connect $cell_net }
+            set cell [lindex $::clock_hand_cells end]
+            lappend drivers [$cell findITerm A]
+            [$cell findITerm A] disconnect
+            incr i
+        }
+        set sinks $drivers
+        incr level
+    }
+}

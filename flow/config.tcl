@@ -40,6 +40,7 @@ set fbc(trunk_step)      900.0     ;# um between trunk repeaters
 set fbc(gated_levels)    3         ;# H-tree levels behind the scan clock gate
 set fbc(free_levels)     3         ;# H-tree levels of the other sinks
 set fbc(gate_lift)       3         ;# H-tree levels between the clock gates and the leaves
+set fbc(gate_leaf_cell)  sg13g2_buf_8 ;# leaves of the trees behind the small clock gates
 set fbc(gate_cluster)    400.0     ;# um, square of clock gates that share a driver
 set fbc(macro_lead)      0.25      ;# ns, SRAM clock pins ahead of the latest register group
 set fbc(balance_delay_cell) sg13g2_buf_8 ;# delay cells that even out the leaf groups

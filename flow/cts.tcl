@@ -8,6 +8,13 @@ set block [ord::get_db_block]
 # UPPER LEVELS OF CLK
 set tree_nets [clock_build_upper]
 set ::clock_group_nets [concat $tree_nets $::clock_gate_nets $::clock_macro_nets]
+
+# TREES BEHIND THE OTHER CLOCK GATES
+foreach inst [$block getInsts] {
+    if {![string match *gcp* [[$inst getMaster] getName]] || [$inst getName] eq "u_scan_clock_gate.u_cell"} continue
+    clock_gate_tree $inst
+}
+
 detailed_placement
 foreach cell $::clock_hand_cells { set_dont_touch [$cell getName] }
 
@@ -17,17 +24,13 @@ create_ndr -name clock_double -width *2 -spacing *2
 foreach net $::clock_hand_nets {
     if {[lsearch -exact $::clock_group_nets $net] >= 0} continue
     set_dont_touch [$net getName]
+    if {[string match clk_gate_* [$net getName]]} continue
     assign_ndr -ndr clock_double -net [$net getName]
     set_net_routing -layers $fbc(clock_upper_layers) [get_nets [$net getName]]
 }
 
 # LOWER LEVELS
-# Trees below the H-tree's register leaves, behind every other clock gate,
-# and for reg_clk.
-foreach inst [$block getInsts] {
-    if {![string match *gcp* [[$inst getMaster] getName]] || [$inst getName] eq "u_scan_clock_gate.u_cell"} continue
-    lappend tree_nets [[$inst findITerm GCLK] getNet]
-}
+# Trees below the H-tree's register leaves, and for reg_clk.
 lappend tree_nets [$block findNet reg_clk]
 set names {}
 foreach net $tree_nets { lappend names [$net getName] }
