@@ -3,3 +3,7 @@
 # thread count of their own so that they can run beside a stage.
 CHECK_THREADS ?= 2
 PNR_CHECK = laypnr -exit -no_splash -threads $(CHECK_THREADS)
+
+# ROUTED LAYOUT
+# check-route takes the place-and-route tool's own wiring check from here.
+ROUTE_CHECK_HOOKS := tools/route_check.tcl
