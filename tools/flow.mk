@@ -27,27 +27,24 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 # findings name an x (a read past an end, say), an x of the RTL may take any
 # value in the netlist, as synthesis is free to choose it; the findings are
 # printed so that each such run shows why.
-EQ_DIR = $(realpath $(BUILD))/eqcheck
-equiv: $(BUILD)/eqcheck/result.txt
-$(BUILD)/eqcheck/inputs.sha: $(NETLIST) FORCE
-	$(call checksum,$@,$(NETLIST) $(RTL_FILES) $(TECH) tools/flow.mk,$(TOP))
-$(BUILD)/eqcheck/result.txt: $(BUILD)/eqcheck/inputs.sha
-	rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(TOP) $(foreach lib,$(shell sed -n 's/^set libs_slow {\(.*\)}/\1/p' $(TECH)),--lib $(lib)) \
-	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput (\[\d+:0\] )?scan_out;/wire $$1scan_out;/' $(NETLIST) > $(EQ_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
-	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then \
-	    echo dont_care > $(EQ_DIR)/golden_x; grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; \
-	else echo free > $(EQ_DIR)/golden_x; fi
+# $(call equivalence,NETLIST,FOLDER,TECH,STAGES)
+define equivalence
+	rm -rf $2/in $2/result.txt && mkdir -p $2/in
+	gatesyn ref --top $(TOP) $(foreach lib,$(shell sed -n 's/^set libs_slow {\(.*\)}/\1/p' $3),--lib $(lib)) \
+	    --remove-port scan_out -o $2/in/ref.v --findings $2/in/findings.txt $(RTL_FILES) > $2/ref.log 2>&1
+	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput (\[\d+:0\] )?scan_out;/wire $$1scan_out;/' $1 > $2/in/net.v
+	cp -r $4 $2/in/stages
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $2/in/findings.txt; then \
+	    echo dont_care > $2/golden_x; grep -E '^(x|undriven|full_case|parallel_case) ' $2/in/findings.txt; \
+	else echo free > $2/golden_x; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(shell sed -n 's/^set libs_slow {\(.*\)}/\1/p' $(TECH) | sed "s/\([^ ]*\)/'\1'/g; s/' '/', '/g")]"; \
+	  echo "liberty_files: [$(shell sed -n 's/^set libs_slow {\(.*\)}/\1/p' $3 | sed "s/\([^ ]*\)/'\1'/g; s/' '/', '/g")]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$(cat $(EQ_DIR)/golden_x)"; \
+	  echo "golden_x: $$(cat $2/golden_x)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'reg_clk']"; \
 	  echo "control_rule: off"; \
@@ -56,7 +53,30 @@ $(BUILD)/eqcheck/result.txt: $(BUILD)/eqcheck/inputs.sha
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \
-	} > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	} > $2/job.yaml
+	cd $2 && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -5 eqcheck.log; echo "eqcheck exit $$status" > result.new; \
 	    if [ $$status -eq 0 ]; then mv result.new result.txt; else cat result.new; exit 1; fi
+endef
+
+equiv: $(BUILD)/eqcheck/result.txt
+$(BUILD)/eqcheck/inputs.sha: $(NETLIST) FORCE
+	$(call checksum,$@,$(NETLIST) $(RTL_FILES) $(TECH) tools/flow.mk,$(TOP))
+$(BUILD)/eqcheck/result.txt: $(BUILD)/eqcheck/inputs.sha
+	$(call equivalence,$(NETLIST),$(realpath $(BUILD))/eqcheck,$(TECH),$(BUILD)/synth/stages)
+
+# ROUTED NETLIST
+# equiv-routed runs the same job on the finish stage's netlist, with its
+# clock tree, repair and hold buffers, antenna and fill cells and stitched
+# scan chains. ROUTED_NETLIST may point at another run's netlist, with
+# CHECK_TECH at its technology set-up and ROUTED_STAGES at the synthesis
+# stages of that run.
+ROUTED_NETLIST ?= $(BUILD)/finish/final.v
+ROUTED_STAGES ?= $(BUILD)/synth/stages
+.PHONY: equiv-routed
+equiv-routed: $(BUILD)/eqcheck_routed/result.txt
+$(BUILD)/finish/final.v: $(FINAL) ;
+$(BUILD)/eqcheck_routed/inputs.sha: $(ROUTED_NETLIST) FORCE
+	$(call checksum,$@,$(ROUTED_NETLIST) $(RTL_FILES) $(CHECK_TECH) tools/flow.mk,$(TOP))
+$(BUILD)/eqcheck_routed/result.txt: $(BUILD)/eqcheck_routed/inputs.sha
+	$(call equivalence,$(ROUTED_NETLIST),$(realpath $(BUILD))/eqcheck_routed,$(CHECK_TECH),$(ROUTED_STAGES))
