@@ -21,6 +21,10 @@ ROUTE_CHECK = FBC_TECH=$(abspath $(CHECK_TECH)) FBC_BUILD=$(BUILD) \
     FBC_FINAL=$(FINAL_DIR)/final.odb FBC_PENDING=$(ROUTE_PENDING) FBC_HOOKS=$(abspath $(ROUTE_CHECK_HOOKS)) \
     $(PNR_CHECK) checks/route.tcl
 
+# Failures that say a rule did not run, and so cannot show that the case
+# was caught.
+ROUTE_NOT_RUN := no part judged it|the part ended early|was not read|missing or empty
+
 # $(call route_check,FOLDER,CASE,SDC)
 # The parts run one after another; the layout part writes the extraction
 # that the mode parts time, and the instance list that the supply part
@@ -33,7 +37,7 @@ define route_check
 	done
 	@rm -f $1/slow.spef $1/fast.spef
 	@failures=0; \
-	for part in $(ROUTE_PARTS); do grep -hE '^(case:|database:|INFO |PASS |FAIL |OPEN )' $1/$$part.log; done > $1/check_route.rpt; \
+	for part in $(ROUTE_PARTS); do grep -hE '^(case:|case applied:|database:|INFO |PASS |FAIL |OPEN )' $1/$$part.log; done > $1/check_route.rpt; \
 	for rule in $(ROUTE_RULES); do \
 	    grep -qE "^(PASS|FAIL|OPEN) $$rule:" $1/check_route.rpt || echo "FAIL $$rule: no part judged it" >> $1/check_route.rpt; \
 	    grep -qE "^(PASS|OPEN) $$rule:" $1/check_route.rpt || failures=$$((failures + 1)); \
@@ -53,10 +57,11 @@ check-route-bad: $(ROUTE_DIR)/route.odb $(FINAL_DIR)/final.odb
 	$(call route_check,$(CHECKS_DIR)/route_bad,$(abspath $(ROUTE_CASE)),$(ROUTE_CASE_SDC))
 	@if grep -q '^check-route: PASS' $(CHECKS_DIR)/route_bad/check_route.rpt; then \
 	    echo "check-route-bad: the broken case passed"; exit 1; fi
-	@grep -q '^case: $(abspath $(ROUTE_CASE))' $(CHECKS_DIR)/route_bad/check_route.rpt || { echo "check-route-bad: the case was not applied"; exit 1; }
+	@[ $$(grep -c '^case applied: $(abspath $(ROUTE_CASE))' $(CHECKS_DIR)/route_bad/check_route.rpt) -eq $(words $(ROUTE_PARTS)) ] \
+	    || { echo "check-route-bad: the case was not applied in every part"; exit 1; }
 	@rules=$$(sed -n 's/^# breaks: //p' $(ROUTE_CASE) $(ROUTE_CASE_SDC)); [ -n "$$rules" ] || { echo "check-route-bad: the case lists no rule"; exit 1; }; \
 	for rule in $$rules; do \
 	    grep -E "^(FAIL|PASS|OPEN) $$rule:" $(CHECKS_DIR)/route_bad/check_route.rpt; \
-	    grep -q "^FAIL $$rule:" $(CHECKS_DIR)/route_bad/check_route.rpt || { echo "case not caught: $$rule"; exit 1; }; \
+	    grep "^FAIL $$rule:" $(CHECKS_DIR)/route_bad/check_route.rpt | grep -qvE "$(ROUTE_NOT_RUN)" || { echo "case not caught: $$rule"; exit 1; }; \
 	done
 	@echo "check-route-bad: every broken rule was reported"

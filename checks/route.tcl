@@ -62,6 +62,7 @@ say "database: $database"
 if {[info exists ::env(FBC_CASE)] && $::env(FBC_CASE) ne ""} {
     say "case: $::env(FBC_CASE)"
     source $::env(FBC_CASE)
+    say "case applied: $::env(FBC_CASE)"
 }
 
 # REPORT FILES

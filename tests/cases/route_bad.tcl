@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 
 # RULES BROKEN
 # make check-route-bad requires a failure of each rule on the line below.
-# breaks: placement wiring drc supply
+# breaks: placement wiring drc antenna supply
 
 # The first scan flop loses its VDD pin.
 set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { list [[$inst getMaster] getName] $inst }] {sg13g2_sdf*}]
@@ -32,3 +32,15 @@ puts "case: [$moved getName] moved onto [$target getName]"
 $moved setPlacementStatus PLACED
 $moved setLocation {*}[$target getLocation]
 $moved setPlacementStatus FIRM
+
+# The antenna diodes are taken off their nets.
+set diodes [lmap inst [$block getInsts] { if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue; set inst }]
+if {![llength $diodes]} { error "route_bad: no antenna diode" }
+foreach diode $diodes {
+    foreach iterm [$diode getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            puts "case: [$diode getName] taken off [[$iterm getNet] getName]"
+            $iterm disconnect
+        }
+    }
+}
