@@ -475,7 +475,7 @@ proc slack_rule {mode} {
         verdict slack-$mode 0 "[join $problems {; }]; [join $figures {, }]"
         return
     }
-    set text "extracted, propagated clocks: [join $figures {, }]"
+    set text "extracted, propagated clocks: [join $figures {, }]; $count drivers without parasitics, none with a load"
     if {![llength $negative]} {
         verdict slack-$mode 1 $text
         return
