@@ -85,7 +85,7 @@ $(ROUTE): $(BUILD)/route/inputs.sha
 ECO := $(BUILD)/eco/eco.odb
 eco: $(ECO)
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
-	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco.tcl,)
+	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco.tcl flow/clock.tcl,)
 $(ECO): $(BUILD)/eco/inputs.sha
 	$(STAGE_ENV) FBC_IN=$(ROUTE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/eco.log flow/eco.tcl
 

@@ -366,7 +366,8 @@ proc clock_gate_tree {gate} {
         set runs [clock_runs $sinks $fbc(cts_cluster)]
         set master [expr {$level == 0 ? $fbc(gate_leaf_cell) : $fbc(balance_cell)}]
         if {[llength $runs] == 1} {
-            lassign [clock_box_center [clock_bounds [lindex $runs 0]]] x y
+            # The gate cell drives only the top cell, which stands beside it.
+            lassign [clock_pin_point $out] x y
             set top [clock_buffer ${name}_$level $master $net $x $y]
             foreach pin [lindex $runs 0] { $pin connect $top }
             break
@@ -385,4 +386,79 @@ proc clock_gate_tree {gate} {
         set sinks $drivers
         incr level
     }
+}
+
+# Group nets of a built tree, found by name in a later stage.
+proc clock_find_groups {} {
+    set groups {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[string match clk_*_register_net $name] || [string match clk_free_h_gate_*_net $name] \
+            || [string match {clk_*_macro_[0-9]*_net} $name]} {
+            lappend groups $net
+        }
+    }
+    return $groups
+}
+
+# Evens the groups out once more on the routed design's extraction: a group
+# later than the aim loses delay cells that the tree stage put after it, and
+# an earlier one gets more. The aim is the median group arrival, so that the
+# latest groups come down where they have cells to lose. Returns the nets
+# whose wires no longer fit.
+proc clock_rebalance {} {
+    global fbc
+    set ::clock_group_nets [clock_find_groups]
+    set means [clock_group_arrivals]
+    set registers {}
+    dict for {group mean} $means {
+        if {![string match *_macro* [$group getName]]} { lappend registers $mean }
+    }
+    set registers [lsort -real $registers]
+    set aim [lindex $registers [expr {[llength $registers] / 2}]]
+    set touched {}
+    set kept {}
+    set added 0
+    set removed 0
+    dict for {group mean} $means {
+        set target $aim
+        if {[string match *_macro* [$group getName]]} { set target [expr {$aim - $fbc(macro_lead)}] }
+        set excess [expr {round(($mean - $target) / $fbc(balance_step_routed))}]
+        set driver {}
+        foreach pin [$group getITerms] {
+            if {[$pin isOutputSignal]} { set driver $pin }
+        }
+        while {$excess > 0} {
+            set first {}
+            foreach pin [$group getITerms] {
+                if {[$pin isInputSignal] && [string match clk_balance* [[$pin getInst] getName]]} { set first [$pin getInst] }
+            }
+            if {$first eq {}} break
+            unset_dont_touch [$first getName]
+            remove_buffers [list [$first getName]]
+            set group [$driver getNet]
+            incr removed
+            incr excess -1
+        }
+        if {$excess < 0} {
+            set loads {}
+            foreach pin [$group getITerms] {
+                if {[$pin isInputSignal]} { lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] }
+            }
+            set held $loads
+            foreach load $loads { unset_dont_touch [get_cells -of_objects $load] }
+            for {set i 0} {$i < -$excess} {incr i} {
+                set cell [insert_buffer -buffer_cell $fbc(balance_delay_cell) -load_pins $loads \
+                    -buffer_name clk_balance -net_name clk_balance]
+                set loads [get_pins [get_full_name $cell]/A]
+                lappend kept $cell
+                incr added
+            }
+            foreach load $held { set_dont_touch [get_cells -of_objects $load] }
+        }
+        if {$excess != 0} { lappend touched $group }
+    }
+    foreach cell $kept { set_dont_touch $cell }
+    puts "clock: rebalanced on the routed extraction around [format %.3f $aim] ns, $added delay cells added and $removed removed"
+    return $touched
 }

@@ -47,6 +47,7 @@ set fbc(balance_delay_cell) sg13g2_buf_8 ;# delay cells that even out the leaf g
 set fbc(balance_step)    0.12      ;# ns, least delay of one such cell
 set fbc(balance_most)    2         ;# cells added to a group in one round
 set fbc(balance_rounds)  8
+set fbc(balance_step_routed) 0.12 ;# ns, one delay cell on the routed design
 set fbc(hold_margin)     0.1       ;# ns, for the SRAM inputs above all
 
 # ECO ON THE ROUTED DESIGN

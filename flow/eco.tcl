@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock.tcl
 set out $::env(FBC_OUT)
 file mkdir $out
 load_stage $::env(FBC_IN)
@@ -27,6 +28,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# CLOCK GROUPS
+# The tree stage evened the leaf groups out on estimated wires, which miss
+# the extraction by up to 0.3 ns from group to group.
+set clock_nets [clock_rebalance]
+
 repair_timing -setup -setup_margin $fbc(eco_setup_margin)
 repair_timing -hold -hold_margin $fbc(eco_hold_margin)
 foreach inst [$block getInsts] {
@@ -46,6 +53,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+foreach net $clock_nets { dict set touched [$net getName] $net }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
