@@ -36,7 +36,7 @@ set fbc(balance_cell)    sg13g2_buf_16 ;# in place of the scan clock gate on the
 set fbc(macro_clock_cell) sg13g2_buf_4 ;# delay chain to the SRAM clock pins
 set fbc(macro_clock_stages) 1      ;# cells in that chain
 set fbc(clock_upper_layers) Metal5-TopMetal1 ;# trunk and H-tree
-set fbc(trunk_step)      900.0     ;# um between trunk repeaters
+set fbc(trunk_step)      1000.0    ;# um between trunk repeaters
 set fbc(gated_levels)    3         ;# H-tree levels behind the scan clock gate
 set fbc(free_levels)     3         ;# H-tree levels of the other sinks
 set fbc(gate_lift)       3         ;# H-tree levels between the clock gates and the leaves
