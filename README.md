@@ -8,13 +8,13 @@ The picture shows the placed database of run `place-2`: the eight bitmap banks t
 
 ## Status
 
-Layout figures are from commit 501c2f0 (RTL and flow; later commits change the testbench and documents only), bench figures from the CI run of `make ci` on commit 96cc901 (28 minutes on a clean clone with an empty HOME), and each row names its run (records in [runs/](runs/README.rst)).
+Placement figures are from commit 501c2f0, routed figures from commit 5a104b7 (run `route-1`), bench figures from the CI run of `make ci` on commit 96cc901 (28 minutes on a clean clone with an empty HOME), and each row names its run (records in [runs/](runs/README.rst)).
 
-The design is at the trial-netlist milestone: specification, model, RTL at full size, testbench, constraints and the flow through placement. It is not signed off. Clock tree, routing, GDS and the whole sign-off run come next.
+The design is past the trial-netlist milestone: the flow now runs from synthesis through the hand-built clock tree, routing, an ECO stage and the GDS merge (`make gds`, run `route-1`). It is not signed off: the whole sign-off run, coverage and the RTL freeze are still open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | placed setup WNS +0.313 ns, TNS 0 (ideal clocks, placement parasitics); routed and extracted timing not closed yet | `place-2` |
+| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | routed and extracted setup WNS -0.015 ns (one endpoint), hold WNS +0.078 ns at fast, in the flow's own timing; the sign-off's timing not run on it | `route-1` |
 | capture rate | at least 1.95 fails a cycle (conflict-free burst) | 2.000 | bench `workload` |
 | scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 | bench `workload` |
 | lanes | 4 to 8 | 4 | bench `workload` |
@@ -23,7 +23,7 @@ The design is at the trial-netlist milestone: specification, model, RTL at full 
 | macro area | at least 1,623,000 um2 | 1,623,435 um2 | `place-2` |
 | outline | 1.4:1 at 62% starting utilization | core 2,984.64 x 2,131.92 um (1.400:1), 62.0% at the floorplan, 64.4% after placement | `place-2` |
 | cells | about 105,000 planned (128,000 at 4 lanes after the first synthesis); 210,000 in the limits | 126,235 after synthesis | `place-2` |
-| clock insertion, skew | at most 3.0 ns, 0.6 ns | not built yet | |
+| clock insertion, skew | at most 3.0 ns, 0.6 ns | latest register arrival 2.986 ns, register spread 0.511 ns (routed, extracted, flow's own report) | `route-1` |
 | static IR drop | at most 3% per rail | not run yet | |
 | layer RC, slack correlation | within 5%, within 0.3 ns | not run yet | |
 
@@ -33,8 +33,10 @@ Open (`signoff/pending` is empty at this milestone, since nothing that CI runs f
 
 - Four slew violations remain after placement on buffers that the repair added (run `place-2`); the sign-off's electrical checks have not been run on this layout.
 - Mutants pass their bars (26 of 30 over all modules, 18 of 20 in control logic), but six survivors have no test that reaches them: the core reset synchronizer's first stage, two terms of the sequencer's capped fail count and one bit of its lead counter (all three show only in stall timing, which the specification does not fix cycle by cycle), the register file's acknowledge across a core reset, and one condition of the clear's start.
-- The clock tree is the stock one: a trial through routing (run `trial-1`) gave 5.4 to 5.7 ns of insertion delay against 3.0 ns, and -2.16 ns of extracted setup slack. The planned Metal5 trunk and early SRAM clocks are not built yet.
-- Not run yet: the whole sign-off, IR drop, DRC and LVS, gate-level simulation, coverage, the layer RC and slack correlation tables.
+- Run `route-1` was made on commit 5a104b7, whose RTL held the issue-5 changes (start bit, reset crossing into `reg_clk`, front-end hold). Those changes are backed out on main until the testbench that drives them compiles: its directed cases make the simulator emit one 25 MB C++ function, whose compile had not ended after 60 minutes. The changes stand on their own branches.
+- In `route-1`, one setup endpoint misses by 15 ps, and eleven clock-tree cells drive more than the Liberty fanout limit of 8 (see the run record).
+- The review cases of issue 5 have no directed test on main yet.
+- Not run on the routed layout yet: the whole sign-off (timing, IR drop, DRC and LVS, gate-level simulation, coverage), and the project's layout scripts (clock tree, layer RC table, slack correlation). CI still stops after placement.
 - The engine's `LATENCY_MAX` counter gives the record latency figure, since bitmap reads are not visible at the ports, and it reaches the limit of 10 exactly.
 
 ## Using it
