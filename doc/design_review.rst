@@ -22,7 +22,7 @@ Findings of the review
      - Group g-1 holds three fails and group g one, ``rec_ready`` high. With a single labeled buffer and a stall that holds reads already issued, g's record is taken 11 cycles after its last read, or 72 behind a full line word.
      - serious
      - Two labeled buffers (three or four slots as built, see R13), the record formatted straight into the output register (taken at t+8), and a stall that holds back the read completing a group's window while the records ahead would break the limit. Only ``rec_ready`` low holds the pipeline.
-     - ``+test=workload``, ``FIGURE record_latency`` at most 10 over every group. ``+test=dense`` with a cluster, a block and a full line word just before a single.
+     - ``+test=workload``, ``FIGURE record_latency`` at most 10 over every group. ``+test=dense`` with a cluster, a block and a full line word just before a single, and with a row group full across a pass's columns (536 fails in pass 7) just before a single in the next group.
      - passed
    * - R2
      - 64 positions a pass reach 509 columns, so a single at row 0, column 511 gives no record.
@@ -40,13 +40,13 @@ Findings of the review
      - ``fail_ready`` is still high in the cycle after the end-of-capture beat. The beat taken there is ORed into the closing tile, labeled with it and then cleared.
      - serious
      - That beat waits in the skid queue and is captured into the next tile after the clear.
-     - ``+test=eoc`` with a valid beat of the next tile right after the end-of-capture beat, whose fail appears once, in the second tile
+     - ``+test=eoc`` with a valid beat of the next tile right after the end-of-capture beat, whose fail appears once, in the second tile. The beat waits until ``CTRL.start`` while the tile and the map are rewritten, and is captured with the new settings. Beats offered during and after the clear that follows ``rst_n`` wait for ``CTRL.start`` too.
      - passed
    * - R5
      - A threshold write is performed and acknowledged in ``clk``, and ``rst_n`` asserts 25 ns later. The acknowledge already in the ``reg_clk`` synchronizer reaches the port during the reset, for a write that the reset has undone.
      - serious
      - ``rst_n`` also clears the acknowledge synchronizer and ``reg_ack`` asynchronously, released through a reset synchronizer in ``reg_clk``. The held request is served after the release.
-     - ``+test=ack_sweep``, ``rst_n`` from 0 to 100 ns after ``reg_req`` in 1 ns steps, and ``+test=resets``
+     - ``+test=ack_sweep``, ``rst_n`` from 0 to 100 ns after ``reg_req`` in 1 ns steps, with the written value judged by the ``reg_clk`` edge on which the acknowledge rose, and ``+test=resets``. Every run checks that ``reg_ack`` and ``reg_rdata`` change only on rising ``reg_clk`` edges.
      - passed
    * - R6
      - The 1P banks have vertical Metal4 supply pins at 11.24 um pitch. Turned, these run horizontally along the horizontal Metal5 straps, which then join them only by chance.
@@ -70,7 +70,7 @@ Findings of the review
      - ``reg_rst_n`` clears the front end's address, data and write enable while the core samples them, so a write can land at a half-cleared address.
      - minor
      - These registers have no reset. Only the request and acknowledge registers have.
-     - ``+test=regrst_sweep``, ``reg_rst_n`` at each cycle offset of a write, no register but the addressed one changes, and ``+test=resets``
+     - ``+test=regrst_sweep``, ``reg_rst_n`` at each cycle offset of a write, no register but the addressed one changes, also with ``reg_req`` held through the reset over zeros or over another register's write, and ``+test=resets``
      - passed
    * - R10
      - In functional mode the stitched ``scan_out`` carries the last flop of its chain, while the RTL drives 0, so equivalence fails.
@@ -102,7 +102,7 @@ Found after the review
      - Group 62 holds three fails and group 63 one, in one pass, ``rec_ready`` high. Both count their latency from the read of group 63, and group 63 is labeled one slot later behind group 62's records, so its first record is taken 11 cycles after that read. No stall separates the two groups.
      - serious
      - Each pass reads word {63, p} a second time in a 65th slot, labels group 63 in that slot and counts its latency from that read. The stall rule holds the read back until group 62's records allow. The window keeps group 63's rows from the first read, which returned the same word, since nothing writes the banks during a scan. A tile then takes 520 read cycles at 8 lanes, and the product with the lanes is 4,160, within the goal of 4,300. The change to the architecture has not been through the same review.
-     - ``+test=dense`` with three fails in rows 496 to 503 and one in rows 504 to 511 of one pass
+     - ``+test=dense`` with three fails in rows 496 to 503 and one in rows 504 to 511 of one pass, and with rows 496 to 503 full across the columns of passes 0, 3 and 7
      - passed
    * - R13
      - Groups g-2, g-1 and g hold 3, 1 and 1 fails and are read back to back. The latency rule alone stalls nothing, but both buffers are still held when g reaches them, so g waits inside the pipeline with ``rec_ready`` high.

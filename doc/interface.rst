@@ -43,7 +43,9 @@ Fail bus
 
 A beat is transferred on a rising edge of ``clk`` where ``fail_valid`` and ``fail_ready`` are both high. A beat carries zero, one or two fails. Bit i of ``fail_lane_valid`` marks lane i; a clear bit means that lane's address and DQ are ignored. A beat may carry ``fail_eoc`` with or without fails, and its fails belong to the tile that it ends.
 
-``fail_ready`` rises once the engine is enabled (``CTRL.enable``) and the bitmap and count tables are clear. It falls on the edge after the beat that carries ``fail_eoc`` has been taken, so exactly one more beat can be taken on that edge. That beat, and only that beat, is held in the engine and belongs to the next tile. ``fail_ready`` then stays low until the tile has been scanned, its end-of-tile record has left the record port, and the bitmap, count tables and line flags have been cleared. It also falls for one or more cycles while the engine's two-entry input queue is full, and while ``CTRL.enable`` is clear.
+``fail_ready`` rises once ``CTRL.enable`` and ``CTRL.start`` are both set and the bitmap and count tables are clear. The edge that takes the beat carrying ``fail_eoc`` clears ``CTRL.start``, and ``fail_ready`` falls on the edge after it, so exactly one more beat can be taken on that edge. That beat, and only that beat, is held in the engine and belongs to the next tile. ``fail_ready`` then stays low until the tile has been scanned, its end-of-tile record has left the record port, the bitmap, count tables and line flags have been cleared, and ``CTRL.start`` is set again. It also falls for one or more cycles while the engine's two-entry input queue is full, and while ``CTRL.enable`` or ``CTRL.start`` is clear.
+
+A tile begins when its first beat enters capture, which needs ``CTRL.start``. The beat held for the next tile waits in the input queue through the scan and the clear, and after the clear it stays there, not captured, while ``CTRL.start`` is clear. The host can therefore write the configuration of the next tile once the clear has finished and then set ``CTRL.start``, and the held beat is compared with the new ``TILE``. Once ``CTRL.start`` has been set after the clear, the beats of the tile enter capture up to its end-of-capture beat, although that beat clears ``CTRL.start`` when it is taken. Clearing ``CTRL.start`` within a tile stops ``fail_ready`` as clearing ``CTRL.enable`` does, and beats already taken are still captured.
 
 Descrambling
 ~~~~~~~~~~~~
@@ -145,14 +147,14 @@ The engine measures two of these itself, in ``SCAN_CYCLES`` and ``LATENCY_MAX``.
 Register port
 -------------
 
-The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and the engine drops ``reg_ack``. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. A request takes about 6 ``reg_clk`` cycles, since it crosses into ``clk`` and back.
+The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. A request takes about 6 ``reg_clk`` cycles, since it crosses into ``clk`` and back.
 
 Each access is performed exactly once. Reads have no side effects. Writes to read-only registers and to unmapped addresses are acknowledged and change nothing; unmapped addresses read as zero. ``reg_rdata`` is zero for writes.
 
 Registers
 ~~~~~~~~~
 
-Addresses are byte addresses, and every register is 32 bits wide. Bits not listed read as zero. A configuration register (kind *config*) can only be written while the engine is idle, which means enabled or not, its tables cleared, and no beat of the next tile taken (``STATUS.busy`` clear). A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counters (kind *count*) are cleared by any write, and a clear wins over an increment in the same cycle. Counters wrap at 2^32.
+Addresses are byte addresses, and every register is 32 bits wide. Bits not listed read as zero. A configuration register (kind *config*) can only be written while the engine is idle, which means enabled or not, its tables cleared, and no beat able to enter capture (``STATUS.busy`` clear). A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counters (kind *count*) are cleared by any write, and a clear wins over an increment in the same cycle. Counters wrap at 2^32.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +173,7 @@ Addresses are byte addresses, and every register is 32 bits wide. Bits not liste
    * - 0x0004
      - CTRL
      - rw
-     - [0] enable: ``fail_ready`` may rise
+     - [0] enable: ``fail_ready`` may rise, [1] start: the next tile may begin (see below)
      - 0
    * - 0x0008
      - STATUS
@@ -251,21 +253,24 @@ Addresses are byte addresses, and every register is 32 bits wide. Bits not liste
 
 ``MASK_THRESH`` resets to a block threshold of 12 and a cluster threshold of 6. A threshold above the largest possible count (64 and 25) switches that rule off.
 
-``STATUS.busy`` is set from the edge where the first beat of a tile is taken at the port until the clear after that tile ends, and during the clear after ``rst_n``. ``STATUS.scanning`` is set from the first bitmap read of the scan to the end-of-tile record, and ``STATUS.clearing`` during each clear.
+``CTRL`` can be written at any time, busy or not. A host write sets or clears ``start`` like the rest of the register. ``start`` is also cleared by ``rst_n`` and on the edge where the end-of-capture beat is taken at the fail port, and that clear wins over a ``CTRL`` write on the same edge. A ``start`` written during the scan or the clear takes effect when the clear ends, so a host that keeps one configuration can set it early.
+
+A beat can enter capture when it waits in the input queue, the clear has finished, and ``CTRL.start`` is set or has been set since the clear. ``STATUS.busy`` is set from the edge after which the first beat of a tile can enter capture until the clear after that tile ends, and during the clear after ``rst_n``. That beat enters capture on the next edge, so a configuration write on that edge is refused. In the ready state ``STATUS.busy`` is clear whenever no beat can enter capture, which includes a beat held in the queue while ``CTRL.start`` is clear, so configuration writes are accepted as soon as the clear has finished. ``STATUS.scanning`` is set from the first bitmap read of the scan to the end-of-tile record, and ``STATUS.clearing`` during each clear.
 
 ``LATENCY_MAX`` holds the largest number of cycles from the last bitmap read that a row group's windows need to the edge that takes its first record, over every row group with at least one fail whose first record was taken with ``rec_ready`` high since that read. Groups that waited on ``rec_ready`` low are not measured.
 
 Crossings and resets
 --------------------
 
-The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled.
+The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled. The core reset crosses into ``reg_clk`` as data through a two-flop synchronizer of its own, and no ``reg_clk`` flop is cleared by ``rst_n``. ``reg_ack`` rises only on an edge where the acknowledge has crossed, the request is held and the synchronized core reset is released, and ``reg_rdata`` loads on that edge. The address, data and write-enable registers load only on the ``reg_clk`` edge that takes a new request, never while the front-end reset is asserted, and hold at all other times.
 
 ============================================ ==============================================================
 Case                                         Outcome
 ============================================ ==============================================================
-``rst_n`` asserted, register request pending The request is not acknowledged while the core is in reset. It is served after the release, once. ``reg_ack`` is forced low during the core reset, so an acknowledge already crossing toward the port never appears.
-``rst_n`` alone                              Config registers return to their reset values and counters clear. ``fail_ready`` and ``rec_valid`` go low and stay low until the clear after the release has finished. Records not yet taken are lost.
-``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped; a write that the core has already sampled is performed whole, otherwise not at all, and no other register changes. The host issues the request again after the release.
+``rst_n`` asserted, register request pending The request is not served while the core is in reset. It is served after the release, once.
+``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously.
+``rst_n`` alone                              Config registers return to their reset values, ``CTRL.start`` is clear and counters clear. ``rec_valid`` goes low and stays low until the clear after the release has finished. ``fail_ready`` goes low and stays low until that clear has finished and the host has set ``CTRL.start``, so no fail is taken before the host has written the configuration. Records not yet taken are lost.
+``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped. A write that the core has already sampled is performed whole, otherwise not at all, and no other register changes, because the address, data and write-enable registers hold through the reset whatever the host drives. The host issues the request again after the release.
 An access in the first cycle after a reset   It is served normally.
 Beat offered while ``rst_n`` is low          Not taken: ``fail_ready`` is low.
 ============================================ ==============================================================

@@ -10,9 +10,9 @@ Function
 
 A beat on the fail bus carries up to two fails. Each fail is a 32-bit logical address and a 4-bit DQ index. Two descramblers, one for each lane, apply the programmable bit permutation and XOR map and produce tile, row and column. A fail of another tile than the active one is counted and dropped. The capture unit ORs every other fail into the bitmap and increments the fail count of its row and of its column. When a count reaches its line threshold, a line flag is set for that row or column.
 
-The beat with the end-of-capture marker closes the tile. The scan engine then reads the bitmap in column-word passes and builds a window of rows around every row group. Each lane counts the fails under the 3x3, 5x5 and 8x8 masks at each of its positions and labels every fail bit single, pair, cluster, block or line. The record unit sends one 64-bit record for every labeled bit in scan order, then an end-of-tile record, and keeps a counter per class. The bitmap, the count tables and the flags are then cleared, and the next tile can start.
+The beat with the end-of-capture marker closes the tile. The scan engine then reads the bitmap in column-word passes and builds a window of rows around every row group. Each lane counts the fails under the 3x3, 5x5 and 8x8 masks at each of its positions and labels every fail bit single, pair, cluster, block or line. The record unit sends one 64-bit record for every labeled bit in scan order, then an end-of-tile record, and keeps a counter per class. The bitmap, the count tables and the flags are then cleared, and the next tile starts when the host sets the start bit.
 
-A host programs the map, the active tile and the thresholds and reads the counters through a request/acknowledge port in its own clock.
+A host programs the map, the active tile and the thresholds, starts each tile and reads the counters through a request/acknowledge port in its own clock.
 
 Units
 -----
@@ -30,7 +30,7 @@ Units
    * - fail input
      - ``fbc_fail_in``
      - 1
-     - port registers forming a two-entry skid queue, so that ``fail_ready`` can leave a register
+     - port registers forming a two-entry skid queue, so that ``fail_ready`` can leave a register, and the start gate of a tile
    * - descrambler
      - ``fbc_descrambler``
      - 2
@@ -82,7 +82,7 @@ A beat leaves the skid queue when the capture unit is ready, and the descrambler
 
 Each count table does one read-modify-write a cycle. Port A reads, DOUT is registered before the add because of the 2P read time, and port B writes the sum. Every update still in flight is forwarded to a later update of the same entry, so increments of one entry on consecutive cycles all count. Counts saturate at 65,535. A count that reaches its threshold sets its flag in the same update, so the scan reads 1,024 flag bits and never the tables.
 
-``fail_ready`` leaves a register, so it is still high in the cycle after the end-of-capture beat is taken. A beat taken in that cycle stays in the skid queue and is released only after the clear, as the first beat of the next tile. The scan starts when the capture unit and the count tables are idle and the last bank write has landed.
+``fail_ready`` leaves a register, so it is still high in the cycle after the end-of-capture beat is taken. A beat taken in that cycle stays in the skid queue and is released only after the clear and once ``CTRL.start`` is set, as the first beat of the next tile. The edge that takes the end-of-capture beat clears ``CTRL.start``. A flag set when ``CTRL.start`` is first seen after the clear keeps the way into capture open until the end-of-capture beat has entered, so the beats queued ahead of it are not held. The scan starts when the capture unit and the count tables are idle and the last bank write has landed.
 
 Scan
 ~~~~
@@ -207,11 +207,17 @@ The input queue turns the slower rates into ``fail_ready`` low cycles.
 Resets and configuration
 ------------------------
 
-``rst_n`` alone returns the core to idle with default registers and cleared counters, holds ``fail_ready`` and ``rec_valid`` low, and runs the clear after the release. ``rst_n`` also clears the front end's acknowledge synchronizer and ``reg_ack`` asynchronously, so an acknowledge already on its way to the port is dropped. A register request pending across the reset is seen again after the release and served once.
+``rst_n`` alone returns the core to idle with default registers, ``CTRL.start`` clear and cleared counters, holds ``fail_ready`` and ``rec_valid`` low, and runs the clear after the release. ``fail_ready`` stays low after the clear until the host sets ``CTRL.start``, so no fail is taken with the default map before the host can write it.
 
-``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset, so a reset that lands while the core samples them cannot produce a write to a half-cleared address.
+No ``reg_clk`` flop is cleared by ``rst_n``, because ``rst_n`` is unrelated to ``reg_clk`` and could otherwise move ``reg_ack`` inside the host's setup and hold window. The core reset reaches the front end as data instead. A ``clk`` flop that the core reset clears crosses into ``reg_clk`` through a two-flop synchronizer, and ``reg_ack`` rises only on an edge where the synchronized acknowledge, the front end's request register and this synchronized core reset are all high. Once high, ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low.
 
-A configuration register is written only while ``STATUS.busy`` is clear. The map, the active tile and the thresholds are used by capture and scan throughout a tile, and a change in the middle would label one tile by two settings. A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counter writes and ``CTRL`` are accepted at any time. The outcomes seen at the ports are given in the LANNER-FBC interface, "Crossings and resets".
+The synchronizer leaves a window. An acknowledge already crossing when ``rst_n`` falls can still rise on the first two ``reg_clk`` edges after the fall, or three if the fall meets an edge. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. No later acknowledge can rise until the core has left reset. The core's request synchronizer is still reset by the core reset, so a request pending across the reset is seen again after the release and served once.
+
+``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset. They load only on the ``reg_clk`` edge that takes a new request, which is the edge that raises the request register, never while the front-end reset is asserted, and hold at all other times. A host in reset may drive zeros while ``reg_req`` is still high, and a reset that lands while the core samples these registers therefore cannot produce a write to a half-cleared address. They reload no earlier than the third ``reg_clk`` edge after ``reg_rst_n`` falls, while the core drops a cut-off request and its acknowledge within four ``clk`` edges, which holds only while the ``clk`` period stays well below the ``reg_clk`` period.
+
+A configuration register is written only while ``STATUS.busy`` is clear. The map, the active tile and the thresholds are used by capture and scan throughout a tile, and a change in the middle would label one tile by two settings. A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counter writes and ``CTRL`` are accepted at any time.
+
+The start bit lets the host set up each tile before it begins. The beat taken after the end-of-capture beat waits in the skid queue through the scan and the clear, while ``STATUS.busy`` keeps the host from changing ``TILE``. Without the start bit that beat would enter capture as soon as the clear ended and be compared with the old tile. With it, ``STATUS.busy`` clears at the end of the clear, the host writes the configuration and sets ``CTRL.start``, and the beat enters capture under the new setting. A host that keeps one configuration can set ``CTRL.start`` during the scan or the clear, and it takes effect when the clear ends. The outcomes seen at the ports are given in the LANNER-FBC interface, "Fail bus", "Registers" and "Crossings and resets".
 
 Clocks and crossings
 --------------------
@@ -236,16 +242,19 @@ shift       25 MHz     both clock ports in scan shift, period 40 ns
      - request register through a two-flop ``fbc_sync``, reset by the core reset
    * - address, data, write enable
      - ``reg_clk`` to ``clk``
-     - held registers without reset, loaded in the ``reg_clk`` cycle where the request rises and sampled by the core only after the synchronized request is seen
+     - held registers without reset, loaded only on the ``reg_clk`` edge that raises the request register and never while the front-end reset is asserted, and sampled by the core only after the synchronized request is seen
    * - acknowledge
      - ``clk`` to ``reg_clk``
-     - two-flop ``fbc_sync``, then ``reg_ack`` as the synchronized acknowledge gated by the front end's request register
+     - two-flop ``fbc_sync``, then ``reg_ack``, which rises on an edge where the synchronized acknowledge, the front end's request register and the synchronized core reset are all high, and falls on the first edge where ``reg_req`` is low
    * - read data
      - ``clk`` to ``reg_clk``
-     - held by the core while its acknowledge is high, loaded into ``reg_rdata`` when the synchronized acknowledge first rises
+     - held by the core while its acknowledge is high, loaded into ``reg_rdata`` on the edge where ``reg_ack`` rises
+   * - core reset
+     - ``clk`` to ``reg_clk``
+     - a ``clk`` flop that the core reset clears, through a two-flop ``fbc_sync`` reset by the front-end reset
    * - ``rst_n``
      - asynchronous
-     - asserted asynchronously, released through ``fbc_reset_sync`` in ``clk``. It also clears the acknowledge path in ``reg_clk``, which is released through a reset synchronizer there
+     - asserted asynchronously, released through ``fbc_reset_sync`` in ``clk``. It clears no ``reg_clk`` flop
    * - ``reg_rst_n``
      - asynchronous
      - asserted asynchronously, released through ``fbc_reset_sync`` in ``reg_clk``

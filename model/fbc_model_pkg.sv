@@ -79,6 +79,7 @@ package fbc_model_pkg;
     logic [6:0]  block_threshold;
     logic [4:0]  cluster_threshold;
     bit          enable;
+    bit          start;
 
     // TILE STATE
     bit [SIZE-1:0] bitmap [SIZE];        // bitmap[row][column]
@@ -108,6 +109,22 @@ package fbc_model_pkg;
       block_threshold = 7'd12;
       cluster_threshold = 5'd6;
       enable = 1'b0;
+      start = 1'b0;
+    endfunction
+
+    // Configuration registers of another model, for beats encoded ahead of a change.
+    function void copy_config(fbc_model source);
+      for (int k = 0; k < MAP_BITS; k++) begin
+        map_sel[k] = source.map_sel[k];
+        map_xsel[k] = source.map_xsel[k];
+        map_xen[k] = source.map_xen[k];
+        map_inv[k] = source.map_inv[k];
+      end
+      tile = source.tile;
+      line_row = source.line_row;
+      line_col = source.line_col;
+      block_threshold = source.block_threshold;
+      cluster_threshold = source.cluster_threshold;
     endfunction
 
     function void clear_tile();
@@ -187,7 +204,7 @@ package fbc_model_pkg;
       exact = 1'b1;
       case (address)
         ADDR_ID:            return {24'hFBC001, 8'(lanes)};
-        ADDR_CTRL:          return {31'b0, enable};
+        ADDR_CTRL:          return {30'b0, start, enable};
         ADDR_TILE:          return {14'b0, tile};
         ADDR_LINE_ROW:      return {16'b0, line_row};
         ADDR_LINE_COL:      return {16'b0, line_col};

@@ -14,9 +14,11 @@ module fbc_fail_in (
   output logic        fail_ready,
 
   // TILE CONTROL
+  input  logic        start,          // CTRL.start
+  output logic        start_clear,    // the end-of-capture beat is taken on this edge
   input  logic        tile_accept,
   input  logic        tile_start,
-  output logic        pending,
+  output logic        pending,        // a beat is offered to capture
 
   // BEAT TO CAPTURE
   output logic        beat_valid,
@@ -38,6 +40,7 @@ module fbc_fail_in (
   logic                 skid_valid;
   logic [1:0]           eoc_held;      // end-of-capture beats taken and not yet released by tile_start
   logic                 closed;        // the end-of-capture beat has gone to capture
+  logic                 opened;        // start has been seen since the clear
 
   logic take;
   logic pop;
@@ -50,7 +53,12 @@ module fbc_fail_in (
 
   // HANDSHAKES
   assign take = fail_valid & fail_ready;
-  assign beat_valid = head_valid & ~closed;
+  assign start_clear = take & fail_eoc;
+
+  // A beat needs start to enter capture. Once start has been seen after the clear, the
+  // tile's beats keep going in until its end-of-capture beat has, although that beat
+  // cleared start when it was taken.
+  assign beat_valid = head_valid & ~closed & (opened | start);
   assign pop = beat_valid & beat_ready;
   assign head_load = pop | ~head_valid;
   assign eoc_release = tile_start & (eoc_held != 2'd0);
@@ -87,26 +95,32 @@ module fbc_fail_in (
   // because the source sees ready one cycle late. An end-of-capture beat closes the bus
   // one edge after it is taken, so exactly one further beat can follow it.
   assign fits_next = ~(head_valid & skid_valid & ~pop) & ~(head_valid & ~skid_valid & take & ~pop);
-  assign ready_next = tile_accept & fits_next & (eoc_held == {1'b0, eoc_release});
+  assign ready_next = tile_accept & start & fits_next & (eoc_held == {1'b0, eoc_release});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_ready <= 1'b0;
       eoc_held <= 2'd0;
       closed <= 1'b0;
+      opened <= 1'b0;
     end else begin
       fail_ready <= ready_next;
-      eoc_held <= eoc_held + {1'b0, take & fail_eoc} - {1'b0, eoc_release};
+      eoc_held <= eoc_held + {1'b0, start_clear} - {1'b0, eoc_release};
       if (tile_start) begin
         closed <= 1'b0;
       end else if (pop & beat_eoc) begin
         closed <= 1'b1;
       end
+      if (pop & beat_eoc) begin
+        opened <= 1'b0;
+      end else if (start & ~closed) begin
+        opened <= 1'b1;
+      end
     end
   end
 
   // OUTPUTS
-  assign pending = head_valid;
+  assign pending = beat_valid;
   assign {beat_lane_valid, beat_addr0, beat_addr1, beat_dq0, beat_dq1, beat_eoc} = head_beat;
 
 endmodule

@@ -6,7 +6,6 @@ module fbc_regport (
 
   // CORE CLOCK
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        test_mode,
 
@@ -29,7 +28,7 @@ module fbc_regport (
 
   // RESETS
   logic port_rst_n;
-  logic ack_rst_n;
+  logic core_released;   // core reset seen released in reg_clk
 
   fbc_reset_sync u_port_reset_sync (
     .clk        (reg_clk),
@@ -38,38 +37,52 @@ module fbc_regport (
     .rst_sync_n (port_rst_n)
   );
 
-  // The core reset also clears the acknowledge path, so an acknowledge in
-  // flight never reaches the port while the core is in reset.
-  fbc_reset_sync u_ack_reset_sync (
-    .clk        (reg_clk),
-    .rst_n      (reg_rst_n & rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (ack_rst_n)
+  // The core reset reaches reg_clk as data only, so it never clears a flop here and
+  // reg_ack changes on reg_clk edges alone. core_running falls with rst_n and rises
+  // one clk edge after the core leaves reset.
+  logic core_running;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
+  fbc_sync u_core_release_sync (
+    .clk   (reg_clk),
+    .rst_n (port_rst_n),
+    .d     (core_running),
+    .q     (core_released)
   );
 
   // REQUEST
   logic req_q;
+  logic req_next;
   logic ack_synced;
-  logic accept;
+  logic take;
 
   // A new request is taken only once the previous acknowledge has dropped.
-  assign accept = reg_req & !req_q & !ack_synced;
+  assign req_next = reg_req & (req_q | !ack_synced);
 
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       req_q <= 1'b0;
     end else begin
-      req_q <= reg_req & (req_q | !ack_synced);
+      req_q <= req_next;
     end
   end
 
-  // Address, data and write enable have no reset, so a reg_rst_n that lands
-  // while the core samples them cannot turn a write into a mixed one. The core
-  // drops a cut-off request and its acknowledge within four clk edges, and
-  // these registers reload no earlier than three reg_clk edges after reg_rst_n,
-  // which holds only while the clk period stays well below the reg_clk period.
+  // Address, data and write enable have no reset and load only on the edge that raises
+  // req_q. The reset term keeps them from following a host that drives zeros while
+  // reg_rst_n is low, so a write that the core samples at that moment stays whole. They
+  // reload no earlier than the third reg_clk edge after reg_rst_n falls, when the core
+  // has long dropped a cut-off request, as long as clk stays well faster than reg_clk.
+  assign take = port_rst_n & req_next & !req_q;
+
   always_ff @(posedge reg_clk) begin
-    if (accept) begin
+    if (take) begin
       core_we    <= reg_we;
       core_addr  <= reg_addr;
       core_wdata <= reg_wdata;
@@ -87,24 +100,32 @@ module fbc_regport (
   // CROSSING TO REG_CLK
   fbc_sync u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (ack_rst_n),
+    .rst_n (port_rst_n),
     .d     (core_ack),
     .q     (ack_synced)
   );
 
   // ACKNOWLEDGE AND READ DATA
-  always_ff @(posedge reg_clk or negedge ack_rst_n) begin
-    if (!ack_rst_n) begin
+  // An acknowledge still crossing when rst_n falls can rise on the next two edges, before
+  // core_released falls. It answers an access made before the reset.
+  logic ack_rise;
+
+  assign ack_rise = ack_synced & req_q & core_released & !reg_ack;
+
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       reg_ack <= 1'b0;
+    end else if (reg_ack) begin
+      reg_ack <= reg_req;
     end else begin
-      reg_ack <= ack_synced & req_q;
+      reg_ack <= ack_rise;
     end
   end
 
-  always_ff @(posedge reg_clk or negedge ack_rst_n) begin
-    if (!ack_rst_n) begin
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       reg_rdata <= '0;
-    end else if (ack_synced & req_q & !reg_ack) begin
+    end else if (ack_rise) begin
       reg_rdata <= core_rdata;
     end
   end

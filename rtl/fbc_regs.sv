@@ -27,6 +27,8 @@ module fbc_regs
 
   // CONFIGURATION
   output logic                     cfg_enable,
+  output logic                     cfg_start,
+  input  logic                     start_clear,       // end-of-capture beat taken at the fail port
   output logic [TILE_BITS-1:0]     cfg_tile,
   output logic [COUNT_BITS-1:0]    cfg_line_row,
   output logic [COUNT_BITS-1:0]    cfg_line_col,
@@ -79,6 +81,16 @@ module fbc_regs
       cfg_enable <= 1'b0;
     end else if (write & (core_addr == ADDR_CTRL)) begin
       cfg_enable <= core_wdata[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_start <= 1'b0;
+    end else if (start_clear) begin
+      cfg_start <= 1'b0;
+    end else if (write & (core_addr == ADDR_CTRL)) begin
+      cfg_start <= core_wdata[1];
     end
   end
 
@@ -175,7 +187,7 @@ module fbc_regs
   always_comb begin
     case (core_addr)
       ADDR_ID            : read_data = {ID_CODE, 8'(LANES)};
-      ADDR_CTRL          : read_data = {31'd0, cfg_enable};
+      ADDR_CTRL          : read_data = {30'd0, cfg_start, cfg_enable};
       ADDR_STATUS        : read_data = {28'd0, status_clearing, status_scanning, cfg_error, status_busy};
       ADDR_TILE          : read_data = {14'd0, cfg_tile};
       ADDR_LINE_ROW      : read_data = {16'd0, cfg_line_row};

@@ -62,7 +62,6 @@ module fbc_top
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
     .clk        (clk),
-    .rst_n      (rst_n),
     .core_rst_n (core_rst_n),
     .test_mode  (test_mode),
     .reg_req    (reg_req),
@@ -80,6 +79,8 @@ module fbc_top
   );
 
   logic                       cfg_enable;
+  logic                       cfg_start;
+  logic                       start_clear;
   logic [TILE_BITS-1:0]       cfg_tile;
   logic [COUNT_BITS-1:0]      cfg_line_row;
   logic [COUNT_BITS-1:0]      cfg_line_col;
@@ -121,6 +122,8 @@ module fbc_top
     .latency_max     (latency_max),
     .latency_clear   (latency_clear),
     .cfg_enable      (cfg_enable),
+    .cfg_start       (cfg_start),
+    .start_clear     (start_clear),
     .cfg_tile        (cfg_tile),
     .cfg_line_row    (cfg_line_row),
     .cfg_line_col    (cfg_line_col),
@@ -176,6 +179,8 @@ module fbc_top
     .fail_dq1        (fail_dq1),
     .fail_eoc        (fail_eoc),
     .fail_ready      (fail_ready),
+    .start           (cfg_start),
+    .start_clear     (start_clear),
     .tile_accept     (tile_accept),
     .tile_start      (tile_start),
     .pending         (fail_pending),

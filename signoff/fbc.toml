@@ -53,6 +53,11 @@ from = ["u_regs.core_ack"]
 reason = "the acknowledge crosses back into reg_clk through the two-flop synchronizer u_regport.u_ack_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.core_running"]
+reason = "the core reset reaches reg_clk as data, a clk flop that the core reset clears, through the two-flop synchronizer u_regport.u_core_release_sync, so no reg_clk flop is cleared by rst_n"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regport.core_we", "u_regport.core_addr", "u_regport.core_wdata"]
 reason = "write enable, address and data are loaded when a request is taken and held by the handshake; the register file samples them only on the first clk edge that sees the synchronized request"

@@ -98,9 +98,26 @@ module fbc_tb;
     rst_before <= rst_n;
   end
 
+  // Errors are also tallied by their text with the numbers masked, so that a check that
+  // fails many times still leaves the others visible in the summary.
+  int error_kinds [string];
+  string error_first [string];
+
   function automatic void error(string text);
+    string kind = text;
     errors++;
-    if (errors <= 40)
+    if (kind.len() > 64)
+      kind = kind.substr(0, 63);
+    for (int i = 0; i < kind.len(); i++) begin
+      if (kind.getc(i) >= "0" && kind.getc(i) <= "9")
+        kind.putc(i, "#");
+    end
+    if (!error_kinds.exists(kind)) begin
+      error_kinds[kind] = 0;
+      error_first[kind] = $sformatf("%0.1f ns", $realtime);
+    end
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 5)
       $display("[%0.1f ns, cycle %0d] ERROR %s", $realtime, cycle, text);
   endfunction
 
@@ -116,11 +133,25 @@ module fbc_tb;
   int take_count [int];
   int ready_low [int];
   record_t expected[$];
+  beat_t held_beats[$];                 // taken behind an end of capture, captured once CTRL.start is written
+  logic ready_before = 1'b0;
 
+  function automatic void enter_capture(beat_t beat);
+    model.capture_beat(beat);
+    if (beat.eoc)
+      model.scan(expected);
+  endfunction
+
+  // The model sets enable and start when their write is issued and clears them when it is
+  // acknowledged, so a bit that the model holds clear is clear in the engine too.
   function automatic void beat_taken(beat_t beat);
+    bit behind_end = pending_ends == 1 && cycle == end_cycle + 1;
     if (pending_ends > 1 || (pending_ends == 1 && cycle != end_cycle + 1))
       error($sformatf("beat (tag %0d) taken %0d cycles after an end-of-capture beat whose tile is not done",
                       beat.tag, cycle - end_cycle));
+    if (!behind_end && !(model.enable && model.start))
+      error($sformatf("beat (tag %0d) taken while CTRL.enable %0d, CTRL.start %0d", beat.tag, model.enable,
+                      model.start));
     if (beat.eoc) begin
       if (pending_ends == 0)
         end_cycle = cycle;
@@ -134,9 +165,12 @@ module fbc_tb;
     take_count[beat.tag]++;
     if (trace)
       $display("cycle %0d beat tag %0d lanes %b eoc %b", cycle, beat.tag, beat.lanes, beat.eoc);
-    model.capture_beat(beat);
     if (beat.eoc)
-      model.scan(expected);
+      model.start = 1'b0;
+    if (behind_end)
+      held_beats.push_back(beat);
+    else
+      enter_capture(beat);
   endfunction
 
   always @(posedge clk) begin
@@ -144,6 +178,9 @@ module fbc_tb;
       error("fail_ready not low during the core reset");
     if (checks_on && rst_n && $isunknown(fail_ready))
       error("fail_ready unknown");
+    if (checks_on && rst_n && fail_ready === 1'b1 && ready_before !== 1'b1 && !(model.enable && model.start))
+      error($sformatf("fail_ready rose while CTRL.enable %0d, CTRL.start %0d", model.enable, model.start));
+    ready_before = rst_n ? fail_ready : 1'b0;
     if (presenting && rst_n && fail_ready === 1'b1) begin
       beat_taken(current_beat);
       presenting = 1'b0;
@@ -200,6 +237,7 @@ module fbc_tb;
   longint unsigned last_record_cycle = 0;
   int last_group = -2;
   bit ready_run = 1'b0;
+  int ready_low_cycles = 0;
 
   always @(posedge clk) begin
     #1.0;
@@ -254,8 +292,10 @@ module fbc_tb;
                         record_text(held_data), record_text(rec_data)));
       holding = rec_valid && !rec_ready;
       held_data = rec_data;
-      if (!rec_ready)
+      if (!rec_ready) begin
         ready_run = 1'b0;
+        ready_low_cycles++;
+      end
       if (rec_valid && rec_ready)
         record_taken(rec_data);
     end
@@ -269,6 +309,8 @@ module fbc_tb;
     error($sformatf("watchdog expired in run %s: %0d beats offered, %0d records taken, %0d expected%s", test_name,
                     offer_queue.size(), records_taken, expected.size(),
                     expected.size() != 0 ? {", next ", record_text(expected[0].data)} : ""));
+    foreach (error_kinds[kind])
+      $display("  %0d from %s: %s", error_kinds[kind], error_first[kind], kind);
     $display("BENCH FAIL");
     $finish;
   end
@@ -280,29 +322,85 @@ module fbc_tb;
   logic req_before = 1'b0;
   realtime reg_edge_time = 0.0;
 
+  // Core reset as seen from reg_clk: edges after rst_n fell and after it rose. An edge that
+  // the change meets counts as edge 0.
+  realtime rst_fall_time = -1.0;
+  realtime rst_rise_time = -1.0;
+  int edges_after_fall = 1000;
+  int edges_after_rise = 1000;
+  bit rise_meets = 1'b0;
+  bit port_reset_seen = 1'b0;            // reg_rst_n low at some time since the last edge
+
+  always @(negedge rst_n) begin
+    rst_fall_time = $realtime;
+    edges_after_fall = 0;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_time = $realtime;
+    edges_after_rise = 0;
+    rise_meets = reg_edge_time == $realtime;
+  end
+
+  always @(negedge reg_rst_n)
+    port_reset_seen = 1'b1;
+
+  // reg_ack and reg_rdata leave reg_clk flops that only reg_rst_n clears, so any change
+  // away from a rising reg_clk edge is an error while reg_rst_n is high.
+  always @(reg_ack or reg_rdata) begin
+    if (checks_on && reg_rst_n && $realtime != reg_edge_time)
+      error($sformatf("reg_ack %b, reg_rdata 0x%08h changed %0.3f ns after a reg_clk edge", reg_ack, reg_rdata,
+                      $realtime - reg_edge_time));
+  end
+
   always @(posedge reg_clk) begin
+    logic req_at_edge;
+    logic rst_at_edge;
+    bit port_reset;
+    int after_fall;
+    int after_rise;
+    bit meets_rise;
     reg_edge_time = $realtime;
+    if ($realtime != rst_fall_time)
+      edges_after_fall++;
+    if ($realtime == rst_rise_time)
+      rise_meets = 1'b1;
+    else
+      edges_after_rise++;
+    req_at_edge = reg_req;
+    rst_at_edge = rst_n;
+    after_fall = edges_after_fall;
+    after_rise = edges_after_rise;
+    meets_rise = rise_meets;
+    port_reset = port_reset_seen || !reg_rst_n;
+    port_reset_seen = 1'b0;
     #1.0;
+    port_reset = port_reset || !reg_rst_n;
     if (checks_on) begin
-      if (!rst_n && reg_ack !== 1'b0)
-        error("reg_ack high during the core reset");
       if (!reg_rst_n && reg_ack !== 1'b0)
         error("reg_ack high during the register port reset");
       if (reg_ack === 1'b1 && !ack_before && !req_before)
         error("reg_ack rose without a request");
       if (rst_n && reg_rst_n && $isunknown(reg_ack))
         error("reg_ack unknown");
+
+      // A rise in or just after a core reset is a stale acknowledge, seen only on the first
+      // two edges after rst_n falls, and none while the synchronized reset is still held.
+      if (!port_reset && reg_ack === 1'b1 && ack_before !== 1'b1 &&
+          (rst_at_edge !== 1'b1 || after_rise <= 2 - meets_rise) && after_fall > 2)
+        error($sformatf("reg_ack rose on edge %0d after rst_n fell and %0d after it rose", after_fall, after_rise));
+
+      // Once high, the acknowledge falls on the first edge that sees the request low
+      if (!port_reset && ack_before === 1'b1 && req_at_edge === 1'b0 && reg_ack !== 1'b0)
+        error("reg_ack still high after an edge with reg_req low");
+      if (!port_reset && ack_before === 1'b1 && req_at_edge === 1'b1 && reg_ack !== 1'b1)
+        error("reg_ack fell while reg_req was held");
     end
     if (trace && (reg_ack !== ack_before || reg_req !== req_before))
       $display("%0.1f ns reg_clk edge: req %b ack %b we %b addr %04h wdata %08h rdata %08h rst_n %b reg_rst_n %b",
                $realtime - 1.0, reg_req, reg_ack, reg_we, reg_addr, reg_wdata, reg_rdata, rst_n, reg_rst_n);
     ack_before = reg_ack;
     req_before = reg_req;
-  end
-
-  always @(posedge reg_ack) begin
-    if (checks_on && !rst_n)
-      error("reg_ack rose during the core reset");
   end
 
   // REGISTER ACCESS
@@ -331,14 +429,27 @@ module fbc_tb;
     reg_wdata = data;
   endtask
 
+  // One process drives the port for every caller, which keeps the code of an access out of
+  // each place that calls it.
+  bit host_request = 1'b0;
+  bit host_write;
+  logic [15:0] host_address;
+  logic [31:0] host_data;
+  logic [31:0] host_rdata;
+
   // A register port reset cuts the request off; it is issued again in the first cycle after the release.
-  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata);
+  initial forever begin
     int waited;
-    bit done = 1'b0;
-    while (reg_busy)
-      reg_edge();
-    reg_busy = 1'b1;
+    bit done;
+    logic [31:0] rdata;
+    logic write;
+    logic [15:0] address;
+    logic [31:0] data;
+    wait (host_request);
+    write = host_write;
+    address = host_address;
+    data = host_data;
+    done = 1'b0;
     repeat (reg_gap)
       reg_edge();
     reg_settle();
@@ -381,6 +492,21 @@ module fbc_tb;
         error("reg_ack stuck high");
       done = 1'b1;
     end
+    host_rdata = rdata;
+    host_request = 1'b0;
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata);
+    while (reg_busy)
+      reg_edge();
+    reg_busy = 1'b1;
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_request = 1'b1;
+    wait (!host_request);
+    rdata = host_rdata;
     reg_busy = 1'b0;
   endtask
 
@@ -455,9 +581,29 @@ module fbc_tb;
     model.counter_clear(address);
   endtask
 
+  // Bits that a write sets are set in the model before it is issued, and bits that it clears
+  // once it is acknowledged. Held beats enter capture in the model when start is written.
+  task automatic write_ctrl(input bit enable, input bit start);
+    if (enable)
+      model.enable = 1'b1;
+    if (start) begin
+      model.start = 1'b1;
+      while (held_beats.size() > 0)
+        enter_capture(held_beats.pop_front());
+    end
+    reg_write(ADDR_CTRL, {30'b0, start, enable});
+    model.enable = enable;
+    if (!start)
+      model.start = 1'b0;
+  endtask
+
   task automatic enable_engine(input bit value);
-    reg_write(ADDR_CTRL, {31'b0, value});
-    model.enable = value;
+    write_ctrl(value, model.start);
+  endtask
+
+  // Every tile is started by the host; start is cleared again by the tile's end-of-capture beat.
+  task automatic start_tile();
+    write_ctrl(1'b1, 1'b1);
   endtask
 
   task automatic read_latency();
@@ -516,16 +662,20 @@ module fbc_tb;
     end
   endfunction
 
-  function automatic beat_t make_beat(fail_t first, bit first_valid, fail_t second, bit second_valid);
+  // Addresses come from the model's map, or from the map of another model given as mapping.
+  function automatic beat_t make_beat(fail_t first, bit first_valid, fail_t second, bit second_valid,
+                                      fbc_model mapping = null);
     beat_t beat;
+    if (mapping == null)
+      mapping = model;
     beat.lanes = {second_valid, first_valid};
     beat.addr0 = $urandom;
     beat.addr1 = $urandom;
     beat.dq0 = 4'($urandom);
     beat.dq1 = 4'($urandom);
-    if (first_valid && !model.encode(first.tile, first.row, first.column, beat.addr0, beat.dq0))
+    if (first_valid && !mapping.encode(first.tile, first.row, first.column, beat.addr0, beat.dq0))
       error("no address maps to a fail of the test");
-    if (second_valid && !model.encode(second.tile, second.row, second.column, beat.addr1, beat.dq1))
+    if (second_valid && !mapping.encode(second.tile, second.row, second.column, beat.addr1, beat.dq1))
       error("no address maps to a fail of the test");
     beat.eoc = 1'b0;
     beat.gap = 0;
@@ -607,7 +757,19 @@ module fbc_tb;
       error($sformatf("beats of tag %0d not taken", tag));
   endtask
 
+  // Waits until every tile whose end of capture was taken has sent its records.
+  task automatic wait_ends(int limit = 400000);
+    int waited = 0;
+    while ((expected.size() != 0 || pending_ends != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      error($sformatf("tile not finished: %0d records expected, %0d ends pending", expected.size(), pending_ends));
+  endtask
+
   task automatic run_tile(int tag, int gap_max = 0);
+    start_tile();
     send_fails(tag, 1'b1, gap_max);
     wait_records();
     wait_idle();
@@ -635,12 +797,17 @@ module fbc_tb;
     wait_idle();
   endtask
 
+  function automatic void core_reset_model();
+    model.reset();
+    expected.delete();
+    held_beats.delete();
+    pending_ends = 0;
+  endfunction
+
   task automatic core_reset(real low_ns);
     #(period_ns * 0.37);
     rst_n = 1'b0;
-    model.reset();
-    expected.delete();
-    pending_ends = 0;
+    core_reset_model();
     #(low_ns);
     rst_n = 1'b1;
   endtask
@@ -658,6 +825,8 @@ module fbc_tb;
       $display("BENCH PASS");
     else begin
       $display("%0d errors", errors);
+      foreach (error_kinds[kind])
+        $display("  %0d from %s: %s", error_kinds[kind], error_first[kind], kind);
       $display("BENCH FAIL");
     end
     $finish;
@@ -715,6 +884,7 @@ module fbc_tb;
     read_latency();
 
     // Sequential addresses, two a beat, offered back to back.
+    start_tile();
     for (int i = 0; i < burst; i += 2) begin
       beat = make_beat(at(100 + i / 512, i % 512), 1'b1, at(100 + (i + 1) / 512, (i + 1) % 512), 1'b1);
       send_beat(beat, 2, 0, i + 2 >= burst);
@@ -789,6 +959,17 @@ module fbc_tb;
     run_tile(9);
     read_latency();
 
+    // A row group full across the columns of one pass, then one fail in the next group:
+    // group 62 before group 63 (R12), and groups elsewhere, most of them in pass 7 with its
+    // 67 columns
+    full_group_tile(0, 62, 20);
+    full_group_tile(3, 62, 21);
+    full_group_tile(7, 62, 22);
+    full_group_tile(7, 0, 23);
+    full_group_tile(7, 30, 24);
+    full_group_tile(7, 61, 25);
+    full_group_tile(2, 45, 26);
+
     // Lower thresholds
     config_write(ADDR_LINE_ROW, 5);
     config_write(ADDR_LINE_COL, 3);
@@ -840,6 +1021,35 @@ module fbc_tb;
     check_counters();
   endtask
 
+  // Every fail of the row group's labeled columns in one pass, and a single fail in the next
+  // group. The single's first record must leave within the latency limit of the last read
+  // its window needs, with rec_ready high throughout. Both groups have fails in their last
+  // four rows, so a measure below 8 means that a group went unmeasured.
+  task automatic full_group_tile(int pass, int group, int tag);
+    logic [31:0] value;
+    int first = (pass == 0) ? 0 : 64 * pass - 3;
+    int last = (pass == 7) ? SIZE - 1 : 64 * pass + 60;
+    int low_before;
+    for (int row = 8 * group; row < 8 * group + 8; row++) begin
+      for (int column = first; column <= last; column++)
+        add(row, column);
+    end
+    add(8 * (group + 1) + 4, 64 * pass + 30);
+    reg_write(ADDR_LATENCY_MAX, 0);
+    low_before = ready_low_cycles;
+    run_tile(tag);
+    if (ready_low_cycles != low_before)
+      error($sformatf("rec_ready low for %0d cycles in the full group tile of pass %0d", ready_low_cycles - low_before,
+                      pass));
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value > 32'd10 || value < 32'd8)
+      error($sformatf("LATENCY_MAX %0d after group %0d full in pass %0d and one fail in group %0d", value, group, pass,
+                      group + 1));
+    if (int'(value) > worst_latency)
+      worst_latency = int'(value);
+    $display("group %0d full in pass %0d, one fail in group %0d: LATENCY_MAX %0d", group, pass, group + 1, value);
+  endtask
+
   // Beats offered back to back; a conflict costs one cycle a beat, visible as fail_ready low.
   task automatic conflict_stream(string name, int tag, bit conflict);
     int count = offer_queue.size();
@@ -865,6 +1075,7 @@ module fbc_tb;
     int column;
     enable_engine(1'b1);
     offer_hold = 1'b1;
+    start_tile();
 
     // Same word, one write with both bits
     for (int k = 0; k < 8; k++)
@@ -934,6 +1145,7 @@ module fbc_tb;
     // Random beats on a small area, thresholds near the mean count
     config_write(ADDR_LINE_ROW, 31);
     config_write(ADDR_LINE_COL, 31);
+    start_tile();
     for (int k = 0; k < 250; k++)
       send_beat(make_beat(at($urandom_range(463, 448), $urandom_range(215, 200)), $urandom_range(7) != 0,
                           at_tile($urandom_range(463, 448), $urandom_range(215, 200),
@@ -1007,6 +1219,7 @@ module fbc_tb;
       add_other_tile(i * 12 + 3, (i * 41) % 512);
     end
     shuffle_fails();
+    start_tile();
     send_fails(1, 1'b0);
     send_beat(make_beat(at_tile(7, 7, 18'h3FFFF), 1'b1, at_tile(8, 8, 18'h0), 1'b1), 1, 0, 1'b1);
     wait_records();
@@ -1015,6 +1228,7 @@ module fbc_tb;
 
     // Dropped lane 0 beside a lane 1 fail that would conflict with it
     offer_hold = 1'b1;
+    start_tile();
     for (int k = 0; k < 12; k++) begin
       column = 64 * (k % 7) + 5;
       send_beat(make_beat(at_tile(300 + k, column, model.tile ^ 18'h20000), 1'b1, at(300 + k, column + 64), 1'b1), 0);
@@ -1065,6 +1279,7 @@ module fbc_tb;
     // Long stalls with a full queue
     ready_mode = READY_LOW;
     scattered_tile(30, 200);
+    start_tile();
     send_fails(4, 1'b1);
     clocks(3000);
     ready_mode = READY_RANDOM;
@@ -1141,9 +1356,11 @@ module fbc_tb;
     check_register(ADDR_CTRL);
     reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
     model.enable = 1'b0;
+    model.start = 1'b1;
     check_register(ADDR_CTRL);
-    reg_write(ADDR_CTRL, 32'h0000_0003);
-    model.enable = 1'b1;
+    write_ctrl(1'b1, 1'b0);
+    check_register(ADDR_CTRL);
+    write_ctrl(1'b1, 1'b1);
     check_register(ADDR_CTRL);
 
     // The next request from 0 to 7 reg_clk cycles after the acknowledge falls
@@ -1210,6 +1427,7 @@ module fbc_tb;
     // Configuration writes while busy: capture, scan held by rec_ready, clear
     tiles_before = tiles_done;
     add(1, 1); add(2, 2);
+    start_tile();
     send_fails(2, 1'b0);
     wait_beats(2, 1);
     read_status(status);
@@ -1329,6 +1547,7 @@ module fbc_tb;
     for (int i = 0; i < 15; i++)
       add(30 * i + 1, 50);
     scattered_tile(10, 40);
+    start_tile();
     send_fails(1, 1'b0, 2);
     wait_beats(1, 30);
     offer_queue.delete();
@@ -1350,6 +1569,7 @@ module fbc_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 40;
     scattered_tile(50, 300);
+    start_tile();
     send_fails(3, 1'b1);
     records_before = records_taken;
     wait (pending_ends != 0);
@@ -1369,6 +1589,7 @@ module fbc_tb;
     // Register port resets with accesses in flight, during capture and scan
     config_write(ADDR_LINE_COL, 9);
     scattered_tile(40, 400);
+    start_tile();
     send_fails(6, 1'b1, 1);
     for (int round = 0; round < 6; round++) begin
       fork
@@ -1407,7 +1628,11 @@ module fbc_tb;
     logic [31:0] value;
     realtime reset_at;
     realtime ack_at;
+    realtime ack_edge;
+    int after_fall;
     int waited;
+    int outcomes [3] = '{0, 0, 0};     // undone, either, in effect
+    int outcome;
     for (int delay = 0; delay <= 100; delay++) begin
       while (!reg_rst_n || reg_busy)
         reg_edge();
@@ -1419,9 +1644,7 @@ module fbc_tb;
         begin
           #(real'(delay) + 0.25);
           rst_n = 1'b0;
-          model.reset();
-          expected.delete();
-          pending_ends = 0;
+          core_reset_model();
           #(25.0 + 0.5 * (delay % 7));
           rst_n = 1'b1;
         end
@@ -1434,6 +1657,8 @@ module fbc_tb;
       if (waited >= 400)
         error($sformatf("no acknowledge for a write %0d ns before the core reset", delay));
       ack_at = $realtime;
+      ack_edge = reg_edge_time;
+      after_fall = edges_after_fall;
       reg_drive(1'b0, 1'b0, 16'($urandom), $urandom);
       waited = 0;
       do begin
@@ -1445,12 +1670,28 @@ module fbc_tb;
         reg_edge();
       check_register(ADDR_ID);
       reg_read(ADDR_CTRL, value);
-      if (ack_at > reset_at && value !== 32'h1)
-        error($sformatf("CTRL 0x%08h after a write acknowledged after the core reset (%0d ns)", value, delay));
-      if (ack_at < reset_at && value !== 32'h0)
+
+      // An acknowledge that rose before rst_n fell was for a write that the reset undid. The
+      // request is dropped more than a reg_clk cycle before the release, so the core cannot
+      // serve it again. One that rose on the edge that the fall met or on the next two edges may be
+      // that stale acknowledge or the one for the service after the release, so either value
+      // is allowed. A later one is for a write performed after the release.
+      if (ack_edge < reset_at)
+        outcome = 0;
+      else
+        outcome = (after_fall <= 2) ? 1 : 2;
+      outcomes[outcome]++;
+      if (outcome == 2 && value !== 32'h1)
+        error($sformatf("CTRL 0x%08h after a write acknowledged on edge %0d after the core reset (%0d ns)", value,
+                        after_fall, delay));
+      if (outcome == 0 && value !== 32'h0)
         error($sformatf("CTRL 0x%08h after a write that the core reset undid (%0d ns)", value, delay));
+      if (value !== 32'h0 && value !== 32'h1)
+        error($sformatf("CTRL 0x%08h after a write of 0x1 (%0d ns)", value, delay));
       model.enable = value[0];
     end
+    $display("ack sweep: %0d acknowledges before the core reset, %0d on its first edges, %0d after it", outcomes[0],
+             outcomes[1], outcomes[2]);
 
     // Core reset from 0 to 50 ns after the acknowledge of a write to CTRL, while the engine
     // still waits for the request to fall. The write is undone, and the next reads must be
@@ -1474,9 +1715,7 @@ module fbc_tb;
         begin
           #(real'(delay) + 0.25);
           rst_n = 1'b0;
-          model.reset();
-          expected.delete();
-          pending_ends = 0;
+          core_reset_model();
           #(25.0 + 0.5 * (delay % 7));
           rst_n = 1'b1;
         end
@@ -1505,7 +1744,9 @@ module fbc_tb;
     check_counters();
   endtask
 
-  // Register port reset at every reg_clk offset of a write.
+  // Register port reset at every reg_clk offset of a write. The host then drops the request
+  // at once, or holds it for one to three edges of the reset with zeros on the bus, or with
+  // another register's write on the bus.
   task automatic test_regreset();
     logic [31:0] value;
     logic [31:0] status;
@@ -1513,46 +1754,69 @@ module fbc_tb;
     logic [31:0] old_values [3] = '{32'h0000_0010, 32'h0000_0001, 32'h0000_0000};
     logic [31:0] new_values [3] = '{32'h0000_5A5A, 32'h0101_2A15, 32'h0001_3C69};
     logic [15:0] other_targets [3] = '{ADDR_LINE_ROW, ADDR_MAP + 16'd8, ADDR_MASK_THRESH};
+    logic [15:0] bus_address;
+    logic [31:0] bus_data;
     bit acked;
-    bit exact;
+    watchdog_ns = 4.0e6;
     enable_engine(1'b1);
-    for (int target = 0; target < 3; target++) begin
-      for (int offset = 0; offset < 18; offset++) begin
-        config_write(targets[target], old_values[target]);
-        reg_busy = 1'b1;
-        reg_settle();
-        reg_drive(1'b1, 1'b1, targets[target], new_values[target]);
-        acked = 1'b0;
-        repeat (offset / 2) begin
-          reg_edge();
-          if (reg_ack === 1'b1)
-            acked = 1'b1;
-        end
-        #((offset % 2) ? 13.0 : 3.0);
-        reg_rst_n = 1'b0;
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int target = 0; target < 3; target++) begin
+        for (int offset = 0; offset < 18; offset++) begin
+          config_write(targets[target], old_values[target]);
+          reg_busy = 1'b1;
+          reg_settle();
+          reg_drive(1'b1, 1'b1, targets[target], new_values[target]);
+          acked = 1'b0;
+          repeat (offset / 2) begin
+            reg_edge();
+            if (reg_ack === 1'b1)
+              acked = 1'b1;
+          end
+          #((offset % 2) ? 13.0 : 3.0);
+          reg_rst_n = 1'b0;
 
-        // The host drops the request and puts another write on the bus, which no register may take
-        if ((offset / 2) % 2)
-          reg_drive(1'b0, 1'b1, targets[target], 32'h0000_0C3B);
-        else
-          reg_drive(1'b0, 1'b1, other_targets[target], 32'h0000_0B0B);
-        #40.0;
-        reg_rst_n = 1'b1;
-        reg_busy = 1'b0;
-        reg_read(targets[target], value);
-        if (trace)
-          $display("register port reset at offset %0d: acknowledged %b, 0x%04h reads 0x%08h", offset, acked,
-                   targets[target], value);
-        if (value !== old_values[target] && value !== new_values[target])
-          error($sformatf("register 0x%04h reads 0x%08h after a register port reset during its write",
-                          targets[target], value));
-        if (acked && value !== new_values[target])
-          error($sformatf("acknowledged write to 0x%04h lost", targets[target]));
-        model.config_write(targets[target], value);
-        check_all_registers();
-        config_write(targets[target], new_values[target]);
+          // A write on the bus during the reset, which no register may take
+          if (mode == 0 && (offset / 2) % 2) begin
+            bus_address = targets[target];
+            bus_data = 32'h0000_0C3B;
+          end
+          else if (mode == 1) begin
+            bus_address = 16'h0000;
+            bus_data = 32'h0000_0000;
+          end
+          else begin
+            bus_address = other_targets[target];
+            bus_data = 32'h0000_0B0B;
+          end
+          if (mode == 0) begin
+            reg_drive(1'b0, 1'b1, bus_address, bus_data);
+            #40.0;
+          end
+          else begin
+            reg_drive(1'b1, 1'b1, bus_address, bus_data);
+            repeat (1 + offset % 3)
+              @(posedge reg_clk);
+            #1.0;
+            reg_drive(1'b0, 1'b1, bus_address, bus_data);
+            #20.0;
+          end
+          reg_rst_n = 1'b1;
+          reg_busy = 1'b0;
+          reg_read(targets[target], value);
+          if (trace)
+            $display("register port reset at offset %0d, mode %0d: acknowledged %b, 0x%04h reads 0x%08h", offset, mode,
+                     acked, targets[target], value);
+          if (value !== old_values[target] && value !== new_values[target])
+            error($sformatf("register 0x%04h reads 0x%08h after a register port reset during its write",
+                            targets[target], value));
+          if (acked && value !== new_values[target])
+            error($sformatf("acknowledged write to 0x%04h lost", targets[target]));
+          model.config_write(targets[target], value);
+          check_all_registers();
+          config_write(targets[target], new_values[target]);
+        end
+        config_write(targets[target], old_values[target]);
       end
-      config_write(targets[target], old_values[target]);
     end
     read_status(status);
     if (status[1] !== 1'b0)
@@ -1565,10 +1829,13 @@ module fbc_tb;
 
   task automatic test_eoc();
     logic [31:0] status;
+    start_after_core_reset();
     enable_engine(1'b1);
+    next_tile_after_end();
 
     // The beat right behind the end of capture belongs to the next tile
     offer_hold = 1'b1;
+    start_tile();
     add(10, 10); add(20, 20); add(30, 30); add(10, 11);
     send_fails(1, 1'b1);
     send_beat(make_beat(at(40, 40), 1'b1, at(10, 12), 1'b1), 2);
@@ -1578,45 +1845,66 @@ module fbc_tb;
     wait_beats(2, 1);
     if (take_first[2] != take_last[1] + 1)
       error($sformatf("beat behind the end of capture taken %0d cycles after it", take_first[2] - take_last[1]));
+    wait_ends();
+    wait_idle();
+    start_tile();
     wait_records();
     wait_idle();
 
     // End of capture without fails, and an empty tile
+    start_tile();
     add(60, 60); add(61, 61);
     send_fails(4, 1'b0);
     send_beat(make_beat(at(0, 0), 1'b0, at(0, 0), 1'b0), 4, 3, 1'b1);
     send_beat(make_beat(at(0, 0), 1'b0, at(0, 0), 1'b0), 5, 0, 1'b1);
+    wait_ends();
+    wait_idle();
+    start_tile();
     wait_records();
     wait_idle();
+    start_tile();
     send_beat(make_beat(at(0, 0), 1'b0, at(0, 0), 1'b0), 6, 0, 1'b1);
     wait_records();
     wait_idle();
 
     // The held beat ends its own tile
     offer_hold = 1'b1;
+    start_tile();
     add(70, 70); add(71, 72);
     send_fails(7, 1'b1);
     send_beat(make_beat(at(80, 80), 1'b1, at(70, 70), 1'b1), 8, 0, 1'b1);
     offer_hold = 1'b0;
+    wait_ends();
+    wait_idle();
+    start_tile();
     wait_records();
     wait_idle();
 
     // End of capture with dropped fails, then behind a queue of conflicting beats
+    start_tile();
     send_beat(make_beat(at_tile(90, 90, model.tile ^ 18'h4), 1'b1, at(91, 91), 1'b1), 9, 0, 1'b1);
     wait_records();
     wait_idle();
     offer_hold = 1'b1;
+    start_tile();
     for (int k = 0; k < 10; k++)
       send_beat(make_beat(at(100 + 2 * k, 5), 1'b1, at(102 + 2 * k, 7), 1'b1), 10, 0, k == 9);
     for (int k = 0; k < 4; k++)
       send_beat(make_beat(at(200 + k, 9), 1'b1, at(300 + k, 11), 1'b1), 11, 0, k == 3);
     offer_hold = 1'b0;
+    wait_ends();
+    wait_idle();
+    start_tile();
     wait_records();
     wait_idle();
+    start_tile();
     scattered_tile(20, 100);
     send_fails(12, 1'b1);
     add(1, 1);
     send_fails(13, 1'b1);
+    wait_ends();
+    wait_idle();
+    start_tile();
     wait_records();
     wait_idle();
 
@@ -1624,6 +1912,7 @@ module fbc_tb;
     // offered behind it. Its fails touch the held tile's, so an early clear or a lost beat
     // changes a record.
     ready_mode = READY_LOW;
+    start_tile();
     add(150, 150); add(151, 300); add(152, 152);
     send_fails(14, 1'b1);
     add(150, 151); add(151, 301); add(151, 151); add(400, 400); add(151, 299); add(153, 153);
@@ -1639,24 +1928,118 @@ module fbc_tb;
     if (take_count.exists(15) && (take_count[15] > 1 || take_first[15] != take_last[14] + 1))
       error($sformatf("%0d beats of the next tile taken while the end-of-tile record was held", take_count[15]));
     ready_mode = READY_HIGH;
+    wait_ends();
+    wait_idle();
+    start_tile();
     wait_records();
     wait_idle();
 
-    // The same with rec_ready dropped only for the last records of a tile
+    // The same with rec_ready dropped only for the last records of a tile, and start written
+    // during that tile's scan, which takes effect once its clear has ended
+    start_tile();
     scattered_tile(10, 60);
     send_fails(16, 1'b1);
     add(20, 20); add(21, 21); add(300, 22); add(301, 300);
     send_fails(17, 1'b1);
     wait (pending_ends != 0 && expected.size() <= 3);
     ready_mode = READY_LOW;
+    start_tile();
     clocks(SCAN_READS / lanes + 2000);
     if (take_count.exists(17) && (take_count[17] > 1 || take_first[17] != take_last[16] + 1))
       error($sformatf("%0d beats of the next tile taken while the end-of-tile record was held", take_count[17]));
     ready_mode = READY_HIGH;
     wait_records();
     wait_idle();
+
     read_latency();
     check_counters();
+  endtask
+
+  // A beat of tile 6 right behind the end of capture of tile 5 waits in the port queue while
+  // the host changes the tile and the map, and is captured with the new settings once start
+  // is written.
+  task automatic next_tile_after_end();
+    fbc_model next = new();
+    logic [31:0] status;
+    logic [31:0] map_values [3] = '{32'h0000_0001, 32'h0000_0000, 32'h0001_0012};
+    logic [15:0] map_addresses [3] = '{ADDR_MAP + 16'd0, ADDR_MAP + 16'd4, ADDR_MAP + 16'd72};
+
+    // Column bits 0 and 1 swapped and tile bit 0 XORed with address bit 0
+    config_write(ADDR_TILE, 5);
+    next.copy_config(model);
+    next.config_write(ADDR_TILE, 6);
+    foreach (map_addresses[i])
+      next.config_write(map_addresses[i], map_values[i]);
+
+    offer_hold = 1'b1;
+    start_tile();
+    add(199, 301); add(200, 300); add(202, 303);
+    send_fails(30, 1'b1);
+    send_beat(make_beat(at_tile(200, 301, 18'd6), 1'b1, at_tile(201, 302, 18'd6), 1'b1, next), 31);
+    offer_hold = 1'b0;
+    wait_beats(31, 1);
+    if (take_first[31] != take_last[30] + 1)
+      error($sformatf("beat of tile 6 taken %0d cycles after the end of capture of tile 5",
+                      take_first[31] - take_last[30]));
+    wait_ends();
+    wait_idle();
+    config_write(ADDR_TILE, 6);
+    foreach (map_addresses[i])
+      config_write(map_addresses[i], map_values[i]);
+    read_status(status);
+    if (status[1] !== 1'b0)
+      error($sformatf("STATUS 0x%08h: configuration written after the clear refused", status));
+    start_tile();
+    add(200, 302); add(203, 301);
+    send_fails(32, 1'b1);
+    wait_records();
+    wait_idle();
+    read_status(status);
+    if (status[1] !== 1'b0)
+      error($sformatf("STATUS 0x%08h after tile 6", status));
+
+    foreach (map_addresses[i])
+      config_write(map_addresses[i], (int'(map_addresses[i]) - int'(ADDR_MAP)) / 4);
+    config_write(ADDR_TILE, 0);
+  endtask
+
+  // After a core reset, with only CTRL.enable written during the clear, beats offered during
+  // and after the clear stay on the bus and the configuration can still be written.
+  task automatic start_after_core_reset();
+    fbc_model next = new();
+    logic [31:0] status;
+    logic [15:0] map_address = ADDR_MAP + 16'd8;
+    logic [31:0] map_value = 32'h0101_1402;            // column bit 2 XOR address bit 20, inverted
+
+    next.config_write(ADDR_TILE, 18'h00C35);
+    next.config_write(map_address, map_value);
+    core_reset(6 * period_ns);
+    write_ctrl(1'b1, 1'b0);
+    send_beat(make_beat(at_tile(12, 40, 18'h00C35), 1'b1, at_tile(13, 41, 18'h00C35), 1'b1, next), 33);
+    read_status(status);
+    if ((status & (STATUS_BUSY | STATUS_CLEARING)) != (STATUS_BUSY | STATUS_CLEARING))
+      error($sformatf("STATUS 0x%08h after the core reset, busy and clearing expected", status));
+    wait_idle();
+    send_beat(make_beat(at_tile(14, 40, 18'h00C35), 1'b1, at_tile(14, 42, 18'h00C35), 1'b0, next), 34);
+    clocks(200);
+    if (take_count.exists(33) || take_count.exists(34))
+      error("beat taken after the core reset before CTRL.start was written");
+    config_write(ADDR_TILE, 18'h00C35);
+    config_write(map_address, map_value);
+    read_status(status);
+    if (status !== 32'b0)
+      error($sformatf("STATUS 0x%08h: configuration written after the clear refused", status));
+    check_register(ADDR_CTRL);
+    start_tile();
+    add(12, 41);
+    send_fails(35, 1'b1);
+    wait_records();
+    wait_idle();
+    if (!take_count.exists(33) || !take_count.exists(34))
+      error("beats offered before CTRL.start not taken after it");
+
+    config_write(map_address, 2);
+    config_write(ADDR_TILE, 0);
   endtask
 
   task automatic check_scan_figures(string name, int latency);
@@ -1785,27 +2168,113 @@ module fbc_tb;
   endtask
 
   // RUN SELECTION
+  // One process per run, so that the simulator keeps each run's code in a
+  // function of its own instead of one function holding every run.
+  bit run_started = 1'b0;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     void'($urandom(32'h5EED_0000 + test_name.len()));
     start_up();
-    case (test_name)
-      "workload":     test_workload();
-      "dense":        test_dense();
-      "conflicts":    test_conflicts();
-      "edges":        test_edges();
-      "drops":        test_drops();
-      "backpressure": test_backpressure();
-      "regs":         test_regs();
-      "resets":       test_resets();
-      "ack_sweep":    test_ack();
-      "regrst_sweep": test_regreset();
-      "eoc":          test_eoc();
-      "masks":        test_masks();
-      default:        error($sformatf("unknown run %s", test_name));
-    endcase
-    finish_run();
+    run_started = 1'b1;
+    if (!(test_name == "workload" || test_name == "dense" || test_name == "conflicts" || test_name == "edges" || test_name == "drops" || test_name == "backpressure" || test_name == "regs" || test_name == "resets" || test_name == "ack_sweep" || test_name == "regrst_sweep" || test_name == "eoc" || test_name == "masks"))
+      error($sformatf("unknown run %s", test_name));
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "dense") begin
+      test_dense();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "conflicts") begin
+      test_conflicts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "edges") begin
+      test_edges();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "drops") begin
+      test_drops();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "regs") begin
+      test_regs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ack_sweep") begin
+      test_ack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "regrst_sweep") begin
+      test_regreset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "eoc") begin
+      test_eoc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "masks") begin
+      test_masks();
+      finish_run();
+    end
   end
 
 endmodule
