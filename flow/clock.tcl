@@ -349,6 +349,49 @@ proc clock_runs {pins size} {
     return $runs
 }
 
+# Copies the driver of every net in nets that has more loads than the
+# Liberty fanout limit allows, each copy beside a run of at most limit
+# loads. A copy adds no level to the tree, as a buffer would, so the
+# balance is kept. Returns a dict of each split net and its new nets.
+proc clock_split_fanout {nets limit} {
+    set split [dict create]
+    foreach net $nets {
+        set driver {}
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver $pin } elseif {[$pin isInputSignal]} { lappend loads $pin }
+        }
+        if {$driver eq {} || [llength $loads] <= $limit} continue
+        set cell [$driver getInst]
+        set input {}
+        foreach pin [$cell getITerms] {
+            if {[$pin isInputSignal] && [$pin getSigType] eq "SIGNAL"} { set input [$pin getNet] }
+        }
+        set count [expr {int(ceil([llength $loads] / double($limit)))}]
+        set runs [clock_runs $loads [expr {int(ceil([llength $loads] / double($count)))}]]
+        set name [$cell getName]
+        set copies {}
+        for {set i 1} {$i < [llength $runs]} {incr i} {
+            set run [lindex $runs $i]
+            lassign [clock_box_center [clock_bounds $run]] x y
+            if {[string match *_register $name]} {
+                set copy [string range $name 0 end-9]_${i}_register
+            } else {
+                set copy ${name}_$i
+            }
+            set copy_net [clock_buffer $copy [[$cell getMaster] getName] $input $x $y]
+            foreach pin $run {
+                $pin disconnect
+                $pin connect $copy_net
+            }
+            lappend copies $copy_net
+        }
+        dict set split $net $copies
+    }
+    puts "clock: [dict size $split] nets over the fanout limit of $limit split by copies of their drivers"
+    return $split
+}
+
 # Tree behind a clock gate other than the scan gate, built by hand: these
 # gates drive at most a few dozen registers in a row beside a macro or a
 # unit, and two levels of strong cells serve them where the tree builder

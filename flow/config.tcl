@@ -30,6 +30,7 @@ set fbc(chain_balance)   0.01      ;# longest over shortest chain in clk, less o
 
 # CLOCK TREE
 set fbc(cts_cluster)     8         ;# the Liberty fanout limit of 8 binds the leaves
+set fbc(clock_fanout)    8         ;# Liberty fanout limit, on the hand-built cells too
 set fbc(max_skew)        0.35      ;# ns, over the registers
 set fbc(clock_cell)      sg13g2_inv_16 ;# root, trunk and H-tree
 set fbc(balance_cell)    sg13g2_buf_16 ;# in place of the scan clock gate on the free side, and at leaves

@@ -16,6 +16,22 @@ foreach inst [$block getInsts] {
 }
 
 detailed_placement
+
+# LOWER LEVELS
+# Trees below the H-tree's register leaves, and for reg_clk.
+lappend tree_nets [$block findNet reg_clk]
+set names {}
+foreach net $tree_nets { lappend names [$net getName] }
+clock_tree_synthesis -clk_nets $names -sink_clustering_size $fbc(cts_cluster) -max_skew $fbc(max_skew) -apply_ndr none
+detailed_placement
+
+# FANOUT
+# The tree builder hangs up to 15 cells on the net that it starts from, and
+# the free side's first cell drives the H-tree and the gate clusters.
+dict for {net copies} [clock_split_fanout $::clock_hand_nets $fbc(clock_fanout)] {
+    if {[lsearch -exact $::clock_group_nets $net] >= 0} { lappend ::clock_group_nets {*}$copies }
+}
+detailed_placement
 foreach cell $::clock_hand_cells { set_dont_touch [$cell getName] }
 
 # The trunk and the H-tree run at double width and spacing on the two upper
@@ -28,14 +44,6 @@ foreach net $::clock_hand_nets {
     assign_ndr -ndr clock_double -net [$net getName]
     set_net_routing -layers $fbc(clock_upper_layers) [get_nets [$net getName]]
 }
-
-# LOWER LEVELS
-# Trees below the H-tree's register leaves, and for reg_clk.
-lappend tree_nets [$block findNet reg_clk]
-set names {}
-foreach net $tree_nets { lappend names [$net getName] }
-clock_tree_synthesis -clk_nets $names -sink_clustering_size $fbc(cts_cluster) -max_skew $fbc(max_skew) -apply_ndr none
-detailed_placement
 
 # BALANCE
 # The propagated clocks see the tree that is built now.
