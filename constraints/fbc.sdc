@@ -122,8 +122,15 @@ if {$mode eq "shift"} {
   # Both resets assert asynchronously and are released through two-flop synchronizers, so their ports are
   # bounded to one core period instead of a budget against a clock.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-  # The synchronizers take the release, so removal at the first stage has no fixed clock to be checked against.
-  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+  if {$mode eq "func"} {
+    # The synchronizers take the release, so removal at the first stage has no fixed clock to be checked against.
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+  } else {
+    # The flow repairs hold from the reset ports as shift times it, against the clocks. Only the early
+    # arrival is given, so that the bound above stays the late one.
+    set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$register_clock -min 0.0 [get_ports reg_rst_n]
+  }
 }
 
 # CLOCK CROSSINGS
