@@ -346,6 +346,11 @@ Measured size
 
 The first synthesis gave about 195,000 cells at 8 lanes and 127,500 at 4, against the 105,000 estimated. The lanes, the labeled slots of the record unit and the flops (every one a scan flop with a reset pin, at 64 um2) are larger than the estimate allowed. We set ``LANES`` to 4, the legal value nearest the plan, and correct the planned size to about 128,000 cells, or 2.0 mm2 of cells. The core then comes to (1.623 + 2.0) / 0.62 = 5.84 mm2, about 2,855 x 2,045 um. The counts per unit are in the run records (sizing-1).
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 37b8b41, which adds the start bit, the reset crossing into ``reg_clk`` and the held front-end registers of the second review. Its synthesis gives 126,289 cells, which take 2,318,707 um2 in the floorplan beside the 1,623,435 um2 of macros. At 62% starting utilization and 1.4:1 the core is fixed at 2,984.64 x 2,131.92 um (6,218 sites by 564 rows, 6.363 mm2), inside a die of 3,003.84 x 2,154.60 um (6.472 mm2). A later change to the RTL needs a reason from a report, a review or a failing test, and keeps this outline.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

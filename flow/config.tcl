@@ -2,6 +2,11 @@
 set fbc(utilization)     0.62      ;# cells and macros over the core
 set fbc(aspect)          1.4       ;# width over height
 set fbc(core_margin)     9.6       ;# die edge to core edge, um
+
+# The outline fixed at RTL freeze, from the frozen netlist's 2,318,707 um2 of
+# cells and 1,623,435 um2 of macros at 62% (die 3003.84 x 2154.60 um).
+set fbc(core_width)      2984.64   ;# um, 6,218 sites
+set fbc(core_height)     2131.92   ;# um, 564 rows
 set fbc(macro_halo)      10.0      ;# cell keep-out around every macro, um
 set fbc(pin_channel)     40.0      ;# least channel in front of a macro pin edge, um
 set fbc(bank_channel)    80.0      ;# shared pin channel of a facing bank pair, um

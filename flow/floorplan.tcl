@@ -31,9 +31,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $fbc(utilization)}]
-set core_height [expr {round(sqrt($core_area / $fbc(aspect)) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $fbc(aspect) / $site_width) * $site_width}]
+if {[info exists fbc(core_width)]} {
+    # The outline is fixed at RTL freeze.
+    set core_width $fbc(core_width)
+    set core_height $fbc(core_height)
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $fbc(utilization)}]
+    set core_height [expr {round(sqrt($core_area / $fbc(aspect)) / $row_height) * $row_height}]
+    set core_width [expr {round($core_height * $fbc(aspect) / $site_width) * $site_width}]
+}
 set margin_x [expr {ceil($fbc(core_margin) / $site_width) * $site_width}]
 set margin_y [expr {ceil($fbc(core_margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
