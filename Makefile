@@ -16,6 +16,7 @@ KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/li
     $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef $(KIT)/sg13g2_sram/lib/$(macro)_*.lib) \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.*.magic.rules)
 
+.PHONY: ci-flow ci-design
 .PHONY: all setup synth floorplan place cts route finish gds views eco equiv check-tools check-floorplan check-floorplan-bad picture readme-picture ci clean FORCE
 all: place
 
@@ -153,8 +154,18 @@ readme-picture: $(BUILD)/place/place.png
 	convert $< -resize 640x -colors 32 PNG8:doc/place.png
 
 # CONTINUOUS INTEGRATION
+# The flow runs at full size through detailed routing and the finish stage
+# beside the sign-off's testbench, coverage and mutants, 8 threads and 6.
 ci:
-	$(MAKE) THREADS=8 check-tools synth place equiv check-floorplan check-floorplan-bad signoff-ci
+	$(MAKE) check-tools
+	$(MAKE) -j2 ci-flow ci-design
+
+ci-flow:
+	$(MAKE) -j1 THREADS=8 synth place equiv check-floorplan check-floorplan-bad signoff-early
+	$(MAKE) -j1 THREADS=8 finish check-route check-route-bad equiv-routed
+
+ci-design:
+	$(MAKE) -j1 SIGNOFF_THREADS=6 signoff-design
 
 clean:
 	rm -rf $(BUILD)
