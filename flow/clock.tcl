@@ -144,6 +144,7 @@ proc clock_build_upper {} {
     set ::clock_hand_nets {}
     set ::clock_gate_nets {}
     set ::clock_macro_nets {}
+    set ::clock_local_nets {}
     set clk [$block findNet clk]
     set gate [$block findInst u_scan_clock_gate.u_cell]
 
@@ -307,8 +308,13 @@ proc clock_balance {} {
         set means [clock_group_arrivals]
         if {$round == 1} {
             set target -1e9
+            set order {}
             dict for {group mean} $means {
                 if {![string match *_macro* [$group getName]]} { set target [expr {max($target, $mean)}] }
+                lappend order [list $mean [$group getName]]
+            }
+            foreach item [lrange [lsort -real -decreasing -index 0 $order] 0 7] {
+                puts [format "clock: late group %-50s %.3f ns" [lindex $item 1] [lindex $item 0]]
             }
         }
         set added 0
@@ -321,8 +327,10 @@ proc clock_balance {} {
                 foreach pin [$group getITerms] {
                     if {[$pin isInputSignal]} { lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] }
                 }
+                foreach load $loads { unset_dont_touch [get_cells -of_objects $load] }
                 lappend cells [insert_buffer -buffer_cell $fbc(balance_delay_cell) -load_pins $loads \
                     -buffer_name clk_balance -net_name clk_balance]
+                foreach load $loads { set_dont_touch [get_cells -of_objects $load] }
                 incr added
             }
         }
@@ -392,27 +400,57 @@ proc clock_split_fanout {nets limit} {
     return $split
 }
 
-# Tree behind a clock gate other than the scan gate, built by hand: these
-# gates drive at most a few dozen registers in a row beside a macro or a
-# unit, and two levels of strong cells serve them where the tree builder
-# takes four. Leaf cells drive runs of registers; an upper level is added
-# while there are more leaf cells than one cell may drive.
-proc clock_gate_tree {gate} {
+# Splits pins into runs of at most size: columns across the longer side of
+# their bounding box, then runs along each column, so that a run covers a
+# patch rather than a strip.
+proc clock_patches {pins size} {
+    set count [expr {int(ceil([llength $pins] / double($size)))}]
+    lassign [clock_bounds $pins] x0 y0 x1 y1
+    set wide [expr {max(1, $x1 - $x0)}]
+    set high [expr {max(1, $y1 - $y0)}]
+    set columns [expr {max(1, min($count, round(sqrt($count * $wide / double($high)))))}]
+    set keyed {}
+    foreach pin $pins { lappend keyed [list {*}[clock_pin_point $pin] $pin] }
+    set keyed [lsort -real -index 0 $keyed]
+    set runs {}
+    set per_column [expr {int(ceil([llength $keyed] / double($columns)))}]
+    # Columns hold whole runs, so that no run is cut short but the last.
+    set per_column [expr {int(ceil($per_column / double($size))) * $size}]
+    for {set i 0} {$i < [llength $keyed]} {incr i $per_column} {
+        set column [lsort -real -index 1 [lrange $keyed $i [expr {$i + $per_column - 1}]]]
+        for {set j 0} {$j < [llength $column]} {incr j $size} {
+            set run {}
+            foreach item [lrange $column $j [expr {$j + $size - 1}]] { lappend run [lindex $item 2] }
+            lappend runs $run
+        }
+    }
+    return $runs
+}
+
+# Local tree below the driver pin out, built by hand: leaf cells drive
+# patches of at most fbc(cts_cluster) sinks, and an upper level is added
+# while there are more cells than one cell may drive. Two or three levels
+# of strong cells serve a few hundred sinks, where the tree builder's binary
+# branching took four or five. With top set, a single run still gets a cell
+# beside the driver, for a driver as weak as a clock gate.
+proc clock_local_tree {out name top} {
     global fbc
-    set out [$gate findITerm GCLK]
     set net [$out getNet]
     set sinks [lsearch -all -inline -not -exact [$net getITerms] $out]
     foreach pin $sinks { $pin disconnect }
-    set name clk_gate_[string map {. _ / _ \[ _ \] _} [$gate getName]]
     set level 0
     while {[llength $sinks] > 0} {
-        set runs [clock_runs $sinks $fbc(cts_cluster)]
+        set runs [clock_patches $sinks $fbc(cts_cluster)]
         set master [expr {$level == 0 ? $fbc(gate_leaf_cell) : $fbc(balance_cell)}]
-        if {[llength $runs] == 1} {
-            # The gate cell drives only the top cell, which stands beside it.
+        if {[llength $runs] == 1 && $top} {
             lassign [clock_pin_point $out] x y
-            set top [clock_buffer ${name}_$level $master $net $x $y]
-            foreach pin [lindex $runs 0] { $pin connect $top }
+            set cell_net [clock_buffer ${name}_$level $master $net $x $y]
+            lappend ::clock_local_nets $cell_net
+            foreach pin [lindex $runs 0] { $pin connect $cell_net }
+            break
+        }
+        if {[llength $runs] == 1} {
+            foreach pin [lindex $runs 0] { $pin connect $net }
             break
         }
         set drivers {}
@@ -420,6 +458,7 @@ proc clock_gate_tree {gate} {
         foreach run $runs {
             lassign [clock_box_center [clock_bounds $run]] x y
             set cell_net [clock_buffer ${name}_${level}_$i $master $net $x $y]
+            lappend ::clock_local_nets $cell_net
             foreach pin $run { $pin connect $cell_net }
             set cell [lindex $::clock_hand_cells end]
             lappend drivers [$cell findITerm A]
@@ -429,6 +468,12 @@ proc clock_gate_tree {gate} {
         set sinks $drivers
         incr level
     }
+}
+
+# Tree behind a clock gate other than the scan gate: these gates drive at
+# most a few dozen registers in a row beside a macro or a unit.
+proc clock_gate_tree {gate} {
+    clock_local_tree [$gate findITerm GCLK] clk_gate_[string map {. _ / _ \[ _ \] _} [$gate getName]] 1
 }
 
 # Group nets of a built tree, found by name in a later stage.

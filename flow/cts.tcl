@@ -18,16 +18,21 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # LOWER LEVELS
-# Trees below the H-tree's register leaves, and for reg_clk.
-lappend tree_nets [$block findNet reg_clk]
-set names {}
-foreach net $tree_nets { lappend names [$net getName] }
-clock_tree_synthesis -clk_nets $names -sink_clustering_size $fbc(cts_cluster) -max_skew $fbc(max_skew) -apply_ndr none
+# Trees below the H-tree's register leaves by hand, and the tree builder for
+# reg_clk.
+foreach net $tree_nets {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    clock_local_tree $driver [string range [$net getName] 0 end-4]_leaf 0
+}
+detailed_placement
+clock_tree_synthesis -clk_nets reg_clk -sink_clustering_size $fbc(cts_cluster) -max_skew $fbc(max_skew) -apply_ndr none
 detailed_placement
 
 # FANOUT
-# The tree builder hangs up to 15 cells on the net that it starts from, and
-# the free side's first cell drives the H-tree and the gate clusters.
+# The free side's first cell drives the H-tree and the gate clusters, more
+# than the Liberty fanout limit allows.
 dict for {net copies} [clock_split_fanout $::clock_hand_nets $fbc(clock_fanout)] {
     if {[lsearch -exact $::clock_group_nets $net] >= 0} { lappend ::clock_group_nets {*}$copies }
 }
@@ -35,12 +40,12 @@ detailed_placement
 foreach cell $::clock_hand_cells { set_dont_touch [$cell getName] }
 
 # The trunk and the H-tree run at double width and spacing on the two upper
-# layers, which have the room; the tree builder takes over at the leaves.
+# layers, which have the room; the local trees take the default rule.
 create_ndr -name clock_double -width *2 -spacing *2
 foreach net $::clock_hand_nets {
     if {[lsearch -exact $::clock_group_nets $net] >= 0} continue
     set_dont_touch [$net getName]
-    if {[string match clk_gate_* [$net getName]]} continue
+    if {[lsearch -exact $::clock_local_nets $net] >= 0} continue
     assign_ndr -ndr clock_double -net [$net getName]
     set_net_routing -layers $fbc(clock_upper_layers) [get_nets [$net getName]]
 }
