@@ -1,5 +1,6 @@
 # ROUTED LAYOUT
-# check-route judges the detailed-routed database of ROUTE_DIR: placement
+# check-route judges the last detailed-routed database, ROUTE_DB after the
+# timing ECO, with the DRC and antenna reports of ROUTE_DIR: placement
 # and macros, wiring, the router's DRC report and a fresh DRC, antennas, the
 # SDC in both sign-off modes, unconstrained endpoints, and setup and hold
 # slack at both corners on its own extraction. The supply pins are judged on
@@ -8,7 +9,8 @@
 # OPEN. check-route-bad runs it on the same layout with the edits of
 # tests/cases/route_bad.tcl and the constraints of route_bad.sdc beside it,
 # and passes only if every rule that the two break is reported.
-ROUTE_DIR ?= $(BUILD)/route
+ROUTE_DIR ?= $(BUILD)/eco
+ROUTE_DB ?= $(ROUTE_DIR)/eco.odb
 FINAL_DIR ?= $(BUILD)/finish
 ROUTE_CASE := tests/cases/route_bad.tcl
 ROUTE_CASE_SDC := tests/cases/route_bad.sdc
@@ -17,7 +19,7 @@ ROUTE_PARTS := layout func shift supply
 ROUTE_RULES := placement wiring drc antenna parasitics sdc-func constrained-func slack-func \
     sdc-shift constrained-shift slack-shift supply
 ROUTE_CHECK = FBC_TECH=$(abspath $(CHECK_TECH)) FBC_BUILD=$(BUILD) \
-    FBC_ROUTE=$(ROUTE_DIR)/route.odb FBC_DRC_REPORT=$(ROUTE_DIR)/drc.rpt FBC_ANTENNA_REPORT=$(ROUTE_DIR)/antenna.rpt \
+    FBC_ROUTE=$(ROUTE_DB) FBC_DRC_REPORT=$(ROUTE_DIR)/drc.rpt FBC_ANTENNA_REPORT=$(ROUTE_DIR)/antenna.rpt \
     FBC_FINAL=$(FINAL_DIR)/final.odb FBC_PENDING=$(ROUTE_PENDING) FBC_HOOKS=$(abspath $(ROUTE_CHECK_HOOKS)) \
     $(PNR_CHECK) checks/route.tcl
 
@@ -48,12 +50,12 @@ endef
 
 .PHONY: check-route check-route-bad
 
-check-route: $(ROUTE_DIR)/route.odb $(FINAL_DIR)/final.odb
+check-route: $(ROUTE_DB) $(FINAL_DIR)/final.odb
 	$(call route_check,$(CHECKS_DIR)/route,,$(SDC))
 	@grep -v '^database' $(CHECKS_DIR)/route/check_route.rpt
 	@grep -q '^check-route: PASS' $(CHECKS_DIR)/route/check_route.rpt
 
-check-route-bad: $(ROUTE_DIR)/route.odb $(FINAL_DIR)/final.odb
+check-route-bad: $(ROUTE_DB) $(FINAL_DIR)/final.odb
 	$(call route_check,$(CHECKS_DIR)/route_bad,$(abspath $(ROUTE_CASE)),$(ROUTE_CASE_SDC))
 	@if grep -q '^check-route: PASS' $(CHECKS_DIR)/route_bad/check_route.rpt; then \
 	    echo "check-route-bad: the broken case passed"; exit 1; fi
