@@ -473,7 +473,10 @@ proc clock_local_tree {out name top} {
 # Tree behind a clock gate other than the scan gate: these gates drive at
 # most a few dozen registers in a row beside a macro or a unit.
 proc clock_gate_tree {gate} {
-    clock_local_tree [$gate findITerm GCLK] clk_gate_[string map {. _ / _ \[ _ \] _} [$gate getName]] 1
+    # The database keeps the escapes of bus brackets in a name, which a
+    # parasitics file can't carry, so they go with the brackets.
+    set name [string map [list "\\" "" . _ / _ "\[" _ "\]" _] [$gate getName]]
+    clock_local_tree [$gate findITerm GCLK] clk_gate_$name 1
 }
 
 # Group nets of a built tree, found by name in a later stage.
@@ -487,6 +490,25 @@ proc clock_find_groups {} {
         }
     }
     return $groups
+}
+
+# Takes a delay cell out of the tree: its loads move to its input net. The
+# resizer's own removal refuses buffers on clock nets.
+proc clock_unbuffer {inst} {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    foreach pin [$out getITerms] {
+        set load [$pin getInst]
+        if {$load eq $inst} continue
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $pin disconnect
+        $pin connect $in
+        $load setDoNotTouch $held
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
 }
 
 # Evens the groups out once more on the routed design's extraction: a group
@@ -522,8 +544,7 @@ proc clock_rebalance {} {
                 if {[$pin isInputSignal] && [string match clk_balance* [[$pin getInst] getName]]} { set first [$pin getInst] }
             }
             if {$first eq {}} break
-            unset_dont_touch [$first getName]
-            remove_buffers [list [$first getName]]
+            clock_unbuffer $first
             set group [$driver getNet]
             incr removed
             incr excess -1

@@ -15,6 +15,20 @@ foreach inst [$block getInsts] {
     clock_gate_tree $inst
 }
 
+# Each clock gate gets a cell of its own on its cluster's net, so that the
+# balance sets the delay of each gate's tree apart from the others.
+set gate_groups {}
+foreach net $::clock_gate_nets {
+    set i 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        lassign [clock_pin_point $pin] x y
+        lappend gate_groups [clock_hang [string range [$net getName] 0 end-4]_each_$i $net $x $y 0 [list $pin]]
+        incr i
+    }
+}
+set ::clock_group_nets [concat $tree_nets $gate_groups $::clock_macro_nets]
+
 detailed_placement
 
 # LOWER LEVELS

@@ -71,13 +71,55 @@ global_route -start_incremental
 set clock_nets [clock_rebalance]
 eco_route $before $clock_nets $out/drc_clock.rpt
 
+# Drivers over their capacitance or slew limit on the extraction take the
+# next larger cell but one of their kind; the repair's own estimates of a
+# routed net fall short of these.
+proc eco_upsize {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set cells {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+            if {[llength $pin] != 1} continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        dict set cells [get_full_name $cell] [get_property $cell ref_name]
+    }
+    set done 0
+    dict for {name master} $cells {
+        if {![regexp {^(.*)_(\d+)$} $master -> base drive]} continue
+        set sizes {}
+        foreach lib_cell [get_lib_cells */${base}_*] {
+            set other [get_name $lib_cell]
+            if {[regexp "^${base}_(\\d+)\$" $other -> size] && $size > $drive && $other ni $::dont_use} { lappend sizes $size }
+        }
+        set sizes [lsort -integer -unique $sizes]
+        if {![llength $sizes]} continue
+        replace_cell $name ${base}_[lindex $sizes [expr {min(1, [llength $sizes] - 1)}]]
+        incr done
+    }
+    puts "eco: [dict size $cells] drivers over their limits, $done upsized"
+}
+
 # TIMING REPAIR
-eco_extract $out/timing_clock.rpt "extracted parasitics after the clock groups were evened out"
-set before [eco_snapshot]
-global_route -start_incremental
-repair_timing -setup -setup_margin $fbc(eco_setup_margin)
-repair_timing -hold -hold_margin $fbc(eco_hold_margin)
-eco_route $before {} $out/drc.rpt
+# Each pass repairs on the last extraction and routes the changes; a second
+# pass follows where the first left a miss.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    eco_extract $out/timing_pass$pass.rpt "extracted parasitics before repair pass $pass"
+    if {$pass > 1 && [sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -min] >= 0} break
+    set before [eco_snapshot]
+    global_route -start_incremental
+    eco_upsize
+    repair_design
+    repair_timing -setup -setup_margin $fbc(eco_setup_margin)
+    repair_timing -hold -hold_margin $fbc(eco_hold_margin)
+    eco_route $before {} $out/drc.rpt
+}
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/eco.odb
