@@ -35,18 +35,19 @@ proc eco_snapshot {} {
 # wires and is routed again.
 proc eco_route {before nets drc} {
     set block [ord::get_db_block]
+    set locked [dict create]
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED }
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            dict set locked [$inst getName] 1
+        }
     }
     detailed_placement
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus PLACED
-            continue
-        }
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        if {[dict exists $locked $name]} { $inst setPlacementStatus PLACED }
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
