@@ -1757,7 +1757,6 @@ module fbc_tb;
     logic [15:0] bus_address;
     logic [31:0] bus_data;
     bit acked;
-    watchdog_ns = 4.0e6;
     enable_engine(1'b1);
     for (int mode = 0; mode < 3; mode++) begin
       for (int target = 0; target < 3; target++) begin
@@ -1812,10 +1811,14 @@ module fbc_tb;
           if (acked && value !== new_values[target])
             error($sformatf("acknowledged write to 0x%04h lost", targets[target]));
           model.config_write(targets[target], value);
-          check_all_registers();
+          check_register(bus_address);
           config_write(targets[target], new_values[target]);
         end
         config_write(targets[target], old_values[target]);
+
+        // Nothing else writes the other registers during the sweep, so a stray write from any
+        // offset is still there to be seen once the target's sweep is done.
+        check_all_registers();
       end
     end
     read_status(status);
