@@ -91,3 +91,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis maps every flop to a scan flop with its scan pins tied low; the layout joins scan_en and stitches the chains by location after the first global placement, while the RTL ties the scan outputs low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "fbc_scan_ctrl"
+text = ["default: begin"]
+reason = "the tile state register holds five of the eight codes of its 3-bit type and is only ever loaded with those five, so no input reaches the default arm, which returns an unused code to CLEAR"

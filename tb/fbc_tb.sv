@@ -1073,6 +1073,7 @@ module fbc_tb;
   // or doubled increment changes a class.
   task automatic test_conflicts();
     int column;
+    beat_t beat;
     enable_engine(1'b1);
     offer_hold = 1'b1;
     start_tile();
@@ -1154,6 +1155,18 @@ module fbc_tb;
     wait_records();
     wait_idle();
     read_latency();
+    check_counters();
+
+    // Saturation: 32,768 beats add 2 to one row count each, so the count passes 65,535 and
+    // must stop there to reach a row threshold of 65,535. The columns stay below theirs.
+    config_write(ADDR_LINE_ROW, 16'hFFFF);
+    config_write(ADDR_LINE_COL, 16'hFFFF);
+    start_tile();
+    beat = make_beat(at(300, 200), 1'b1, at(300, 201), 1'b1);
+    for (int k = 0; k < 32768; k++)
+      send_beat(beat, 20, 0, k == 32767);
+    wait_records();
+    wait_idle();
     check_counters();
   endtask
 
