@@ -1748,6 +1748,46 @@ module fbc_tb;
       check_register(ADDR_LINE_ROW);
     end
 
+    // A write to CTRL held past its acknowledge with another access on the bus, and a core
+    // reset while it is held. The core serves the held request again after the release, from
+    // the registers that took it, so CTRL ends as first written whatever the bus carries.
+    for (int round = 0; round < 4; round++) begin
+      while (!reg_rst_n || reg_busy || !rst_n)
+        reg_edge();
+      reg_busy = 1'b1;
+      reg_settle();
+      reg_drive(1'b1, 1'b1, ADDR_CTRL, 32'h1);
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 400);
+      if (waited >= 400)
+        error("no acknowledge for a held write to CTRL");
+      reg_drive(1'b1, round[0], round[1] ? ADDR_LINE_ROW : ADDR_CTRL, 32'h0000_0002);
+      repeat (1 + round)
+        reg_edge();
+      #(3.7 * round);
+      rst_n = 1'b0;
+      core_reset_model();
+      #(25.0 + 4.0 * round);
+      rst_n = 1'b1;
+      repeat (8)
+        reg_edge();
+      if (reg_ack !== 1'b1)
+        error("reg_ack fell while a request was held across a core reset");
+      reg_drive(1'b0, 1'b1, 16'($urandom), $urandom);
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 400);
+      reg_busy = 1'b0;
+      model.enable = 1'b1;
+      check_register(ADDR_CTRL);
+      check_register(ADDR_LINE_ROW);
+    end
+
     wait_idle();
     check_all_registers();
     enable_engine(1'b1);
@@ -2088,6 +2128,27 @@ module fbc_tb;
       end
       run_tile(per_group);
       check_scan_figures($sformatf("a tile of %0d fails in every row group", per_group), 8);
+    end
+
+    // Row groups at the edge of the stall rule: two fails in the last four rows of every group,
+    // or groups of three fails in the first four rows or two in the last four, each followed by
+    // a group of one fail in the last four. Every first record is still taken 8 cycles after
+    // the read that completes its window, so again no read may stall.
+    for (int layout = 0; layout < 3; layout++) begin
+      for (int pass = 0; pass < 8; pass++) begin
+        for (int group = 0; group < 64; group++) begin
+          if (group % 2 == 1 && layout != 0)
+            add(8 * group + 5 + pass % 2, 64 * pass + 4 + (7 * group) % 50);
+          else if (layout == 1)
+            for (int k = 0; k < 3; k++)
+              add(8 * group + k + pass % 2, 64 * pass + 4 + (7 * group + 23 * k) % 50);
+          else
+            for (int k = 0; k < 2; k++)
+              add(8 * group + 4 + 2 * k + pass % 2, 64 * pass + 4 + (7 * group + 23 * k) % 50);
+        end
+      end
+      run_tile(10 + layout);
+      check_scan_figures($sformatf("row groups at the edge of the stall rule, layout %0d", layout), 8);
     end
 
     // One fail in every row and every column, a line by its row flag and then by its column flag
