@@ -17,7 +17,7 @@ KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/li
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.*.magic.rules)
 
 .PHONY: ci-flow ci-design
-.PHONY: all setup synth floorplan place cts route finish gds views eco equiv check-tools check-floorplan check-floorplan-bad picture readme-picture ci clean FORCE
+.PHONY: all setup synth floorplan place cts route finish gds views eco equiv check-tools check-floorplan check-floorplan-bad picture picture-routed readme-picture ci clean FORCE
 all: place
 
 # STAGE CHECKSUMS
@@ -149,9 +149,16 @@ $(BUILD)/place/place.png: $(PLACE) flow/picture.tcl
 	$(STAGE_ENV) FBC_DEF=$(BUILD)/place/place.def FBC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
-# The README's picture is this one, made smaller (ImageMagick).
-readme-picture: $(BUILD)/place/place.png
-	convert $< -resize 640x -colors 32 PNG8:doc/place.png
+# The routed layout, with the signal wires drawn.
+picture-routed: $(BUILD)/finish/final.png
+$(BUILD)/finish/final.png: $(FINAL) flow/picture.tcl
+	$(STAGE_ENV) FBC_DEF=$(BUILD)/finish/final.def FBC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# The README's pictures are these, made smaller (ImageMagick).
+readme-picture: $(BUILD)/place/place.png $(BUILD)/finish/final.png
+	convert $(BUILD)/place/place.png -resize 640x -colors 32 PNG8:doc/place.png
+	convert $(BUILD)/finish/final.png -resize 640x -colors 64 PNG8:doc/route.png
 
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing and the finish stage

@@ -116,3 +116,49 @@ Found after the review
      - Straps are placed by band from the macro's pin shapes, with a VDD strap within 38.8 um of the pin edge of every bank and in the 47.0 um band of every 2P macro (LANNER-FBC specification, "Power grid").
      - sign-off ``ir`` and the floorplan check
      - floorplan check passed; ir planned
+
+Cases of the second review
+--------------------------
+
+A second reading of the plan, with nothing run, raised five cases. R15 to R19 are those that held for the plan, with what the design does now. The bench rows passed in the sign-off's bench check on commit 37b8b41, the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 19 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R15
+     - The beat behind the end of capture belongs to tile 6 while tile 5 is active. It waits in the skid queue through the scan and the clear, during which a write of ``TILE`` is ignored, and then enters capture at once under tile 5 and is dropped. After ``rst_n`` the first fails are likewise taken under the default map and tile.
+     - serious
+     - ``CTRL.start``, cleared by ``rst_n`` and by the edge that takes the end-of-capture beat. Until the host sets it after the clear, ``fail_ready`` stays low and the skid queue holds its beat, and configuration writes are taken once the clear has ended (LANNER-FBC specification, "Capture" and "Resets and configuration").
+     - ``+test=eoc`` with the next tile's beat right behind the end of capture and a new ``TILE`` and map written before ``CTRL.start``. ``+test=resets`` with beats offered through and after the clear that follows ``rst_n``. Every run fails a beat taken while ``CTRL.start`` is clear.
+     - passed
+   * - R16
+     - Row groups 62 and 63 complete their windows on the same read, so with three fails in group 62 the first record of group 63 is taken 11 cycles after that read.
+     - serious
+     - Already handled as R12: each pass reads word {63, p} a second time in a 65th slot, from which group 63 is labeled and timed.
+     - as R12
+     - passed
+   * - R17
+     - ``rst_n`` clears ``reg_ack`` and the acknowledge synchronizer asynchronously, so ``reg_ack`` can fall inside the set-up and hold window of the host's ``reg_clk`` registers.
+     - serious
+     - No ``reg_clk`` flop is cleared by ``rst_n``. A ``clk`` flop that the core reset clears crosses into ``reg_clk`` as data through a two-flop synchronizer, and only blocks the rise of ``reg_ack``, which falls on a ``reg_clk`` edge after ``reg_req`` falls (LANNER-FBC interface, "Crossings and resets"). The sign-off's crossing check lists this path as a synchronizer.
+     - Every run fails a change of ``reg_ack`` or ``reg_rdata`` away from a rising ``reg_clk`` edge. ``+test=ack_sweep`` with ``rst_n`` from 0 to 100 ns after ``reg_req``.
+     - passed
+   * - R18
+     - ``reg_rst_n`` resets the host, whose address and data go to zero, while the core samples the front end's address, data and write enable. Those registers have no reset but are still clocked, so they can load the zeros inside the core's capture window and the core writes a mixed value.
+     - serious
+     - The front end loads address, data and write enable only on the edge that raises its request register, and holds them at all other times, in reset too.
+     - ``+test=regrst_sweep``, ``reg_rst_n`` at each cycle offset of a write with the bus changed during the reset: no register but the addressed one changes
+     - passed
+   * - R19
+     - The read that completes group g+1 goes out two edges after the read of group g. Stopping it needs group g's fail count, over 8 x 67 positions, the queue comparison and the return to eight bank enables in one cycle, which the budgets do not carry.
+     - serious
+     - Already handled in function: the count taken in the cycle after the read is capped at 7, and the stall rule errs on the side of a stall until the exact count arrives three edges later (LANNER-FBC specification, "Stall rule"). The loop from the bank output registers to the sequencer's lead register is a one-cycle path that the sign-off times. It is the block's worst setup path in the routed runs, 0.12 ns short in the flow's extraction of run ``route-2``, and stays open in signoff/pending until the routed slack is met.
+     - ``+test=dense`` with a row group full across the columns of pass 7 just before a single in the next group. Sign-off ``slack`` on the routed block.
+     - bench passed; timing open

@@ -96,3 +96,43 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0
      - \-
      - route-1
+   * - route-2
+     - 50ac9ce
+     - GDS
+     - \-0.115 (extracted, after the ECO)
+     - \-0.124
+     - +0.064
+     - 0
+     - 0
+     - 4.10 mm2, 65% after placement
+     - route-2
+   * - route-3
+     - 2e73ae1
+     - GDS, whole sign-off ``so-full1``
+     - \-0.311
+     - \-0.818
+     - +0.085
+     - 0
+     - 0
+     - 4.10 mm2, 65% after placement
+     - route-3
+   * - route-4
+     - route-3 with the changes of 1704f63 in part
+     - GDS
+     - \-0.233
+     - \-0.652
+     - +0.057
+     - 0
+     - 0
+     - 4.10 mm2, 65% after placement
+     - route-4
+   * - route-5
+     - 1704f63
+     - GDS
+     - +0.104
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 4.10 mm2, 65% after placement
+     - route-5

@@ -97,3 +97,9 @@ reason = "synthesis maps every flop to a scan flop with its scan pins tied low; 
 module = "fbc_scan_ctrl"
 text = ["default: begin"]
 reason = "the tile state register holds five of the eight codes of its 3-bit type and is only ever loaded with those five, so no input reaches the default arm, which returns an unused code to CLEAR"
+
+# DECKS
+# At 6.5 mm2 the kit's extra rule sets run one core each for over 70 minutes (run so-full1, where sets 1 and 2 gave
+# no marker and the others had not ended), so whole runs take the main deck alone, as a release over 10,000 cells does.
+[decks]
+extra_rules = false
