@@ -159,6 +159,6 @@ A second reading of the plan, with nothing run, raised five cases. R15 to R19 ar
    * - R19
      - The read that completes group g+1 goes out two edges after the read of group g. Stopping it needs group g's fail count, over 8 x 67 positions, the queue comparison and the return to eight bank enables in one cycle, which the budgets do not carry.
      - serious
-     - Already handled in function: the count taken in the cycle after the read is capped at 7, and the stall rule errs on the side of a stall until the exact count arrives three edges later (LANNER-FBC specification, "Stall rule"). The loop from the bank output registers to the sequencer's lead register is a one-cycle path that the sign-off times. It is the block's worst setup path in the routed runs, 0.12 ns short in the flow's extraction of run ``route-2``, and stays open in signoff/pending until the routed slack is met.
+     - Already handled in function: the count taken in the cycle after the read is capped at 7, and the stall rule errs on the side of a stall until the exact count arrives three edges later (LANNER-FBC specification, "Stall rule"). The loop from the bank output registers to the sequencer's lead register is a one-cycle path that the sign-off times. It was the block's worst setup path in runs ``route-2`` to ``route-4``, 0.12 to 0.31 ns short in the flow's extraction. In ``route-5`` every setup path is met, by 0.104 ns in the flow's extraction and by 0.58 ns in the sign-off's slack check (run ``so-quick5``).
      - ``+test=dense`` with a row group full across the columns of pass 7 just before a single in the next group. Sign-off ``slack`` on the routed block.
-     - bench passed; timing open
+     - passed
