@@ -1,13 +1,15 @@
 # SETUP MARGIN TABLE
 # margin-table writes doc/setup_margins.rst from the timing reports of the
 # stages under RUN_DIR and the sign-off's report.json (SIGNOFF_REPORT, or
-# none to leave that row empty). RUN_COMMIT and RUN_DATE name the run and
-# must be given, since the reports do not hold them. margin-table-bad reads
-# a clock tree report cut short from tests/cases and passes only if the
-# table is refused for it.
+# none to leave that row empty). RUN_COMMIT and RUN_DATE name the run, since
+# the reports do not hold them; they default to HEAD and today.
+# margin-table-bad reads a clock tree report cut short from tests/cases and
+# passes only if the table is refused for it.
 RUN_DIR ?= $(BUILD)
 RUN_NAME ?=
-SIGNOFF_REPORT ?= build/signoff/$(BLOCK)/report.json
+SIGNOFF_REPORT ?= build/signoff/report.json
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+RUN_DATE ?= $(shell date +%Y-%m-%d)
 MARGIN_CASE := tests/cases/margins_cut.rpt
 MARGIN_TABLE = python3 checks/margin_table.py --run-dir $(RUN_DIR) --flow flow --sdc $(SDC)
 
