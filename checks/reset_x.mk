@@ -1,10 +1,11 @@
 # RESET FROM UNKNOWN ON THE ROUTED NETLIST
 # reset-x-final runs the finished netlist from an all-X start through both
 # resets and idle cycles, and passes only if the testbench's verdict is a
-# pass. reset-x-final-bad runs a copy in which CTRL.enable has lost its
-# reset. That flop holds its value without a register write, so it stays
-# unknown, and fail_ready turns unknown once the clear after the release has
-# finished (512 clk cycles). The bad case passes only if that is reported.
+# pass. reset-x-final-bad runs a copy in which a bit of the scan sequencer's
+# state has lost its reset. That flop loads only on a state change, so it
+# stays unknown, and so does rec_valid. CTRL.enable, the case until the
+# start bit came in, no longer shows: fail_ready also waits for CTRL.start,
+# which is still reset. The bad case passes only if the unknown is reported.
 -include tools/netlist_sim.mk
 
 FINAL_NETLIST ?= $(BUILD)/finish/final.v
@@ -15,8 +16,8 @@ RESET_X_LIBRARY = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-RESET_X_BAD_FLOP = u_regs.cfg_enable
-RESET_X_BAD_OUTPUT = fail_ready
+RESET_X_BAD_FLOP = u_scan_ctrl.state[0]
+RESET_X_BAD_OUTPUT = rec_valid
 
 # $(call reset_x_run,NETLIST,LOG) leaves the run's exit status in the shell's status.
 reset_x_run = $(call netlist_sim,reset_x_tb,$(RESET_X_TB) $1 $(RESET_X_PRIMITIVES),$(RESET_X_LIBRARY),$(RESET_X_DIR)/cache) \

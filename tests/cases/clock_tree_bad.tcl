@@ -18,12 +18,14 @@ foreach inst [$block getInsts] {
 }
 if {$slowed eq ""} { error "clock_tree_bad: no register group driven by a buffer" }
 puts "case: [$slowed getName] made a delay cell"
+$slowed setDoNotTouch 0
 $slowed swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
 # One SRAM clock pin taken off the tree.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         puts "case: [$inst getName]/A_CLK disconnected"
+        $inst setDoNotTouch 0
         [$inst findITerm A_CLK] disconnect
         break
     }
