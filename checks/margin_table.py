@@ -138,6 +138,8 @@ def signoff_report(path, problems):
     figures = dict(report.get("figures") or {})
     figures.update(checks["slack"].get("figures") or {})
     found = {"verdict": report.get("verdict"), "inputs": report.get("inputs") or {}}
+    # A figure is a bare number, or a table with its value (version 1.6).
+    figures = {name: entry.get("value") if isinstance(entry, dict) else entry for name, entry in figures.items()}
     for kind in ("setup", "hold"):
         value = figures.get(f"{kind}_slack_ns")
         if not isinstance(value, (int, float)):
@@ -163,25 +165,40 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# The ECO stage has no row of its own; the finish stage starts from its
+# database, and it from the routed one.
+BETWEEN = {"finish": ("eco", "eco.odb")}
+
+
+def stamp_sums(stamp):
+    sums = {}
+    with open(stamp, encoding="utf-8") as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) == 2:
+                sums[parts[1]] = parts[0]
+    return sums
+
+
 def chain_notes(run_dir, signoff_inputs):
     notes = []
     for before, after in zip(STAGES[:-1], STAGES[1:]):
-        stamp = os.path.join(run_dir, after[0], "inputs.sha")
-        database = os.path.join(run_dir, before[0], before[4])
-        if not (os.path.isfile(stamp) and os.path.isfile(database)):
-            notes.append(f"Whether the {after[1].lower()} stage started from this {before[1].lower()} database was not "
-                         f"checked, since {after[0]}/inputs.sha or {before[0]}/{before[4]} is absent.")
-            continue
-        sums = {}
-        with open(stamp, encoding="utf-8") as handle:
-            for line in handle:
-                parts = line.split()
-                if len(parts) == 2:
-                    sums[parts[1]] = parts[0]
-        if sums.get(before[4]) != sha256(database):
-            notes.append(f"The {after[1].lower()} stage did not start from the {before[1].lower()} database in this "
-                         f"folder (its inputs.sha names another {before[4]}), so the {before[1].lower()} row belongs "
-                         "to another run.")
+        links = [(after[0], before[0], before[4])]
+        if after[0] in BETWEEN:
+            middle, middle_database = BETWEEN[after[0]]
+            links = [(after[0], middle, middle_database), (middle, before[0], before[4])]
+        for stamp_dir, database_dir, database_name in links:
+            stamp = os.path.join(run_dir, stamp_dir, "inputs.sha")
+            database = os.path.join(run_dir, database_dir, database_name)
+            if not (os.path.isfile(stamp) and os.path.isfile(database)):
+                notes.append(f"Whether the {after[1].lower()} stage started from this {before[1].lower()} database was "
+                             f"not checked, since {stamp_dir}/inputs.sha or {database_dir}/{database_name} is absent.")
+                break
+            if stamp_sums(stamp).get(database_name) != sha256(database):
+                notes.append(f"The {after[1].lower()} stage did not start from the {before[1].lower()} database in "
+                             f"this folder ({stamp_dir}/inputs.sha names another {database_name}), so the "
+                             f"{before[1].lower()} row belongs to another run.")
+                break
     if signoff_inputs is not None:
         finish_dir = os.path.join(run_dir, "finish")
         matched = [(name, digest) for name, digest in signoff_inputs.items()
