@@ -136,3 +136,23 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0
      - 4.10 mm2, 65% after placement
      - route-5
+   * - so-full1
+     - 2e6c8ac, layout route-3
+     - whole sign-off, stopped after 95 minutes
+     - not timed (parasitics file refused)
+     - \-
+     - \-
+     - \-
+     - 0 (front-end, wells, extra sets 1 and 2)
+     - \-
+     - signoff-1
+   * - so-full2
+     - ff8a899, layout route-5
+     - whole sign-off, SIGNOFF FAIL (slack, record)
+     - +0.581
+     - not reported
+     - \-0.039
+     - \-
+     - 0 (main deck)
+     - 2.65 mm2 cells, die 6.47 mm2
+     - signoff-1
