@@ -93,3 +93,8 @@ max = 10
 [[goal]]
 figure = "bench_max_record_gap"    # records of one row group with rec_ready high
 max = 1
+
+[[goal]]
+figure = "die_area_um2"            # 3,003.84 x 2,154.60 um, fixed at RTL freeze: 1.4:1 core at 62% starting utilization
+min = 6472000
+max = 6472100
