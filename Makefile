@@ -14,7 +14,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/lib/*.lib \
     $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef $(KIT)/sg13g2_sram/lib/$(macro)_*.lib) \
-    $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.*.magic.rules)
+    $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
 
 .PHONY: ci-flow ci-design
 .PHONY: all setup synth floorplan place cts route finish gds views eco equiv check-tools check-floorplan check-floorplan-bad picture picture-routed readme-picture ci clean FORCE

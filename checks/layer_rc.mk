@@ -1,5 +1,5 @@
 # LAYER RC TABLE
-# layer-rc-table extracts a routed layout with the slow-side rules and writes
+# layer-rc-table extracts a routed layout with the nominal rules and writes
 # flow/layer_rc.tcl, which set_wire_values sources. check-layer-rc holds that
 # table to the extraction of the layout, layer by layer; check-layer-rc-bad
 # runs it on the table with the changes of tests/cases/layer_rc_bad.txt and
@@ -19,11 +19,11 @@ $(LAYER_RC_DIR)/inputs.sha: $(LAYER_RC_FINAL) $(TECH) FORCE
 	$(call checksum,$@,$(LAYER_RC_FINAL) $(TECH) checks/layer_rc.tcl checks/layer_rc.py,$(LAYER_RC_LAYERS))
 $(LAYER_RC_NETS): $(LAYER_RC_DIR)/inputs.sha
 	mkdir -p $(@D)/rules
-	$(LAYER_RC) rules --lef $(call tech_value,tech_lef) --rules $(call tech_value,rcx_slow) \
+	$(LAYER_RC) rules --lef $(call tech_value,tech_lef) --rules $(call tech_value,rcx_rules) \
 	    --layers $(LAYER_RC_LAYERS) --out $(@D)/rules
 	$(STAGE_ENV) FBC_IN=$(LAYER_RC_FINAL) FBC_OUT=$(@D) FBC_LAYERS="$(LAYER_RC_LAYERS)" \
 	    $(PNR_RUN) $(@D)/extract.log checks/layer_rc.tcl
-	$(LAYER_RC) nets --lef $(call tech_value,tech_lef) --def $(@D)/final.def --spef $(@D)/slow.spef \
+	$(LAYER_RC) nets --lef $(call tech_value,tech_lef) --def $(@D)/final.def --spef $(@D)/nominal.spef \
 	    --doubled $(foreach layer,$(LAYER_RC_LAYERS),$(layer)=$(@D)/doubled/$(layer).spef) \
 	    --layers $(LAYER_RC_LAYERS) --out $@.new
 	rm -rf $(@D)/doubled $(@D)/final.def

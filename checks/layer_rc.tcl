@@ -4,8 +4,8 @@ read_db $::env(FBC_IN)
 write_def $out/final.def
 
 # EXTRACTION
-extract_parasitics -ext_model_file $rcx_slow
-write_spef $out/slow.spef
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/nominal.spef
 
 # The rise of a net's resistance with one layer's resistance doubled is the
 # part of it on that layer.

@@ -101,9 +101,12 @@ def stage_report(path, where, problems):
         return None
     found = {"corner": head.group(1), "parasitics": head.group(2), "clocks": head.group(3)}
     for line in lines[1:]:
-        pair = re.fullmatch(rf"(setup|hold) wns ({NUMBER}) ns, tns ({NUMBER}) ns(?: \((\w+)\))?", line)
+        pair = re.fullmatch(rf"(setup|hold) wns ({NUMBER}) ns, tns ({NUMBER}) ns(?: \(([\w ]+)\))?", line)
         single = re.fullmatch(rf"(wns|tns) ({NUMBER}) ns", line)
-        if pair:
+        corner = re.fullmatch(rf"(setup|hold) (slow|typ|fast) wns ({NUMBER}) ns, tns ({NUMBER}) ns", line)
+        if corner:
+            found.setdefault("corners", {})[(corner.group(1), corner.group(2))] = (float(corner.group(3)), float(corner.group(4)))
+        elif pair:
             kind = pair.group(1)
             found[kind] = (float(pair.group(2)), float(pair.group(3)))
             found[f"{kind}_corner"] = pair.group(4) or found["corner"]
@@ -294,7 +297,8 @@ def main():
 
     rows = []
     for name, title, found, aims in stages:
-        corner = f"{found['setup_corner']} corner" if found["setup_corner"] else "worst corner"
+        corner = {None: "worst corner", "all corners": "worst of the slow, typical and fast corners"}.get(
+            found["setup_corner"], f"{found['setup_corner']} corner")
         timed = f"{found['parasitics']}, {found['clocks']} clocks, {corner}"
         setup_aim = ns(uncertainty["setup"] + aims["setup"], False) if "setup" in aims else "no repair"
         hold_aim = ns(uncertainty["hold"] + aims["hold"], False) if "hold" in aims else "no repair"

@@ -253,29 +253,35 @@ proc antenna_rule {} {
         : "routing stage report [file tail $stage_report] empty, check_antennas on the routed database 0 violations"}]
 }
 
-# Each corner takes the kit's rules of its own side of nominal, as at the
-# finish stage; the files are read by the func and shift parts.
+# One extraction at nominal, scaled for each corner as at the finish stage;
+# the files are read by the func and shift parts.
 proc parasitics_rule {} {
-    set problems {}
+    set nominal [file join $::out nominal.spef]
+    file delete $nominal
+    set start [clock milliseconds]
+    if {[catch {extract_parasitics -ext_model_file $::rcx_rules} message] || [catch {write_spef $nominal} message]} {
+        verdict parasitics 0 "extraction failed: [lindex [split $message \n] 0]"
+        return
+    }
+    if {![usable $nominal]} {
+        verdict parasitics 0 "no SPEF written"
+        return
+    }
     set sizes {}
-    foreach {corner rules} [list slow $::rcx_slow fast $::rcx_fast] {
+    foreach {corner scale} $::rc_scale {
         set spef [file join $::out $corner.spef]
         file delete $spef
-        set start [clock milliseconds]
-        if {[catch {extract_parasitics -ext_model_file $rules} message] || [catch {write_spef $spef} message]} {
-            lappend problems "$corner: [lindex [split $message \n] 0]"
-            continue
+        if {[catch {exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $nominal > $spef} message]
+                || [catch {exec grep -c "^\\*C_UNIT $scale PF" $spef} count] || $count != 1} {
+            verdict parasitics 0 "$corner: capacitance unit not scaled to $scale in $spef"
+            return
         }
-        if {![usable $spef]} {
-            lappend problems "$corner: no SPEF written"
-            continue
-        }
-        lappend sizes [format "%s %s (%.0f MB, %.0f s)" $corner [file tail $rules] [expr {[file size $spef] / 1e6}] \
-            [expr {([clock milliseconds] - $start) / 1000.0}]]
+        lappend sizes [format "%s x%s" $corner $scale]
     }
-    verdict parasitics [expr {[llength $problems] == 0}] [expr {[llength $problems]
-        ? "extraction failed: [join $problems {; }]"
-        : "extracted from the routed database: [join $sizes {, }]"}]
+    verdict parasitics 1 [format "extracted from the routed database with %s (%.0f MB, %.0f s), capacitance scaled %s" \
+        [file tail $::rcx_rules] [expr {[file size $nominal] / 1e6}] [expr {([clock milliseconds] - $start) / 1000.0}] \
+        [join $sizes {, }]]
+    file delete $nominal
 }
 
 proc instance_list {} {
@@ -422,7 +428,7 @@ proc pending_slack {} {
 
 proc slack_rule {mode} {
     set problems {}
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
         set spef [file join $::out $corner.spef]
         if {![usable $spef]} {
             verdict slack-$mode 0 "no extraction for the $corner corner ($spef)"
@@ -453,7 +459,7 @@ proc slack_rule {mode} {
 
     set figures {}
     set negative {}
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
         foreach {side path_delay} {setup max hold min} {
             set worst [worst_slack -$path_delay -corner $corner]
             if {![string is double -strict $worst]} {

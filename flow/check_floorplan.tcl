@@ -315,7 +315,7 @@ verdict pin_sides [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced]
 # ROUTING LAYERS
 set layers {}
 lassign $fbc(signal_layers) low high
-if {$high ne "TopMetal1"} { lappend layers "signals up to $high" }
+if {$low ne "Metal1" || $high ne "TopMetal1"} { lappend layers "signals on $low to $high" }
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {

@@ -20,7 +20,8 @@ set fbc(channel_density) 1.0       ;# most cell density in a pin channel
 set fbc(bank_straps)     3
 
 # ROUTING LAYERS
-set fbc(signal_layers)   {Metal2 TopMetal1}
+set fbc(signal_layers)   {Metal1 TopMetal1}
+set fbc(clock_layers)    {Metal2 TopMetal1}
 set fbc(pin_layer_h)     Metal3
 set fbc(pin_layer_v)     Metal2
 

@@ -85,11 +85,7 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-set report [open $out/timing.rpt w]
-puts $report "placement parasitics, propagated clocks"
-puts $report "setup wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
-puts $report "hold wns [format %.3f [sta::worst_slack -min]] ns, tns [format %.3f [sta::total_negative_slack -min]] ns"
-close $report
+timing_summary $out/timing.rpt "placement parasitics, propagated clocks"
 clock_report $out/clock_arrival.rpt
 report_clock_skew > $out/clock_skew.rpt
 set ends [find_timing_paths -corner slow -path_delay max -group_path_count 20 -sort_by_slack]

@@ -7,18 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FBC_SDC)
 set_propagated_clock [all_clocks]
 
-# Extracts the routed design at both corners and writes the timing summary.
 proc eco_extract {file title} {
-    foreach {corner rules} [list slow $::rcx_slow fast $::rcx_fast] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $::out/$corner.spef
-        read_spef -corner $corner $::out/$corner.spef
-    }
-    set report [open $file w]
-    puts $report $title
-    puts $report "setup wns [format %.3f [sta::worst_slack -corner slow -max]] ns, tns [format %.3f [sta::total_negative_slack -corner slow -max]] ns (slow)"
-    puts $report "hold wns [format %.3f [sta::worst_slack -corner fast -min]] ns, tns [format %.3f [sta::total_negative_slack -corner fast -min]] ns (fast)"
-    close $report
+    extract_corners $::out
+    timing_summary $file $title
 }
 
 # Cells as they stand, by name: location and master.

@@ -21,19 +21,10 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # EXTRACTION
-# Each corner takes the kit's rules of its own side of nominal.
-foreach {corner rules} [list slow $rcx_slow fast $rcx_fast] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $out/$corner.spef
-    read_spef -corner $corner $out/$corner.spef
-}
+extract_corners $out
 
 # REPORTS
-set report [open $out/timing.rpt w]
-puts $report "extracted parasitics, propagated clocks"
-puts $report "setup wns [format %.3f [sta::worst_slack -corner slow -max]] ns, tns [format %.3f [sta::total_negative_slack -corner slow -max]] ns (slow)"
-puts $report "hold wns [format %.3f [sta::worst_slack -corner fast -min]] ns, tns [format %.3f [sta::total_negative_slack -corner fast -min]] ns (fast)"
-close $report
+timing_summary $out/timing.rpt "extracted parasitics, propagated clocks"
 report_clock_skew > $out/clock_skew.rpt
 clock_report $out/clock_arrival.rpt
 set ends [find_timing_paths -corner slow -path_delay max -group_path_count 200 -sort_by_slack]

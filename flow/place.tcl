@@ -73,11 +73,7 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-set report [open $out/timing.rpt w]
-puts $report "corner slow, placement parasitics, ideal clocks"
-puts $report "wns [format %.3f [sta::worst_slack -max]] ns"
-puts $report "tns [format %.3f [sta::total_negative_slack -max]] ns"
-close $report
+timing_summary $out/timing.rpt "placement parasitics, ideal clocks"
 set ends [find_timing_paths -corner slow -path_delay max -group_path_count 20 -sort_by_slack]
 with_output_to_variable paths { sta::report_path_ends [lrange $ends 0 19] }
 set report [open $out/worst_paths.rpt w]

@@ -9,7 +9,9 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTING
 # Metal2 and Metal3 carry the pin access of the cells and macros, so less of
 # them is offered to global routes; this shortened detailed routing at this
-# size on this kit.
+# size on this kit. Metal1 holds the cells' pins and the rails, and takes
+# short hops only.
+set_global_routing_layer_adjustment Metal1 0.8
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
@@ -22,12 +24,8 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 
-set report [open $out/global_timing.rpt w]
 estimate_parasitics -global_routing
-puts $report "global route parasitics, propagated clocks"
-puts $report "setup wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
-puts $report "hold wns [format %.3f [sta::worst_slack -min]] ns, tns [format %.3f [sta::total_negative_slack -min]] ns"
-close $report
+timing_summary $out/global_timing.rpt "global route parasitics, propagated clocks"
 write_db $out/global_route.odb
 
 # DETAILED ROUTING

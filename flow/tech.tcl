@@ -71,13 +71,11 @@ puts $channel "make_tracks TopMetal1 -x_offset $top_offset -x_pitch $top_pitch -
 close $channel
 
 # EXTRACTION RULES
-# The kit's rules for the slow corner are its maximum, for the fast corner
-# its minimum.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+# The kit's pattern rules are nominal. The slow and fast corners scale their
+# capacitance by the spread of the kit's other rule sets, as sign-off does.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 file mkdir $out/rcx
-foreach corner {max nom min} {
-    file copy -force $rules/ihp-sg13g2.$corner.magic.rules $out/rcx/$corner.rules
-}
+file copy -force $rules $out/rcx/nominal.rules
 
 # SET-UP FOR THE STAGES
 set channel [open $out/tech.tcl w]
@@ -89,12 +87,8 @@ dict for {corner files} $libs {
     puts $channel "set libs_$corner [list $files]"
 }
 puts $channel "set dont_use [list [lsort $dont_use]]"
-puts $channel "set rcx_slow [list $out/rcx/max.rules]"
-puts $channel "set rcx_typ [list $out/rcx/nom.rules]"
-puts $channel "set rcx_fast [list $out/rcx/min.rules]"
+puts $channel "set rcx_rules [list $out/rcx/nominal.rules]"
+puts $channel "set rc_scale {slow 1.12 typ 1.0 fast 0.88}"
 puts $channel "set site CoreSite"
 puts $channel "set tracks [list $out/tracks.tcl]"
-puts $channel "set signal_layers {Metal2 TopMetal1}"
-puts $channel "set clock_layers {Metal2 TopMetal1}"
-puts $channel "set supply_layer_top TopMetal1"
 close $channel
