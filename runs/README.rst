@@ -89,7 +89,7 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - mutants-1
    * - route-1
-     - 5a104b7 (RTL with the issue-5 changes, backed out since in f0ae5ed)
+     - 5a104b7 (RTL with the changes of review rows R15 to R19, backed out since in f0ae5ed)
      - GDS
      - \-0.015 (extracted, after the ECO)
      - \-0.015

@@ -31,4 +31,4 @@ From                                                    To                      
 
 Diagnosis. The worst path is the record stall rule: the capped fail count of the words in the bank output registers, the lead arithmetic and the lead register in one cycle, about 45 levels of logic from the bank row to the sequencer. The next group is the fan-out of each window bit into the horizontal sums of many lane positions, where single inverters drive long wires (0.8 ns a stage).
 
-What follows. At 4 lanes a row group takes two slots, so the previous group's count can be registered before the lead update without adding a stall; the window rows can be registered per lane. The target for this milestone is a placed WNS no worse than -0.39 ns (5% of the period), which this run misses by 0.56 ns.
+What follows. At 4 lanes a row group takes two slots, so the previous group's count can be registered before the lead update without adding a stall; the window rows can be registered per lane. The placement target then in force was a placed WNS no worse than -0.39 ns (5% of the period), which this run misses by 0.56 ns.

@@ -1,7 +1,7 @@
 route-2
 =======
 
-The first run on the issue-5 RTL with a tree that keeps every clock cell within the Liberty fanout limit, made by ``make THREADS=8 gds`` on commit 50ac9ce with the constraints' reset change in place.
+The first run on the RTL with the changes of review rows R15 to R19 and a tree that keeps every clock cell within the Liberty fanout limit, made by ``make THREADS=8 gds`` on commit 50ac9ce with the constraints' reset change in place.
 
 Cause and fix
 -------------

@@ -1,7 +1,7 @@
 signoff-1
 =========
 
-The whole sign-off runs of this milestone, each ``signoff run signoff/fbc.toml`` at ``-j 6`` in the background.
+The whole sign-off runs on layouts route-3 and route-5, each ``signoff run signoff/fbc.toml`` at ``-j 6`` in the background.
 
 so-full1, layout route-3
 ------------------------

@@ -1,7 +1,7 @@
 Trial layout through routing at 4 lanes
 =======================================
 
-Run ``trial-1``: the flow of commit 88421a1 on the RTL of commit 8e010f7 (``LANES`` = 4), from synthesis through placement, the stock clock tree, global and detailed routing and extraction, at four threads. It was run to see the whole flow work before the clock and closure work of the next milestone, not to close timing.
+Run ``trial-1``: the flow of commit 88421a1 on the RTL of commit 8e010f7 (``LANES`` = 4), from synthesis through placement, the stock clock tree, global and detailed routing and extraction, at four threads. It was run to see the whole flow work before the clock and closure work, not to close timing.
 
 ========================= ===============================================
 Stage                     Result
@@ -21,4 +21,4 @@ Causes, read from the reports:
 - The stock tree builder made a tree of about 40 levels from the north-west corner, so the insertion delay is 5.4 to 5.7 ns against the limit of 3.0 ns, and 5% OCV on that depth opens about 0.8 ns of skew between launch and capture paths.
 - The global-route estimate and the extracted slack differ by 0.56 ns at the worst path, against the 0.3 ns correlation target.
 
-What follows, in the next milestone: the planned clock structure (root buffer at the pin, Metal5 trunk to the sink centroid, balanced tree, early SRAM clock), and a pipeline stage or a placement constraint on the stall-rule path. Not run here: IR drop, DRC and LVS decks, the whole sign-off.
+What followed: the planned clock structure (root buffer at the pin, Metal5 trunk to the sink centroid, balanced tree, early SRAM clock), and a pipeline stage or a placement constraint on the stall-rule path. Not run here: IR drop, DRC and LVS decks, the whole sign-off.

@@ -30,10 +30,10 @@ The design is **not signed off**. The whole sign-off run `so-full2` ended SIGNOF
 
 Closed:
 
-- Function: all twelve bench runs pass against the model in Verilator and Poppy; coverage is 100% of lines and branches (one exclusion, the tile state machine's unused state codes); mutants are caught 28 of 30 overall and 18 of 20 in control logic; the bench passes on the synthesized and the routed netlist from random and all-ones starts (sign-off `gatesim`).
+- Function: all twelve bench runs pass against the model in Verilator and in the simulator; coverage is 100% of lines and branches (one exclusion, the tile state machine's unused state codes); mutants are caught 28 of 30 overall and 18 of 20 in control logic; the bench passes on the synthesized and the routed netlist from random and all-ones starts (sign-off `gatesim`).
 - Equivalence: the synthesized and the routed netlists are proved equal to the RTL (`make equiv`, `make equiv-routed`), and the sign-off's `equiv` and `rtl` checks pass.
 - Layout: no router DRC, no antenna violation, all supply pins connected, every net routed (`make check-route`); the sign-off's DRC (main deck), LVS, grid, placement, routing, antenna and electrical checks pass; the scan pattern shifts through all 17 chains of the routed netlist (`make scan-shift-final`), and no control output is unknown after reset in a four-state simulation of it (`make reset-x-final`).
-- The clock tree has no cell over the Liberty fanout limit, and the review cases of issue 5 are answered in the design review (R15 to R19).
+- The clock tree has no cell over the Liberty fanout limit, and review rows R15 to R19 are answered in the design review.
 
 Open (each listed in `signoff/pending`):
 
