@@ -3,7 +3,7 @@ LANNER-FBC design review
 
 The plan was reviewed before design work, against the requirements and the plan alone, by working concrete cases through it. R1 to R11 are its findings with the fix now in the LANNER-FBC specification, or the reason for none. R12 to R14 were found while the specification was written and have not been through a review.
 
-Tests are runs of the testbench, selected by ``+test=NAME``. The status gives the last result: the bench rows passed in the sign-off's bench check in a CI run on commit 60ecda7, and rows marked planned have not run yet.
+Tests are runs of the testbench, selected by ``+test=NAME``. The status gives the last result. Bench rows come from the sign-off's bench check on the frozen RTL, and layout rows from the whole sign-off run ``so-full2`` on layout ``route-5`` (commit ff8a899's configuration).
 
 Findings of the review
 ----------------------
@@ -35,7 +35,7 @@ Findings of the review
      - serious
      - ``rec_ready`` is not registered. It drives the output register's load enable and the FIFO pop directly, with 3.30 ns left.
      - ``+test=backpressure`` with random and single-cycle drops, every record once and in order, counters read back. Sign-off ``timing`` for the path.
-     - passed (bench); timing planned
+     - bench passed; ``slack`` failed in ``so-full2`` on hold at one bank's mask input only, and the ``rec_ready`` paths met setup
    * - R4
      - ``fail_ready`` is still high in the cycle after the end-of-capture beat. The beat taken there is ORed into the closing tile, labeled with it and then cleared.
      - serious
@@ -45,7 +45,7 @@ Findings of the review
    * - R5
      - A threshold write is performed and acknowledged in ``clk``, and ``rst_n`` asserts 25 ns later. The acknowledge already in the ``reg_clk`` synchronizer reaches the port during the reset, for a write that the reset has undone.
      - serious
-     - ``rst_n`` also clears the acknowledge synchronizer and ``reg_ack`` asynchronously, released through a reset synchronizer in ``reg_clk``. The held request is served after the release.
+     - The core reset reaches ``reg_clk`` as data and blocks the rise of ``reg_ack`` for a write that the reset has undone. The held request is served after the release. R17 replaced the first fix, which cleared ``reg_ack`` and the acknowledge synchronizer asynchronously.
      - ``+test=ack_sweep``, ``rst_n`` from 0 to 100 ns after ``reg_req`` in 1 ns steps, with the written value judged by the ``reg_clk`` edge on which the acknowledge rose, and ``+test=resets``. Every run checks that ``reg_ack`` and ``reg_rdata`` change only on rising ``reg_clk`` edges.
      - passed
    * - R6
@@ -53,7 +53,7 @@ Findings of the review
      - serious
      - At least three TopMetal1 straps cross each turned bank and reach its Metal4 pins with stacked vias. Metal5 straps serve the cells and the unturned 2P macros.
      - sign-off ``grid``, and ``ir`` with the scan workload's activity, and the floorplan check
-     - floorplan check passed; grid and ir planned
+     - floorplan check, ``grid`` and ``ir`` passed (``so-full2``, drop 0.066%)
    * - R7
      - With one buffer a group of k fails costs k read cycles, so 200 singles and 150 pairs in separate groups take 662 read cycles instead of 512.
      - serious
@@ -77,13 +77,13 @@ Findings of the review
      - minor
      - No change. The scan ports are listed as inserted ports in the sign-off configuration, and the scan outputs are removed from both sides of the equivalence job.
      - sign-off ``rtl`` and ``equiv`` on the routed netlist
-     - synthesized netlist proved; routed netlist planned
+     - ``rtl`` and ``equiv`` passed on the routed netlist (``so-full2``)
    * - R11
      - The claim was that the record output has 7.843 - 4.3 - 0.24 = 3.30 ns from the clock pin, less 3.0 ns of insertion delay.
      - rejected
      - Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels. The record port registers must lie within the sign-off's port skew of that mean.
      - sign-off ``timing`` (``sdc``, ``clocks``, ``slack``) on the routed block
-     - planned
+     - ``sdc`` and ``clocks`` passed, ``slack`` failed on hold at one bank's mask input (``so-full2``)
 
 Found after the review
 ----------------------
@@ -115,7 +115,7 @@ Found after the review
      - minor
      - Straps are placed by band from the macro's pin shapes, with a VDD strap within 38.8 um of the pin edge of every bank and in the 47.0 um band of every 2P macro (LANNER-FBC specification, "Power grid").
      - sign-off ``ir`` and the floorplan check
-     - floorplan check passed; ir planned
+     - floorplan check and ``ir`` passed (``so-full2``)
 
 Cases of the second review
 --------------------------
