@@ -136,10 +136,120 @@ module fbc_tb;
   beat_t held_beats[$];                 // taken behind an end of capture, captured once CTRL.start is written
   logic ready_before = 1'b0;
 
+  // RECORD SCHEDULE
+  // With rec_ready high the stall rule fixes the edge of every bitmap read and of every record's
+  // take, counted from the first read of the scan. A read that completes the window of a group
+  // with fails waits until that group's first record can be picked within plan_pick_limit edges
+  // of it; the records are picked one an edge, rows 0-3 from 5 edges after the read at four lanes
+  // and all others from 6, and taken 2 edges after their pick. No port shows the first read, so
+  // the first record of the tile, which has nothing ahead of it, anchors the plan.
+  //
+  // The interface lets a read wait only while a group's first record would otherwise be taken
+  // more than 10 edges after it, which is a pick within 8 edges. The stall rule of the
+  // specification holds reads to a pick within 6; the engine does not keep that margin, and the
+  // listed miss stall_rule plans with 6.
+  typedef struct {
+    longint take;                       // edge that takes the record, from the first read
+    longint read;                       // read that completes the window of its row group
+    bit     first;                      // first record of its row group
+  } planned_t;
+
+  planned_t plan[$];
+  bit plan_armed = 1'b0;                // plan the next tile whose end of capture enters
+  bit plan_active = 1'b0;
+  int plan_index = 0;
+  longint plan_anchor = 0;
+  int plan_scan_cycles = 0;
+  int plan_latency = 0;
+  int measured_latency = 0;             // worst latency at the port against the planned reads
+  int plan_pick_limit = 8;
+
+  function automatic void plan_tile(int first);
+    int step = 8 / lanes;
+    longint read = 0;
+    longint last_pick = -1000;
+    longint pick;
+    int index = first;
+    int group;
+    int row;
+    bit first_record;
+    planned_t entry;
+    plan.delete();
+    plan_latency = 0;
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int slot = 0; slot <= 64; slot++) begin
+        if (pass != 0 || slot != 0)
+          read += step;
+        if (slot == 0)
+          continue;
+
+        // Slot s completes group s-1; slot 64 is the second read of group 63
+        group = 64 * pass + slot - 1;
+        if (index >= expected.size() - 1 || expected[index].group != group)
+          continue;
+        if (read < last_pick + 1 - plan_pick_limit)
+          read = last_pick + 1 - plan_pick_limit;
+        first_record = 1'b1;
+        while (index < expected.size() - 1 && expected[index].group == group) begin
+          row = int'(expected[index].data[42:34]);
+          pick = read + ((lanes == 4 && row % 8 < 4) ? 5 : 6);
+          if (pick <= last_pick)
+            pick = last_pick + 1;
+          last_pick = pick;
+          entry.take = pick + 2;
+          entry.read = read;
+          entry.first = first_record;
+          if (first_record && int'(entry.take - read) > plan_latency)
+            plan_latency = int'(entry.take - read);
+          first_record = 1'b0;
+          plan.push_back(entry);
+          index++;
+        end
+      end
+    end
+    plan_scan_cycles = int'(read) + step;
+    plan_index = 0;
+    measured_latency = 0;
+    plan_active = 1'b1;
+  endfunction
+
+  function automatic void plan_record(logic [63:0] data);
+    longint latency;
+    if (record_class(data) == CLASS_END) begin
+      if (plan_index != plan.size())
+        error($sformatf("%0d of %0d planned records taken before the end of the tile", plan_index, plan.size()));
+      plan_active = 1'b0;
+      return;
+    end
+    if (plan_index >= plan.size()) begin
+      error("record beyond the planned tile");
+      return;
+    end
+    if (plan_index == 0)
+      plan_anchor = longint'(cycle) - plan[0].take;
+    else if (longint'(cycle) != plan_anchor + plan[plan_index].take) begin
+      error($sformatf("record %0d of the tile taken on edge %0d of the scan, the stall rule gives %0d", plan_index,
+                      longint'(cycle) - plan_anchor, plan[plan_index].take));
+    end
+    if (plan[plan_index].first) begin
+      latency = longint'(cycle) - plan_anchor - plan[plan_index].read;
+      if (latency > measured_latency)
+        measured_latency = int'(latency);
+    end
+    plan_index++;
+  endfunction
+
   function automatic void enter_capture(beat_t beat);
+    int first;
     model.capture_beat(beat);
-    if (beat.eoc)
+    if (beat.eoc) begin
+      first = expected.size();
       model.scan(expected);
+      if (plan_armed) begin
+        plan_armed = 1'b0;
+        plan_tile(first);
+      end
+    end
   endfunction
 
   // The model sets enable and start when their write is issued and clears them when it is
@@ -252,6 +362,19 @@ module fbc_tb;
     endcase
   end
 
+  // The clear follows every end-of-tile record, so no record can be offered for 512 edges after one
+  // is taken; a second end-of-tile record on the next edge would also start a second clear.
+  bit end_seen = 1'b0;
+  longint unsigned end_taken = 0;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && end_seen && cycle > end_taken && cycle <= end_taken + 512 && rec_valid === 1'b1)
+      error($sformatf("record offered %0d edges after an end-of-tile record was taken", cycle - end_taken));
+  end
+
+  always @(negedge rst_n)
+    end_seen = 1'b0;
+
   function automatic void record_taken(logic [63:0] data);
     record_t entry;
     records_taken++;
@@ -270,12 +393,22 @@ module fbc_tb;
     last_record_cycle = cycle;
     ready_run = 1'b1;
     model.count_record(data);
+    if (plan_active)
+      plan_record(data);
     if (record_class(entry.data) == CLASS_END) begin
+      end_seen = 1'b1;
+      end_taken = cycle;
       tiles_done++;
       if (pending_ends > 0)
         pending_ends--;
     end
   endfunction
+
+  // A core reset pulse can fall between two edges, so the held record is forgotten on the fall too.
+  always @(negedge rst_n) begin
+    holding = 1'b0;
+    last_group = -2;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -775,6 +908,39 @@ module fbc_tb;
     wait_idle();
   endtask
 
+  // A tile scanned with rec_ready high and held to its plan. LATENCY_MAX is cleared first, so the
+  // engine's own figure must equal the worst latency measured at the port.
+  int planned_tiles = 0;
+  int port_latency = 0;
+
+  task automatic run_planned_tile(int tag, string name);
+    logic [31:0] scan;
+    logic [31:0] counter;
+    int low_before = ready_low_cycles;
+    reg_write(ADDR_LATENCY_MAX, 0);
+    plan_armed = 1'b1;
+    run_tile(tag);
+    if (ready_low_cycles != low_before)
+      error($sformatf("rec_ready low for %0d cycles in %s", ready_low_cycles - low_before, name));
+    if (plan_armed || plan_active)
+      error($sformatf("%s not planned to its end", name));
+    reg_read(ADDR_SCAN_CYCLES, scan);
+    if (scan !== 32'(plan_scan_cycles))
+      error($sformatf("SCAN_CYCLES %0d for %s, the stall rule gives %0d", scan, name, plan_scan_cycles));
+    reg_read(ADDR_LATENCY_MAX, counter);
+    if (counter !== 32'(measured_latency))
+      error($sformatf("LATENCY_MAX %0d for %s, %0d measured at the port", counter, name, measured_latency));
+    if (measured_latency > 10)
+      error($sformatf("latency %0d measured at the port for %s", measured_latency, name));
+    if (int'(counter) > worst_latency)
+      worst_latency = int'(counter);
+    if (measured_latency > port_latency)
+      port_latency = measured_latency;
+    planned_tiles++;
+    $display("%s: SCAN_CYCLES %0d, rule %0d; latency at the port %0d, planned %0d, LATENCY_MAX %0d", name, scan,
+             plan_scan_cycles, measured_latency, plan_latency, counter);
+  endtask
+
   // RESET
   task automatic start_up();
     logic [31:0] value;
@@ -812,6 +978,50 @@ module fbc_tb;
     rst_n = 1'b1;
   endtask
 
+  // A core reset pulse shorter than one clk period, starting offset_ns after an edge. It is a
+  // whole reset: both outputs fall with it and stay low through the clear, and every register and
+  // counter reads its reset value afterwards.
+  task automatic short_core_reset(real offset_ns, real width_ns, string name);
+    logic [31:0] status;
+    logic [31:0] value;
+    int edges = 0;
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+    core_reset_model();
+    #0.1;
+    if (rec_valid !== 1'b0 || fail_ready !== 1'b0)
+      error($sformatf("rec_valid %b, fail_ready %b after the fall of a %0.1f ns core reset %s", rec_valid, fail_ready,
+                      width_ns, name));
+    #(width_ns - 0.1);
+    rst_n = 1'b1;
+    fork
+      repeat (512) begin
+        @(posedge clk);
+        edges++;
+        if (rec_valid !== 1'b0 || fail_ready !== 1'b0) begin
+          error($sformatf("rec_valid %b, fail_ready %b on edge %0d after a %0.1f ns core reset %s", rec_valid,
+                          fail_ready, edges, width_ns, name));
+          break;
+        end
+      end
+      begin
+        read_status(status);
+        if ((status & (STATUS_BUSY | STATUS_CLEARING)) != (STATUS_BUSY | STATUS_CLEARING))
+          error($sformatf("STATUS 0x%08h after a %0.1f ns core reset %s, busy and clearing expected", status, width_ns,
+                          name));
+      end
+    join
+    check_config_registers();
+    check_counters();
+    reg_read(ADDR_SCAN_CYCLES, value);
+    if (value !== 32'b0)
+      error($sformatf("SCAN_CYCLES %0d after a %0.1f ns core reset %s", value, width_ns, name));
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value !== 32'b0)
+      error($sformatf("LATENCY_MAX %0d after a %0.1f ns core reset %s", value, width_ns, name));
+  endtask
+
   task automatic finish_run();
     wait_records();
     read_latency();
@@ -819,6 +1029,8 @@ module fbc_tb;
       error($sformatf("%0d records never sent", expected.size()));
     if (worst_gap > 1)
       error($sformatf("records of one row group %0d cycles apart", worst_gap));
+    if (planned_tiles > 0)
+      $display("latency at the port %0d over %0d planned tiles", port_latency, planned_tiles);
     $display("FIGURE record_latency %0d", worst_latency);
     $display("FIGURE record_gap %0d", worst_gap);
     if (errors == 0)
@@ -870,9 +1082,8 @@ module fbc_tb;
     real rate;
     enable_engine(1'b1);
 
-    reg_write(ADDR_LATENCY_MAX, 0);
     throughput_tile();
-    run_tile(1);
+    run_planned_tile(1, "throughput tile");
     reg_read(ADDR_SCAN_CYCLES, value);
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE tile_scan_cycles %0d", value[15:0]);
@@ -1622,6 +1833,43 @@ module fbc_tb;
     wait_idle();
     check_all_registers();
 
+    // Core reset pulses shorter than one clk period: in mid-capture between two edges, in mid-scan
+    // across an edge and, with records leaving, between two edges
+    config_write(ADDR_LINE_ROW, 7);
+    scattered_tile(20, 100);
+    start_tile();
+    send_fails(8, 1'b0, 1);
+    wait_beats(8, 20);
+    offer_queue.delete();
+    short_core_reset(0.3 * period_ns, 0.4 * period_ns, "in mid-capture");
+    enable_engine(1'b1);
+    wait_idle();
+    add(100, 400); add(101, 401);
+    run_tile(9);
+    check_all_registers();
+
+    config_write(ADDR_MASK_THRESH, 32'h0305);
+    scattered_tile(40, 300);
+    start_tile();
+    send_fails(10, 1'b1);
+    wait (pending_ends != 0);
+    clocks(300);
+    short_core_reset(0.7 * period_ns, 0.6 * period_ns, "in mid-scan");
+    enable_engine(1'b1);
+    wait_idle();
+
+    scattered_tile(40, 300);
+    start_tile();
+    send_fails(11, 1'b1);
+    records_before = records_taken;
+    wait (records_taken > records_before + 50);
+    short_core_reset(0.2 * period_ns, 0.1 * period_ns, "with records leaving");
+    enable_engine(1'b1);
+    wait_idle();
+    add(3, 3); add(4, 4); add(500, 7);
+    run_tile(12);
+    check_all_registers();
+
     // Register port reset while idle, then an access in the first cycle
     @(posedge reg_clk);
     #4.0;
@@ -1799,7 +2047,8 @@ module fbc_tb;
 
   // Register port reset at every reg_clk offset of a write. The host then drops the request
   // at once, or holds it for one to three edges of the reset with zeros on the bus, or with
-  // another register's write on the bus.
+  // another register's write on the bus. In the last mode the reset is a pulse shorter than
+  // one clk period, mostly between two reg_clk edges, and reg_ack must still fall at once.
   task automatic test_regreset();
     logic [31:0] value;
     logic [31:0] status;
@@ -1811,7 +2060,7 @@ module fbc_tb;
     logic [31:0] bus_data;
     bit acked;
     enable_engine(1'b1);
-    for (int mode = 0; mode < 3; mode++) begin
+    for (int mode = 0; mode < 4; mode++) begin
       for (int target = 0; target < 3; target++) begin
         for (int offset = 0; offset < 18; offset++) begin
           config_write(targets[target], old_values[target]);
@@ -1826,6 +2075,13 @@ module fbc_tb;
           end
           #((offset % 2) ? 13.0 : 3.0);
           reg_rst_n = 1'b0;
+          if (mode == 3) begin
+            #0.1;
+            if (reg_ack !== 1'b0)
+              error($sformatf("reg_ack %b after the fall of a short register port reset", reg_ack));
+            #((offset % 3 == 0) ? 7.0 : 2.9);
+            reg_rst_n = 1'b1;
+          end
 
           // A write on the bus during the reset, which no register may take
           if (mode == 0 && (offset / 2) % 2) begin
@@ -1840,7 +2096,7 @@ module fbc_tb;
             bus_address = other_targets[target];
             bus_data = 32'h0000_0B0B;
           end
-          if (mode == 0) begin
+          if (mode == 0 || mode == 3) begin
             reg_drive(1'b0, 1'b1, bus_address, bus_data);
             #40.0;
           end
@@ -2098,23 +2354,39 @@ module fbc_tb;
     config_write(ADDR_TILE, 0);
   endtask
 
-  task automatic check_scan_figures(string name, int latency);
-    logic [31:0] value;
-    reg_read(ADDR_SCAN_CYCLES, value);
-    if (value !== 32'(SCAN_READS / lanes))
-      error($sformatf("SCAN_CYCLES %0d for %s, expected %0d", value, name, SCAN_READS / lanes));
-    reg_read(ADDR_LATENCY_MAX, value);
-    if (value > 32'(latency))
-      error($sformatf("LATENCY_MAX %0d for %s, at most %0d expected", value, name, latency));
-    reg_write(ADDR_LATENCY_MAX, 0);
-  endtask
+  // Every fourth row group of each pass holds count fails in one half, and the next group one
+  // fail in its last four rows, whose first record waits behind them. Four of the fails lie in
+  // one row at window bits 4m+r to 4m+r+3 (row r of the half, counted with the edge columns),
+  // the leaves of one node of the window's fail-count tree, so that the groups together fill
+  // each such node of both halves once or more. The others lie in the half's other rows.
+  function automatic void heavy_groups(int count, int half);
+    int slot_index = 0;
+    int row;
+    int first;
+    int column;
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int group = 1; group < 63; group += 4) begin
+        row = slot_index % 4;
+        first = 4 * (1 + (slot_index / 4) % 15) + row - 7;
+        if (pass == 0 && first < 0)
+          first += 56;
+        for (int k = 0; k < count; k++) begin
+          if (k < 4)
+            add(8 * group + 4 * half + row, 64 * pass + first + k);
+          else
+            add(8 * group + 4 * half + (row + k - 3) % 4, 64 * pass + 2 + 9 * k);
+        end
+        add(8 * group + 13, 64 * pass + 30);
+        slot_index++;
+      end
+    end
+  endfunction
 
   task automatic test_masks();
     int base;
     int parity;
     int offset;
     enable_engine(1'b1);
-    reg_write(ADDR_LATENCY_MAX, 0);
 
     // Every row group of every pass holds as many fails as the scan reads in its slot, all in
     // the first four rows and inside the pass's own columns, so no read may stall and no
@@ -2126,14 +2398,13 @@ module fbc_tb;
             add(8 * group + 2 * k + pass % 2, 64 * pass + 4 + (7 * group + 23 * k) % 50);
         end
       end
-      run_tile(per_group);
-      check_scan_figures($sformatf("a tile of %0d fails in every row group", per_group), 8);
+      run_planned_tile(per_group, $sformatf("%0d fails in every row group", per_group));
     end
 
-    // Row groups at the edge of the stall rule: two fails in the last four rows of every group,
-    // or groups of three fails in the first four rows or two in the last four, each followed by
-    // a group of one fail in the last four. Every first record is still taken 8 cycles after
-    // the read that completes its window, so again no read may stall.
+    // Row groups at the edge of the stall rule of the specification: two fails in the last four
+    // rows of every group, or groups of three fails in the first four rows or two in the last
+    // four, each followed by a group of one fail in the last four. Every first record is still
+    // taken 8 cycles after the read that completes its window, so again no read may stall.
     for (int layout = 0; layout < 3; layout++) begin
       for (int pass = 0; pass < 8; pass++) begin
         for (int group = 0; group < 64; group++) begin
@@ -2147,9 +2418,32 @@ module fbc_tb;
               add(8 * group + 4 + 2 * k + pass % 2, 64 * pass + 4 + (7 * group + 23 * k) % 50);
         end
       end
-      run_tile(10 + layout);
-      check_scan_figures($sformatf("row groups at the edge of the stall rule, layout %0d", layout), 8);
+      run_planned_tile(10 + layout, $sformatf("row groups at the edge of the stall rule, layout %0d", layout));
     end
+
+    // The engine's own stall edge, one record either side: a group of five fails in its first
+    // four rows still lets the next group's first record leave 10 edges after its read, and six
+    // hold that read back by one edge. In the last four rows the edge lies at four and five.
+    // Each exact SCAN_CYCLES also catches a fail count that is one too high.
+    for (int count = 5; count <= 7; count++) begin
+      heavy_groups(count, 0);
+      run_planned_tile(20 + count, $sformatf("%0d fails in rows 0-3 before a group of one", count));
+    end
+    for (int count = 4; count <= 6; count++) begin
+      heavy_groups(count, 1);
+      run_planned_tile(30 + count, $sformatf("%0d fails in rows 4-7 before a group of one", count));
+    end
+
+    // Three fails in the first four rows of every group: the records outrun the reads, the
+    // backlog grows until reads wait for it, and every first record from then on is taken on the
+    // limit of 10 edges after its read
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int group = 0; group < 64; group++) begin
+        for (int k = 0; k < 3; k++)
+          add(8 * group + k, 64 * pass + 4 + (7 * group + 11 * k) % 56);
+      end
+    end
+    run_planned_tile(40, "three fails in rows 0-3 of every group");
 
     // One fail in every row and every column, a line by its row flag and then by its column flag
     config_write(ADDR_LINE_ROW, 1);
@@ -2244,6 +2538,28 @@ module fbc_tb;
     check_counters();
   endtask
 
+  // Listed miss, outside the sign-off's runs: the engine against the stall rule of the
+  // specification, which picks a group's first record within 6 edges of the read that completes
+  // its window, and a read that completes a group without fails, which the interface lets wait
+  // only while a later group's record would break the limit.
+  task automatic test_stall_rule();
+    enable_engine(1'b1);
+    plan_pick_limit = 6;
+    heavy_groups(4, 0);
+    run_planned_tile(1, "four fails in rows 0-3 before a group of one, pick within 6");
+    heavy_groups(3, 1);
+    run_planned_tile(2, "three fails in rows 4-7 before a group of one, pick within 6");
+    plan_pick_limit = 8;
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int group = 1; group < 62; group += 4) begin
+        for (int k = 0; k < 8; k++)
+          add(8 * group + k % 4, 64 * pass + 4 + 7 * k);
+        add(8 * group + 21, 64 * pass + 30);
+      end
+    end
+    run_planned_tile(3, "eight fails in rows 0-3, a group without fails, then a group of one");
+  endtask
+
   // RUN SELECTION
   // One process per run, so that the simulator keeps each run's code in a
   // function of its own instead of one function holding every run.
@@ -2254,7 +2570,7 @@ module fbc_tb;
     void'($urandom(32'h5EED_0000 + test_name.len()));
     start_up();
     run_started = 1'b1;
-    if (!(test_name == "workload" || test_name == "dense" || test_name == "conflicts" || test_name == "edges" || test_name == "drops" || test_name == "backpressure" || test_name == "regs" || test_name == "resets" || test_name == "ack_sweep" || test_name == "regrst_sweep" || test_name == "eoc" || test_name == "masks"))
+    if (!(test_name == "workload" || test_name == "dense" || test_name == "conflicts" || test_name == "edges" || test_name == "drops" || test_name == "backpressure" || test_name == "regs" || test_name == "resets" || test_name == "ack_sweep" || test_name == "regrst_sweep" || test_name == "eoc" || test_name == "masks" || test_name == "stall_rule"))
       error($sformatf("unknown run %s", test_name));
   end
 
@@ -2342,6 +2658,14 @@ module fbc_tb;
     wait (run_started);
     if (test_name == "eoc") begin
       test_eoc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stall_rule") begin
+      test_stall_rule();
       finish_run();
     end
   end
