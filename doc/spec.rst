@@ -215,6 +215,8 @@ The synchronizer leaves a window. An acknowledge already crossing when ``rst_n``
 
 ``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset. They load only on the ``reg_clk`` edge that takes a new request, which is the edge that raises the request register, never while the front-end reset is asserted, and hold at all other times. A host in reset may drive zeros while ``reg_req`` is still high, and a reset that lands while the core samples these registers therefore cannot produce a write to a half-cleared address. They reload no earlier than the third ``reg_clk`` edge after ``reg_rst_n`` falls, while the core drops a cut-off request and its acknowledge within four ``clk`` edges, which holds only while the ``clk`` period stays well below the ``reg_clk`` period.
 
+A pulse on ``rst_n`` or ``reg_rst_n`` shorter than one ``clk`` period, even one that meets no clock edge, is a whole reset of its domain. The asynchronous assertion clears the domain's flops as the pulse falls, and the reset synchronizer releases them only on the second edge of the domain's clock after the pulse ends, so the domain stays in reset for at least one full cycle of its clock. The outcomes at the ports are those of a longer reset. After ``rst_n``, ``rec_valid`` and ``fail_ready`` fall with the pulse, the clear runs, and every register and counter reads its reset value. After ``reg_rst_n``, ``reg_ack`` falls with the pulse and a request in progress is dropped. The pulse must still meet the minimum reset pulse width of the kit's flops.
+
 A configuration register is written only while ``STATUS.busy`` is clear. The map, the active tile and the thresholds are used by capture and scan throughout a tile, and a change in the middle would label one tile by two settings. A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counter writes and ``CTRL`` are accepted at any time.
 
 The start bit lets the host set up each tile before it begins. The beat taken after the end-of-capture beat waits in the skid queue through the scan and the clear, while ``STATUS.busy`` keeps the host from changing ``TILE``. Without the start bit that beat would enter capture as soon as the clear ended and be compared with the old tile. With it, ``STATUS.busy`` clears at the end of the clear, the host writes the configuration and sets ``CTRL.start``, and the beat enters capture under the new setting. A host that keeps one configuration can set ``CTRL.start`` during the scan or the clear, and it takes effect when the clear ends. The outcomes seen at the ports are given in the LANNER-FBC interface, "Fail bus", "Registers" and "Crossings and resets".
