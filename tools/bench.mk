@@ -9,6 +9,11 @@ BENCH_FILES := $(shell $(BENCH_JSON) 'bench["files"]')
 BENCH_RUNS  := $(shell $(BENCH_JSON) '[entry.replace("+test=", "") for entry in bench["plusargs"]]')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# Listed misses: runs outside the sign-off's twelve that hold the engine to a rule it is known to
+# miss (runs/mutants-2.rst). Each is made and reported but does not fail the target; one that
+# passes does, so that it is taken off the list.
+BENCH_MISSES := stall_rule
+
 # Kit models of the three SRAM macros and of the clock gate cell.
 BENCH_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -33,6 +38,12 @@ bench-sim: $(BENCH_DIR)/files.f
 	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$$run.log 2>&1; \
 	    if $(call bench_check,$(BENCH_DIR)/poppy/$$run.log); then echo "poppy $$run: pass"; \
 	    else echo "poppy $$run: FAIL, see $(BENCH_DIR)/poppy/$$run.log"; status=1; fi; \
+	done; \
+	for run in $(BENCH_MISSES); do \
+	    poppy sim -f $< --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --cache $(BENCH_DIR)/poppy/cache \
+	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$$run.log 2>&1; \
+	    if $(call bench_check,$(BENCH_DIR)/poppy/$$run.log); then echo "poppy $$run: passes, take it off BENCH_MISSES"; status=1; \
+	    else echo "poppy $$run: FAIL, listed miss, see $(BENCH_DIR)/poppy/$$run.log"; fi; \
 	done; exit $$status
 
 $(BENCH_DIR)/verilator/sim: $(BENCH_DIR)/files.f
@@ -44,4 +55,9 @@ bench-verilator: $(BENCH_DIR)/verilator/sim
 	    $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/verilator/$$run.log 2>&1; \
 	    if $(call bench_check,$(BENCH_DIR)/verilator/$$run.log); then echo "verilator $$run: pass"; \
 	    else echo "verilator $$run: FAIL, see $(BENCH_DIR)/verilator/$$run.log"; status=1; fi; \
+	done; \
+	for run in $(BENCH_MISSES); do \
+	    $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/verilator/$$run.log 2>&1; \
+	    if $(call bench_check,$(BENCH_DIR)/verilator/$$run.log); then echo "verilator $$run: passes, take it off BENCH_MISSES"; status=1; \
+	    else echo "verilator $$run: FAIL, listed miss, see $(BENCH_DIR)/verilator/$$run.log"; fi; \
 	done; exit $$status
