@@ -2560,6 +2560,408 @@ module fbc_tb;
     run_planned_tile(3, "eight fails in rows 0-3, a group without fails, then a group of one");
   endtask
 
+  // BACK-TO-BACK REGISTER ACCESSES
+  // The host raises each request gap edges after the edge on which it sees reg_ack low, with
+  // gap 0 being the edge right after the fall. Every read must return its own register's value,
+  // so an acknowledge left over from the previous access shows as a wrong value.
+  task automatic back_to_back(int gap, int count);
+    logic [15:0] writable [$];
+    logic [15:0] readable [$];
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] want;
+    bit write;
+    bit exact;
+    int edges;
+    int period;
+    int fastest_ack = 1000;
+    int slowest_ack = 0;
+    int fastest_period = 1000;
+    int slowest_period = 0;
+    int reads = 0;
+    writable = {ADDR_TILE, ADDR_LINE_ROW, ADDR_LINE_COL, ADDR_MASK_THRESH, ADDR_MAP + 16'd4, ADDR_MAP + 16'd140};
+    readable = writable;
+    readable.push_back(ADDR_ID);
+    readable.push_back(ADDR_CTRL);
+    readable.push_back(ADDR_STATUS);
+    while (reg_busy)
+      reg_edge();
+    reg_busy = 1'b1;
+    reg_settle();
+    for (int i = 0; i < count; i++) begin
+      write = $urandom_range(2) == 0;
+      address = write ? writable[$urandom_range(writable.size() - 1)] : readable[$urandom_range(readable.size() - 1)];
+      data = $urandom;
+      reg_drive(1'b1, write, address, data);
+      edges = 0;
+      do begin
+        reg_edge();
+        edges++;
+      end while (reg_ack !== 1'b1 && edges < 200);
+      if (edges >= 200) begin
+        error($sformatf("no acknowledge for back-to-back access %0d", i));
+        break;
+      end
+
+      // STATUS reads zero while the engine is idle and no configuration write was refused
+      if (write) begin
+        want = 32'b0;
+        model.config_write(address, data);
+      end
+      else begin
+        want = (address == ADDR_STATUS) ? 32'b0 : model.read_value(address, lanes, exact);
+        reads++;
+      end
+      if (reg_rdata !== want)
+        error($sformatf("back-to-back %s %0d of 0x%04h, gap %0d: reg_rdata 0x%08h, expected 0x%08h",
+                        write ? "write" : "read", i, address, gap, reg_rdata, want));
+      if (edges < fastest_ack)
+        fastest_ack = edges;
+      if (edges > slowest_ack)
+        slowest_ack = edges;
+      period = edges;
+      reg_drive(1'b0, 1'($urandom), 16'($urandom), $urandom);
+      edges = 0;
+      do begin
+        reg_edge();
+        edges++;
+      end while (reg_ack !== 1'b0 && edges < 200);
+      if (edges >= 200)
+        error("reg_ack stuck high in back-to-back accesses");
+      repeat (gap)
+        reg_edge();
+      period += edges + gap;
+      if (period < fastest_period)
+        fastest_period = period;
+      if (period > slowest_period)
+        slowest_period = period;
+    end
+    reg_busy = 1'b0;
+    $display("back-to-back, gap %0d: %0d accesses (%0d reads), request to acknowledge %0d to %0d reg_clk edges, request to next request %0d to %0d",
+             gap, count, reads, fastest_ack, slowest_ack, fastest_period, slowest_period);
+  endtask
+
+  task automatic test_back_to_back();
+    back_to_back(0, 300);
+    back_to_back(1, 200);
+    check_all_registers();
+  endtask
+
+  // TIMING AT THE RECORD PORT
+  // Edge that takes the first fail record after the host arms the measure.
+  bit first_fail_armed = 1'b0;
+  longint unsigned first_fail_take = 0;
+
+  always @(posedge clk) begin
+    if (first_fail_armed && rst_n && rec_valid === 1'b1 && rec_ready === 1'b1 && record_class(rec_data) != CLASS_END) begin
+      first_fail_take = cycle;
+      first_fail_armed = 1'b0;
+    end
+  end
+
+  // LEFT CONTEXT IN THE STALL ESTIMATE
+  // A group whose fails all lie in the three labeled columns left of the pass's bank word (the
+  // edge buffer's part of the window), followed by three groups of one fail. Its fails must count
+  // in the read decisions that follow it, or the singles' records are taken late.
+  task automatic left_context_tile(int pass, int group, int count, int tag, int follow_row = 0);
+    int first = (pass == 0) ? 0 : 64 * pass - 3;
+    int column = (pass == 7) ? 470 : 64 * pass + 36;
+    int placed = 0;
+    for (int row = 8 * group; row < 8 * group + 8 && placed < count; row++) begin
+      for (int offset = 0; offset < 3 && placed < count; offset++) begin
+        add(row, first + offset);
+        placed++;
+      end
+    end
+    for (int k = 1; k <= 3; k++) begin
+      if (group + k < 64)
+        add(8 * (group + k) + follow_row, column);
+      else if (pass < 7)
+        add(8 * (group + k - 64) + follow_row, 64 * (pass + 1) + 36);
+    end
+    run_planned_tile(tag, $sformatf("%0d fails in columns %0d-%0d of group %0d, pass %0d, then groups of one in row %0d",
+                                    count, first, first + 2, group, pass, follow_row));
+  endtask
+
+  task automatic test_stall_estimate();
+    enable_engine(1'b1);
+
+    // The tile of the review, then the same in other passes, with follower rows 4-7 and near the cap
+    left_context_tile(1, 10, 24, 1);
+    left_context_tile(1, 10, 24, 2, 4);
+    left_context_tile(1, 10, 7, 3);
+    left_context_tile(1, 10, 8, 4, 4);
+    left_context_tile(2, 10, 24, 5);
+    left_context_tile(4, 30, 24, 6, 4);
+    left_context_tile(0, 10, 24, 7);
+
+    // Pass 7 labels columns 509-511 from the bank word's last three columns
+    for (int row = 80; row < 88; row++)
+      for (int column = 509; column < 512; column++)
+        add(row, column);
+    add(88, 470); add(96, 470); add(108, 470);
+    run_planned_tile(8, "24 fails in columns 509-511 of group 10, pass 7, then groups of one");
+
+    // Group 63 and group 62 with their fails in the left context, followed across the pass boundary
+    left_context_tile(1, 63, 24, 9);
+    left_context_tile(3, 63, 24, 10, 4);
+    left_context_tile(1, 62, 24, 11, 4);
+    read_latency();
+    check_counters();
+  endtask
+
+  // SECOND HALF OF A GROUP AT FOUR LANES
+  // Single fails in each half of a group: the engine's own LATENCY_MAX and the take edge counted
+  // from the end-of-capture beat. The second half is taken one edge after the first, and the next
+  // group two edges later, one read every two cycles.
+  task automatic half_tile(int row, int column, int tag, int latency, ref longint reference, input int offset);
+    longint taken;
+    logic [31:0] value;
+    add(row, column);
+    first_fail_armed = 1'b1;
+    run_planned_tile(tag, $sformatf("one fail at row %0d, column %0d", row, column));
+    taken = longint'(first_fail_take) - longint'(end_cycle);
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value !== 32'(latency))
+      error($sformatf("LATENCY_MAX %0d for one fail in row %0d of its group, expected %0d", value, row % 8, latency));
+    if (offset == 0)
+      reference = taken;
+    else if (taken != reference + offset)
+      error($sformatf("record of row %0d taken %0d edges after the end of capture, %0d expected", row, taken,
+                      reference + offset));
+    $display("row %0d (row %0d of group %0d), column %0d: taken %0d edges after the end-of-capture beat, LATENCY_MAX %0d",
+             row, row % 8, row / 8, column, taken, value);
+  endtask
+
+  task automatic test_half_latency();
+    longint reference = 0;
+    logic [31:0] value;
+    enable_engine(1'b1);
+    if (lanes != 4)
+      error($sformatf("half_latency is written for 4 lanes, the engine has %0d", lanes));
+    half_tile(0, 10, 1, 7, reference, 0);
+    half_tile(3, 10, 2, 7, reference, 0);
+    half_tile(4, 10, 3, 8, reference, 1);
+    half_tile(7, 10, 4, 8, reference, 1);
+    half_tile(8, 10, 5, 7, reference, 2);
+    half_tile(12, 10, 6, 8, reference, 3);
+    half_tile(160, 200, 7, 7, reference, 40 + 2 * 65 * 3);
+    half_tile(164, 200, 8, 8, reference, 41 + 2 * 65 * 3);
+
+    // Both halves of one group: consecutive records, timed by the first
+    add(0, 10); add(4, 10);
+    run_planned_tile(9, "one fail in each half of group 0");
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value !== 32'd7)
+      error($sformatf("LATENCY_MAX %0d for one fail in each half of group 0, expected 7", value));
+
+    // One fail in the last four rows of every group: no read may wait, and every latency is 8
+    for (int pass = 0; pass < 8; pass++)
+      for (int group = 0; group < 64; group++)
+        add(8 * group + 4 + (group + pass) % 4, 64 * pass + 4 + (7 * group) % 50);
+    run_planned_tile(10, "one fail in rows 4-7 of every group");
+    reg_read(ADDR_LATENCY_MAX, value);
+    if (value !== 32'd8)
+      error($sformatf("LATENCY_MAX %0d with one fail in rows 4-7 of every group, expected 8", value));
+    reg_read(ADDR_SCAN_CYCLES, value);
+    if (value !== 32'(SCAN_READS / lanes))
+      error($sformatf("SCAN_CYCLES %0d without stalls, expected %0d", value, SCAN_READS / lanes));
+    $display("SCAN_CYCLES without stalls %0d at %0d lanes", value, lanes);
+    check_counters();
+  endtask
+
+  // CTRL.START AROUND THE END OF CAPTURE
+  // The beat taken on the edge after the end-of-capture beat belongs to the next tile. A start
+  // written from before that beat to past the first bitmap read may be cleared by it or kept, and
+  // either way the held beat enters capture only after the clear. Its fails touch the closing
+  // tile's, so a capture into that tile changes a record.
+  task automatic test_eoc_start();
+    logic [31:0] value;
+    int tag = 40;
+    int kept = 0;
+    int cleared = 0;
+    int behind = 0;
+    int later = 0;
+    longint write_cycle;
+    longint earliest = 1000;
+    longint latest = -1000;
+    enable_engine(1'b1);
+
+    // Start requested from 130 ns before the bus is released to 120 ns after it, which lands it
+    // from before the end-of-capture beat to past the first bitmap read
+    for (int step = 0; step < 19; step++) begin
+      start_tile();
+      offer_hold = 1'b1;
+      add(200, 200); add(201, 300); add(202, 400);
+      send_fails(tag, 1'b1);
+      send_beat(make_beat(at(200, 201), 1'b1, at(203, 400), 1'b1), tag + 1);
+      @(posedge clk);
+      #2.0;
+      fork
+        begin
+          #130.0;
+          offer_hold = 1'b0;
+        end
+        begin
+          #(14.0 * step);
+          write_cycle = longint'(cycle);
+          reg_write(ADDR_CTRL, 32'h3);
+        end
+      join
+      wait_beats(tag + 1, 1);
+      if (take_first[tag + 1] != take_last[tag] + 1)
+        error($sformatf("beat behind the end of capture taken %0d edges after it", take_first[tag + 1] - take_last[tag]));
+      write_cycle -= longint'(take_last[tag]);
+      if (write_cycle < earliest)
+        earliest = write_cycle;
+      if (write_cycle > latest)
+        latest = write_cycle;
+
+      // A start that survived the end of capture lets the held beat in once the clear ends
+      reg_read(ADDR_CTRL, value);
+      if (value[1]) begin
+        kept++;
+        model.start = 1'b1;
+        while (held_beats.size() > 0)
+          enter_capture(held_beats.pop_front());
+      end
+      else
+        cleared++;
+      if (trace)
+        $display("start requested %0d edges from the end of capture, CTRL 0x%08h", write_cycle, value);
+      wait_ends();
+      if (!value[1])
+        start_tile();
+      add(210, 210);
+      send_fails(tag + 2, 1'b1);
+      wait_records();
+      wait_idle();
+      tag += 3;
+    end
+    $display("start requested from %0d to %0d edges after the end-of-capture beat: kept %0d times, cleared %0d times",
+             earliest, latest, kept, cleared);
+    if (kept == 0 || cleared == 0)
+      error($sformatf("start sweep did not reach both sides of the end of capture (kept %0d, cleared %0d)", kept,
+                      cleared));
+
+    // End of capture behind conflicting beats, which can leave the queue full on its edge
+    for (int length = 2; length <= 7; length++) begin
+      start_tile();
+      offer_hold = 1'b1;
+      for (int k = 0; k < length; k++)
+        send_beat(make_beat(at(100 + 2 * k, 5), 1'b1, at(102 + 2 * k, 7), 1'b1), tag, 0, k == length - 1);
+      send_beat(make_beat(at(100, 6), 1'b1, at(151, 151), 1'b1), tag + 1);
+      offer_hold = 1'b0;
+      wait_beats(tag, length);
+      wait_ends();
+      if (take_count.exists(tag + 1) && take_first[tag + 1] == take_last[tag] + 1)
+        behind++;
+      else if (take_count.exists(tag + 1))
+        error($sformatf("beat taken %0d edges after an end of capture", take_first[tag + 1] - take_last[tag]));
+      else
+        later++;
+      start_tile();
+      add(160, 160);
+      send_fails(tag + 2, 1'b1);
+      wait_records();
+      wait_idle();
+      tag += 3;
+    end
+    $display("beat after the end-of-capture beat: taken on the next edge %0d times, after the clear %0d times", behind,
+             later);
+
+    // Core reset with the held beat in the queue: the beat is lost, and no later tile holds its fails
+    start_tile();
+    offer_hold = 1'b1;
+    add(300, 300); add(301, 301);
+    send_fails(tag, 1'b1);
+    send_beat(make_beat(at(300, 302), 1'b1, at(305, 305), 1'b1), tag + 1);
+    offer_hold = 1'b0;
+    wait_beats(tag + 1, 1);
+    if (take_first[tag + 1] != take_last[tag] + 1)
+      error("beat behind the end of capture not taken on the next edge");
+    clocks(100);
+    core_reset(6 * period_ns);
+    enable_engine(1'b1);
+    wait_idle();
+    start_tile();
+    add(310, 310);
+    send_fails(tag + 2, 1'b1);
+    wait_records();
+    wait_idle();
+    check_counters();
+  endtask
+
+  // READ ACKNOWLEDGED AROUND A CORE RESET
+  // Core reset from 0 to 120 ns after the request of a read of ID or MASK_THRESH, neither of which a
+  // core reset changes. Whichever acknowledge completes the read, before the reset, in its window
+  // or after the release, reg_rdata must hold the register's value.
+  task automatic test_ack_rdata();
+    logic [15:0] address;
+    logic [31:0] want;
+    logic [31:0] value;
+    realtime reset_at;
+    realtime ack_edge;
+    bit exact;
+    int after_fall;
+    int waited;
+    int outcome;
+    int outcomes [3] = '{0, 0, 0};      // before the reset, on its first edges, after it
+    int wrong [3] = '{0, 0, 0};
+    for (int step = 0; step <= 240; step++) begin
+      while (!reg_rst_n || reg_busy || !rst_n)
+        reg_edge();
+      address = step % 2 ? ADDR_MASK_THRESH : ADDR_ID;
+      want = model.read_value(address, lanes, exact);
+      reg_busy = 1'b1;
+      reg_settle();
+      reg_drive(1'b1, 1'b0, address, 32'b0);
+      reset_at = $realtime + 0.5 * step + 0.25;
+      fork
+        begin
+          #(0.5 * step + 0.25);
+          rst_n = 1'b0;
+          core_reset_model();
+          #(25.0 + 0.5 * (step % 7));
+          rst_n = 1'b1;
+        end
+      join_none
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 400);
+      if (waited >= 400)
+        error($sformatf("no acknowledge for a read %0.1f ns before the core reset", 0.5 * step));
+      value = reg_rdata;
+      ack_edge = reg_edge_time;
+      after_fall = edges_after_fall;
+      if (ack_edge < reset_at)
+        outcome = 0;
+      else
+        outcome = (after_fall <= 2) ? 1 : 2;
+      outcomes[outcome]++;
+      if (value !== want) begin
+        wrong[outcome]++;
+        error($sformatf("read of 0x%04h acknowledged on edge %0d after rst_n fell (%0.1f ns after the request): reg_rdata 0x%08h, expected 0x%08h",
+                        address, after_fall, 0.5 * step + 0.25, value, want));
+      end
+      reg_drive(1'b0, 1'b0, 16'($urandom), $urandom);
+      waited = 0;
+      do begin
+        reg_edge();
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 400);
+      reg_busy = 1'b0;
+      while ($realtime <= reset_at || !rst_n)
+        reg_edge();
+    end
+    $display("read around a core reset: acknowledged before it %0d (%0d wrong), on its first edges %0d (%0d wrong), after it %0d (%0d wrong)",
+             outcomes[0], wrong[0], outcomes[1], wrong[1], outcomes[2], wrong[2]);
+    wait_idle();
+    check_all_registers();
+  endtask
+
   // RUN SELECTION
   // One process per run, so that the simulator keeps each run's code in a
   // function of its own instead of one function holding every run.
@@ -2570,7 +2972,9 @@ module fbc_tb;
     void'($urandom(32'h5EED_0000 + test_name.len()));
     start_up();
     run_started = 1'b1;
-    if (!(test_name == "workload" || test_name == "dense" || test_name == "conflicts" || test_name == "edges" || test_name == "drops" || test_name == "backpressure" || test_name == "regs" || test_name == "resets" || test_name == "ack_sweep" || test_name == "regrst_sweep" || test_name == "eoc" || test_name == "masks" || test_name == "stall_rule"))
+    if (!(test_name == "workload" || test_name == "dense" || test_name == "conflicts" || test_name == "edges" || test_name == "drops" || test_name == "backpressure" || test_name == "regs" || test_name == "resets" || test_name == "ack_sweep" || test_name == "regrst_sweep" || test_name == "eoc" || test_name == "masks" || test_name == "stall_rule" ||
+          test_name == "back_to_back" || test_name == "stall_estimate" || test_name == "half_latency" ||
+          test_name == "eoc_start" || test_name == "ack_rdata"))
       error($sformatf("unknown run %s", test_name));
   end
 
@@ -2674,6 +3078,47 @@ module fbc_tb;
     wait (run_started);
     if (test_name == "masks") begin
       test_masks();
+      finish_run();
+    end
+  end
+
+
+  initial begin
+    wait (run_started);
+    if (test_name == "back_to_back") begin
+      test_back_to_back();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stall_estimate") begin
+      test_stall_estimate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "half_latency") begin
+      test_half_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "eoc_start") begin
+      test_eoc_start();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ack_rdata") begin
+      test_ack_rdata();
       finish_run();
     end
   end
