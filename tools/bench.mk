@@ -10,8 +10,8 @@ BENCH_RUNS  := $(shell $(BENCH_JSON) '[entry.replace("+test=", "") for entry in 
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # Listed misses: runs outside the sign-off's twelve that hold the engine to a rule it is known to
-# miss (runs/mutants-2.rst). Each is made and reported but does not fail the target; one that
-# passes does, so that it is taken off the list.
+# miss (run record "Mutants and record timing"). Each is made and reported but does not fail the
+# target; one that passes does, so that it is taken off the list.
 BENCH_MISSES := stall_rule
 
 # Kit models of the three SRAM macros and of the clock gate cell.
