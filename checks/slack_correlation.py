@@ -85,6 +85,8 @@ def compare(args):
     failures = len(unmatched) + len(matched) - len(within)
     closing = (f"check-slack-correlation: {'PASS' if failures == 0 else 'FAIL'} "
                f"({failures} of {args.count} endpoints fail)")
+    if args.figure_only:
+        closing = f"figure only, no verdict: {failures} of {args.count} endpoints outside {args.limit:.2f} ns"
 
     worst = sorted(matched, key=lambda row: -abs(row[4]))[:10]
     table = [f"{'rank':>4} {'estimated':>9} {'extracted':>9} {'diff':>7}  endpoint"]
@@ -110,7 +112,7 @@ def compare(args):
                 report.write(f"{'PASS' if ok else 'FAIL'} {rank:4d} {name} extracted {slack:+.3f} "
                              f"estimated {estimate:+.3f} difference {difference:+.3f}\n")
         report.write(closing + "\n")
-    return 0 if failures == 0 else 1
+    return 0 if failures == 0 or args.figure_only else 1
 
 
 def shift(args):
@@ -149,6 +151,7 @@ def main():
     judge.add_argument("--count", type=int, required=True)
     judge.add_argument("--limit", type=float, required=True)
     judge.add_argument("--report", required=True)
+    judge.add_argument("--figure-only", action="store_true", help="report the comparison without a verdict")
     broken = commands.add_parser("shift", help="an estimated file with the changes of a test case")
     broken.add_argument("--extracted", required=True)
     broken.add_argument("--estimated", required=True)

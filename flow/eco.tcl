@@ -51,6 +51,38 @@ proc eco_route {before nets drc} {
     puts "eco: [dict size $touched] nets to route again"
     global_route -end_incremental
     detailed_route -output_drc $drc
+
+    # The router can leave a violation where it stops; those nets lose their
+    # wires and are routed again, twice at most.
+    for {set round 1} {$round <= 2} {incr round} {
+        set nets [drc_nets $drc]
+        if {![llength $nets]} break
+        puts "eco: [llength $nets] nets with violations routed again, round $round"
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $drc
+    }
+}
+
+# Signal nets named in a router's violation report.
+proc drc_nets {file} {
+    set nets [dict create]
+    if {![file exists $file]} { return {} }
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources] " "] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    close $channel
+    return [dict values $nets]
 }
 
 # CLOCK GROUPS
@@ -61,7 +93,7 @@ eco_extract $out/timing_before.rpt "extracted parasitics of the routed design, p
 set before [eco_snapshot]
 global_route -start_incremental
 set clock_nets [clock_rebalance]
-eco_route $before $clock_nets $out/drc_clock.rpt
+eco_route $before [concat $clock_nets [drc_nets [file join [file dirname $::env(FBC_IN)] drc.rpt]]] $out/drc_clock.rpt
 
 # Drivers over their capacitance or slew limit on the extraction take the
 # next larger cell but one of their kind; the repair's own estimates of a
@@ -98,12 +130,18 @@ proc eco_upsize {} {
     puts "eco: [dict size $cells] drivers over their limits, $done upsized"
 }
 
+# Pins over their slew or capacitance limit.
+proc eco_electrical {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    return [regexp -all {\(VIOLATED\)} $text]
+}
+
 # TIMING REPAIR
 # Each pass repairs on the last extraction and routes the changes; a second
-# pass follows where the first left a miss.
+# pass follows where the first left a timing miss or a pin over its limits.
 for {set pass 1} {$pass <= 2} {incr pass} {
     eco_extract $out/timing_pass$pass.rpt "extracted parasitics before repair pass $pass"
-    if {$pass > 1 && [sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -min] >= 0} break
+    if {$pass > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [eco_electrical] == 0} break
     set before [eco_snapshot]
     global_route -start_incremental
     eco_upsize
