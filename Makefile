@@ -111,19 +111,8 @@ $(GDS): $(FINAL) flow/gds.py
 	@if grep -q Warning $(@D)/gds.log; then grep Warning $(@D)/gds.log | sort | uniq -c | head; exit 1; fi
 	@tail -1 $(@D)/gds.log
 
-# HAND-OFF VIEWS
-# GDS from the merge, SPEF from the finish stage's extraction, and LEF,
-# Liberty, netlist and SDC written here, each corner in a session of its own.
-VIEWS := $(BUILD)/views
-views: $(GDS)
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	    $(STAGE_ENV) FBC_IN=$(FINAL) FBC_OUT=$(VIEWS) FBC_SPEF_DIR=$(BUILD)/finish FBC_CORNER=$$corner \
-	        $(PNR_RUN) $(VIEWS)/views_$$corner.log flow/views.tcl || exit 1; \
-	done
-	cp $(GDS) $(VIEWS)/fbc_top.gds
-	for corner in slow fast; do cp $(BUILD)/finish/$$corner.spef $(VIEWS)/fbc_top_$$corner.spef; done
-	@ls $(VIEWS)
+# HAND-OFF VIEWS AND THEIR CHECKS
+include views.mk
 
 # PROJECT CHECKS AND PICTURE
 # check-floorplan holds the placed design to the floorplan and scan targets
