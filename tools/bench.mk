@@ -10,9 +10,14 @@ BENCH_RUNS  := $(shell $(BENCH_JSON) '[entry.replace("+test=", "") for entry in 
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # Listed misses: runs outside the sign-off's twelve that hold the engine to a rule it is known to
-# miss (run record "Mutants and record timing"). Each is made and reported but does not fail the
-# target; one that passes does, so that it is taken off the list.
-BENCH_MISSES := stall_rule
+# miss, stall_rule the specification's stall rule (run record "Mutants and record timing") and
+# ack_rdata the read data of an acknowledge that rises in the core reset's window. Each is made
+# and reported but does not fail the target; one that passes does, so that it is taken off the list.
+BENCH_MISSES := stall_rule ack_rdata
+
+# Runs outside the sign-off's twelve that must pass, made and reported beside them, since the
+# twelve already take the sign-off's time budget.
+BENCH_EXTRA := back_to_back stall_estimate half_latency eoc_start
 
 # Kit models of the three SRAM macros and of the clock gate cell.
 BENCH_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
@@ -33,7 +38,7 @@ bench_check = grep -q '^BENCH PASS' $1 && ! grep -q '^BENCH FAIL' $1
 
 bench-sim: $(BENCH_DIR)/files.f
 	@mkdir -p $(BENCH_DIR)/poppy
-	@status=0; for run in $(BENCH_RUNS); do \
+	@status=0; for run in $(BENCH_RUNS) $(BENCH_EXTRA); do \
 	    poppy sim -f $< --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --cache $(BENCH_DIR)/poppy/cache \
 	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$$run.log 2>&1; \
 	    if $(call bench_check,$(BENCH_DIR)/poppy/$$run.log); then echo "poppy $$run: pass"; \
@@ -51,7 +56,7 @@ $(BENCH_DIR)/verilator/sim: $(BENCH_DIR)/files.f
 	    --top $(BENCH_TOP) -Mdir $(@D) -o sim -f $< > $(BENCH_DIR)/verilator.log 2>&1 || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
 
 bench-verilator: $(BENCH_DIR)/verilator/sim
-	@status=0; for run in $(BENCH_RUNS); do \
+	@status=0; for run in $(BENCH_RUNS) $(BENCH_EXTRA); do \
 	    $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/verilator/$$run.log 2>&1; \
 	    if $(call bench_check,$(BENCH_DIR)/verilator/$$run.log); then echo "verilator $$run: pass"; \
 	    else echo "verilator $$run: FAIL, see $(BENCH_DIR)/verilator/$$run.log"; status=1; fi; \
