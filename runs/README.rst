@@ -158,3 +158,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (main deck)
      - 2.65 mm2 cells, die 6.47 mm2
      - signoff-1
+   * - views-1
+     - 952b68e, layout route-5
+     - hand-off views written and read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - views-1
