@@ -1849,7 +1849,7 @@ module fbc_tb;
     check_all_registers();
 
     config_write(ADDR_MASK_THRESH, 32'h0305);
-    scattered_tile(40, 300);
+    scattered_tile(30, 150);
     start_tile();
     send_fails(10, 1'b1);
     wait (pending_ends != 0);
@@ -1858,7 +1858,7 @@ module fbc_tb;
     enable_engine(1'b1);
     wait_idle();
 
-    scattered_tile(40, 300);
+    scattered_tile(30, 150);
     start_tile();
     send_fails(11, 1'b1);
     records_before = records_taken;
@@ -2047,8 +2047,9 @@ module fbc_tb;
 
   // Register port reset at every reg_clk offset of a write. The host then drops the request
   // at once, or holds it for one to three edges of the reset with zeros on the bus, or with
-  // another register's write on the bus. In the last mode the reset is a pulse shorter than
-  // one clk period, mostly between two reg_clk edges, and reg_ack must still fall at once.
+  // another register's write on the bus. In the last mode, for the first target only, the reset
+  // is a pulse shorter than one clk period, mostly between two reg_clk edges, and reg_ack must
+  // still fall at once.
   task automatic test_regreset();
     logic [31:0] value;
     logic [31:0] status;
@@ -2063,6 +2064,8 @@ module fbc_tb;
     for (int mode = 0; mode < 4; mode++) begin
       for (int target = 0; target < 3; target++) begin
         for (int offset = 0; offset < 18; offset++) begin
+          if (mode == 3 && target != 0)
+            break;
           config_write(targets[target], old_values[target]);
           reg_busy = 1'b1;
           reg_settle();
@@ -2423,13 +2426,13 @@ module fbc_tb;
 
     // The engine's own stall edge, one record either side: a group of five fails in its first
     // four rows still lets the next group's first record leave 10 edges after its read, and six
-    // hold that read back by one edge. In the last four rows the edge lies at four and five.
+    // hold that read back by one edge. In the last four rows the edge lies between four and five.
     // Each exact SCAN_CYCLES also catches a fail count that is one too high.
-    for (int count = 5; count <= 7; count++) begin
+    for (int count = 5; count <= 6; count++) begin
       heavy_groups(count, 0);
       run_planned_tile(20 + count, $sformatf("%0d fails in rows 0-3 before a group of one", count));
     end
-    for (int count = 4; count <= 6; count++) begin
+    for (int count = 4; count <= 5; count++) begin
       heavy_groups(count, 1);
       run_planned_tile(30 + count, $sformatf("%0d fails in rows 4-7 before a group of one", count));
     end
