@@ -7,10 +7,8 @@ import re
 import sys
 
 LEAST_WIRE = 1000.0      # um on a layer before it gets a value or a verdict
-SHARE = 0.8              # of a net's wire on one layer, for the capacitance verdict
-LEAST_NETS = 30
-MOST_ERROR = 0.01        # standard error of a capacitance ratio that can still be judged
 TOLERANCE = 0.05
+CAPACITANCE_SECTIONS = ("OVER", "UNDER", "DIAGUNDER", "OVERUNDER")
 
 
 def fail(text):
@@ -254,24 +252,32 @@ def read_spef(path):
 
 # EXTRACTION RULES
 def write_doubled_rules(rules_path, routing, layer, out_path):
-    """A copy of the rules in which the resistance of one routing layer is doubled."""
+    """A copy of the rules in which the resistance and the capacitance of one routing layer are doubled."""
     number = routing.index(layer) + 1
     text = open(rules_path).read().split("\n")
     count = next((int(line.split()[1]) for line in text if line.startswith("LayerCount")), None)
     if count != len(routing):
         fail(f"{rules_path} has {count} layers, the LEF {len(routing)} routing layers")
     section = None
-    changed = 0
+    changed = {"resistance": 0, "capacitance": 0}
     for index, line in enumerate(text):
         words = line.split()
         if len(words) >= 3 and words[0] == "Metal" and words[1].isdigit():
             section = (int(words[1]), words[2])
-        elif section == (number, "RESOVER") and len(words) == 4 and words[0][0].isdigit():
-            words[3] = repr(2 * float(words[3]))
+        elif section and section[0] == number and len(words) == 4 and words[0][0].isdigit():
+            if section[1] == "RESOVER":
+                words[3] = repr(2 * float(words[3]))
+                changed["resistance"] += 1
+            elif section[1] in CAPACITANCE_SECTIONS:
+                words[1] = repr(2 * float(words[1]))
+                words[2] = repr(2 * float(words[2]))
+                changed["capacitance"] += 1
+            else:
+                fail(f"unknown section Metal {number} {section[1]} in {rules_path}")
             text[index] = " ".join(words)
-            changed += 1
-    if changed == 0:
-        fail(f"no resistance of {layer} (Metal {number}) in {rules_path}")
+    for quantity, lines in changed.items():
+        if lines == 0:
+            fail(f"no {quantity} of {layer} (Metal {number}) in {rules_path}")
     with open(out_path, "w") as out:
         out.write("\n".join(text))
 
@@ -293,10 +299,11 @@ def write_nets(args):
         if layer not in routing:
             fail(f"{layer} is no routing layer of {args.lef}")
         if layer not in doubled:
-            fail(f"no extraction with the resistance of {layer} doubled")
+            fail(f"no extraction with the resistance and capacitance of {layer} doubled")
     with open(args.out, "w") as out:
         columns = ["net", "use", "rule", "pins"] + [f"length:{layer}" for layer in layers] + \
-            ["vias", "via_resistance", "capacitance", "resistance"] + [f"resistance:{layer}" for layer in layers]
+            ["vias", "via_resistance", "capacitance", "resistance"] + [f"resistance:{layer}" for layer in layers] + \
+            [f"capacitance:{layer}" for layer in layers]
         out.write("\t".join(columns) + "\n")
         for name, net in nets.items():
             wire = sum(net["length"].values())
@@ -315,8 +322,10 @@ def write_nets(args):
                     if name not in doubled[layer]:
                         fail(f"net {name} is missing from the extraction with {layer} doubled")
                     row.append(f"{doubled[layer][name][1] - resistance:.4f}")
+                for layer in layers:
+                    row.append(f"{doubled[layer][name][0] - capacitance:.6e}")
             else:
-                row += ["missing", "missing"] + ["missing"] * len(layers)
+                row += ["missing", "missing"] + ["missing"] * (2 * len(layers))
             out.write("\t".join(row) + "\n")
 
 
@@ -339,6 +348,9 @@ def read_nets(path):
                 net["capacitance"] = float(row["capacitance"])
                 net["resistance"] = float(row["resistance"])
                 net["layer_resistance"] = {layer: float(row[f"resistance:{layer}"]) for layer in layers}
+                if f"capacitance:{layers[0]}" not in row:
+                    fail(f"{path} has no capacitance by layer; make it again")
+                net["layer_capacitance"] = {layer: float(row[f"capacitance:{layer}"]) for layer in layers}
             net["wire"] = sum(net["length"].values())
             nets.append(net)
     if not nets:
@@ -349,38 +361,6 @@ def read_nets(path):
 def judged_nets(nets):
     """Routed nets of default width with an extraction and at least 1 um of wire."""
     return [net for net in nets if not net["missing"] and net["rule"] == "-" and net["wire"] >= 1.0]
-
-
-# LEAST SQUARES
-def solve(matrix, vector):
-    size = len(vector)
-    rows = [matrix[row][:] + [vector[row]] for row in range(size)]
-    for column in range(size):
-        pivot = max(range(column, size), key=lambda row: abs(rows[row][column]))
-        if abs(rows[pivot][column]) < 1e-30:
-            fail("the least-squares system is singular")
-        rows[column], rows[pivot] = rows[pivot], rows[column]
-        for row in range(size):
-            if row != column:
-                factor = rows[row][column] / rows[column][column]
-                for index in range(column, size + 1):
-                    rows[row][index] -= factor * rows[column][index]
-    return [rows[row][size] / rows[row][row] for row in range(size)]
-
-
-def fit_capacitance(nets, layers):
-    """Weighted least squares of each net's capacitance on its wire per layer, weights one over its length."""
-    size = len(layers)
-    matrix = [[0.0] * size for _ in range(size)]
-    vector = [0.0] * size
-    for net in nets:
-        lengths = [net["length"][layer] for layer in layers]
-        weight = 1.0 / net["wire"]
-        for row in range(size):
-            vector[row] += weight * lengths[row] * net["capacitance"]
-            for column in range(size):
-                matrix[row][column] += weight * lengths[row] * lengths[column]
-    return dict(zip(layers, solve(matrix, vector)))
 
 
 # TABLE
@@ -394,11 +374,11 @@ def write_table(args):
     fitted = [layer for layer in layers if wire[layer] >= LEAST_WIRE]
     if not fitted:
         fail("no layer carries enough wire")
-    capacitance = fit_capacitance(nets, fitted)
+    capacitance = {layer: sum(net["layer_capacitance"][layer] for net in nets) / wire[layer] for layer in fitted}
     resistance = {layer: sum(net["layer_resistance"][layer] for net in nets) / wire[layer] for layer in fitted}
     for layer in fitted:
         if capacitance[layer] <= 0 or resistance[layer] <= 0:
-            fail(f"{layer}: fitted capacitance {capacitance[layer]:.3e} pF/um, resistance {resistance[layer]:.4f} ohm/um")
+            fail(f"{layer}: capacitance {capacitance[layer]:.3e} pF/um, resistance {resistance[layer]:.4f} ohm/um")
 
     kinds = {"signal": [net for net in nets if net["use"] != "CLOCK"], "clock": [net for net in nets if net["use"] == "CLOCK"]}
     mean = {}
@@ -412,9 +392,8 @@ def write_table(args):
     with open(args.out, "w") as out:
         out.write(f"# Generated by checks/layer_rc.py (make layer-rc-table) from run {args.run}.\n")
         out.write(f"# Values are per um of routed wire, from the nominal extraction of {len(nets)} nets. Resistance\n")
-        out.write("# (kohm) is the rise of the nets' resistance when the rules double the layer's, and capacitance\n")
-        out.write("# (pF) a least-squares fit of each net's capacitance on its wire per layer, so that via and\n")
-        out.write("# pin-access capacitance is spread over the wire.\n")
+        out.write("# (kohm) and capacitance (pF) are the rise of the nets' resistance and capacitance when the\n")
+        out.write("# rules double the layer's, over the layer's routed length. Each corner scales the capacitance.\n")
         for layer in layers:
             if layer not in fitted:
                 out.write(f"# {layer}: {wire[layer]:.0f} um of routed wire in this run, so no value is set.\n")
@@ -429,7 +408,8 @@ def write_table(args):
         report.write(f"layer RC table from run {args.run}\n")
         report.write(f"nets {len(nets)} ({len(kinds['clock'])} clock); left out: non-default rule, no extraction, under 1 um\n\n")
         report.write(f"{'layer':10} {'wire um':>12} {'ohm/um':>9} {'fF/um':>7} {'signal fF/um':>13} {'clock fF/um':>12}\n")
-        apart = {kind: fit_capacitance(members, fitted) if len(members) > len(fitted) else {}
+        apart = {kind: {layer: sum(net["layer_capacitance"][layer] for net in members) /
+                        max(sum(net["length"][layer] for net in members), 1e-9) for layer in fitted}
                  for kind, members in kinds.items()}
         for layer in layers:
             if layer in fitted:
@@ -441,6 +421,9 @@ def write_table(args):
                   net["capacitance"] for net in nets if net["capacitance"] > 0]
         report.write(f"\ncapacitance of a net against its extraction: rms {100 * rms(errors):.1f}%, "
                      f"mean {100 * sum(errors) / len(errors):+.2f}%\n")
+        rest = sum(net["capacitance"] - sum(net["layer_capacitance"].values()) for net in nets)
+        total = sum(net["capacitance"] for net in nets)
+        report.write(f"capacitance left over after the layers: {rest:.3f} pF of {total:.1f} pF ({100 * rest / total:+.3f}%)\n")
         rest = sum(net["resistance"] - net["via_resistance"] - sum(net["layer_resistance"].values()) for net in nets)
         total = sum(net["resistance"] for net in nets)
         report.write(f"resistance left over after the layers and the vias at the LEF's values: {rest:.1f} ohm "
@@ -477,26 +460,6 @@ def read_table(path):
     return values
 
 
-def capacitance_ratio(nets, layer, table, share):
-    """Table over extraction for the wire of one layer, on the nets that lie mostly on it."""
-    chosen = [net for net in nets if net["length"][layer] >= share * net["wire"]
-              and all(other in table or net["length"][other] == 0 for other in net["length"])]
-    estimates = []
-    extractions = []
-    for net in chosen:
-        others = sum(table[other][1] * length for other, length in net["length"].items() if other != layer and length)
-        estimates.append(table[layer][1] * net["length"][layer])
-        extractions.append(net["capacitance"] - others)
-    if not chosen:
-        return chosen, 0.0, 0.0, float("inf"), 0.0
-    estimate = sum(estimates)
-    extraction = sum(extractions)
-    ratio = estimate / extraction
-    spread = math.sqrt(sum((e - ratio * x) ** 2 for e, x in zip(estimates, extractions))) / abs(extraction)
-    wire = sum(net["length"][layer] for net in chosen)
-    return chosen, ratio - 1, extraction / wire, spread, wire
-
-
 def check(args):
     layers, nets = read_nets(args.nets)
     table = read_table(args.table)
@@ -529,37 +492,21 @@ def check(args):
                 f"{extracted:.4f} ohm/um over all its {wire:,.0f} um of wire, {100 * error:+.2f}%")
 
         # CAPACITANCE
-        chosen, error, extracted, spread, chosen_wire = capacitance_ratio(nets, layer, table, SHARE)
-        where = (f"{len(chosen)} nets with at least {100 * SHARE:.0f}% of their wire on {layer} "
-                 f"({chosen_wire:,.0f} um)")
-        if len(chosen) < LEAST_NETS or spread > MOST_ERROR:
-            verdict(False, f"{layer} capacitance: too little wire to judge, {where}, standard error "
-                    f"{100 * spread:.2f}% (at most {100 * MOST_ERROR:.2f}% from {LEAST_NETS} nets needed)")
-        else:
-            verdict(abs(error) <= TOLERANCE, f"{layer} capacitance: table {1000 * capacitance:.4f} fF/um, extracted "
-                    f"{1000 * extracted:.4f} fF/um on {where}, {100 * error:+.2f}% (standard error {100 * spread:.2f}%)")
+        extracted = sum(net["layer_capacitance"][layer] for net in nets) / wire
+        error = capacitance / extracted - 1
+        verdict(abs(error) <= TOLERANCE, f"{layer} capacitance: table {1000 * capacitance:.4f} fF/um, extracted "
+                f"{1000 * extracted:.4f} fF/um over all its {wire:,.0f} um of wire, {100 * error:+.2f}%")
 
     failures = sum(line.startswith("FAIL") for line in lines)
     closing = f"check-layer-rc: {'PASS' if failures == 0 else 'FAIL'} ({failures} of {len(lines)} lines fail)"
     with open(args.report, "w") as report:
         first = open(args.table).readline().strip()
         report.write(f"table {args.table}\n  {first}\nextraction of {args.layout} ({args.nets})\n")
-        report.write(f"Tolerance {100 * TOLERANCE:.0f}%. Resistance is judged over all the wire of a layer, at least "
-                     f"{LEAST_WIRE:,.0f} um, and taken as the table takes it, so on the layout that made the table the "
-                     f"two agree by construction. Capacitance is judged on the nets with at least {100 * SHARE:.0f}% "
-                     f"of their wire on the layer, less the table's value for the rest of their wire, where the "
-                     f"ratio's standard error is at most {100 * MOST_ERROR:.0f}% from at least {LEAST_NETS} nets.\n\n")
+        report.write(f"Tolerance {100 * TOLERANCE:.0f}%. Resistance and capacitance are judged over all the wire of a "
+                     f"layer, at least {LEAST_WIRE:,.0f} um, as the rise of each net's value when the rules double the "
+                     f"layer's, and taken as the table takes them, so on the layout that made the table the two agree "
+                     f"by construction.\n\n")
         report.write("\n".join(lines + [closing]) + "\n")
-        report.write("\ncapacitance error by the share of a net's wire on the layer\n")
-        for layer in args.layers:
-            if layer not in table:
-                continue
-            figures = []
-            for share in (0.7, 0.8, 0.9):
-                chosen, error, _, spread, _ = capacitance_ratio(nets, layer, table, share)
-                figures.append(f"{100 * share:.0f}%: " + (f"{100 * error:+.2f}% ({len(chosen)} nets, "
-                               f"error {100 * spread:.2f}%)" if chosen else "no nets"))
-            report.write(f"  {layer:10} " + "; ".join(figures) + "\n")
     print("\n".join(lines))
     print(closing)
     return 0 if failures == 0 else 1
@@ -592,7 +539,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    rules = commands.add_parser("rules", help="copies of the extraction rules, each with one layer's resistance doubled")
+    rules = commands.add_parser("rules", help="copies of the extraction rules, each with one layer's resistance and capacitance doubled")
     rules.add_argument("--lef", required=True)
     rules.add_argument("--rules", required=True)
     rules.add_argument("--layers", nargs="+", required=True)
@@ -602,7 +549,7 @@ def main():
     nets.add_argument("--lef", required=True)
     nets.add_argument("--def", dest="def_file", required=True)
     nets.add_argument("--spef", required=True)
-    nets.add_argument("--doubled", nargs="+", required=True, help="LAYER=SPEF, extracted with that layer's resistance doubled")
+    nets.add_argument("--doubled", nargs="+", required=True, help="LAYER=SPEF, extracted with that layer's resistance and capacitance doubled")
     nets.add_argument("--layers", nargs="+", required=True)
     nets.add_argument("--out", required=True)
 

@@ -7,8 +7,8 @@ write_def $out/final.def
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/nominal.spef
 
-# The rise of a net's resistance with one layer's resistance doubled is the
-# part of it on that layer.
+# The rise of a net's resistance and capacitance with one layer's doubled is
+# the part of it on that layer.
 file mkdir $out/doubled
 foreach layer $::env(FBC_LAYERS) {
     extract_parasitics -ext_model_file $out/rules/$layer.rules

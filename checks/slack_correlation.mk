@@ -72,7 +72,7 @@ check-slack-correlation-bad: $(SLACK_DIR)/extracted.txt $(SLACK_DIR)/estimated.t
 SIGNOFF_TIMING ?= build/signoff/timing/func
 FLOW_SIGNOFF_DIR ?= $(BUILD)/flow_signoff
 .PHONY: flow-signoff
-flow-signoff: $(FINAL)
+flow-signoff:
 	mkdir -p $(FLOW_SIGNOFF_DIR)
 	python3 checks/flow_signoff.py asked --signoff $(SIGNOFF_TIMING) --count $(SLACK_ENDPOINTS) --out $(FLOW_SIGNOFF_DIR)/asked.tsv
 	$(STAGE_ENV) FBC_IN=$(LAYOUT)/finish/final.odb FBC_SPEF_DIR=$(LAYOUT)/finish FBC_ASKED=$(FLOW_SIGNOFF_DIR)/asked.tsv \

@@ -324,6 +324,13 @@ The 2P macros are unturned, so their vertical Metal4 supply pins are crossed by 
 
 The turned banks have horizontal Metal4 supply pins at 11.24 um pitch, which a Metal5 strap would only run along. At least three TopMetal1 straps cross each bank instead and reach its Metal4 pins with stacked vias. 64 of the 68 VDD pins of a bank end 38.8 um from the pin edge, and the VDDARRAY pins start at 45.5 um, so the straps over a bank include a VDD strap within 38.8 um of its pin edge, a VDD strap over the array and a VSS strap. The static drop is at most 3% on each rail. The block is one level, so the whole 3% is measured from its TopMetal1 pins.
 
+Routing layers and wire values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to TopMetal1 and clocks on Metal2 to TopMetal1. The global router offers 20% of the Metal1 tracks, 35% of Metal2, 50% of Metal3 and 85% of the layers above, since Metal1 carries the cells' pins and rails and Metal2 and Metal3 the pin access. Metal1 then takes the router's short hops between neighbouring cells, and TopMetal1 the long vertical runs that the router lifts over the Metal5 straps.
+
+Timing is extracted as the sign-off extracts it: the kit's pattern rules at nominal, with capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. The flow's estimates take a per-layer R and C table from the same extraction of this block. A layer's resistance and capacitance per um are the rise of each net's resistance and capacitance when the rules double that layer's, summed over the nets and divided by the layer's routed length, so every piece of wire counts and nothing is fitted. The table is derived from one layout and judged on the next, within 5% on every routing layer. A layer is judged only on at least 1,000 um of this block's own routed wire of default width, and a layer with less is a miss of the table.
+
 Sizes and margins
 -----------------
 
