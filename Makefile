@@ -5,7 +5,7 @@ THREADS ?= 4
 SDC     ?= constraints/fbc.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-FLOW_COMMON := flow/setup.tcl flow/config.tcl
+FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/layer_rc.tcl
 TECH := $(BUILD)/tech/tech.tcl
 NETLIST := $(BUILD)/synth/fbc.v
 FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
