@@ -88,6 +88,16 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - \-
      - mutants-1
+   * - mutants-3
+     - 046542f
+     - mutant check, bench and coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-2
    * - route-1
      - 5a104b7 (RTL with the changes of review rows R15 to R19, backed out since in f0ae5ed)
      - GDS
