@@ -88,6 +88,16 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - \-
      - mutants-1
+   * - mutants-3
+     - 046542f
+     - mutant check, bench and coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-2
    * - route-1
      - 5a104b7 (RTL with the changes of review rows R15 to R19, backed out since in f0ae5ed)
      - GDS
@@ -158,3 +168,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (main deck)
      - 2.65 mm2 cells, die 6.47 mm2
      - signoff-1
+   * - views-1
+     - 952b68e, layout route-5
+     - hand-off views written and read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - views-1
