@@ -53,7 +53,8 @@ proc eco_route {before nets drc} {
     detailed_route -output_drc $drc
 
     # The router can leave a violation where it stops; those nets lose their
-    # wires and are routed again, twice at most.
+    # wires and are routed again, twice at most, each time with another seed
+    # so that the same way into a pin is not taken again.
     for {set round 1} {$round <= 2} {incr round} {
         set nets [drc_nets $drc]
         if {![llength $nets]} break
@@ -63,7 +64,7 @@ proc eco_route {before nets drc} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental
-        detailed_route -output_drc $drc
+        detailed_route -output_drc $drc -or_seed $round
     }
 }
 

@@ -18,14 +18,27 @@ foreach macro $macros {
 }
 
 # LIBERTY BY CORNER
+# The copies leave out the pin capacitance ranges. The sign-off's timer reads
+# the rise and fall capacitance alone, while the flow's takes the range's
+# ends, late clock paths at the top and early ones at the bottom, which put
+# 0.1 to 0.2 ns more skew into every port path than the sign-off sees.
+proc copy_liberty {from to} {
+    set channel [open $from]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*(rise|fall)_capacitance_range\s*\(}]
+    set channel [open $to w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+}
 set libs {}
 dict for {corner names} $corners {
     set name sg13g2_stdcell_[dict get $names stdcell].lib
-    file copy -force $kit/sg13g2_stdcell/lib/$name $out/lib/$name
+    copy_liberty $kit/sg13g2_stdcell/lib/$name $out/lib/$name
     set files [list $out/lib/$name]
     foreach macro $macros {
         set name ${macro}_[dict get $names macro].lib
-        file copy -force $kit/sg13g2_sram/lib/$name $out/lib/$name
+        copy_liberty $kit/sg13g2_sram/lib/$name $out/lib/$name
         lappend files $out/lib/$name
     }
     dict set libs $corner $files
@@ -78,7 +91,11 @@ file mkdir $out/rcx
 file copy -force $rules $out/rcx/nominal.rules
 
 # SET-UP FOR THE STAGES
+# The stages checksum this file, so it names the content of every copy.
+set copies [lsort [concat [glob $out/lef/*.lef $out/lib/*.lib $out/rcx/*.rules] $out/tracks.tcl $out/dont_use.txt]]
+set digest [lindex [exec sha256sum {*}$copies | sed {s/ .*\// /} | sha256sum] 0]
 set channel [open $out/tech.tcl w]
+puts $channel "# set-up of [llength $copies] files, content sha256 $digest"
 puts $channel "set tech_lef [list $out/lef/sg13g2_tech.lef]"
 puts $channel "set cell_lef [list $out/lef/sg13g2_stdcell.lef]"
 puts $channel "set macro_lefs [list [lmap macro $macros { string cat $out/lef/$macro.lef }]]"
