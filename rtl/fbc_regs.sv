@@ -206,11 +206,10 @@ module fbc_regs
     endcase
   end
 
-  // Read data is held while the acknowledge crosses to reg_clk. Writes return zero.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (access) begin
+  // Read data is held while the acknowledge crosses to reg_clk. Writes return zero. It has no
+  // reset, since an acknowledge still crossing when rst_n falls carries the data it was raised with.
+  always_ff @(posedge clk) begin
+    if (access) begin
       core_rdata <= core_we ? '0 : read_data;
     end
   end
