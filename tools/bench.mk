@@ -10,14 +10,14 @@ BENCH_RUNS  := $(shell $(BENCH_JSON) '[entry.replace("+test=", "") for entry in 
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # Listed misses: runs outside the sign-off's twelve that hold the engine to a rule it is known to
-# miss, stall_rule the specification's stall rule (run record "Mutants and record timing") and
-# ack_rdata the read data of an acknowledge that rises in the core reset's window. Each is made
-# and reported but does not fail the target; one that passes does, so that it is taken off the list.
-BENCH_MISSES := stall_rule ack_rdata
+# miss, stall_rule the specification's stall rule (run record "Mutants and record timing"). Each is
+# made and reported but does not fail the target; one that passes does, so that it is taken off the
+# list, as ack_rdata was once the core's read data kept its value through a core reset.
+BENCH_MISSES := stall_rule
 
 # Runs outside the sign-off's twelve that must pass, made and reported beside them, since the
 # twelve already take the sign-off's time budget.
-BENCH_EXTRA := back_to_back stall_estimate half_latency eoc_start
+BENCH_EXTRA := back_to_back stall_estimate half_latency eoc_start ack_rdata
 
 # Kit models of the three SRAM macros and of the clock gate cell.
 BENCH_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
