@@ -58,5 +58,5 @@ set fbc(balance_step_routed) 0.12 ;# ns, one delay cell on the routed design
 set fbc(hold_margin)     0.1       ;# ns, for the SRAM inputs above all
 
 # ECO ON THE ROUTED DESIGN
-set fbc(eco_setup_margin) 0.06     ;# ns, the flow reads setup up to 0.056 ns over the sign-off (s5b retimed)
-set fbc(eco_hold_margin)  0.05     ;# ns, the flow reads hold up to 0.047 ns over the sign-off (s5b retimed)
+set fbc(eco_setup_margin) 0.09     ;# ns, the flow reads setup up to 0.086 ns over the sign-off (run s5d)
+set fbc(eco_hold_margin)  0.06     ;# ns, the flow reads hold up to 0.052 ns over the sign-off (run s5d)
