@@ -162,3 +162,61 @@ A second reading of the plan, with nothing run, raised five cases. R15 to R19 ar
      - Already handled in function: the count taken in the cycle after the read is capped at 7, and the stall rule errs on the side of a stall until the exact count arrives three edges later (LANNER-FBC specification, "Stall rule"). The loop from the bank output registers to the sequencer's lead register is a one-cycle path that the sign-off times. It was the block's worst setup path in runs ``route-2`` to ``route-4``, 0.12 to 0.31 ns short in the flow's extraction. In ``route-5`` every setup path is met, by 0.104 ns in the flow's extraction and by 0.58 ns in the sign-off's slack check (run ``so-quick5``).
      - ``+test=dense`` with a row group full across the columns of pass 7 just before a single in the next group. Sign-off ``slack`` on the routed block.
      - passed
+
+Cases of the third review
+-------------------------
+
+A fresh reading of the LANNER-FBC specification and interface alone, after the architecture changes of R12, R13 and R15 to R19, raised five cases, R20 to R24. Each was then run against the frozen RTL in a testbench run of its own. R25 and R26 came from the testbench that times every record at the port against the stall rule. The runs of this section are made by the bench targets beside the sign-off's twelve, and passed in Verilator on commit ddedab7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 19 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R20
+     - The host raises ``reg_req`` on the edge after ``reg_ack`` falls. The acknowledge synchronizer still shows the previous access's acknowledge for two edges, so the documents let the new request be acknowledged with the old data.
+     - serious
+     - Documents only. The front end takes a new request only on an edge where the synchronized acknowledge is low. The interface now says so and gives 5 to 7 cycles to the acknowledge and 7 to 9 between back-to-back accesses.
+     - ``+test=back_to_back``, 500 accesses with the next request one or two edges after ``reg_ack`` falls, each read checked
+     - passed
+   * - R21
+     - Group 10 of pass 1 holds 24 fails in columns 61 to 63, which come from the edge buffer, and groups 11 to 13 one each. A fail count taken from the bank word alone reads 0, lets three reads through and fills every labeled slot.
+     - serious
+     - Documents only. The count covers exactly the pass's labeled columns, edge buffer included, and a capped count holds the next read until the exact one arrives (LANNER-FBC specification, "Stall rule").
+     - ``+test=stall_estimate``, the case and variants in passes 0 to 7, group 62 and 63, and 7 and 8 fails either side of the cap
+     - passed
+   * - R22
+     - At 4 lanes the specification took the last four rows of a group one cycle after the first four (taken at t+9), the interface at t+8, and the stall rule as written could never issue a read for a group whose fails all lie in its last four rows.
+     - serious
+     - Documents only. Both halves are timed from the read of group g+1 and taken at t+7 and t+8, as the interface said; the specification now says the same.
+     - ``+test=half_latency``, single fails in each half of groups 0, 1 and 20 and one fail in rows 4 to 7 of every group
+     - passed
+   * - R23
+     - The interface's rule for entering capture (a waiting beat, the clear finished, ``CTRL.start`` set since the clear) let the beat taken after the end-of-capture beat into the closing tile.
+     - serious
+     - Documents only. The way into capture closes when the end-of-capture beat enters and opens after the next clear with ``CTRL.start`` set after that beat. The interface now says so, with a start written in the drain and on the end-of-capture edge.
+     - ``+test=eoc_start``, start written from 18 edges before to 14 after the end-of-capture beat, and ``rst_n`` with a held beat
+     - passed
+   * - R24
+     - A read is acknowledged in the core and ``rst_n`` falls while the acknowledge crosses. The acknowledge rises on the next edges, but the reset has cleared the core's read data, so the host gets zero.
+     - serious
+     - The core's read data register has no reset, so it holds the data through the reset (commit ddedab7, the one RTL change after freeze). 18 of 18 reads acknowledged on the first edges after ``rst_n`` fell returned zero before the change and none after.
+     - ``+test=ack_rdata``, 241 reads around a core reset
+     - passed
+   * - R25
+     - With four fails in rows 0 to 3 before a group of one, the specification's stall rule holds the read for two cycles of reserve, while the engine issues it once the first record would be taken by t+10.
+     - minor
+     - None in the frozen RTL. The engine meets the latency limit (``LATENCY_MAX`` 10 at most, the same as measured at the port) and the scan goal, and the interface's rule matches it. The specification keeps the planned rule and says where the engine differs.
+     - ``+test=stall_rule``, a listed miss of the bench targets
+     - failing, listed
+   * - R26
+     - The engine holds back reads that complete a group without fails while records are backed up (1,424 cycles against 1,168 on the test tile).
+     - minor
+     - None in the frozen RTL, for the same reason as R25. It costs scan cycles only on tiles with a backlog, and the throughput tile has none.
+     - ``+test=stall_rule``
+     - failing, listed

@@ -43,7 +43,7 @@ Fail bus
 
 A beat is transferred on a rising edge of ``clk`` where ``fail_valid`` and ``fail_ready`` are both high. A beat carries zero, one or two fails. Bit i of ``fail_lane_valid`` marks lane i; a clear bit means that lane's address and DQ are ignored. A beat may carry ``fail_eoc`` with or without fails, and its fails belong to the tile that it ends.
 
-``fail_ready`` rises once ``CTRL.enable`` and ``CTRL.start`` are both set and the bitmap and count tables are clear. The edge that takes the beat carrying ``fail_eoc`` clears ``CTRL.start``, and ``fail_ready`` falls on the edge after it, so exactly one more beat can be taken on that edge. That beat, and only that beat, is held in the engine and belongs to the next tile. ``fail_ready`` then stays low until the tile has been scanned, its end-of-tile record has left the record port, the bitmap, count tables and line flags have been cleared, and ``CTRL.start`` is set again. It also falls for one or more cycles while the engine's two-entry input queue is full, and while ``CTRL.enable`` or ``CTRL.start`` is clear.
+``fail_ready`` rises once ``CTRL.enable`` and ``CTRL.start`` are both set and the bitmap and count tables are clear. The edge that takes the beat carrying ``fail_eoc`` clears ``CTRL.start``, and ``fail_ready`` falls on the edge after it, so at most one more beat can be taken on that edge, none if the input queue is full. That beat, and only that beat, is held in the engine and belongs to the next tile. ``fail_ready`` then stays low until the tile has been scanned, its end-of-tile record has left the record port, the bitmap, count tables and line flags have been cleared, and ``CTRL.start`` is set again. It also falls for one or more cycles while the engine's two-entry input queue is full, and while ``CTRL.enable`` or ``CTRL.start`` is clear.
 
 A tile begins when its first beat enters capture, which needs ``CTRL.start``. The beat held for the next tile waits in the input queue through the scan and the clear, and after the clear it stays there, not captured, while ``CTRL.start`` is clear. The host can therefore write the configuration of the next tile once the clear has finished and then set ``CTRL.start``, and the held beat is compared with the new ``TILE``. Once ``CTRL.start`` has been set after the clear, the beats of the tile enter capture up to its end-of-capture beat, although that beat clears ``CTRL.start`` when it is taken. Clearing ``CTRL.start`` within a tile stops ``fail_ready`` as clearing ``CTRL.enable`` does, and beats already taken are still captured.
 
@@ -147,7 +147,7 @@ The engine measures two of these itself, in ``SCAN_CYCLES`` and ``LATENCY_MAX``.
 Register port
 -------------
 
-The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. A request takes about 6 ``reg_clk`` cycles, since it crosses into ``clk`` and back.
+The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. The engine takes a new request only on a ``reg_clk`` edge where the previous access's acknowledge, synchronized into ``reg_clk``, is low, so a request raised right after ``reg_ack`` falls may wait up to two edges before it is taken. A request is acknowledged 5 to 7 ``reg_clk`` cycles after it is raised, since it crosses into ``clk`` and back, and back-to-back accesses run one every 7 to 9 cycles (140 to 180 ns).
 
 Each access is performed exactly once. Reads have no side effects. Writes to read-only registers and to unmapped addresses are acknowledged and change nothing; unmapped addresses read as zero. ``reg_rdata`` is zero for writes.
 
@@ -238,7 +238,7 @@ Addresses are byte addresses, and every register is 32 bits wide. Bits not liste
    * - 0x0060
      - SCAN_CYCLES
      - ro
-     - [15:0] cycles from the first to the last bitmap read of the last finished scan, both included; 520 x 8 / ``LANES`` without stalls
+     - [15:0] cycles from the first bitmap read of the last finished scan to the end of its last read slot (one cycle at 8 lanes, two at 4); 520 x 8 / ``LANES`` without stalls
      - 0
    * - 0x0064
      - LATENCY_MAX
@@ -255,7 +255,7 @@ Addresses are byte addresses, and every register is 32 bits wide. Bits not liste
 
 ``CTRL`` can be written at any time, busy or not. A host write sets or clears ``start`` like the rest of the register. ``start`` is also cleared by ``rst_n`` and on the edge where the end-of-capture beat is taken at the fail port, and that clear wins over a ``CTRL`` write on the same edge. A ``start`` written during the scan or the clear takes effect when the clear ends, so a host that keeps one configuration can set it early.
 
-A beat can enter capture when it waits in the input queue, the clear has finished, and ``CTRL.start`` is set or has been set since the clear. ``STATUS.busy`` is set from the edge after which the first beat of a tile can enter capture until the clear after that tile ends, and during the clear after ``rst_n``. That beat enters capture on the next edge, so a configuration write on that edge is refused. In the ready state ``STATUS.busy`` is clear whenever no beat can enter capture, which includes a beat held in the queue while ``CTRL.start`` is clear, so configuration writes are accepted as soon as the clear has finished. ``STATUS.scanning`` is set from the first bitmap read of the scan to the end-of-tile record, and ``STATUS.clearing`` during each clear.
+The way into capture closes on the edge where the end-of-capture beat enters capture. A beat waiting in the input queue can enter capture once the clear that follows that tile has finished and ``CTRL.start`` has been set after the end-of-capture beat was taken. A ``start`` written in the drain, the scan or the clear takes effect when the clear ends, and one written on the edge that takes the end-of-capture beat is lost, because the clear of ``start`` wins. ``STATUS.busy`` is set from the edge after which the first beat of a tile can enter capture until the clear after that tile ends, and during the clear after ``rst_n``. That beat enters capture on the next edge, so a configuration write on that edge is refused. In the ready state ``STATUS.busy`` is clear whenever no beat can enter capture, which includes a beat held in the queue while ``CTRL.start`` is clear, so configuration writes are accepted as soon as the clear has finished. ``STATUS.scanning`` is set from the first bitmap read of the scan to the end-of-tile record, and ``STATUS.clearing`` during each clear.
 
 ``LATENCY_MAX`` holds the largest number of cycles from the last bitmap read that a row group's windows need to the edge that takes its first record, over every row group with at least one fail whose first record was taken with ``rec_ready`` high since that read. Groups that waited on ``rec_ready`` low are not measured.
 
@@ -268,8 +268,8 @@ The port's request crosses into ``clk`` through a two-flop synchronizer, the ack
 Case                                         Outcome
 ============================================ ==============================================================
 ``rst_n`` asserted, register request pending The request is not served while the core is in reset. It is served after the release, once.
-``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously.
-``rst_n`` alone                              Config registers return to their reset values, ``CTRL.start`` is clear and counters clear. ``rec_valid`` goes low and stays low until the clear after the release has finished. ``fail_ready`` goes low and stays low until that clear has finished and the host has set ``CTRL.start``, so no fail is taken before the host has written the configuration. Records not yet taken are lost.
+``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge, with the read data of its access, which the core holds through the reset. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously.
+``rst_n`` alone                              Config registers return to their reset values, ``CTRL.start`` is clear and counters clear. The input queue is emptied, so a held beat of the next tile is lost and not counted in ``DROP_COUNT``. ``rec_valid`` goes low and stays low until the clear after the release has finished. ``fail_ready`` goes low and stays low until that clear has finished and the host has set ``CTRL.start``, so no fail is taken before the host has written the configuration. Records not yet taken are lost.
 ``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped. A write that the core has already sampled is performed whole, otherwise not at all, and no other register changes, because the address, data and write-enable registers hold through the reset whatever the host drives. The host issues the request again after the release.
 An access in the first cycle after a reset   It is served normally.
 Beat offered while ``rst_n`` is low          Not taken: ``fail_ready`` is low.

@@ -109,14 +109,14 @@ t+7       record in the output register, ``rec_valid`` high
 t+8       record taken with ``rec_ready`` high
 ========= ===========================================================
 
-The limit is 10 cycles, so a group may wait two cycles behind records of earlier groups. At ``LANES`` = 4 the second half of a group is labeled one cycle after the first, so a group whose fails all lie in its last four rows has one cycle of slack.
+The limit is 10 cycles, so a group may wait two cycles behind records of earlier groups. At ``LANES`` = 4 a read slot is two cycles, and both halves of group g are timed from the read of group g+1. The first four rows are labeled one cycle earlier, so their first record is taken at t+7 and that of the last four rows at t+8 (LANNER-FBC design review, R22).
 
 The find-first-and-clear takes the first pending fail of the older buffer in row-major order and clears it in one cycle, so the records of one group leave on consecutive edges. The record is formatted from the selected index straight into the output register, or into the FIFO while the output register is full. A group without fails takes no buffer cycle.
 
 Stall rule
 ~~~~~~~~~~
 
-The sequencer keeps a lead: the number of cycles until the last record known so far is picked, if ``rec_ready`` stays high. The fail count of each slot is taken from the bank output registers in the cycle after the read, capped at 7, and corrected by the exact count three edges later. Because of the cap, every decision in between errs on the side of a stall. A read that completes the window of group g is issued only when group g's first record would be picked by t+6 and so taken by t+8, which leaves the two cycles of the limit for the rounding of the cap and for the slot of the other half of a group at 4 lanes. The record FIFO must also be empty.
+The sequencer keeps a lead: the number of cycles until the last record known so far is picked, if ``rec_ready`` stays high. The fail count of each slot covers exactly the pass's labeled columns, 64p-3 to 64p+60 (to 64p+63 in pass 7, from 64p in pass 0), and is taken from the bank and edge-buffer output registers in the cycle after the read, capped at 7, and corrected by the exact count three edges later. A capped count holds the next read until the exact count has arrived, so every decision in between errs on the side of a stall (R21). A read that completes the window of group g is issued only when group g's first record would be picked by t+6 and so taken by t+8, which leaves the two cycles of the limit for the rounding of the cap and for the slot of the other half of a group at 4 lanes. The record FIFO must also be empty. The frozen RTL keeps no such reserve: it issues the read once the first record would be taken by t+10, and it also holds back reads that complete groups without fails while records are backed up. Both meet the latency limit and the scan goal, and the testbench keeps the rule above as a listed miss (R25, R26).
 
 The plan had two labeled buffers. With two, a run of groups of one record each behind a backlog of two could fill both buffers while a third group is already in the lanes, and that group would wait inside the pipeline with ``rec_ready`` high (LANNER-FBC design review, R13). We keep three labeled slots at 8 lanes and four at 4 lanes instead, which is enough for every group that the latency rule lets through. Stalls for the record rate therefore happen before a read is issued, and no group waits inside the pipeline while ``rec_ready`` is high.
 
