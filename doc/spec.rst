@@ -358,7 +358,7 @@ The first synthesis gave about 195,000 cells at 8 lanes and 127,500 at 4, agains
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 37b8b41, which adds the start bit, the reset crossing into ``reg_clk`` and the held front-end registers of the second review. Its synthesis gives 126,289 cells, which take 2,318,707 um2 in the floorplan beside the 1,623,435 um2 of macros. At 62% starting utilization and 1.4:1 the core is fixed at 2,984.64 x 2,131.92 um (6,218 sites by 564 rows, 6.363 mm2), inside a die of 3,003.84 x 2,154.60 um (6.472 mm2). A later change to the RTL needs a reason from a report, a review or a failing test, and keeps this outline.
+The RTL is frozen at commit 37b8b41, which adds the start bit, the reset crossing into ``reg_clk`` and the held front-end registers of the second review. Its synthesis gives 126,289 cells, which take 2,318,707 um2 in the floorplan beside the 1,623,435 um2 of macros. At 62% starting utilization and 1.4:1 the core is fixed at 2,984.64 x 2,131.92 um (6,218 sites by 564 rows, 6.363 mm2), inside a die of 3,003.84 x 2,154.60 um (6.472 mm2). A later change to the RTL needs a reason from a report, a review or a failing test, and keeps this outline. One has been made: the core's read data register lost its reset (LANNER-FBC design review, R24, commit ddedab7). With it, and with the Liberty copies of the final flow, synthesis gives 126,942 cells.
 
 Timing budgets
 ~~~~~~~~~~~~~~
