@@ -15,17 +15,30 @@ signoff-early: $(PLACE)
 
 # WHOLE SIGN-OFF
 # Every stage to GDS, the sign-off command on it, and the project's own
-# checks of the layout and netlists. A check that fails is open when
+# checks of the layout and netlists, which run beside the sign-off; the
+# margin table waits for its report. A check that fails is open when
 # signoff/pending lists its name as a key, and fails the target otherwise.
+# SIGNOFF_FLAGS=--release runs the sign-off under the release bars, where
+# nothing may stay open.
 PROJECT_CHECKS := check-route equiv-routed check-clock-tree check-outline check-layer-rc \
-    check-slack-correlation margin-table scan-shift-final reset-x-final
+    check-slack-correlation scan-shift-final reset-x-final
+SIGNOFF_FLAGS ?=
+
+# $(call project_check,CHECK)
+define project_check
+	if $(MAKE) --no-print-directory $1 > $(BUILD)/$1.log 2>&1; then echo "PASS $1"; \
+	elif grep -q "^$1 " signoff/pending; then echo "OPEN $1: see $(BUILD)/$1.log"; \
+	else echo "FAIL $1: see $(BUILD)/$1.log"; status=1; fi
+endef
 
 .PHONY: signoff
 signoff: $(GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff -j $(SIGNOFF_THREADS) || status=1; \
-	for check in $(PROJECT_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then echo "PASS $$check"; \
-	    elif grep -q "^$$check " signoff/pending; then echo "OPEN $$check: see $(BUILD)/$$check.log"; \
-	    else echo "FAIL $$check: see $(BUILD)/$$check.log"; status=1; fi; \
-	done; exit $$status
+	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff -j $(SIGNOFF_THREADS) > $(BUILD)/signoff.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff.status; } & \
+	for check in $(PROJECT_CHECKS); do $(call project_check,$$check); done; \
+	wait; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)|^ +(fail|error)' $(BUILD)/signoff.log; \
+	[ "$$(cat $(BUILD)/signoff.status)" = 0 ] || status=1; \
+	$(call project_check,margin-table); \
+	exit $$status
