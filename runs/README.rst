@@ -168,6 +168,56 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (main deck)
      - 2.65 mm2 cells, die 6.47 mm2
      - signoff-1
+   * - s5a
+     - 6cc193e
+     - GDS
+     - +0.188 (flow), +0.433 (sign-off so-s5a)
+     - 0
+     - +0.102 (flow), +0.125 (sign-off)
+     - not kept
+     - 1
+     - 63% after placement
+     - closure-1
+   * - s5b
+     - 7f99f2c
+     - GDS
+     - +0.347 (flow), +0.552 (sign-off so-s5b)
+     - 0
+     - +0.069 (flow), +0.096 (sign-off)
+     - 0 hard, 416 edges over the adjusted capacity
+     - 0
+     - 4.04 mm2, 63% after placement
+     - closure-1
+   * - s5c
+     - ed07323, ECO seed of 37bac4f
+     - GDS
+     - +0.494 (flow)
+     - 0
+     - +0.067 (flow)
+     - not kept
+     - 1
+     - \-
+     - closure-1
+   * - s5d
+     - 37bac4f
+     - GDS
+     - +0.606 (flow), +0.551 (sign-off so-s5d)
+     - 0
+     - +0.091 (flow), +0.083 (sign-off)
+     - 0 hard, 595 edges over the adjusted capacity
+     - 0
+     - 4.03 mm2, 63% after placement
+     - closure-1
+   * - s5e
+     - 60650da (RTL of ddedab7)
+     - GDS
+     - +0.592 (flow), +0.530 (sign-off so-rec5)
+     - 0
+     - +0.100 (flow), +0.087 (sign-off)
+     - 0 hard, 393 edges over the adjusted capacity
+     - 0
+     - 4.04 mm2, 63% after placement; cells 2.56 mm2
+     - closure-1
    * - views-1
      - 952b68e, layout route-5
      - hand-off views written and read back
