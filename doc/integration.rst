@@ -1,7 +1,7 @@
 LANNER-FBC integration notes
 ============================
 
-LANNER-FBC is a hardened block of 3,003.84 x 2,154.60 um in IHP SG13G2. The chip places four of them, one for each pair of DUT sites, and connects each to its capture block on the west edge, its result DMA on the east edge and the host on the south edge. These notes give what the chip team needs for that without the RTL. Each figure names the run it comes from, so that it can be replaced from the final run: ``route-5`` is the layout, ``so-full2`` the whole sign-off run on it, and ``views-1`` the views written and read back by ``make views`` and ``make check-views`` on that layout (LANNER-FBC run records).
+LANNER-FBC is a hardened block of 3,003.84 x 2,154.60 um in IHP SG13G2. The chip places four of them, one for each pair of DUT sites, and connects each to its capture block on the west edge, its result DMA on the east edge and the host on the south edge. These notes give what the chip team needs for that without the RTL. Each figure names the run it comes from. All are from ``release-1``, the release run built from a clean checkout of commit e8e8eb4: its layout (the same as ``s5e``), the whole sign-off run on it, its project checks and the views written and read back by ``make views`` and ``make check-views`` (LANNER-FBC run records, ``views-2``).
 
 The views are written by ``make views`` into ``build/fbc/views``:
 
@@ -19,18 +19,20 @@ File                        Contents
 ``fbc_top_shift.sdc``       block constraints in scan shift
 =========================== ===========================================================
 
+The three SPEF files come from one extraction with the kit's pattern rules at nominal, the same rules as the sign-off's. The slow and fast files differ from the typical one only in their capacitance unit, which scales every capacitance by 1.12 and 0.88.
+
 Outline and pins
 ----------------
 
-The abstract is drawn in R0 with its origin at the lower left corner of the die. The block was laid out and signed off in this orientation, and no other has been checked. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge.
+The abstract is drawn in R0 with its origin at the lower left corner of the die. The block was laid out and signed off in this orientation, and no other has been checked. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. The positions below are those of a pin's lower left corner (``release-1``).
 
 ===== ==== ======== ============================================================
 Edge  Pins Layer    Ports
 ===== ==== ======== ============================================================
-west  79   Metal3   ``clk`` at y = 2,123.0 um, ``rst_n`` at y = 516.5 um, fail bus
-east  66   Metal3   record port (``rec_valid`` at y = 802.9 um)
-south 85   Metal2   ``reg_clk`` at x = 209.2 um, ``reg_rst_n`` at x = 139.1 um, register port
-north 36   Metal2   ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from x = 470.3 to 923.6 um
+west  79   Metal3   ``clk`` at y = 2,123.0 um, ``rst_n`` at y = 559.3 um, fail bus
+east  66   Metal3   record port (``rec_valid`` at y = 813.0 um)
+south 85   Metal2   ``reg_clk`` at x = 167.9 um, ``reg_rst_n`` at x = 112.2 um, register port
+north 36   Metal2   ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from x = 470.3 to 923.4 um
 ===== ==== ======== ============================================================
 
 Ports, their clocks and their function are given in the LANNER-FBC interface, section "Ports".
@@ -38,24 +40,24 @@ Ports, their clocks and their function are given in the LANNER-FBC interface, se
 Keep-outs
 ~~~~~~~~~
 
-The abstract obstructs Metal1 to Metal5 wherever the block has shapes on them, and TopMetal1 over the whole core except the supply pins. It has no shape on TopVia2 or TopMetal2, which are the chip's. ``check-views-abstract`` holds every macro covered on Metal1 to Metal4 and every TopMetal1 strap covered, and found no TopMetal2 shape (``views-1``). The chip may route TopMetal2 across the block. It must not route any lower layer over it.
+The abstract obstructs Metal1 to Metal5 wherever the block has shapes on them, and TopMetal1 over the whole core except the supply pins. It has no shape on TopVia2 or TopMetal2, which are the chip's. ``check-views-abstract`` holds every macro covered on Metal1 to Metal4 and all 103 TopMetal1 straps covered, and found no TopMetal2 shape (``release-1``). The chip may route TopMetal2 across the block. It must not route any lower layer over it.
 
 Clocks
 ------
 
 ``clk`` enters at the north-west corner, on the west edge 31.4 um below the top. ``reg_clk`` enters on the south edge near the west corner. Each drives a tree inside the block, so the chip delivers one clock net to each pin and balances its own sinks against the block's insertion delay.
 
-The models give the insertion delay from the ``clk`` pin to the block's registers as the minimum and maximum clock tree path (``views-1``, at zero input transition):
+The models give the insertion delay from each clock pin to the block's clock sinks (registers and SRAM clock pins) as the minimum and maximum clock tree path (``release-1``, at zero input transition):
 
 ======== ===================== ===================== ================= ===================
 Corner   ``clk`` earliest, ns  ``clk`` latest, ns    ``reg_clk`` ns    ``clk`` least period
 ======== ===================== ===================== ================= ===================
-slow     2.065                 2.692                 0.539 to 0.572    7.739 ns
-typical  0.914                 1.330                 0.303 to 0.324    4.491 ns
-fast     0.911                 1.213                 0.233 to 0.251    3.249 ns
+slow     1.374                 1.756                 0.370 to 0.391    7.251 ns
+typical  0.930                 1.172                 0.241 to 0.258    4.457 ns
+fast     0.680                 0.848                 0.170 to 0.182    2.893 ns
 ======== ===================== ===================== ================= ===================
 
-At 2.5 ns of input transition the slow values rise to 2.722 and 3.380 ns. The flow's own report of ``route-5`` gives a mean register arrival of 2.807 ns at the slow corner (latest 2.985 ns) with the sign-off's input driver, and the SRAM clock pins 0.273 ns ahead of that mean. The sign-off measured a mean ``clk`` arrival of 1.804, 1.239 and 0.912 ns at the three corners and a skew of 0.396 ns on its own extraction (``so-full2``). The typical SPEF of ``views-1`` was extracted with other rules than the slow and fast files (see the run record), so the typical row is not yet from the final flow.
+At 2.5 ns of input transition the slow values rise to 1.777 and 2.166 ns. The flow's clock tree check of ``release-1`` gives a mean register arrival of 1.780 ns at the slow corner (latest 1.851 ns, 1.943 ns with the 5% late derate) with the sign-off's input driver, and the SRAM clock pins 0.223 to 0.290 ns ahead of that mean. The sign-off measured a mean ``clk`` arrival of 1.743, 1.194 and 0.878 ns at the three corners, a mean ``reg_clk`` arrival of 0.428, 0.277 and 0.193 ns, and a ``clk`` skew of 0.235 ns (``release-1``). The sign-off extracts on its own with the same rules and scale factors as the flow. The flow's extraction, from which the SPEF and the models come, reads about 3% more capacitance than the sign-off's, 11% on clock nets (LANNER-FBC run records, ``closure-1``), in line with its later mean ``clk`` arrival at slow (1.780 against 1.743 ns).
 
 The chip's clock tile must balance the four blocks' ``clk`` pins against the chip's own ``clk`` sinks that talk to them, which are the capture blocks and the result DMAs. The block's port budgets count from its mean register arrival, not from the pin, so the chip's launching and capturing registers must be clocked about one block insertion delay later than the block's ``clk`` pin. ``reg_clk`` is asynchronous to ``clk`` and needs balancing only against the host's registers.
 
@@ -115,24 +117,24 @@ Every budget is the time outside the block, at the slow corner, counted from the
      - 20.0
      - 19.76
 
-``rec_ready`` drives the record output register's load enable and the record queue's pop inside the block, so its 4.3 ns leave 3.30 ns before OCV and setup. Every other functional input is registered at its edge and every output leaves a register. ``fbc_top_func.sdc`` and ``fbc_top_shift.sdc`` hold these budgets as numbers, each against the clock pin of the register nearest the mean arrival (for ``clk`` in ``views-1``, ``g_lane[0].u_lane.g_row[0].g_own.g_position[59].sum8_q[2]$_DFF_PN0_/CLK``). They apply to the block's netlist and SPEF, not to the model, whose arcs already count from the ``clk`` pin.
+``rec_ready`` drives the record output register's load enable and the record queue's pop inside the block, so its 4.3 ns leave 3.30 ns before OCV and setup. Every other functional input is registered at its edge and every output leaves a register. ``fbc_top_func.sdc`` and ``fbc_top_shift.sdc`` hold these budgets as numbers, each against the clock pin of the register nearest the mean arrival (in ``release-1``, ``u_record.buffer_class[2976]$_DFFE_PN0P_/CLK`` for ``clk`` and ``u_regport.core_wdata[4]$_DFFE_PP_/CLK`` for ``reg_clk``). They apply to the block's netlist and SPEF, not to the model, whose arcs already count from the ``clk`` pin.
 
 Supply
 ------
 
-The supply pins are the vertical TopMetal1 straps of the block's grid, 6 um wide, from y = 10.7 to 2,143.9 um. There are 52 VSS straps from x = 26.6 um and 51 VDD straps from x = 36.6 um, each net at a pitch of 58.08 um, so that VSS and VDD alternate 10 um and 48.08 um apart (``route-5``). The chip's TopMetal2 grid must run horizontally across them and land on every strap of each net with TopVia2. VDDARRAY of the SRAMs is joined to VDD inside the block, and the block has no other supply.
+The supply pins are the vertical TopMetal1 straps of the block's grid, 6 um wide, each from y = 11.1 to 2,143.5 um, and some VSS straps reach down to 10.7 um or up to 2,143.9 um. There are 52 VSS straps from x = 26.6 um and 51 VDD straps from x = 36.6 um, each net at a pitch of 58.08 um, so that VSS and VDD alternate 10 um and 48.08 um apart (``release-1``). The chip's TopMetal2 grid must run horizontally across them and land on every strap of each net with TopVia2. VDDARRAY of the SRAMs is joined to VDD inside the block, and the block has no other supply.
 
-==================================== ============ =========
-Figure                               Value        Run
-==================================== ============ =========
-workload power, typical corner       141 mW       ``so-full2``
-of which clock                       46.3 mW      ``so-full2``
-of which macros                      14.6 mW      ``so-full2``
-static IR drop, VDD                  0.055%       ``so-full2``
-static IR drop, VSS                  0.066%       ``so-full2``
-==================================== ============ =========
+==================================== ==================== =============
+Figure                               Value                Run
+==================================== ==================== =============
+workload power, typical corner       140.6 mW             ``release-1``
+of which clock                       46.1 mW              ``release-1``
+of which macros                      15.0 mW              ``release-1``
+static IR drop, VDD                  0.086% (1.03 mV)     ``release-1``
+static IR drop, VSS                  0.080% (0.96 mV)     ``release-1``
+==================================== ==================== =============
 
-At 1.20 V the workload power is about 118 mA for each block and 470 mA for the four. The drop was computed with ideal supplies at the TopMetal1 pins, so it is the block's own share. Of a chip budget of 3% on each rail, which the specification applies at the block's pins, the block takes 0.066 points and leaves 2.93% for the chip's grid, bumps and package. The workload is the sign-off's own (``test=workload``, 113.6 us), and its activity comes from a run without cell delays, so glitch power is left out.
+At 1.20 V the workload power is about 117 mA for each block and 469 mA for the four. The drop was computed with ideal supplies at the TopMetal1 pins, so it is the block's own share. It is largest near the middle of the block, at about x = 1,510 um, y = 1,090 um, on both rails. Of a chip budget of 3% on each rail, which the specification applies at the block's pins, the block takes 0.086 points and leaves 2.91% for the chip's grid, bumps and package. The workload is the sign-off's own (``test=workload``, 110.3 us), and its activity comes from a run without cell delays, so glitch power is left out.
 
 Scan
 ----
@@ -148,14 +150,14 @@ The block has 17 scan chains. ``test_mode`` and ``scan_en`` are held low in func
      - Ports
    * - 0 to 15
      - ``clk``
-     - 1,272 or 1,273 each, 20,362 in all
+     - 1,272 or 1,273 each, 20,363 in all
      - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
    * - 16
      - ``reg_clk``
      - 76
      - ``scan_in[16]``, ``scan_out[16]``
 
-The lengths are from the placement of ``route-5``. No chain mixes clocks and no chain has a lockup latch, so the chip must not join a ``clk`` chain to the ``reg_clk`` chain. The chains are stitched by location after placement, so their order is held only in the netlist view, from each ``scan_in`` pin through the scan inputs of the flops to its ``scan_out`` pin. No separate scan order file is handed off. The chains shift through the routed netlist in simulation (``make scan-shift-final`` on ``route-5``).
+The lengths are from the placement of ``release-1``. No chain mixes clocks and no chain has a lockup latch, so the chip must not join a ``clk`` chain to the ``reg_clk`` chain. The chains are stitched by location after placement, so their order is held only in the netlist view, from each ``scan_in`` pin through the scan inputs of the flops to its ``scan_out`` pin. No separate scan order file is handed off. The chains shift through the routed netlist in simulation (``make scan-shift-final`` on ``release-1``, all 17 chains and 20,439 flops).
 
 SRAM pins
 ---------
@@ -193,4 +195,4 @@ It leaves out:
 - path exceptions with ``-through`` or ``-to``, among them the one-period bound on the ``clk`` to ``reg_clk`` crossings, which lie inside the block;
 - arcs for ``test_mode``, ``scan_en`` and the 13 unread ``reg_wdata`` bits (18 to 23, 25 to 31), and hold checks at ``rst_n`` and ``reg_rst_n``, whose release is synchronized.
 
-Scan shift is not modelled; the chip times shift on the netlist with ``fbc_top_shift.sdc`` or takes its budgets as they stand. With the chip's 5% derate on cell delays, every port's slack at the model was within 0.006 ns of the block's own at the slow corner and within 0.002 ns at the typical and fast corners (``views-1``).
+Scan shift is not modelled; the chip times shift on the netlist with ``fbc_top_shift.sdc`` or takes its budgets as they stand. The block was laid out and timed with the kit's cell Liberty read without its pin capacitance ranges, as the sign-off's timer reads it, so every pin capacitance range in the models is a single value. With the chip's 5% derate on cell delays, every port's slack at the model was within 0.003 ns of the block's own at each corner (largest 0.0026 ns at slow, 0.0021 ns at typical and 0.0018 ns at fast, ``release-1``).
