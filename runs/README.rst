@@ -228,3 +228,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - \-
      - views-1
+   * - views-2
+     - e8e8eb4, layout release-1 (as s5e)
+     - hand-off views written and read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - views-2
