@@ -16,4 +16,5 @@ fbc,power_mw,140.6
 fbc,scan_lane_cycles,4160
 fbc,setup_slack_ns,0.530038
 fbc,synth_cells,126929
+fbc,timed_endpoints,124012
 fbc,wire_length_um,1.00006e+07
