@@ -238,3 +238,33 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - \-
      - views-2
+   * - so-rec5
+     - configuration of e8e8eb4, layout s5e
+     - sign-off --only bench, size, placement, routing, power, slack, electrical, clocks, exceptions, goals --record
+     - +0.530
+     - not reported
+     - +0.087
+     - \-
+     - \-
+     - 2.56 mm2 cells, die 6.47 mm2
+     - closure-1
+   * - so-rec6
+     - 342fe52, layout s5e
+     - sign-off --only constrained --record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1
+   * - release-1
+     - e8e8eb4, clean clone
+     - make signoff (GDS, whole sign-off under the release bars, project checks), SIGNOFF FAIL (record: one row missing)
+     - +0.530
+     - not reported
+     - +0.087
+     - 0 hard
+     - 0 (router), 0 (main deck)
+     - 2.56 mm2 cells, die 6.47 mm2
+     - release-1

@@ -4,50 +4,51 @@ LANNER-FBC is the fail-bitmap descrambler and defect-signature classifier of a m
 
 ![Routed LANNER-FBC](doc/route.png)
 
-The picture shows the routed database of run `route-5` without its supply straps: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the signal wires of the cells between them. [doc/place.png](doc/place.png) shows the same run after placement.
+The picture shows the routed database of the release run `release-1` (the same layout as `s5e`) without its supply straps: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the signal wires of the cells between them. [doc/place.png](doc/place.png) shows it after placement.
 
 ## Status
 
-The RTL is frozen at commit 37b8b41 and the outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62.0% starting utilization. The layout figures are from run `route-5` (flow of commit 2e6c8ac, rebuilt exactly by that commit), the sign-off figures from the whole run `so-full2` on that layout (commit ff8a899), and the CI figures from `make ci` on a clean clone of commit ff8a899. Records of every run are in [runs/](runs/README.rst).
+The design is **not signed off**. `make signoff` from a clean checkout of commit e8e8eb4 (run `release-1`, record runs/release-1.rst) ended SIGNOFF FAIL with 29 checks passed and one failed: the record check, because `runs/signoff.csv` had no row for the figure `timed_endpoints`. Every other check passed under the release bars, DRC and LVS among them, every recorded figure lay within its 2%, and every project check passed. The row has been added from the same layout (run `so-rec6`, commit 342fe52); the whole run has not been made again since, so the verdict stays open.
 
-The design is **not signed off**. The whole sign-off run `so-full2` ended SIGNOFF FAIL with 28 checks passed and two failed: the hold check at one bank's mask input, which misses by 0.039 ns at the fast corner, 0.025 ns at the typical and 0.002 ns at the slow one, and the record check, for which `runs/signoff.csv` had no row yet. Both stand in `signoff/pending`; the record has since been written from the same layout (run `so-rec`), and a whole run was not repeated after it.
+The RTL was frozen at commit 37b8b41 and changed once since, with its reason (design review R24, commit ddedab7). The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. The figures below are from `release-1`, whose layout is bit for bit that of run `s5e` (flow of commit 60650da); the flow-against-sign-off figures from `s5e`, and the CI figures from `.ci/run` on a clean clone of commit e8e8eb4. Records of every run are in [runs/](runs/README.rst), the closure runs in runs/closure-1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | sign-off: setup met in both modes at every corner, worst +0.58 ns; hold misses at 2 of 42,198 endpoints (above). Flow's own extraction: setup +0.104 ns, hold +0.090 ns | `so-full2`, `route-5` |
-| capture rate | at least 1.95 fails a cycle (conflict-free burst) | 2.000 | `so-full2` bench |
-| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 | `so-full2` bench |
-| lanes | 4 to 8 | 4 | `so-full2` bench |
-| record latency | at most 10 cycles | 10 | `so-full2` bench, worst over all runs |
-| record gap | at most 1 | 1 | `so-full2` bench |
-| macro area | at least 1,623,000 um2 | 1,623,435 um2 | `route-5` |
-| outline | 1.4:1 at 62% starting utilization | 1.400:1, 61.95% at the floorplan, 64.5% after placement and repair (`make check-outline` passes) | `route-5` |
-| cells | about 128,000 planned at 4 lanes; 210,000 in the limits | 126,289 after synthesis, 152,422 placed instances after routing (buffers and clock tree) | `route-5` |
-| clock insertion, skew | at most 3.0 ns, 0.6 ns | latest sink 2.843 ns (2.985 ns with the late derate), skew 0.454 ns over 20,383 sinks; SRAM clock pins 0.217 to 0.284 ns ahead of the register mean (`make check-clock-tree` passes) | `route-5` |
-| static IR drop | at most 3% per rail | 0.055% on VDD, 0.066% on VSS, with ideal supplies at the TopMetal1 pins | `so-full2` |
-| layer RC table | within 5% of extraction on every routing layer | Metal2 capacitance +6.17%; Metal1 has no routed wire and TopMetal1 too few nets to judge; the rest within 3.6% (open) | `route-5` |
-| slack correlation | 200 worst endpoints within 0.3 ns | 187 of 200, largest difference 0.480 ns (open) | `route-5` |
+| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met in both modes at every corner, worst +0.530 ns slow, +1.813 typical, +2.277 fast; hold worst +0.239 slow, +0.145 typical, +0.087 fast | `release-1` |
+| capture rate | at least 1.95 fails a cycle (conflict-free burst) | 2.000 | `release-1` bench |
+| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 | `release-1` bench |
+| lanes | 4 to 8 | 4 | `release-1` bench |
+| record latency | at most 10 cycles | 10, measured at the port and by `LATENCY_MAX` | `release-1` bench |
+| record gap | at most 1 | 1 | `release-1` bench |
+| macro area | at least 1,623,000 um2 | 1,623,435 um2 | `release-1` |
+| outline | 1.4:1 at 62% starting utilization | 1.400:1, 62.06% at the floorplan (`make check-outline`) | `release-1` |
+| cells | about 128,000 planned at 4 lanes; 210,000 in the limits | 126,929 after the sign-off's synthesis, 146,860 placed after routing (buffers, clock tree, hold cells) | `release-1` |
+| clock insertion, skew | at most 3.0 ns, 0.6 ns | mean register arrival 1.743 ns at slow (sign-off), latest sink 1.851 ns, skew 0.361 ns over 20,383 sinks and 0.235 ns over the registers; SRAM clock pins 0.223 to 0.290 ns ahead of the register mean (`make check-clock-tree`) | `release-1` |
+| power | workload power reported | 140.6 mW at typical, 46.1 mW of it in the clock | `release-1` |
+| static IR drop | at most 3% per rail | 0.086% on VDD, 0.080% on VSS, with ideal supplies at the TopMetal1 pins | `release-1` |
+| layer RC table | within 5% of extraction on every routing layer | Metal1 to TopMetal1 all within 3.45% (Metal5 capacitance the largest) | `release-1`, table from `s5b` |
+| slack correlation | 200 worst endpoints within 0.3 ns | 200 of 200, largest difference 0.099 ns | `release-1` |
+| flow against sign-off | the flow's final slack near the sign-off's | hold within 25 ps at 152 to 200 of the 200 worst endpoints of each corner and within 0.056 ns at all; setup within 0.15 ns, the flow at most 0.079 ns above the sign-off | `s5e` (the same layout), runs record closure-1 |
 
 Closed:
 
-- Function: all twelve bench runs pass against the model in Verilator and in the simulator; coverage is 100% of lines and branches (one exclusion, the tile state machine's unused state codes); mutants are caught 28 of 30 overall and 18 of 20 in control logic; the bench passes on the synthesized and the routed netlist from random and all-ones starts (sign-off `gatesim`).
+- Timing: the flow extracts and times as the sign-off does (the kit's pattern rules at nominal, capacitance x1.12 slow and x0.88 fast, slow, typical and fast corners in every repair and in the ECO). On the 200 worst endpoints of each corner the flow's hold lies within 25 ps of the sign-off's at 195 or more, and its setup within 0.09 ns (`make flow-signoff`, run record closure-1). Hold is met at all 1,358 SRAM input pins of the 14 macros at every corner.
+- Function: the sign-off's twelve bench runs pass against the model, and so do the runs of the third review (R20 to R24) beside them; coverage is 100% of lines and branches (one exclusion, the tile state machine's unused state codes); record latency is measured at the port against the specification's schedule as well as by `LATENCY_MAX`, and the two agree on every planned tile; the bench passes on the synthesized and the routed netlist from random and all-ones starts (sign-off `gatesim`).
 - Equivalence: the synthesized and the routed netlists are proved equal to the RTL (`make equiv`, `make equiv-routed`), and the sign-off's `equiv` and `rtl` checks pass.
-- Layout: no router DRC, no antenna violation, all supply pins connected, every net routed (`make check-route`); the sign-off's DRC (main deck), LVS, grid, placement, routing, antenna and electrical checks pass; the scan pattern shifts through all 17 chains of the routed netlist (`make scan-shift-final`), and no control output is unknown after reset in a four-state simulation of it (`make reset-x-final`).
-- The clock tree has no cell over the Liberty fanout limit, and review rows R15 to R19 are answered in the design review.
+- Layout: no router DRC, no antenna violation, all supply pins connected, every net routed (`make check-route`); the layer RC table lies within 3.5% of extraction on every routing layer, Metal1 and TopMetal1 included (`make check-layer-rc`); the estimate after global routing lies within 0.1 ns of extraction on the 200 worst setup endpoints (`make check-slack-correlation`); the scan pattern shifts through all 17 chains of the routed netlist (`make scan-shift-final`), and no control output is unknown after reset in a four-state simulation of it (`make reset-x-final`).
 
-Open (each listed in `signoff/pending`):
+Open:
 
-- Hold at the SRAM mask input above. The flow's own timing gives the same path +0.14 ns, because its clock paths are longer and its reconvergence credit larger than the sign-off's. Three trials of an SRAM hold margin in the flow (run `route-6`) turned the miss into setup misses in the flow's own timing, which CI fails on.
-- The layer RC table (`check-layer-rc`) and the slack correlation after global routing (`check-slack-correlation`), with the figures above. The table was derived from an earlier layout, and deriving it again changes the estimates of every stage.
-- The sign-off's record check, which failed in `so-full2` for want of `runs/signoff.csv`; the file is now written from `route-5` (run `so-rec`) and needs a whole run to close.
+- The sign-off's record check, open in `release-1` only for the missing row above; the whole run was not made again after the row was added (see the status above).
+- Release 1.0 (the hand-off issue): the views are written and read back from the release layout (`make views`, `make check-views`, run record views-2, all passed), and doc/release.rst describes the release, but the release run did not pass, so the tag `v1.0` has not been set.
 
 Not run or weak:
 
-- The kit's extra DRC rule sets are left out of whole sign-off runs, as a release over 10,000 cells does. In `so-full1` (layout `route-3`) sets 1 and 2 gave no marker and sets 0, 3, 4 and 5 had not ended after 70 minutes.
-- The project's own checks were run on `route-5` one by one (`check-route`, `check-clock-tree`, `check-outline`, `check-layer-rc`, `check-slack-correlation`, `scan-shift-final`, `reset-x-final`, `margin-table`, and each one's `-bad` twin), and `equiv-routed` in CI on the same netlist; `make signoff` as one command has not been run end to end.
-- Two broken cases had stopped catching on this layout and were mended: the clock tree case could not edit the hand-built cells, which are now dont-touch, and the reset case's flop (`CTRL.enable`) no longer shows at `fail_ready` behind the start bit, so it now drops the reset of a scan sequencer state bit.
-- Four mutants survive: a term of the window's fail count that only adds stalls, a bit of the capped lead that no value reaches at 4 lanes, the core acknowledge's reset (never seen at a port) and one condition of the clear's start (believed unreachable). The stall tests sit at the limit of the specification's rule, not of the RTL's own margin, and no test applies a reset shorter than one `clk` period.
-- The hand-off views were written by `make views` from `route-5` (GDS, LEF, netlist, SDC, and SPEF and Liberty at the slow and fast corners, one session each). The flow has no typical corner, so no typical Liberty view is written; the sign-off times one.
+- The kit's extra DRC rule sets are left out of whole sign-off runs, as the sign-off leaves them out of a release over 10,000 cells. In `so-full1` (layout `route-3`) sets 1 and 2 gave no marker and sets 0, 3, 4 and 5 had not ended after 70 minutes.
+- The flow's timer reads setup on the SRAM read paths at slow up to 0.086 ns better than the sign-off, with the same parasitics and Liberty; the ECO's setup margin carries it, and its cause was not found.
+- The engine's stall rule keeps no two-cycle reserve and holds back reads of groups without fails while records are backed up (R25, R26). Both meet the latency limit and the scan goal; the testbench keeps the specification's rule as the listed miss `stall_rule`.
+- Mutant survivors: the core acknowledge's reset (believed to show only as a request taken one `reg_clk` edge later, which the specification does not time), and the clear-start condition (shown unreachable by an assertion that every run makes, not by the equivalence tool). The runs of the third review are made by the bench targets, not by the sign-off, so mutants and coverage do not count them.
+- Nothing was run at 8 lanes beyond one probe of R21.
 
 ## Using it
 
@@ -57,11 +58,11 @@ The test command, which CI runs:
 
     make ci
 
-It synthesizes the block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, and `signoff run --early` on the placed DEF. On a clean clone with an empty HOME it took 38 minutes (commit ff8a899).
+It synthesizes the block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, and `signoff run --early` on the placed DEF. On a clean clone with an empty HOME it took 37 minutes (commit e8e8eb4, beside the release run).
 
-`make signoff` rebuilds every stage to GDS, runs the whole sign-off (`signoff run signoff/fbc.toml`, about 80 minutes) and the project's own checks, and fails on a check that `signoff/pending` does not list. `make views` writes the hand-off views from the routed design: GDS, LEF, Liberty at each corner (one session each), netlist, SPEF and SDC.
+`make signoff THREADS=8 SIGNOFF_THREADS=6` rebuilds every stage to GDS, runs the whole sign-off (`signoff run signoff/fbc.toml`, about 90 minutes) with the project's own checks beside it and the margin table after it, and fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs the sign-off under the release bars. The flow is deterministic at a given thread count, and the layout recorded in `runs/signoff.csv` was made at 8. `make views` writes the hand-off views from the routed design (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views` reads each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `equiv`, `equiv-routed`, the project checks (`check-floorplan`, `check-outline`, `check-route`, `check-clock-tree`, `check-layer-rc`, `check-slack-correlation`, `scan-shift-final`, `reset-x-final`, `margin-table`, each with a `-bad` twin that must fail), `picture`, `picture-routed`, and the testbench in either simulator, `bench-sim` and `bench-verilator`. Each stage writes one database under `build/fbc/` and is redone only when the content of its inputs changes.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `equiv`, `equiv-routed`, the project checks (`check-floorplan`, `check-outline`, `check-views`, `check-route`, `check-clock-tree`, `check-layer-rc`, `check-slack-correlation`, `scan-shift-final`, `reset-x-final`, `margin-table`, each with a `-bad` twin that must fail), `picture`, `picture-routed`, and the testbench in either simulator, `bench-sim` and `bench-verilator`. Each stage writes one database under `build/fbc/` and is redone only when the content of its inputs changes.
 
 ## Layout of the repository
 
