@@ -32,7 +32,7 @@ The RTL was frozen at commit 37b8b41 and changed once since, with its reason (de
 
 Closed:
 
-- Timing: the flow extracts and times as the sign-off does (the kit's pattern rules at nominal, capacitance x1.12 slow and x0.88 fast, slow, typical and fast corners in every repair and in the ECO). On the 200 worst endpoints of each corner the flow's hold lies within 25 ps of the sign-off's at 195 or more, and its setup within 0.09 ns (`make flow-signoff`, run record closure-1). Hold is met at all 1,358 SRAM input pins of the 14 macros at every corner.
+- Timing: the flow extracts and times as the sign-off does (the kit's pattern rules at nominal, capacitance x1.12 slow and x0.88 fast, slow, typical and fast corners in every repair and in the ECO). On the 200 worst endpoints of each corner the flow's hold lies within 25 ps of the sign-off's at 152 to 200 of them and within 0.056 ns at all, and the flow never reads setup more than 0.079 ns over the sign-off (`make flow-signoff` on `s5e`, run record closure-1); the ECO's margins of 0.09 ns setup and 0.06 ns hold come from that table. Hold is met at all 1,358 SRAM input pins of the 14 macros at every corner.
 - Function: the sign-off's twelve bench runs pass against the model, and so do the runs of the third review (R20 to R24) beside them; coverage is 100% of lines and branches (one exclusion, the tile state machine's unused state codes); record latency is measured at the port against the specification's schedule as well as by `LATENCY_MAX`, and the two agree on every planned tile; the bench passes on the synthesized and the routed netlist from random and all-ones starts (sign-off `gatesim`).
 - Equivalence: the synthesized and the routed netlists are proved equal to the RTL (`make equiv`, `make equiv-routed`), and the sign-off's `equiv` and `rtl` checks pass.
 - Layout: no router DRC, no antenna violation, all supply pins connected, every net routed (`make check-route`); the layer RC table lies within 3.5% of extraction on every routing layer, Metal1 and TopMetal1 included (`make check-layer-rc`); the estimate after global routing lies within 0.1 ns of extraction on the 200 worst setup endpoints (`make check-slack-correlation`); the scan pattern shifts through all 17 chains of the routed netlist (`make scan-shift-final`), and no control output is unknown after reset in a four-state simulation of it (`make reset-x-final`).
@@ -40,14 +40,14 @@ Closed:
 Open:
 
 - The sign-off's record check, open in `release-1` only for the missing row above; the whole run was not made again after the row was added (see the status above).
-- Release 1.0 (the hand-off issue): the views are written and read back from the release layout (`make views`, `make check-views`, run record views-2, all passed), and doc/release.rst describes the release, but the release run did not pass, so the tag `v1.0` has not been set.
+- Release 1.0: the views are written and read back from the release layout (`make views`, `make check-views`, run record views-2, all passed), and doc/release.rst describes the release, but the release run did not pass, so the tag `v1.0` has not been set.
 
 Not run or weak:
 
 - The kit's extra DRC rule sets are left out of whole sign-off runs, as the sign-off leaves them out of a release over 10,000 cells. In `so-full1` (layout `route-3`) sets 1 and 2 gave no marker and sets 0, 3, 4 and 5 had not ended after 70 minutes.
 - The flow's timer reads setup on the SRAM read paths at slow up to 0.086 ns better than the sign-off, with the same parasitics and Liberty; the ECO's setup margin carries it, and its cause was not found.
 - The engine's stall rule keeps no two-cycle reserve and holds back reads of groups without fails while records are backed up (R25, R26). Both meet the latency limit and the scan goal; the testbench keeps the specification's rule as the listed miss `stall_rule`.
-- Mutant survivors: the core acknowledge's reset (believed to show only as a request taken one `reg_clk` edge later, which the specification does not time), and the clear-start condition (shown unreachable by an assertion that every run makes, not by the equivalence tool). The runs of the third review are made by the bench targets, not by the sign-off, so mutants and coverage do not count them.
+- Mutant survivors: a bit of the capped lead that no value reaches at 4 lanes (proved equal by the equivalence tool at module level, though the sign-off's own proof does not finish), the core acknowledge's reset (believed to show only as a request taken one `reg_clk` edge later, which the specification does not time), and the clear-start condition (shown unreachable by an assertion that every run makes, not by the equivalence tool). The runs of the third review are made by the bench targets, not by the sign-off, so mutants and coverage do not count them.
 - Nothing was run at 8 lanes beyond one probe of R21.
 
 ## Using it
