@@ -1,7 +1,7 @@
 LANNER-FBC release 1.0
 ======================
 
-Release 1.0 of LANNER-FBC was run from commit e8e8eb4. The release run ended SIGNOFF FAIL on one item of the record check, a figure without its row in ``runs/signoff.csv``, with every other check passed, so the block is not yet signed off and the tag ``v1.0`` is not set. The row was added in commit 342fe52.
+Release 1.0 of LANNER-FBC is commit 342fe52, tagged ``v1.0``, and it is signed off: SIGNOFF PASS under the release bars (run ``release-2``). The release run from a clean checkout of e8e8eb4 (``release-1``) failed only the record check, for a figure without its row in ``runs/signoff.csv``, which commit 342fe52 added; ``release-2`` ran the sign-off again in that checkout after pulling it, on the same layout.
 
 Delivered
 ---------
@@ -24,7 +24,7 @@ The flow and its two tables come with the sources: the per-layer R and C table i
 Release run
 -----------
 
-The release run was made from a clean checkout of e8e8eb4 with an empty ``build/`` and an empty HOME::
+The release run was made from a clean checkout of e8e8eb4 with an empty ``build/`` and an empty HOME, and the sign-off made again in it after pulling 342fe52 (``release-2``)::
 
     make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release
     make views check-views THREADS=8
@@ -41,5 +41,5 @@ Not run
 Open
 ----
 
-- The record check of the release run, for the missing row of ``timed_endpoints``, and with it the verdict. The whole run was not made again after the row was added.
+- A whole run from an empty ``build/`` at commit 342fe52 itself; ``release-2`` reused the layout of the clean checkout of e8e8eb4.
 - The engine's stall rule against the specification's (design review R25, R26), kept as a listed miss of the testbench.

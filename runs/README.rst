@@ -268,3 +268,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (router), 0 (main deck)
      - 2.56 mm2 cells, die 6.47 mm2
      - release-1
+   * - release-2
+     - 342fe52, in the checkout of release-1
+     - whole sign-off under the release bars and project checks, SIGNOFF PASS
+     - +0.530
+     - not reported
+     - +0.087
+     - 0 hard
+     - 0 (router), 0 (main deck)
+     - 2.56 mm2 cells, die 6.47 mm2
+     - release-1

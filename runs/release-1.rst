@@ -40,4 +40,16 @@ mean clk arrival 1.743 ns             1.194 ns             0.878 ns
 
 Clock skew over the registers is 0.235 ns and the port registers lie within 0.170 ns of the mean. Workload power is 140.6 mW at typical, and the static IR drop 0.086% on VDD and 0.080% on VSS.
 
-The whole run was started again in the same checkout after pulling commit 342fe52, with every stage up to date (run ``release-2``), but did not end before this record was written, so no verdict of it is given.
+Run ``release-2`` is the same command in the same checkout after pulling commit 342fe52: every stage was up to date, so the layout is release-1's, and it ran the whole sign-off under the release bars at ``-j 8`` with the project's checks beside it, in 78 minutes. Every project check passed again, and the sign-off's last lines were::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  mutants      2 of 2 items passed, 4249 s
+    PASS  routing      6 of 6 items passed, 4329 s
+    PASS  rtl          7 of 7 items passed, 4647 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+

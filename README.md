@@ -8,7 +8,7 @@ The picture shows the routed database of the release run `release-1` (the same l
 
 ## Status
 
-The design is **not signed off**. `make signoff` from a clean checkout of commit e8e8eb4 (run `release-1`, record runs/release-1.rst) ended SIGNOFF FAIL with 29 checks passed and one failed: the record check, because `runs/signoff.csv` had no row for the figure `timed_endpoints`. Every other check passed under the release bars, DRC and LVS among them, every recorded figure lay within its 2%, and every project check passed. The row has been added from the same layout (run `so-rec6`, commit 342fe52); the whole run has not been made again since, so the verdict stays open.
+The design is **signed off**: SIGNOFF PASS, 30 checks passed under the release bars, and every project check passed (run `release-2`, commit 342fe52, record runs/release-1.rst). `make signoff` from a clean checkout of commit e8e8eb4 (run `release-1`) had passed the same 29 checks and every project check but failed the record check, because `runs/signoff.csv` had no row for the figure `timed_endpoints`. The row was added from the same layout (run `so-rec6`, commit 342fe52), and `release-2` is `make signoff` run again in that checkout after pulling it, with every stage up to date, so its layout is the clean checkout's.
 
 The RTL was frozen at commit 37b8b41 and changed once since, with its reason (design review R24, commit ddedab7). The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. The figures below are from `release-1`, whose layout is bit for bit that of run `s5e` (flow of commit 60650da); the flow-against-sign-off figures from `s5e`, and the CI figures from `.ci/run` on a clean clone of commit e8e8eb4. Records of every run are in [runs/](runs/README.rst), the closure runs in runs/closure-1.rst.
 
@@ -39,8 +39,8 @@ Closed:
 
 Open:
 
-- The sign-off's record check, open in `release-1` only for the missing row above; the whole run was not made again after the row was added (see the status above).
-- Release 1.0: the views are written and read back from the release layout (`make views`, `make check-views`, run record views-2, all passed), and doc/release.rst describes the release, but the release run did not pass, so the tag `v1.0` has not been set.
+- Nothing of the sign-off. The release run that passed (`release-2`) did not start from an empty `build/`: it reused the clean checkout's layout of `release-1`.
+- Release 1.0 is tagged `v1.0` at commit 342fe52; the views were written and read back from the release layout (`make views`, `make check-views`, run record views-2, all passed).
 
 Not run or weak:
 
