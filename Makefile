@@ -3,7 +3,9 @@ TOP     := fbc_top
 BUILD   ?= build/$(BLOCK)
 THREADS ?= 4
 SDC     ?= constraints/fbc.sdc
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCK_GATING ?= on
+DESIGN  ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 
 FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/layer_rc.tcl
 TECH := $(BUILD)/tech/tech.tcl
@@ -48,7 +50,7 @@ $(TECH): $(BUILD)/tech/inputs.sha
 # SYNTHESIS (recipe in tools/flow.mk)
 synth: $(NETLIST)
 $(BUILD)/synth/inputs.sha: $(TECH) FORCE
-	$(call checksum,$@,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPTS) $(TECH),$(TOP))
+	$(call checksum,$@,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPTS) $(TECH),$(TOP) $(CLOCK_GATING))
 
 # FLOORPLAN AND POWER GRID
 floorplan: $(FLOORPLAN)
@@ -85,10 +87,12 @@ $(ROUTE): $(BUILD)/route/inputs.sha
 # and only the nets of new or changed cells are routed again.
 ECO := $(BUILD)/eco/eco.odb
 eco: $(ECO)
+ifeq ($(ECO_START),)
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
 	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco.tcl flow/clock.tcl,)
 $(ECO): $(BUILD)/eco/inputs.sha
 	$(STAGE_ENV) FBC_IN=$(ROUTE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/eco.log flow/eco.tcl
+endif
 
 # FINISH
 FINAL := $(BUILD)/finish/final.odb
@@ -113,6 +117,9 @@ $(GDS): $(FINAL) flow/gds.py
 
 # HAND-OFF VIEWS AND THEIR CHECKS
 include views.mk
+
+# FUNCTIONAL ECO OF RELEASE 1.1
+include eco.mk
 
 # PROJECT CHECKS AND PICTURE
 # check-floorplan holds the placed design to the floorplan and scan targets

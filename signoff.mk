@@ -16,29 +16,58 @@ signoff-early: $(PLACE)
 # WHOLE SIGN-OFF
 # Every stage to GDS, the sign-off command on it, and the project's own
 # checks of the layout and netlists, which run beside the sign-off; the
-# margin table waits for its report. A check that fails is open when
-# signoff/pending lists its name as a key, and fails the target otherwise.
+# margin table waits for its report. The same follows for the layout of
+# release 1.1, the functional ECO on that GDS's database, whose stage runs
+# beside the first sign-off. A check that fails is open when signoff/pending
+# lists its name as a key, and fails the target otherwise.
 # SIGNOFF_FLAGS=--release runs the sign-off under the release bars, where
 # nothing may stay open.
 PROJECT_CHECKS := check-route equiv-routed check-clock-tree check-outline check-layer-rc \
     check-slack-correlation scan-shift-final reset-x-final
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CONFIG := signoff/fbc_$(ECO_NAME).toml
+ECO_CHECK_VARS = SLACK_ROUTE_STAGE=$(BUILD)/route/global_route.odb OUTLINE_DEF=$(ECO_BUILD)/finish/final.def \
+    MARGIN_REPORTS="place=$(BUILD)/place/timing.rpt cts=$(BUILD)/cts/timing.rpt route=$(BUILD)/route/global_timing.rpt" \
+    MARGIN_OUT=doc/setup_margins_$(ECO_NAME).rst SIGNOFF_REPORT=build/signoff_$(ECO_NAME)/report.json
 
-# $(call project_check,CHECK)
+# $(call project_check,CHECK,MAKE,LOG FOLDER,PENDING KEY)
 define project_check
-	if $(MAKE) --no-print-directory $1 > $(BUILD)/$1.log 2>&1; then echo "PASS $1"; \
-	elif grep -q "^$1 " signoff/pending; then echo "OPEN $1: see $(BUILD)/$1.log"; \
-	else echo "FAIL $1: see $(BUILD)/$1.log"; status=1; fi
+	if $2 --no-print-directory $1 > $3/$1.log 2>&1; then echo "PASS $4"; \
+	elif grep -q "^$4 " signoff/pending; then echo "OPEN $4: see $3/$1.log"; \
+	else echo "FAIL $4: see $3/$1.log"; status=1; fi
 endef
 
-.PHONY: signoff
-signoff: $(GDS)
-	@status=0; \
-	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff -j $(SIGNOFF_THREADS) > $(BUILD)/signoff.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff.status; } & \
-	for check in $(PROJECT_CHECKS); do $(call project_check,$$check); done; \
+# $(call whole_signoff,CONFIG,OUT,LOG FOLDER,MAKE,KEY PREFIX)
+define whole_signoff
+	{ signoff run $1 $(SIGNOFF_FLAGS) --out $2 -j $(SIGNOFF_THREADS) > $3/signoff.log 2>&1; \
+	  echo $$? > $3/signoff.status; } & \
+	for check in $(PROJECT_CHECKS); do $(call project_check,$$check,$4,$3,$5$$check); done; \
 	wait; \
-	grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)|^ +(fail|error)' $(BUILD)/signoff.log; \
-	[ "$$(cat $(BUILD)/signoff.status)" = 0 ] || status=1; \
-	$(call project_check,margin-table); \
+	grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)|^ +(fail|error)' $3/signoff.log; \
+	[ "$$(cat $3/signoff.status)" = 0 ] || status=1; \
+	$(call project_check,margin-table,$4,$3,$5margin-table)
+endef
+
+.PHONY: signoff signoff-released signoff-eco
+signoff: $(GDS) $(ECO_SRC)/patched
+	@status=0; \
+	{ $(MAKE) --no-print-directory eco-layout > $(BUILD)/eco-layout.log 2>&1; echo $$? > $(BUILD)/eco-layout.status; } & \
+	$(MAKE) --no-print-directory signoff-released || status=1; \
+	wait; \
+	if [ "$$(cat $(BUILD)/eco-layout.status)" != 0 ]; then tail -5 $(BUILD)/eco-layout.log; echo "FAIL eco-layout: see $(BUILD)/eco-layout.log"; exit 1; fi; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# Release 1.0, as signed off.
+signoff-released: $(GDS)
+	@status=0; \
+	echo "== $(SIGNOFF_CONFIG)"; \
+	$(call whole_signoff,$(SIGNOFF_CONFIG),build/signoff,$(BUILD),$(MAKE),); \
+	exit $$status
+
+# Release 1.1, the functional ECO on release 1.0's layout.
+signoff-eco: eco-layout
+	@status=0; \
+	echo "== $(ECO_SIGNOFF_CONFIG)"; \
+	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),build/signoff_$(ECO_NAME),$(ECO_BUILD),$(ECO_MAKE) $(ECO_CHECK_VARS),$(ECO_NAME):); \
 	exit $$status

@@ -11,12 +11,14 @@ SIGNOFF_REPORT ?= build/signoff/report.json
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 RUN_DATE ?= $(shell date +%Y-%m-%d)
 MARGIN_CASE := tests/cases/margins_cut.rpt
-MARGIN_TABLE = python3 checks/margin_table.py --run-dir $(RUN_DIR) --flow flow --sdc $(SDC)
+MARGIN_REPORTS ?=
+MARGIN_OUT ?= doc/setup_margins.rst
+MARGIN_TABLE = python3 checks/margin_table.py --run-dir $(RUN_DIR) --flow flow --sdc $(SDC) $(addprefix --report ,$(MARGIN_REPORTS))
 
 .PHONY: margin-table margin-table-bad
 margin-table:
 	@$(MARGIN_TABLE) --signoff $(SIGNOFF_REPORT) --commit "$(RUN_COMMIT)" --date "$(RUN_DATE)" --run "$(RUN_NAME)" \
-	    -o doc/setup_margins.rst
+	    -o $(MARGIN_OUT)
 
 margin-table-bad:
 	@mkdir -p $(CHECKS_DIR)

@@ -20,9 +20,9 @@ SLACK_COMPARE = $(SLACK) compare --extracted $(SLACK_DIR)/extracted.txt --count 
 
 .PHONY: check-slack-correlation check-slack-correlation-bad
 
-# Both come out of the stages that write the databases beside them.
+# The routing stage writes this database beside its own; the finish stage's
+# extraction is declared with the clock tree check.
 $(BUILD)/route/global_route.odb: $(ROUTE) ;
-$(BUILD)/finish/slow.spef: $(FINAL) ;
 
 $(SLACK_DIR)/extracted.sha: $(SLACK_FINAL) $(SLACK_SPEF) $(TECH) FORCE
 	$(call checksum,$@,$(SLACK_FINAL) $(SLACK_SPEF) $(SDC) $(TECH) $(FLOW_COMMON) flow/layer_rc.tcl checks/slack_endpoints.tcl,$(SLACK_ENDPOINTS))

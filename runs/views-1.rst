@@ -62,10 +62,10 @@ Results
      - sha256 8f55327e1beb925f, as in ``so-full2``, DRC and LVS passed
      - pass
    * - netlist
-     - equal to the RTL (eqcheck exit 0), 22 minutes at two threads
+     - equal to the RTL (the equivalence checker's exit 0), 22 minutes at two threads
      - pass
 
-The Liberty tolerance is 0.010 ns and the SDC tolerance 0.001 ns. 32 port checks have no path on either side: ``test_mode`` and ``scan_en`` under case analysis, the 13 unread ``reg_wdata`` bits, and hold at the two reset inputs, which is a false path in ``func``. The drivers without parasitics are the unused B-port outputs of the 2P macros and 17 cells with no load. ``make views`` took 71 seconds for its four sessions. Writing the models, laypnr warned that path exceptions with ``-through`` or ``-to`` are left out of them (LPN-0006).
+The Liberty tolerance is 0.010 ns and the SDC tolerance 0.001 ns. 32 port checks have no path on either side: ``test_mode`` and ``scan_en`` under case analysis, the 13 unread ``reg_wdata`` bits, and hold at the two reset inputs, which is a false path in ``func``. The drivers without parasitics are the unused B-port outputs of the 2P macros and 17 cells with no load. ``make views`` took 71 seconds for its four sessions. Writing the models, the place-and-route tool warned that path exceptions with ``-through`` or ``-to`` are left out of them; the warning is kept among the tools' log excerpts.
 
 Each broken case failed as it must, and each named every rule that it breaks: the LEF case (outline a micron short, ``fail_eoc`` gone, ``rec_valid`` moved inside, ``scan_en`` on Metal4, one VDD strap lost, no Metal4 or TopMetal1 obstruction, one TopMetal2 shape) failed all eleven rules of the abstract; the Liberty case (``rec_valid`` 5% slower, 0.05 ns more setup at ``fail_eoc``) failed at exactly those three port checks; the SDC case (``fail_eoc``'s input delays removed, ``rec_ready``'s budget raised to 5.3 ns) failed at those ports; the GDS case (one byte changed) failed on the digest; and the netlist with one NAND2 turned into a NOR2 ended NOT-EQUIVALENT (exit 1) in 4 minutes 46 seconds.
 

@@ -1,0 +1,39 @@
+# FUNCTIONAL ECO SOURCES
+# A release after 1.0 changes the RTL and testbench only by the patches in
+# eco/NAME/, applied to a copy under build/, so that rtl/, tb/ and model/
+# stay as released and the released layout still rebuilds from them.
+ECO_NAME ?= eco1
+ECO_BUILD := build/$(BLOCK)_$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_DESIGN := eco/$(ECO_NAME)/design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call checksum,$@,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv),$(ECO_NAME))
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/model
+	cp -r rtl tb model $(@D)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	touch $@
+
+# ECO LAYOUT AND BENCH
+# The ECO's own build folder starts from the released final database; its
+# synthesis infers no clock gates, as the released one inferred none. Its
+# bench carries every run in the sign-off's twelve entries, so it has no
+# listed misses and no extra runs.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/finish/final.odb CLOCK_GATING=off \
+    DESIGN=$(ECO_DESIGN) BENCH_MISSES= BENCH_EXTRA=
+
+.PHONY: eco-layout eco-bench-sim eco-bench-verilator
+eco-layout: $(GDS) $(ECO_SRC)/patched
+	$(ECO_MAKE) gds
+
+eco-bench-sim eco-bench-verilator: $(ECO_SRC)/patched
+	$(ECO_MAKE) $(subst eco-,,$@)
+
+include tools/eco.mk
+include tools/eco_rtl.mk

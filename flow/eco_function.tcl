@@ -1,0 +1,319 @@
+source [file dirname [info script]]/setup.tcl
+set out $::env(FBC_OUT)
+file mkdir $out
+load_stage $::env(FBC_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FBC_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# START
+# Fill comes out, so that new cells find room; the finish stage puts it back.
+# Every cell that stays is held: it keeps its place and size, and repair may
+# only add buffers and size the cells that the ECO adds.
+remove_fillers
+set start [dict create]
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+extract_corners $out
+timing_summary $out/timing_start.rpt "extracted parasitics of the released layout without fill"
+
+# EDITS
+# The patch's edits name cells, pins and ports; a net is either new or the
+# one on a named pin or port of the layout.
+set new_nets [dict create]
+set lost_loads [dict create]
+
+proc eco_net {kind args} {
+    set block [ord::get_db_block]
+    switch $kind {
+        new {
+            set name [lindex $args 0]
+            if {![dict exists $::new_nets $name]} {
+                set net [odb::dbNet_create $block $name]
+                if {$net eq "NULL"} { error "eco: net $name cannot be made" }
+                dict set ::new_nets $name $net
+            }
+            return [dict get $::new_nets $name]
+        }
+        pin {
+            lassign $args name pin
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "eco: no cell $name" }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} { error "eco: no pin $name/$pin" }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "eco_[$block getNetCount]_[string map {/ _ . _ \[ _ \] _ $ _} $name]_$pin"]
+                $iterm connect $net
+            }
+            return $net
+        }
+        port {
+            set bterm [$block findBTerm [lindex $args 0]]
+            if {$bterm eq "NULL"} { error "eco: no port [lindex $args 0]" }
+            return [$bterm getNet]
+        }
+    }
+}
+
+proc eco_inst {name master} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "eco: no cell type $master" }
+    if {[odb::dbInst_create [ord::get_db_block] $cell $name] eq "NULL"} { error "eco: cell $name cannot be made" }
+}
+
+# Macros, clock leaf nets and the tree's cells are held as dont_touch; the
+# hold is lifted for each connection that the patch makes and then restored.
+proc eco_rewire {iterm net} {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set held {}
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set ::lost_loads [$old getName] $old
+    }
+    $iterm connect $net
+    foreach object $held { $object setDoNotTouch 1 }
+}
+
+proc eco_connect {name pin net} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "eco: no cell $name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: no pin $name/$pin" }
+    eco_rewire $iterm $net
+}
+
+proc eco_port {name net} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    dict set ::lost_loads [$old getName] $old
+    $bterm connect $net
+}
+
+# Every load of a net, with the buffers below it, moves to the new driver.
+proc eco_move {name net} {
+    set old [[ord::get_db_block] findNet $name]
+    if {$old eq "NULL"} { error "eco: no net $name" }
+    foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} { eco_rewire $iterm $net }
+    }
+    foreach bterm [$old getBTerms] {
+        $bterm disconnect
+        $bterm connect $net
+    }
+    dict set ::lost_loads $name $old
+}
+
+source $::env(FBC_EDITS)
+
+# SWEEP
+# Cells left without load go, back through their inputs: the released logic
+# of the changed cones. Antenna diodes are no load.
+proc eco_is_load {iterm} {
+    expr {![$iterm isOutputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]}
+}
+set swept {}
+set work [dict values $lost_loads]
+while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[catch {$net getName}]} continue
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[eco_is_load $iterm]} { incr loads }
+    }
+    if {$loads} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal]} {
+            lappend swept [$inst getName]
+            odb::dbInst_destroy $inst
+        }
+    }
+    dict set lost_loads [$net getName] $net
+    if {$driver ne "NULL" && ![[$driver getMaster] isSequential]} {
+        set live 0
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { set live 1 }
+        }
+        if {!$live && [[$driver getMaster] getType] eq "CORE"} {
+            set inputs {}
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+            }
+            lappend swept [$driver getName]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getNet] ne "NULL"} { dict set lost_loads [[$iterm getNet] getName] [$iterm getNet] }
+            }
+            odb::dbInst_destroy $driver
+            foreach input $inputs { lappend work $input }
+        }
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+puts "eco: [llength $swept] cells swept"
+
+# PLACEMENT
+# A new cell starts at the mean of the placed pins that it connects to, taken
+# twice so that chains of new cells close up; legalizing then moves only new
+# cells, since every cell of the start is locked.
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} { lappend added $inst }
+}
+for {set round 0} {$round < 3} {incr round} {
+    foreach inst $added {
+        set xs 0; set ys 0; set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || (![dict exists $start [$cell getName]] && $round == 0)} continue
+                if {[$cell getPlacementStatus] eq "NONE" || [$cell getPlacementStatus] eq "UNPLACED"} continue
+                lassign [$cell getLocation] x y
+                incr xs $x; incr ys $y; incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+check_placement -verbose
+puts "eco: [llength $added] cells added"
+
+# CLOCK LEAVES
+# A register that the patch adds took its neighbour's clock leaf; where that
+# leaf would drive more than the library's fanout limit of 8, the register
+# goes to the nearest leaf of the same branch with room, else of the same tree.
+proc eco_leaf_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
+    return $count
+}
+foreach inst $added {
+    if {![[$inst getMaster] isSequential]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL" || [eco_leaf_sinks $net] <= 8} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(([^_]+_[^_]+)_.*)_register_leaf} [$driver getName] -> branch tree]} { error "eco: clock leaf [$driver getName] not understood" }
+    lassign [$inst getLocation] x y
+    set best NULL
+    foreach scope [list $branch $tree] {
+        set distance 1e30
+        foreach other [$block getNets] {
+            if {![string match "${scope}_*register_leaf*" [$other getName]] || [eco_leaf_sinks $other] >= 8} continue
+            lassign [[[$other getFirstOutput] getInst] getLocation] ox oy
+            set span [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$span < $distance} { set distance $span; set best $other }
+        }
+        if {$best ne "NULL"} break
+    }
+    if {$best eq "NULL"} { error "eco: no clock leaf with room for [$inst getName]" }
+    eco_rewire $clock $best
+    puts "eco: [$inst getName] clocked from [$best getName]"
+}
+set rerouted [dict create]
+
+# REPAIR AND ROUTING
+# The cells of the start are held: repair sizes the cells that the ECO adds
+# and adds buffers, with the flow's margins. The first pass repairs on
+# estimated wires of the new nets, the next ones on the routed design's
+# extraction, until timing and the electrical limits are met. Each pass
+# routes again only the nets with a new, moved or resized cell on them.
+proc eco_hold_start {held} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::start [$inst getName]]} continue
+        $inst setDoNotTouch $held
+        if {$held && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        if {!$held && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+
+proc eco_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+proc eco_violations {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    return [regexp -all {\(VIOLATED\)} $text]
+}
+
+set touched [dict create]
+foreach name [dict keys $lost_loads] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $name $net }
+}
+set before $start
+for {set pass 0} {$pass <= 3} {incr pass} {
+    if {$pass > 0} {
+        extract_corners $out
+        timing_summary $out/timing_pass$pass.rpt "extracted parasitics before repair pass $pass"
+        if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [eco_violations] == 0} break
+        if {$pass == 3} break
+        set before [eco_snapshot]
+        set touched [dict create]
+    }
+    eco_hold_start 1
+    global_route -start_incremental
+    if {$pass == 0} { estimate_parasitics -placement }
+    repair_design
+    repair_timing -setup -setup_margin $fbc(eco_setup_margin)
+    repair_timing -hold -hold_margin $fbc(eco_hold_margin)
+    detailed_placement
+    check_placement -verbose
+    eco_hold_start 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: pass $pass, [dict size $touched] nets routed again"
+    dict for {name net} $touched { dict set rerouted $name 1 }
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc.rpt
+}
+timing_summary $out/timing.rpt "extracted parasitics after the functional ECO"
+check_antennas -report_file $out/antenna.rpt
+
+# RECORD
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} { lappend added $inst }
+}
+set channel [open $out/eco_changes.txt w]
+foreach name [lsort $swept] { puts $channel "removed $name" }
+foreach inst $added { puts $channel "added [$inst getName] [[$inst getMaster] getName]" }
+foreach net [lsort [dict keys $rerouted]] { puts $channel "rerouted $net" }
+close $channel
+
+write_db $out/eco.odb
