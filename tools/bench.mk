@@ -1,23 +1,23 @@
 # Testbench in the simulators: Poppy, and Verilator as the sign-off builds it.
-# Every run of design.json's bench is made once, with the first clock's period
+# Every run of the design file's bench is made once, with the first clock's period
 # appended, and passes when its log carries BENCH PASS and no BENCH FAIL.
 
 BENCH_DIR   := $(BUILD)/bench
-BENCH_JSON  := python3 -c 'import json, sys; bench = json.load(open("design.json"))["bench"]; print(" ".join(eval(sys.argv[1])))'
+BENCH_JSON  := python3 -c 'import json, sys; bench = json.load(open("$(DESIGN)"))["bench"]; print(" ".join(eval(sys.argv[1])))'
 BENCH_TOP   := $(shell $(BENCH_JSON) '[bench["top"]]')
 BENCH_FILES := $(shell $(BENCH_JSON) 'bench["files"]')
 BENCH_RUNS  := $(shell $(BENCH_JSON) '[entry.replace("+test=", "") for entry in bench["plusargs"]]')
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 
 # Listed misses: runs outside the sign-off's twelve that hold the engine to a rule it is known to
 # miss, stall_rule the specification's stall rule (run record "Mutants and record timing"). Each is
 # made and reported but does not fail the target; one that passes does, so that it is taken off the
 # list, as ack_rdata was once the core's read data kept its value through a core reset.
-BENCH_MISSES := stall_rule
+BENCH_MISSES ?= stall_rule
 
 # Runs outside the sign-off's twelve that must pass, made and reported beside them, since the
 # twelve already take the sign-off's time budget.
-BENCH_EXTRA := back_to_back stall_estimate half_latency eoc_start ack_rdata
+BENCH_EXTRA ?= back_to_back stall_estimate half_latency eoc_start ack_rdata
 
 # Kit models of the three SRAM macros and of the clock gate cell.
 BENCH_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
@@ -28,7 +28,7 @@ BENCH_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
 
 .PHONY: bench-sim bench-verilator
 
-$(BENCH_DIR)/files.f: design.json $(RTL_FILES) $(BENCH_FILES)
+$(BENCH_DIR)/files.f: $(DESIGN) $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_MODELS) '-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v' \
 	    $(abspath $(RTL_FILES) $(BENCH_FILES)) > $@

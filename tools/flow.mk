@@ -12,7 +12,7 @@ check-tools:
 
 # SYNTHESIS
 SYNTH_ENV = FBC_TOP=$(TOP) FBC_OUT=$(abspath $(@D)) FBC_TECH=$(abspath $(TECH)) FBC_THREADS=$(THREADS) \
-    FBC_SDC=$(abspath $(SDC)) FBC_FILES="$(RTL_FILES)"
+    FBC_SDC=$(abspath $(SDC)) FBC_FILES="$(RTL_FILES)" FBC_CLOCK_GATING=$(CLOCK_GATING)
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	$(SYNTH_ENV) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	$(SYNTH_ENV) gatesyn tools/synth.tcl units > $(@D)/units.log 2>&1 || { tail -20 $(@D)/units.log; exit 1; }

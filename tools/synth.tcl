@@ -28,7 +28,13 @@ set_design_rules -same_polarity
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(FBC_SDC)
-set_clock_gating -cells sg13g2_slgcp_1
+# A functional ECO infers no clock gates: the released netlist has none
+# beyond the instantiated ones, and a new gate would change the clock tree.
+if {[info exists ::env(FBC_CLOCK_GATING)] && $::env(FBC_CLOCK_GATING) eq "off"} {
+    set_clock_gating -off
+} else {
+    set_clock_gating -cells sg13g2_slgcp_1
+}
 
 # BUILD
 if {$by_unit} {

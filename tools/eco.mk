@@ -1,0 +1,62 @@
+# FUNCTIONAL ECO STAGE
+# Run in the ECO's own build folder, with ECO_START at the released final
+# database and ECO_LAYOUT at the netlist written from it: the edits come from
+# the patched RTL's netlist against that layout, and the router applies them.
+ifneq ($(ECO_START),)
+ECO_LAYOUT ?= $(dir $(ECO_START))final.v
+ECO_EDITS := $(BUILD)/eco/edits.tcl
+ECO_LIBS = $(shell sed -n 's/^set libs_slow {\(.*\)}/\1/p' $(TECH))
+
+$(BUILD)/eco/edits.sha: $(NETLIST) $(TECH) FORCE
+	$(call checksum,$@,$(NETLIST) $(ECO_RELEASED_NETLIST) $(ECO_LAYOUT) $(TECH) flow/eco_cones.py tools/eco.mk,$(ECO_NAME))
+$(ECO_EDITS): $(BUILD)/eco/changed.txt
+	mkdir -p $(@D)/solver
+	python3 flow/eco_cones.py --patched $(NETLIST) --layout $(ECO_LAYOUT) $(addprefix --liberty ,$(ECO_LIBS)) \
+	    --changed $(BUILD)/eco/changed.txt \
+	    --prefix $(ECO_NAME)_ --work $(@D)/solver --tcl $@.new --report $(@D)/cones.rpt > $(@D)/cones.log 2>&1 \
+	    || { tail -5 $(@D)/cones.log; exit 1; }
+	mv $@.new $@
+	@tail -1 $(@D)/cones.log
+
+$(BUILD)/eco/inputs.sha: $(ECO_EDITS) FORCE
+	$(call checksum,$@,$(ECO_START) $(ECO_EDITS) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco_function.tcl,)
+$(ECO): $(BUILD)/eco/inputs.sha
+	$(STAGE_ENV) FBC_IN=$(ECO_START) FBC_EDITS=$(abspath $(ECO_EDITS)) FBC_OUT=$(@D) \
+	    $(PNR_RUN) $(@D)/eco.log flow/eco_function.tcl
+endif
+
+# CHANGED POINTS
+# The equivalence checker compares the released and the patched synthesized
+# netlists register by register, with each register that only the patched
+# one has made an input of both, and lists every point that differs.
+ifneq ($(ECO_START),)
+ECO_RELEASED_NETLIST ?= $(dir $(ECO_START))../synth/fbc.v
+ECO_POINTS = $(realpath $(BUILD))/eco/points
+$(BUILD)/eco/changed.txt: $(BUILD)/eco/edits.sha
+	rm -rf $(ECO_POINTS) && mkdir -p $(ECO_POINTS)/in
+	python3 flow/eco_cones.py cut --released $(ECO_RELEASED_NETLIST) --patched $(NETLIST) \
+	    $(addprefix --liberty ,$(ECO_LIBS)) --out $(ECO_POINTS)/in
+	{ echo "input_paths: ['in/released.v', 'in/patched.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(shell echo $(ECO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/' '/', '/g")]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk', 'reg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "max_reported_differences: 100000"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(ECO_POINTS)/job.yaml
+	cd $(ECO_POINTS) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    if [ $$status -gt 1 ]; then tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit 1; fi
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    points = [entry["candidate"] for entry in report["comparison"]["differences"]]; \
+	    assert report["verdict"] in ("EQUIVALENT", "NOT-EQUIVALENT") and len(points) == report["comparison"]["differences_found"] < 100000, "incomplete list"; \
+	    lines = [point[:-5] + " D" if point.endswith(":data") else (point.rsplit(".", 1)[0] + " " + point.rsplit(".", 1)[1] if "." in point else "port " + point) for point in points]; \
+	    assert all(":" not in line for line in lines), "point not understood"; \
+	    print("\n".join(sorted(lines)))' $(ECO_POINTS)/report.json > $@.new
+	mv $@.new $@
+	@echo "eco points: $$(wc -l < $@) points differ"
+endif
