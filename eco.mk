@@ -35,5 +35,19 @@ eco-layout: $(GDS) $(ECO_SRC)/patched
 eco-bench-sim eco-bench-verilator: $(ECO_SRC)/patched
 	$(ECO_MAKE) $(subst eco-,,$@)
 
+# The stall runs at 8 lanes, and the throughput tile, which misses the scan
+# goal there (design review R27).
+.PHONY: eco-lanes8
+eco-lanes8: $(ECO_SRC)/patched
+	$(ECO_MAKE) BENCH_LANES8_MISSES=workload bench-lanes8
+
+# FROZEN TABLE
+# The sign-off's [frozen] table lists by name each cell that the ECO removed
+# and each register that it added, from the stage's change list.
+.PHONY: eco-frozen
+eco-frozen: eco-layout
+	python3 flow/eco_frozen.py --changes $(ECO_BUILD)/eco/eco_changes.txt --start $(BUILD)/finish/final.def \
+	    --name eco --out signoff/fbc_$(ECO_NAME)_frozen.toml
+
 include tools/eco.mk
 include tools/eco_rtl.mk

@@ -209,14 +209,37 @@ A fresh reading of the LANNER-FBC specification and interface alone, after the a
      - ``+test=ack_rdata``, 241 reads around a core reset
      - passed
    * - R25
-     - With four fails in rows 0 to 3 before a group of one, the specification's stall rule holds the read for two cycles of reserve, while the engine issues it once the first record would be taken by t+10.
+     - With four fails in rows 0 to 3 before a group of one, the specification's stall rule holds the read for two cycles of reserve, while the 1.0 engine issues it once the first record would be taken by t+10.
      - minor
-     - None in the frozen RTL. The engine meets the latency limit (``LATENCY_MAX`` 10 at most, the same as measured at the port) and the scan goal, and the interface's rule matches it. The specification keeps the planned rule and says where the engine differs.
-     - ``+test=stall_rule``, a listed miss of the bench targets
-     - failing, listed
+     - Fixed in release 1.1 (LANNER-FBC specification, "Release 1.1"): a read that completes a group with fails waits until the lead is at most 5. 1.0 met the latency limit and the scan goal, and kept the rule as a listed miss.
+     - ``+test=stall_reserve``, five tiles at and one below the reserve in either half, and group 62 and 63 before group 0 of the next pass; ``+test=stall_rule``
+     - passed on 1.1 at 4 and 8 lanes, failed on 1.0 (record eco-1)
    * - R26
-     - The engine holds back reads that complete a group without fails while records are backed up (1,424 cycles against 1,168 on the test tile).
+     - The 1.0 engine holds back reads that complete a group without fails while records are backed up (1,160 cycles against 1,040 on one tile of ``stall_backlog``).
      - minor
-     - None in the frozen RTL, for the same reason as R25. It costs scan cycles only on tiles with a backlog, and the throughput tile has none.
-     - ``+test=stall_rule``
-     - failing, listed
+     - Fixed in release 1.1 at 4 lanes, where such a read goes at once. At 8 lanes see R27.
+     - ``+test=stall_backlog``, four tiles of empty groups behind a backlog, one of them across a pass boundary
+     - passed on 1.1 at 4 and 8 lanes, failed on 1.0 (record eco-1)
+
+Cases of the review of release 1.1
+----------------------------------
+
+A fresh reading of the specification's stall rule, the interface and the RTL patch of release 1.1 alone worked ordinary tiles, backlogs with ``rec_ready`` low and high, pass boundaries, ``rst_n`` in mid-scan and the reserve arithmetic at 4 and 8 lanes, and raised one serious fault, R27, at 8 lanes. At 4 lanes, the release's setting, it found none. Its minor points were all in documents (the stall rule's paragraph on 1.0, the scan rate sentence of the interface, a comment of the patch, R25 and R26 here) and are mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 19 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R27
+     - At 8 lanes the read that completes group g is decided while g's own word is still on its way to the output registers, so a group without fails behind a backlog waits one cycle. On the throughput tile every group of two fails followed by an empty group costs a cycle: 584 scan cycles, 584 x 8 = 4,672 against the goal of 4,300. A longer backlog before a run of empty groups lets only every other read through.
+     - serious at 8 lanes
+     - None in release 1.1, which is built at 4 lanes, where the count is in the output registers in time and the throughput tile takes 1,040 cycles. The next implementation at 8 lanes needs each word's fail presence before its read, such as a flag per bitmap word set by the capture unit. The testbench's plan at 8 lanes holds the same one-cycle wait, so only the throughput tile's scan cycles show the fault.
+     - ``+test=workload`` at 8 lanes (``make eco-lanes8``), a listed miss there
+     - failing at 8 lanes, listed (record eco-1)
+

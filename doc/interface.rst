@@ -140,7 +140,7 @@ These limits hold while ``rec_ready`` is high. They are the throughput and laten
 
 - Latency. A row group's first record is taken at most 10 cycles after the edge that issues the last bitmap read that its windows need. Without records of earlier groups still waiting it is taken after 8 cycles, or after 7 at ``LANES`` = 4 when all its fails lie in its first four rows, which are labeled one slot earlier.
 - Gap. The records of one row group are taken on consecutive edges.
-- Scan rate. The scan issues one bitmap read a cycle at ``LANES`` = 8 and one every two cycles at ``LANES`` = 4. Each pass reads its 64 words and then its last word a second time, so a tile takes 520 x 8 / ``LANES`` read cycles, plus stalls. A stall holds back a read only while records of earlier row groups would otherwise break the latency limit, and while ``rec_ready`` is low.
+- Scan rate. The scan issues one bitmap read a cycle at ``LANES`` = 8 and one every two cycles at ``LANES`` = 4. Each pass reads its 64 words and then its last word a second time, so a tile takes 520 x 8 / ``LANES`` read cycles, plus stalls. A read that completes a row group with fails is held back until the group's first record would be taken within 8 cycles of the read, with the record queue empty, which leaves two cycles of the latency limit in reserve. A read that completes a row group without fails is not held back for records of earlier groups at 4 lanes, and for one cycle at most at 8 lanes. Every read is also held while the record queue could not take two more records, which happens while ``rec_ready`` is low.
 
 The engine measures two of these itself, in ``SCAN_CYCLES`` and ``LATENCY_MAX``.
 

@@ -116,7 +116,7 @@ The find-first-and-clear takes the first pending fail of the older buffer in row
 Stall rule
 ~~~~~~~~~~
 
-The sequencer keeps a lead: the number of cycles until the last record known so far is picked, if ``rec_ready`` stays high. The fail count of each slot covers exactly the pass's labeled columns, 64p-3 to 64p+60 (to 64p+63 in pass 7, from 64p in pass 0), and is taken from the bank and edge-buffer output registers in the cycle after the read, capped at 7, and corrected by the exact count three edges later. A capped count holds the next read until the exact count has arrived, so every decision in between errs on the side of a stall (R21). A read that completes the window of group g is issued only when group g's first record would be picked by t+6 and so taken by t+8, which leaves the two cycles of the limit for the rounding of the cap and for the slot of the other half of a group at 4 lanes. The record FIFO must also be empty. The frozen RTL keeps no such reserve: it issues the read once the first record would be taken by t+10, and it also holds back reads that complete groups without fails while records are backed up. Both meet the latency limit and the scan goal, and the testbench keeps the rule above as a listed miss (R25, R26).
+The sequencer keeps a lead: the number of cycles until the last record known so far is picked, if ``rec_ready`` stays high. The fail count of each slot covers exactly the pass's labeled columns, 64p-3 to 64p+60 (to 64p+63 in pass 7, from 64p in pass 0), and is taken from the bank and edge-buffer output registers in the cycle after the read, capped at 7, and corrected by the exact count three edges later. A capped count holds the next read until the exact count has arrived, so every decision in between errs on the side of a stall (R21). A read that completes the window of group g is issued only when group g's first record would be picked by t+6 and so taken by t+8, which leaves the two cycles of the limit for the rounding of the cap and for the slot of the other half of a group at 4 lanes. The record FIFO must also be empty. A read that completes a group without fails waits for neither. At 4 lanes the group's count is in the output registers when that read is decided, so the rule holds exactly. At 8 lanes the read that completes group g is decided in the cycle in which g's own word is still on its way to the output registers, so it is decided as if g had fails, and once the count shows none the read goes on the next edge (R27). Release 1.0 kept neither part of the rule (R25, R26, and Release 1.1 below).
 
 The plan had two labeled buffers. With two, a run of groups of one record each behind a backlog of two could fill both buffers while a third group is already in the lanes, and that group would wait inside the pipeline with ``rec_ready`` high (LANNER-FBC design review, R13). We keep three labeled slots at 8 lanes and four at 4 lanes instead, which is enough for every group that the latency rule lets through. Stalls for the record rate therefore happen before a read is issued, and no group waits inside the pipeline while ``rec_ready`` is high.
 
@@ -132,7 +132,7 @@ Each pass therefore reads word {63, p} a second time, in a 65th slot after the r
 Scan rate and clear
 ~~~~~~~~~~~~~~~~~~~
 
-The scan issues one read a cycle at 8 lanes and one every two cycles at 4 lanes. A pass takes 65 reads, so a tile takes 8 x 65 = 520 read cycles at 8 lanes and 1,040 at 4 lanes, plus stalls. The sign-off goal on the product of ``FIGURE tile_scan_cycles`` and ``FIGURE lanes`` is 4,300. Without stalls the product is 520 x 8 = 4,160 at 8 lanes and 1,040 x 4 = 4,160 at 4 lanes, which leaves 17 cycles for stalls at 8 lanes and 35 at 4. The throughput tile has no fails in adjacent row groups, so it needs no stall.
+The scan issues one read a cycle at 8 lanes and one every two cycles at 4 lanes. A pass takes 65 reads, so a tile takes 8 x 65 = 520 read cycles at 8 lanes and 1,040 at 4 lanes, plus stalls. The sign-off goal on the product of ``FIGURE tile_scan_cycles`` and ``FIGURE lanes`` is 4,300. Without stalls the product is 520 x 8 = 4,160 at 8 lanes and 1,040 x 4 = 4,160 at 4 lanes, which leaves 17 cycles for stalls at 8 lanes and 35 at 4. The throughput tile has at most two fails in a group and none in adjacent groups, so at 4 lanes it needs no stall. At 8 lanes each group of two fails that is followed by a group without fails holds one read for a cycle (R27), which adds 64 cycles to the tile: 584 x 8 = 4,672, above the goal. The release is built at 4 lanes.
 
 After the end-of-tile record has been taken, the sequencer clears the eight banks in 512 cycles (DIN zero, BM all ones), the four tables in 128 cycles with both ports writing, and the flags at once. The same clear runs after ``rst_n``, because the macros keep their contents through a reset.
 
@@ -402,3 +402,11 @@ The figures are for the slow corner with 5% OCV, a period of 7.843 ns and a setu
    * - find-first-and-clear
      - one cycle over ``LANES`` x 67 bits, 536 at 8 lanes
      -
+
+Release 1.1
+-----------
+
+Release 1.1 changes the scan sequencer alone, as a functional ECO on the routed layout of release 1.0, and the stall rule above is the rule of 1.1. The 1.0 engine issued a read that completes a group with fails once the group's first record would be taken by t+10, so none of the two cycles of the limit was left for the rounding of a capped count (R25), and it held back reads that complete groups without fails while records were backed up, which cost 256 scan cycles on one tile of the testbench (R26). Both still met the latency limit and the scan goal at 4 lanes.
+
+In 1.1 the first kind of read waits until the lead is at most 5, and the second kind goes at once at 4 lanes and one cycle late at 8 lanes. On the throughput tile at 4 lanes nothing changes (1,040 scan cycles). On the fail-dense stress tiles of the testbench the worst first-record latency falls from 10 to 8 cycles and the scan cycles rise by at most 3.4% (record eco-1).
+

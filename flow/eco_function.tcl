@@ -167,8 +167,10 @@ puts "eco: [llength $swept] cells swept"
 
 # PLACEMENT
 # A new cell starts at the mean of the placed pins that it connects to, taken
-# twice so that chains of new cells close up; legalizing then moves only new
-# cells, since every cell of the start is locked.
+# three times so that chains of new cells close up; nets of more than 24
+# pins (clock, reset and scan enable trees, wide selects) are left out, as
+# they would pull a cell to the middle of the die. Legalizing then moves only
+# new cells, since every cell of the start is locked.
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]]} { lappend added $inst }
@@ -178,7 +180,7 @@ for {set round 0} {$round < 3} {incr round} {
         set xs 0; set ys 0; set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} continue
             foreach other [$net getITerms] {
                 set cell [$other getInst]
                 if {$cell eq $inst || (![dict exists $start [$cell getName]] && $round == 0)} continue
@@ -201,36 +203,42 @@ check_placement -verbose
 puts "eco: [llength $added] cells added"
 
 # CLOCK LEAVES
-# A register that the patch adds took its neighbour's clock leaf; where that
-# leaf would drive more than the library's fanout limit of 8, the register
-# goes to the nearest leaf of the same branch with room, else of the same tree.
+# A register that the patch adds took its neighbour's clock leaf. It moves to
+# the leaf of the same tree, within 250 um and below the library's fanout
+# limit of 8, on which the clock arrives latest: its next state comes through
+# the fail count and the lead sum, a longer path than the released register
+# beside it had, while its output has nanoseconds to spare.
 proc eco_leaf_sinks {net} {
     set count 0
     foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
     return $count
 }
+proc eco_leaf_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+}
 foreach inst $added {
     if {![[$inst getMaster] isSequential]} continue
     set clock [$inst findITerm CLK]
     set net [$clock getNet]
-    if {$net eq "NULL" || [eco_leaf_sinks $net] <= 8} continue
     set driver [[$net getFirstOutput] getInst]
-    if {![regexp {^(([^_]+_[^_]+)_.*)_register_leaf} [$driver getName] -> branch tree]} { error "eco: clock leaf [$driver getName] not understood" }
+    if {![regexp {^([^_]+_[^_]+)_.*_register_leaf} [$driver getName] -> tree]} { error "eco: clock leaf [$driver getName] not understood" }
     lassign [$inst getLocation] x y
     set best NULL
-    foreach scope [list $branch $tree] {
-        set distance 1e30
-        foreach other [$block getNets] {
-            if {![string match "${scope}_*register_leaf*" [$other getName]] || [eco_leaf_sinks $other] >= 8} continue
-            lassign [[[$other getFirstOutput] getInst] getLocation] ox oy
-            set span [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {$span < $distance} { set distance $span; set best $other }
-        }
-        if {$best ne "NULL"} break
+    set latest -1
+    foreach other [$block getNets] {
+        if {![string match "${tree}_*register_leaf*" [$other getName]]} continue
+        if {[eco_leaf_sinks $other] >= ($other eq $net ? 9 : 8)} continue
+        lassign [[[$other getFirstOutput] getInst] getLocation] ox oy
+        if {abs($ox - $x) + abs($oy - $y) > 250 * [$block getDbUnitsPerMicron]} continue
+        set arrival [eco_leaf_arrival $other]
+        if {$arrival > $latest} { set latest $arrival; set best $other }
     }
-    if {$best eq "NULL"} { error "eco: no clock leaf with room for [$inst getName]" }
-    eco_rewire $clock $best
-    puts "eco: [$inst getName] clocked from [$best getName]"
+    if {$best eq "NULL"} { error "eco: no clock leaf with room near [$inst getName]" }
+    if {$best ne $net} { eco_rewire $clock $best }
+    puts [format "eco: %s clocked from %s, arrival %.3f ns" [$inst getName] [$best getName] $latest]
 }
 set rerouted [dict create]
 

@@ -6,7 +6,7 @@
  
 +  // A read that completes a group with fails waits until the lead is at most 5, so the group's
 +  // first record is picked by t+6 and two cycles of the latency limit stay in reserve. A read
-+  // that completes a group without fails never waits for the lead or the record FIFO.
++  // that completes a group whose count shows no fails waits for neither the lead nor the FIFO.
 +  localparam int LEAD_LIMIT = 5;
 +
    typedef enum logic [2:0] {
