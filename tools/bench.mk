@@ -66,3 +66,28 @@ bench-verilator: $(BENCH_DIR)/verilator/sim
 	    if $(call bench_check,$(BENCH_DIR)/verilator/$$run.log); then echo "verilator $$run: passes, take it off BENCH_MISSES"; status=1; \
 	    else echo "verilator $$run: FAIL, listed miss, see $(BENCH_DIR)/verilator/$$run.log"; fi; \
 	done; exit $$status
+
+# Runs at 8 lanes: a copy of the RTL with LANES = 8 in its package, in Poppy.
+# BENCH_LANES8_MISSES are listed misses there, as BENCH_MISSES are above.
+BENCH_LANES8_RUNS ?= stall_rule stall_reserve stall_backlog stress stall_estimate
+BENCH_LANES8_MISSES ?=
+BENCH_LANES8 := $(BENCH_DIR)/lanes8
+.PHONY: bench-lanes8
+bench-lanes8: $(BENCH_DIR)/files.f
+	rm -rf $(BENCH_LANES8) && mkdir -p $(BENCH_LANES8)/rtl
+	cp $(filter %/fbc_pkg.sv,$(RTL_FILES)) $(BENCH_LANES8)/rtl/fbc_pkg.sv
+	sed -i 's/parameter int LANES = 4;/parameter int LANES = 8;/' $(BENCH_LANES8)/rtl/fbc_pkg.sv
+	grep -q 'parameter int LANES = 8;' $(BENCH_LANES8)/rtl/fbc_pkg.sv || { echo "bench-lanes8: LANES not set"; exit 1; }
+	sed 's|^.*/fbc_pkg.sv$$|$(abspath $(BENCH_LANES8))/rtl/fbc_pkg.sv|' $< > $(BENCH_LANES8)/files.f
+	@status=0; for run in $(BENCH_LANES8_RUNS); do \
+	    poppy sim -f $(BENCH_LANES8)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --cache $(BENCH_LANES8)/cache \
+	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_LANES8)/$$run.log 2>&1; \
+	    if $(call bench_check,$(BENCH_LANES8)/$$run.log); then echo "poppy 8 lanes $$run: pass"; \
+	    else echo "poppy 8 lanes $$run: FAIL, see $(BENCH_LANES8)/$$run.log"; status=1; fi; \
+	done; \
+	for run in $(BENCH_LANES8_MISSES); do \
+	    poppy sim -f $(BENCH_LANES8)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --cache $(BENCH_LANES8)/cache \
+	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_LANES8)/$$run.log 2>&1; \
+	    if $(call bench_check,$(BENCH_LANES8)/$$run.log); then echo "poppy 8 lanes $$run: passes, take it off BENCH_LANES8_MISSES"; status=1; \
+	    else echo "poppy 8 lanes $$run: FAIL, listed miss, see $(BENCH_LANES8)/$$run.log"; fi; \
+	done; exit $$status
