@@ -159,16 +159,28 @@ readme-picture: $(BUILD)/place/place.png $(BUILD)/finish/final.png
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing and the finish stage
 # beside the sign-off's testbench, coverage and mutants, 8 threads and 6.
+# Once the released layout is finished, release 1.1's ECO stage and its
+# routing check run beside the released layout's checks, and the ECO's
+# testbench follows the released one's mutants and coverage.
+.PHONY: ci-routed ci-eco
 ci:
 	$(MAKE) check-tools
 	$(MAKE) -j2 ci-flow ci-design
 
 ci-flow:
 	$(MAKE) -j1 THREADS=8 synth place equiv check-floorplan check-floorplan-bad signoff-early
-	$(MAKE) -j1 THREADS=8 finish check-route check-route-bad equiv-routed
+	$(MAKE) -j1 THREADS=8 finish
+	$(MAKE) -j2 ci-routed ci-eco
+
+ci-routed:
+	$(MAKE) -j1 THREADS=4 CHECK_THREADS=2 check-route check-route-bad equiv-routed
+
+ci-eco:
+	$(MAKE) -j1 THREADS=8 eco-layout
+	$(ECO_MAKE) $(ECO_CHECK_VARS) THREADS=4 check-route
 
 ci-design:
-	$(MAKE) -j1 SIGNOFF_THREADS=6 signoff-design
+	$(MAKE) -j1 SIGNOFF_THREADS=6 signoff-design signoff-design-eco
 
 clean:
 	rm -rf $(BUILD)

@@ -9,6 +9,11 @@ signoff-ci: signoff-design signoff-early
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(SIGNOFF_THREADS)
 
+# Lock, the ECO's design file against its patched sources, and its bench on the patched RTL.
+.PHONY: signoff-design-eco
+signoff-design-eco: $(ECO_SRC)/patched
+	signoff run signoff/fbc_$(ECO_NAME).toml --only lock,design,bench --out build/signoff-ci-$(ECO_NAME) -j $(SIGNOFF_THREADS)
+
 # Both modes' constraints on the placed design, which has the scan ports stitched.
 signoff-early: $(PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff-early -j $(SIGNOFF_THREADS)
@@ -16,9 +21,9 @@ signoff-early: $(PLACE)
 # WHOLE SIGN-OFF
 # Every stage to GDS, the sign-off command on it, and the project's own
 # checks of the layout and netlists, which run beside the sign-off; the
-# margin table waits for its report. The same follows for the layout of
-# release 1.1, the functional ECO on that GDS's database, whose stage runs
-# beside the first sign-off. A check that fails is open when signoff/pending
+# margin table waits for its report. Beside it, the layout of release 1.1,
+# the functional ECO on that GDS's database, is made and signed off the same
+# way, so that the two sign-offs overlap. A check that fails is open when signoff/pending
 # lists its name as a key, and fails the target otherwise.
 # SIGNOFF_FLAGS=--release runs the sign-off under the release bars, where
 # nothing may stay open.
@@ -26,7 +31,13 @@ PROJECT_CHECKS := check-route equiv-routed check-clock-tree check-outline check-
     check-slack-correlation scan-shift-final reset-x-final
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG := signoff/fbc_$(ECO_NAME).toml
-ECO_CHECK_VARS = SLACK_ROUTE_STAGE=$(BUILD)/route/global_route.odb OUTLINE_DEF=$(ECO_BUILD)/finish/final.def \
+# The ECO layout keeps release 1.0's floorplan, so the outline check reads
+# that, and the ECO's sign-off holds outline and pins to it (frozen). Its
+# netlist holds logic of both syntheses, so the routed-netlist proof takes
+# both as hints; the slack correlation's ECO shift is taken from 1.0's
+# routing stage.
+ECO_CHECK_VARS = SLACK_ROUTE_STAGE=$(BUILD)/route/global_route.odb OUTLINE_DEF=$(BUILD)/floorplan/floorplan.def \
+    ROUTED_MORE_STAGES=$(BUILD)/synth/stages EQUIV_BUDGET=3600 \
     MARGIN_REPORTS="place=$(BUILD)/place/timing.rpt cts=$(BUILD)/cts/timing.rpt route=$(BUILD)/route/global_timing.rpt" \
     MARGIN_OUT=doc/setup_margins_$(ECO_NAME).rst SIGNOFF_REPORT=build/signoff_$(ECO_NAME)/report.json
 
@@ -51,11 +62,11 @@ endef
 .PHONY: signoff signoff-released signoff-eco
 signoff: $(GDS) $(ECO_SRC)/patched
 	@status=0; \
-	{ $(MAKE) --no-print-directory eco-layout > $(BUILD)/eco-layout.log 2>&1; echo $$? > $(BUILD)/eco-layout.status; } & \
+	{ $(MAKE) --no-print-directory signoff-eco > $(ECO_BUILD)/signoff-eco.out 2>&1; echo $$? > $(ECO_BUILD)/signoff-eco.status; } & \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	wait; \
-	if [ "$$(cat $(BUILD)/eco-layout.status)" != 0 ]; then tail -5 $(BUILD)/eco-layout.log; echo "FAIL eco-layout: see $(BUILD)/eco-layout.log"; exit 1; fi; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	cat $(ECO_BUILD)/signoff-eco.out; \
+	[ "$$(cat $(ECO_BUILD)/signoff-eco.status)" = 0 ] || status=1; \
 	exit $$status
 
 # Release 1.0, as signed off.
@@ -69,5 +80,11 @@ signoff-released: $(GDS)
 signoff-eco: eco-layout
 	@status=0; \
 	echo "== $(ECO_SIGNOFF_CONFIG)"; \
-	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),build/signoff_$(ECO_NAME),$(ECO_BUILD),$(ECO_MAKE) $(ECO_CHECK_VARS),$(ECO_NAME):); \
+	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),build/signoff_$(ECO_NAME),$(ECO_BUILD),$(ECO_MAKE) $(ECO_CHECK_VARS),$(ECO_NAME)-); \
+	exit $$status
+
+# The project's checks on the ECO layout alone, while working.
+.PHONY: eco-checks
+eco-checks: eco-layout
+	@status=0; for check in $(PROJECT_CHECKS); do $(call project_check,$$check,$(ECO_MAKE) $(ECO_CHECK_VARS),$(ECO_BUILD),$(ECO_NAME)-$$check); done; \
 	exit $$status

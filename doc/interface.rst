@@ -147,7 +147,7 @@ The engine measures two of these itself, in ``SCAN_CYCLES`` and ``LATENCY_MAX``.
 Register port
 -------------
 
-The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. The engine takes a new request only on a ``reg_clk`` edge where the previous access's acknowledge, synchronized into ``reg_clk``, is low, so a request raised right after ``reg_ack`` falls may wait up to two edges before it is taken. A request is acknowledged 5 to 7 ``reg_clk`` cycles after it is raised, since it crosses into ``clk`` and back, and back-to-back accesses run one every 7 to 9 cycles (140 to 180 ns).
+The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. The engine takes a new request only on a ``reg_clk`` edge where the previous access's acknowledge, synchronized into ``reg_clk``, is low, so a request raised right after ``reg_ack`` falls is taken on the third or fourth ``reg_clk`` edge after the one on which ``reg_ack`` falls. A request is acknowledged 5 to 7 ``reg_clk`` cycles after it is raised, since it crosses into ``clk`` and back, and back-to-back accesses run one every 7 to 9 cycles (140 to 180 ns).
 
 Each access is performed exactly once. Reads have no side effects. Writes to read-only registers and to unmapped addresses are acknowledged and change nothing; unmapped addresses read as zero. ``reg_rdata`` is zero for writes.
 
@@ -268,7 +268,7 @@ The port's request crosses into ``clk`` through a two-flop synchronizer, the ack
 Case                                         Outcome
 ============================================ ==============================================================
 ``rst_n`` asserted, register request pending The request is not served while the core is in reset. It is served after the release, once.
-``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge, with the read data of its access, which the core holds through the reset. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously.
+``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge, with the read data of its access, which the core holds through the reset. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously. The reset clears the core's acknowledge at once, so a request raised right after that ``reg_ack`` falls is taken earlier than without a reset: on the first ``reg_clk`` edge after the one on which ``reg_ack`` falls if ``rst_n`` fell before the edge ahead of that one, on the second if ``rst_n`` fell in the ``reg_clk`` cycle before it, and on the third if ``rst_n`` fell after it.
 ``rst_n`` alone                              Config registers return to their reset values, ``CTRL.start`` is clear and counters clear. The input queue is emptied, so a held beat of the next tile is lost and not counted in ``DROP_COUNT``. ``rec_valid`` goes low and stays low until the clear after the release has finished. ``fail_ready`` goes low and stays low until that clear has finished and the host has set ``CTRL.start``, so no fail is taken before the host has written the configuration. Records not yet taken are lost.
 ``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped. A write that the core has already sampled is performed whole, otherwise not at all, and no other register changes, because the address, data and write-enable registers hold through the reset whatever the host drives. The host issues the request again after the release.
 An access in the first cycle after a reset   It is served normally.
@@ -281,3 +281,8 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` are low in functional use. In shift, ``scan_en`` is high, both clock ports carry the 25 MHz shift clock, and the SRAM enables are held low. Chains 0 to 15 hold the ``clk`` flops and chain 16 the ``reg_clk`` flops; no chain mixes clocks. ``scan_out`` is low in functional mode before the chains are stitched.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps every port, register and record of release 1.0 and changes only when scan reads are issued. A read that completes a row group with fails now leaves two cycles of the latency limit in reserve, and a read that completes a row group without fails no longer waits behind records of earlier groups (see Scan rate under Record timing). 1.0 met the latency limit with no cycle to spare and held such reads back. A host sees the difference only in ``SCAN_CYCLES`` and ``LATENCY_MAX`` on tiles with backlogs of records: ``LATENCY_MAX`` is now at most 8 while ``rec_ready`` stays high, and ``SCAN_CYCLES`` can be a few percent higher or lower.

@@ -524,13 +524,16 @@ def main():
         output = [pin for pin in pins if is_output(functions, cell, pin)]
         if output != ['Q']:
             raise SystemExit(f'added register {inst} uses outputs {output}')
-        resolved[pins['Q']] = ('new', f'{inst}_Q')
+        # The layout writes brackets in cell names escaped, as the released registers have them.
+        name = inst.replace('[', '\\[').replace(']', '\\]')
+        resolved[pins['Q']] = ('new', f'{name}_Q')
         added_registers.append((inst, cell, pins, sibling))
         report.append(f'added register: {inst} (clock, reset and scan enable of {sibling}, '
                       f'and its place in the scan chain)')
     for inst, cell, pins, sibling in added_registers:
         sibling_pins = layout.insts[sibling][1]
-        connections = {'Q': ('new', f'{inst}_Q')}
+        name = inst.replace('[', '\\[').replace(']', '\\]')
+        connections = {'Q': resolved[pins['Q']]}
         for pin, net in pins.items():
             if pin in ('Q', 'D') + SCAN_PINS:
                 continue
@@ -544,8 +547,8 @@ def main():
         if len(following) != 1:
             raise SystemExit(f'the scan chain after {sibling} is not found in the layout')
         connections['SCD'] = ('pin', following[0][0], 'SCD')
-        chain_reconnects.append((following[0][0], 'SCD', ('new', f'{inst}_Q')))
-        new_insts.append((inst, cell, connections))
+        chain_reconnects.append((following[0][0], 'SCD', resolved[pins['Q']]))
+        new_insts.append((name, cell, connections))
 
     targets = {}
     for (inst, pin), net in changed.items():

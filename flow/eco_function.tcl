@@ -205,9 +205,12 @@ puts "eco: [llength $added] cells added"
 # CLOCK LEAVES
 # A register that the patch adds took its neighbour's clock leaf. It moves to
 # the leaf of the same tree, within 250 um and below the library's fanout
-# limit of 8, on which the clock arrives latest: its next state comes through
+# limit of 8, on which the clock arrives latest. Its next state comes through
 # the fail count and the lead sum, a longer path than the released register
-# beside it had, while its output has nanoseconds to spare.
+# beside it had, and the cells of that path are 1.0's, which repair may not
+# size; its output has nanoseconds to spare. So the added registers of each
+# leaf also take their clock through one added buffer, which captures their
+# next state about 0.1 ns later.
 proc eco_leaf_sinks {net} {
     set count 0
     foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
@@ -219,6 +222,7 @@ proc eco_leaf_arrival {net} {
         return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
     }
 }
+set delayed [dict create]
 foreach inst $added {
     if {![[$inst getMaster] isSequential]} continue
     set clock [$inst findITerm CLK]
@@ -238,8 +242,29 @@ foreach inst $added {
     }
     if {$best eq "NULL"} { error "eco: no clock leaf with room near [$inst getName]" }
     if {$best ne $net} { eco_rewire $clock $best }
+    dict lappend delayed [$best getName] $inst
     puts [format "eco: %s clocked from %s, arrival %.3f ns" [$inst getName] [$best getName] $latest]
 }
+set count 0
+dict for {leaf registers} $delayed {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_clock_delay_$count]
+    set net [odb::dbNet_create $block eco_clock_delay_${count}_net]
+    set xs 0; set ys 0
+    foreach register $registers {
+        eco_rewire [$register findITerm CLK] $net
+        lassign [$register getLocation] x y
+        incr xs $x; incr ys $y
+    }
+    eco_rewire [$buffer findITerm A] [$block findNet $leaf]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$xs / [llength $registers]}] [expr {$ys / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    puts "eco: eco_clock_delay_$count drives [llength $registers] added registers from $leaf"
+    incr count
+}
+detailed_placement
+check_placement -verbose
 set rerouted [dict create]
 
 # REPAIR AND ROUTING

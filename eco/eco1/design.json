@@ -61,7 +61,7 @@
       "+test=edges,drops,ack_rdata",
       "+test=backpressure,back_to_back",
       "+test=regs",
-      "+test=resets",
+      "+test=resets,ack_reset",
       "+test=ack_sweep,half_latency",
       "+test=regrst_sweep",
       "+test=eoc,eoc_start",

@@ -6,7 +6,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    end
  
 +  // Runs by name, RUN_ and the name in capitals
-+  typedef enum int {RUN_NONE, RUN_WORKLOAD, RUN_DENSE, RUN_CONFLICTS, RUN_EDGES, RUN_DROPS, RUN_BACKPRESSURE, RUN_REGS, RUN_RESETS, RUN_ACK_SWEEP, RUN_REGRST_SWEEP, RUN_EOC, RUN_MASKS, RUN_STALL_RULE, RUN_STALL_RESERVE, RUN_STALL_BACKLOG, RUN_STRESS, RUN_BACK_TO_BACK, RUN_STALL_ESTIMATE, RUN_HALF_LATENCY, RUN_EOC_START, RUN_ACK_RDATA} run_t;
++  typedef enum int {RUN_NONE, RUN_WORKLOAD, RUN_DENSE, RUN_CONFLICTS, RUN_EDGES, RUN_DROPS, RUN_BACKPRESSURE, RUN_REGS, RUN_RESETS, RUN_ACK_SWEEP, RUN_REGRST_SWEEP, RUN_EOC, RUN_MASKS, RUN_STALL_RULE, RUN_STALL_RESERVE, RUN_STALL_BACKLOG, RUN_STRESS, RUN_BACK_TO_BACK, RUN_STALL_ESTIMATE, RUN_HALF_LATENCY, RUN_EOC_START, RUN_ACK_RDATA, RUN_ACK_RESET} run_t;
 +
 +  run_t run_now = RUN_NONE;
 +
@@ -364,9 +364,204 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    // BACK-TO-BACK REGISTER ACCESSES
    // The host raises each request gap edges after the edge on which it sees reg_ack low, with
    // gap 0 being the edge right after the fall. Every read must return its own register's value,
-@@ -2966,164 +3206,215 @@
+@@ -2965,165 +3205,417 @@
+     check_all_registers();
    endtask
  
++  // NEXT REQUEST AFTER A CORE RESET UNDER A HELD ACKNOWLEDGE
++  // Last rising edge of each clock and its period as run, for the crossing model below.
++  realtime clk_seen = 0.0;
++  realtime clk_period_run = 0.0;
++  realtime reg_seen = 0.0;
++  realtime reg_period_run = 0.0;
++
++  always @(posedge clk) begin
++    if (clk_seen > 0.0)
++      clk_period_run = $realtime - clk_seen;
++    clk_seen = $realtime;
++  end
++
++  always @(posedge reg_clk) begin
++    if (reg_seen > 0.0)
++      reg_period_run = $realtime - reg_seen;
++    reg_seen = $realtime;
++  end
++
++  function automatic realtime edge_after(realtime seen, realtime period, realtime time_ns);
++    return seen + period * ($floor((time_ns - seen) / period + 1.0e-6) + 1.0);
++  endfunction
++
++  function automatic realtime clk_after(realtime time_ns);
++    return edge_after(clk_seen, clk_period_run, time_ns);
++  endfunction
++
++  function automatic realtime reg_after(realtime time_ns);
++    return edge_after(reg_seen, reg_period_run, time_ns);
++  endfunction
++
++  // Keeps a reset change 0.05 ns or more from either clock's edges, so that no simulator has to
++  // order the two.
++  function automatic realtime off_edges(realtime time_ns);
++    repeat (4) begin
++      if (clk_after(time_ns - 0.05) <= time_ns + 0.05 || reg_after(time_ns - 0.05) <= time_ns + 0.05)
++        time_ns += 0.1;
++    end
++    return time_ns;
++  endfunction
++
++  // Edge on which reg_ack rises for a request taken on the reg_clk edge take, after a core reset
++  // released at rise. The core samples the request from the third clk edge after the release on,
++  // so that its acknowledge rises two clk edges after the sample. reg_ack follows on the third
++  // reg_clk edge after that, and not before the core's release has crossed in the same way.
++  function automatic realtime ack_model(realtime take, realtime rise);
++    realtime running = clk_after(rise) + 2.0 * clk_period_run;
++    realtime sample = clk_after(take);
++    realtime ack;
++    if (sample < running)
++      sample = running;
++    ack = reg_after(sample + 2.0 * clk_period_run) + 2.0 * reg_period_run;
++    if (ack < reg_after(running) + 2.0 * reg_period_run)
++      ack = reg_after(running) + 2.0 * reg_period_run;
++    return ack;
++  endfunction
++
++  function automatic bit same_time(realtime a, realtime b);
++    return a - b < 0.01 && b - a < 0.01;
++  endfunction
++
++  // A read of ID, then a read of MASK_THRESH raised 1 ns after the edge on which the first read's
++  // reg_ack falls, with rst_n falling while the core still holds the first read's acknowledge. The
++  // first read is raised in each of 6 clk phases, and rst_n falls at every 2 ns step from 59.5 ns
++  // before that edge to the clk edge on which the core would drop the acknowledge. The second read
++  // must be taken on the first edge that samples it, but not before the third reg_clk edge after
++  // the fall, and acknowledged on the edge that the crossing model gives for that take.
++  task automatic test_ack_reset();
++    localparam int PHASES = 6;
++    int next_step [PHASES] = '{default: 0};
++    int phases_left = PHASES;
++    int placements = 0;
++    int taken_on [4] = '{0, 0, 0, 0};   // edges from the fall of reg_ack to the take
++    int telling = 0;                    // placements where a take one edge later shows at reg_ack
++    int edges = 0;
++    int quiet = 3;
++    while (!reg_rst_n || reg_busy || !rst_n)
++      reg_edge();
++    reg_busy = 1'b1;
++    while (phases_left > 0 && edges < 20000) begin
++      realtime raised;
++      realtime acked;
++      realtime fell;
++      realtime ack_drop;
++      realtime fall;
++      realtime rise;
++      realtime take;
++      realtime want;
++      realtime seen;
++      logic [31:0] value;
++      logic [31:0] expect_value;
++      bit exact;
++      int phase;
++      int waited;
++
++      // Both acknowledges of the last pair are down, the core's as well
++      repeat (quiet)
++        reg_edge();
++      edges += quiet;
++      quiet = 1;
++
++      // First request and reset placement
++      raised = reg_edge_time;
++      phase = int'($floor((raised - clk_after(raised) + clk_period_run) / clk_period_run * PHASES));
++      if (phase >= PHASES || next_step[phase] < 0)
++        continue;
++      acked = ack_model(raised + reg_period_run, -1.0e6);
++      fell = acked + reg_period_run;
++      ack_drop = clk_after(fell) + 2.0 * clk_period_run;
++      fall = off_edges(fell - 59.5 + 2.0 * next_step[phase]);
++      if (fall > ack_drop - 0.2) begin
++        next_step[phase] = -1;
++        phases_left--;
++        continue;
++      end
++      next_step[phase]++;
++      quiet = 3;
++      // rst_n rises 9.6 ns before the edge on which reg_ack falls, or 3 ns after its fall if that is
++      // later. The core then samples the request again only after it has fallen, so it never serves
++      // the first read twice, and it is running before the second read is taken.
++      rise = off_edges((fell - 9.6 > fall + 3.0) ? fell - 9.6 : fall + 3.0);
++      fork
++        begin
++          #(fall - $realtime);
++          rst_n = 1'b0;
++          core_reset_model();
++          #(rise - fall);
++          rst_n = 1'b1;
++        end
++      join_none
++      reg_drive(1'b1, 1'b0, ADDR_ID, 32'b0);
++      waited = 0;
++      do begin
++        reg_edge();
++        waited++;
++      end while (reg_ack !== 1'b1 && waited < 40);
++      edges += waited;
++      if (!same_time(reg_edge_time, acked))
++        error($sformatf("read of ID raised after %0.1f ns acknowledged at %0.1f ns, model %0.1f ns", raised,
++                        reg_edge_time, acked));
++      if (reg_rdata !== {24'hFBC001, 8'(lanes)})
++        error($sformatf("read of ID acknowledged around a core reset reads 0x%08h", reg_rdata));
++
++      // Second request right after the acknowledge falls
++      reg_drive(1'b0, 1'b0, 16'($urandom), $urandom);
++      reg_edge();
++      edges++;
++      if (reg_ack !== 1'b0)
++        error("reg_ack still high after an edge with reg_req low");
++      expect_value = model.read_value(ADDR_MASK_THRESH, lanes, exact);
++      reg_drive(1'b1, 1'b0, ADDR_MASK_THRESH, 32'b0);
++      waited = 0;
++      do begin
++        reg_edge();
++        waited++;
++      end while (reg_ack !== 1'b1 && waited < 40);
++      edges += waited;
++      seen = reg_edge_time;
++      value = reg_rdata;
++
++      // Take edge and acknowledge from the model
++      take = reg_after(fall) + 2.0 * reg_period_run;
++      if (take < fell + reg_period_run)
++        take = fell + reg_period_run;
++      want = ack_model(take, rise);
++      placements++;
++      taken_on[int'((take - fell) / reg_period_run)]++;
++      if (!same_time(ack_model(take + reg_period_run, rise), want))
++        telling++;
++      if (!same_time(seen, want))
++        error($sformatf("rst_n fell %0.1f ns from the edge where reg_ack fell: the next read is acknowledged on edge %0d after that edge, model %0d for a take on edge %0d",
++                        fall - fell, int'((seen - fell) / reg_period_run), int'((want - fell) / reg_period_run),
++                        int'((take - fell) / reg_period_run)));
++      if (value !== expect_value)
++        error($sformatf("MASK_THRESH reads 0x%08h after a core reset, expected 0x%08h", value, expect_value));
++      reg_drive(1'b0, 1'b0, 16'($urandom), $urandom);
++      waited = 0;
++      do begin
++        reg_edge();
++        waited++;
++      end while (reg_ack !== 1'b0 && waited < 40);
++      edges += waited;
++    end
++    reg_busy = 1'b0;
++    $display("ack reset: %0d placements, next read taken on edge 1, 2, 3 after reg_ack fell: %0d, %0d, %0d; a take one edge later moves reg_ack in %0d",
++             placements, taken_on[1], taken_on[2], taken_on[3], telling);
++    if (phases_left > 0)
++      error($sformatf("ack reset sweep ended with %0d clk phases unfinished", phases_left));
++    if (taken_on[1] == 0 || taken_on[2] == 0 || taken_on[3] == 0 || telling == 0)
++      error("ack reset sweep missed a take edge or has no placement where the take edge shows");
++    wait_idle();
++    check_all_registers();
++  endtask
++
    // RUN SELECTION
 -  // One process per run, so that the simulator keeps each run's code in a
 -  // function of its own instead of one function holding every run.
@@ -605,11 +800,18 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +    test_stall_rule();
 +    end_run(run_now);
 +    run_now = RUN_NONE;
-   end
- 
++  end
++
 +  initial forever begin
 +    wait (run_now == RUN_STALL_RESERVE);
 +    test_stall_reserve();
++    end_run(run_now);
++    run_now = RUN_NONE;
+   end
+ 
++  initial forever begin
++    wait (run_now == RUN_STALL_BACKLOG);
++    test_stall_backlog();
 +    end_run(run_now);
 +    run_now = RUN_NONE;
 +  end
@@ -621,8 +823,8 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 -      finish_run();
 -    end
 +  initial forever begin
-+    wait (run_now == RUN_STALL_BACKLOG);
-+    test_stall_backlog();
++    wait (run_now == RUN_STRESS);
++    test_stress();
 +    end_run(run_now);
 +    run_now = RUN_NONE;
    end
@@ -634,8 +836,8 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 -      finish_run();
 -    end
 +  initial forever begin
-+    wait (run_now == RUN_STRESS);
-+    test_stress();
++    wait (run_now == RUN_BACK_TO_BACK);
++    test_back_to_back();
 +    end_run(run_now);
 +    run_now = RUN_NONE;
    end
@@ -647,8 +849,8 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 -      finish_run();
 -    end
 +  initial forever begin
-+    wait (run_now == RUN_BACK_TO_BACK);
-+    test_back_to_back();
++    wait (run_now == RUN_STALL_ESTIMATE);
++    test_stall_estimate();
 +    end_run(run_now);
 +    run_now = RUN_NONE;
    end
@@ -660,8 +862,8 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 -      finish_run();
 -    end
 +  initial forever begin
-+    wait (run_now == RUN_STALL_ESTIMATE);
-+    test_stall_estimate();
++    wait (run_now == RUN_HALF_LATENCY);
++    test_half_latency();
 +    end_run(run_now);
 +    run_now = RUN_NONE;
    end
@@ -673,13 +875,6 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 -      finish_run();
 -    end
 +  initial forever begin
-+    wait (run_now == RUN_HALF_LATENCY);
-+    test_half_latency();
-+    end_run(run_now);
-+    run_now = RUN_NONE;
-+  end
-+
-+  initial forever begin
 +    wait (run_now == RUN_EOC_START);
 +    test_eoc_start();
 +    end_run(run_now);
@@ -689,6 +884,13 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +  initial forever begin
 +    wait (run_now == RUN_ACK_RDATA);
 +    test_ack_rdata();
++    end_run(run_now);
++    run_now = RUN_NONE;
++  end
++
++  initial forever begin
++    wait (run_now == RUN_ACK_RESET);
++    test_ack_reset();
 +    end_run(run_now);
 +    run_now = RUN_NONE;
    end

@@ -1,0 +1,93 @@
+eco-1: the stall rule as a functional ECO on the 1.0 layout
+===========================================================
+
+Release 1.1 changes the scan sequencer so that it keeps the specification's stall rule (design review R25, R26). The change is a patch of 14 added and 2 removed lines in ``fbc_scan_ctrl.sv`` (``eco/eco1/rtl.patch``), put into release 1.0's routed database (layout ``s5e``, final DEF sha256 99b63adbaefb) by the ECO stage of ``make eco-layout``. These are the ECO stage's runs on commits 39fb4a7 to 03efd73, at 8 threads; the last of them is the layout that the sign-off judged.
+
+Where the change lands
+----------------------
+
+``make eco-equiv-rtl`` compares every module of 1.0 with 1.1 as its own top at ``LANES`` = 4. All modules but the sequencer are proved equal, ``fbc_top`` with the sequencer as a box. The sequencer differs at 63 points: the output ``bank_rd_en`` and the next state of ``scan_count``, ``scan_cycles``, ``lead_base``, ``lead_small[3]``, ``rd_group``, ``rd_pass``, ``rd_done``, ``rd_repeat``, ``eva_new``, ``eva_quiet``, ``eva_valid``, ``have_prev``, ``correct_pipe[0]``, ``g_lead4.late_add`` and ``status_scanning``. At 8 lanes, run by hand once, it differs at 66 points, with ``g_lead8.pending`` and ``lead_small[0]`` to ``[3]`` added.
+
+Between the released and the patched synthesized netlists the equivalence checker lists 81 points: the sequencer's registers above, the read and memory enables of the eight banks, their ``read_done`` registers and the window's ``edge_load``. Two register bits, ``u_scan_ctrl.lead_small[1]`` and ``[2]``, exist only in the patched netlist: synthesis of 1.0 dropped them as unused, since a lead of at most 7 needs only bit 3, and the patched limit of 5 reads them.
+
+How the stage works
+-------------------
+
+- The patched RTL is synthesized with the released script but without inferred clock gates. The first trial inferred 15 gates on the fail input's skid register, which the released netlist does not have, because the tool's choice follows timing.
+- The 81 points' new cones are copied from the patched netlist down to nets that the layout already carries. Candidates come from simulating both netlists on shared random leaf values, and a candidate is taken only when a SAT solver shows the two nets equal: 439 were taken and 255 refused. 610 cells were copied, 72 layout nets moved whole with their buffer trees, 11 sinks were reconnected alone, and the 310 cells of the released cones that lost every load were removed.
+- 1.0 has no spare cells, so this is a placement ECO, not a metal-only one. Fill comes out, each new cell starts at the mean of the pins that it connects to (nets of more than 24 pins left out) and is legalized with every cell of 1.0 locked. Repair may size the new cells and add buffers but touches no cell of 1.0, with the flow's margins of 0.09 ns setup and 0.06 ns hold. Only the nets of new, moved or resized cells are routed again, and repair runs again on the routed extraction until timing and the electrical limits are met. The finish stage then fills, connects the supplies and writes the GDS.
+- Each added register takes the reset and scan enable of its neighbour bit, joins the scan chain right after it, and is clocked from a leaf of the same tree.
+
+Trials
+------
+
+========================================= ======================= =======================================================
+Trial                                      Result                  Cause and next step
+========================================= ======================= =======================================================
+added registers on their neighbour's leaf  setup +0.141 ns, fanout the leaf drove 10 sinks against the library's limit of
+                                           10 on one clock leaf    8; the registers move to a leaf with room
+nearest leaf with room                     setup -0.135 ns at      their next state runs from the banks' output registers
+                                           ``lead_small[1:2]``     through the fail count and the lead sum, about 40
+                                                                   stages, mostly 1.0's cells, which repair may not size;
+                                                                   the leaf's clock came 0.09 ns before the launch
+                                                                   registers'
+latest-arriving leaf with room within      setup +0.077 ns,        kept; the outputs of the two registers have 2.9 ns of
+250 um                                     hold +0.111 ns          setup slack, so a later clock costs nothing there
+========================================= ======================= =======================================================
+
+Size
+----
+
+======================= ========= ===========================================================================
+Figure                  ECO       Goal set from the trial before the first sign-off run
+======================= ========= ===========================================================================
+cells added             1,237     at most 1,500: 470 copied cells left after repair, 2 registers, 765 repair
+                                  cells (422 rebuffers, 168 remapped gates, 76 fanout, 71 hold, 25 slew
+                                  buffers, one antenna diode)
+cells removed           310       at most 400
+cells resized           0         0
+cells moved             0         0
+nets rerouted           2,011     at most 2,500
+======================= ========= ===========================================================================
+
+The sign-off's frozen check passed on this layout (run ``so-eco-a``): ports, pins, pin order, outline, placement and clock tree, with the 310 removed cells and the two added registers listed by name in ``signoff/fbc_eco1_frozen.toml``, which ``make eco-frozen`` writes from the stage's change list.
+
+Timing
+------
+
+The flow's extracted slack of the released layout without fill, and of the ECO layout after the finish stage (ns):
+
+============ ============== ============== ============== ============== ============== ==============
+Layout        setup slow     setup typical  setup fast     hold slow      hold typical   hold fast
+============ ============== ============== ============== ============== ============== ==============
+1.0           +0.592         +1.774         +2.215         +0.244         +0.151         +0.100
+1.1           +0.077         +1.772         +2.213         +0.282         +0.175         +0.111
+============ ============== ============== ============== ============== ============== ==============
+
+The new worst setup path runs from ``g_bank[3].u_bank.rd_data[37]`` to ``u_scan_ctrl.lead_small[2]``. The sign-off's ``slack`` and ``electrical`` checks passed on the same layout (``so-eco-a``); its figures are in the release record.
+
+Stall runs and stress tiles
+---------------------------
+
+The testbench patch (``eco/eco1/tb.patch``) plans every tile with the specification's pick limit, lets one run make several tests in turn (``+test=a,b``), and adds ``stall_reserve`` (R25), ``stall_backlog`` (R26) and ``stress``. Each stall run fails on 1.0 and passes on 1.1 at 4 and at 8 lanes (Poppy; Verilator at 4 lanes for 1.1). ``stress`` makes four seeds of fail-dense tiles, with clusters and line segments across group and pass boundaries and dense groups 62 and 63, the last seed with ``rec_ready`` high 85% of the time. It measures each group's first-record latency from the read that completes its window, checks it against the limit of 10 where ``rec_ready`` stayed high, and passes on both releases:
+
+====== =============================== =============================== =============================== ===============================
+Seed    4 lanes, 1.0                    4 lanes, 1.1                    8 lanes, 1.0                    8 lanes, 1.1
+====== =============================== =============================== =============================== ===============================
+1       latency 10, 1,468 scan cycles   latency 8, 1,505                latency 10, 1,088               latency 8, 1,182
+2       10, 1,459                       8, 1,509                        10, 1,115                       8, 1,202
+3       10, 1,478                       8, 1,507                        10, 1,109                       8, 1,193
+4       10, 1,970                       8, 1,969                        10, 1,662                       8, 1,735
+====== =============================== =============================== =============================== ===============================
+
+Poppy draws these tiles; Verilator's random generator draws other tiles from the same seeds (1.1 at 4 lanes: latency 8, 1,520, 1,506, 1,440 and 1,860 scan cycles).
+
+At 8 lanes (``make eco-lanes8``) the five stall runs pass on 1.1 and the throughput tile takes 584 scan cycles against 520 (R27): the read that completes a group without fails is decided before that group's count is out, so it waits a cycle behind a group of two fails. 584 x 8 = 4,672 is above the scan goal of 4,300, so ``workload`` is a listed miss at 8 lanes. The release is built at 4 lanes, where the throughput tile takes 1,040 cycles as in 1.0.
+
+Not done or weak
+----------------
+
+- The ``stress`` run watches bank 0's macro pins inside the design to see when reads are issued, since no port shows them.
+- The testbench's plan at 8 lanes holds the same one-cycle wait as the engine, so only the throughput tile's scan cycles show R27.
+- ``make eco-equiv-rtl`` runs at 4 lanes only; the 8-lane comparison was made once by hand. Its sequencer list rests on the checker's diagnosis of 63 points, not on a certificate.
+- The copied cones are larger than the change: the patched synthesis restructured logic that the layout already has, and only matches that the solver showed equal were taken.
