@@ -27,13 +27,18 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 # findings name an x (a read past an end, say), an x of the RTL may take any
 # value in the netlist, as synthesis is free to choose it; the findings are
 # printed so that each such run shows why.
-# $(call equivalence,NETLIST,FOLDER,TECH,STAGES)
+# $(call equivalence,NETLIST,FOLDER,TECH,STAGES[,MORE STAGES])
+# MORE STAGES, a second synthesis's stages, also guide the search where the
+# netlist holds logic of two syntheses, as a functional ECO's does.
+EQUIV_BUDGET ?= 1800
+comma := ,
 define equivalence
 	rm -rf $2/in $2/result.txt && mkdir -p $2/in
 	gatesyn ref --top $(TOP) $(foreach lib,$(shell sed -n 's/^set libs_slow {\(.*\)}/\1/p' $3),--lib $(lib)) \
 	    --remove-port scan_out -o $2/in/ref.v --findings $2/in/findings.txt $(RTL_FILES) > $2/ref.log 2>&1
 	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput (\[\d+:0\] )?scan_out;/wire $$1scan_out;/' $1 > $2/in/net.v
 	cp -r $4 $2/in/stages
+	$(if $5,cp -r $5 $2/in/stages_more)
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $2/in/findings.txt; then \
 	    echo dont_care > $2/golden_x; grep -E '^(x|undriven|full_case|parallel_case) ' $2/in/findings.txt; \
 	else echo free > $2/golden_x; fi
@@ -49,8 +54,8 @@ define equivalence
 	  echo "clock: ['clk', 'reg_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "hints: ['in/stages'$(if $5,$(comma) 'in/stages_more')]"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \
 	} > $2/job.yaml
@@ -73,10 +78,11 @@ $(BUILD)/eqcheck/result.txt: $(BUILD)/eqcheck/inputs.sha
 # stages of that run.
 ROUTED_NETLIST ?= $(BUILD)/finish/final.v
 ROUTED_STAGES ?= $(BUILD)/synth/stages
+ROUTED_MORE_STAGES ?=
 .PHONY: equiv-routed
 equiv-routed: $(BUILD)/eqcheck_routed/result.txt
 $(BUILD)/finish/final.v: $(FINAL) ;
 $(BUILD)/eqcheck_routed/inputs.sha: $(ROUTED_NETLIST) FORCE
 	$(call checksum,$@,$(ROUTED_NETLIST) $(RTL_FILES) $(CHECK_TECH) tools/flow.mk,$(TOP))
 $(BUILD)/eqcheck_routed/result.txt: $(BUILD)/eqcheck_routed/inputs.sha
-	$(call equivalence,$(ROUTED_NETLIST),$(realpath $(BUILD))/eqcheck_routed,$(CHECK_TECH),$(ROUTED_STAGES))
+	$(call equivalence,$(ROUTED_NETLIST),$(realpath $(BUILD))/eqcheck_routed,$(CHECK_TECH),$(ROUTED_STAGES),$(ROUTED_MORE_STAGES))
