@@ -41,6 +41,14 @@ eco-bench-sim eco-bench-verilator: $(ECO_SRC)/patched
 eco-lanes8: $(ECO_SRC)/patched
 	$(ECO_MAKE) BENCH_LANES8_MISSES=workload bench-lanes8
 
+# HAND-OFF VIEWS OF THE ECO LAYOUT
+# The GDS view is checked against the ECO's own sign-off report.
+.PHONY: eco-views eco-check-views
+eco-views: eco-layout
+	$(ECO_MAKE) views
+eco-check-views: eco-views
+	$(ECO_MAKE) SIGNOFF_REPORT=build/signoff_$(ECO_NAME)/report.json check-views
+
 # FROZEN TABLE
 # The sign-off's [frozen] table lists by name each cell that the ECO removed
 # and each register that it added, from the stage's change list.
