@@ -169,14 +169,14 @@ ci:
 
 ci-flow:
 	$(MAKE) -j1 THREADS=8 synth place equiv check-floorplan check-floorplan-bad signoff-early
-	$(MAKE) -j1 THREADS=8 finish
+	$(MAKE) -j1 THREADS=8 gds eco-src
 	$(MAKE) -j2 ci-routed ci-eco
 
 ci-routed:
 	$(MAKE) -j1 THREADS=4 CHECK_THREADS=2 check-route check-route-bad equiv-routed
 
 ci-eco:
-	$(MAKE) -j1 THREADS=8 eco-layout
+	$(MAKE) -j1 THREADS=8 eco-layout-only
 	$(ECO_MAKE) $(ECO_CHECK_VARS) THREADS=4 check-route
 
 ci-design:

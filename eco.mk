@@ -28,8 +28,14 @@ $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/finish/final.odb CLOCK_GATING=off \
     DESIGN=$(ECO_DESIGN) BENCH_MISSES= BENCH_EXTRA=
 
-.PHONY: eco-layout eco-bench-sim eco-bench-verilator
+# eco-layout-only makes the ECO layout without looking at the released
+# stages, for callers that have made the released GDS already and may run
+# beside another make of them.
+.PHONY: eco-layout eco-layout-only eco-bench-sim eco-bench-verilator
 eco-layout: $(GDS) $(ECO_SRC)/patched
+	$(ECO_MAKE) gds
+
+eco-layout-only: $(ECO_SRC)/patched
 	$(ECO_MAKE) gds
 
 eco-bench-sim eco-bench-verilator: $(ECO_SRC)/patched

@@ -62,7 +62,8 @@ endef
 .PHONY: signoff signoff-released signoff-eco
 signoff: $(GDS) $(ECO_SRC)/patched
 	@status=0; \
-	{ $(MAKE) --no-print-directory signoff-eco > $(ECO_BUILD)/signoff-eco.out 2>&1; echo $$? > $(ECO_BUILD)/signoff-eco.status; } & \
+	mkdir -p $(ECO_BUILD); \
+	{ $(MAKE) --no-print-directory signoff-eco-only > $(ECO_BUILD)/signoff-eco.out 2>&1; echo $$? > $(ECO_BUILD)/signoff-eco.status; } & \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	wait; \
 	cat $(ECO_BUILD)/signoff-eco.out; \
@@ -76,8 +77,13 @@ signoff-released: $(GDS)
 	$(call whole_signoff,$(SIGNOFF_CONFIG),build/signoff,$(BUILD),$(MAKE),); \
 	exit $$status
 
-# Release 1.1, the functional ECO on release 1.0's layout.
+# Release 1.1, the functional ECO on release 1.0's layout; signoff-eco-only
+# takes the released layout as it stands.
+.PHONY: signoff-eco-only
 signoff-eco: eco-layout
+	@$(MAKE) --no-print-directory signoff-eco-only
+
+signoff-eco-only: eco-layout-only
 	@status=0; \
 	echo "== $(ECO_SIGNOFF_CONFIG)"; \
 	$(call whole_signoff,$(ECO_SIGNOFF_CONFIG),build/signoff_$(ECO_NAME),$(ECO_BUILD),$(ECO_MAKE) $(ECO_CHECK_VARS),$(ECO_NAME)-); \

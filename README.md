@@ -58,11 +58,13 @@ The test command, which CI runs:
 
     make ci
 
-It synthesizes the block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, and `signoff run --early` on the placed DEF. On a clean clone with an empty HOME it took 37 minutes (commit e8e8eb4, beside the release run).
+It synthesizes the block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Once the 1.0 layout is finished it makes release 1.1's ECO layout from it and runs `check-route` on that too. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, then `signoff run signoff/fbc_eco1.toml --only lock,design,bench`, and `signoff run --early` on the placed DEF.
 
-`make signoff THREADS=8 SIGNOFF_THREADS=6` rebuilds every stage to GDS, runs the whole sign-off (`signoff run signoff/fbc.toml`, about 90 minutes) with the project's own checks beside it and the margin table after it, and fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs the sign-off under the release bars. The flow is deterministic at a given thread count, and the layout recorded in `runs/signoff.csv` was made at 8. `make views` writes the hand-off views from the routed design (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views` reads each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
+`make signoff THREADS=8 SIGNOFF_THREADS=6` rebuilds the 1.0 layout to GDS and runs its whole sign-off (`signoff run signoff/fbc.toml`) with the project's own checks beside it and the margin table after it. Beside that it applies release 1.1's patches, makes the ECO layout from the 1.0 database and runs the ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`) with the same project checks on it. It fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs both sign-offs under the release bars. The flow is deterministic at a given thread count, and the layouts recorded in `runs/signoff.csv` were made at 8. `make views` and `make eco-views` write the hand-off views of either layout (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views` and `make eco-check-views` read each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `equiv`, `equiv-routed`, the project checks (`check-floorplan`, `check-outline`, `check-views`, `check-route`, `check-clock-tree`, `check-layer-rc`, `check-slack-correlation`, `scan-shift-final`, `reset-x-final`, `margin-table`, each with a `-bad` twin that must fail), `picture`, `picture-routed`, and the testbench in either simulator, `bench-sim` and `bench-verilator`. Each stage writes one database under `build/fbc/` and is redone only when the content of its inputs changes.
+Release 1.1's own targets: `make eco-src` applies the patches of `eco/eco1/` to a copy under `build/fbc_eco1/src/`; `make eco-layout` makes the ECO layout (synthesis of the patched RTL, the list of changed points, the edits, the ECO stage, finish, GDS); `make eco-frozen` writes the sign-off's frozen table from the stage's change list; `make eco-checks` runs the project checks on the ECO layout; `make eco-equiv-rtl` proves every module of 1.1 but the sequencer equal to 1.0's and lists the sequencer's differing points; `make eco-bench-verilator` and `eco-bench-sim` run 1.1's bench; `make eco-lanes8` runs the stall runs and the throughput tile at 8 lanes.
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `equiv`, `equiv-routed`, the project checks (`check-floorplan`, `check-outline`, `check-views`, `check-route`, `check-clock-tree`, `check-layer-rc`, `check-slack-correlation`, `scan-shift-final`, `reset-x-final`, `margin-table`, each with a `-bad` twin that must fail), `picture`, `picture-routed`, and the testbench in either simulator, `bench-sim` and `bench-verilator`. Each stage writes one database under `build/fbc/` (the ECO's under `build/fbc_eco1/`) and is redone only when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -73,7 +75,8 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finis
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow library: technology set-up, floorplan, grid, placement, scan, clock tree, routing, finish, ECO |
 | `tools/` | everything that names the team's tools: make include, synthesis script, log excerpts, versions |
-| `signoff/` | sign-off configuration, the locked limits, open items |
+| `signoff/` | sign-off configurations of 1.0 and of the ECO, the locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | release 1.1: the RTL and testbench patches and the design file of the functional ECO |
 | `tests/` | scan shift simulation, cases for the project's own checks |
