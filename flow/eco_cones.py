@@ -329,8 +329,30 @@ def variety(signature):
     return min(ones, len(signature) * 8 - ones)
 
 
-def cut(released_path, patched_path, functions, sequential, folder):
-    """Copies of both netlists in which each register that only the patched one has is an input."""
+def cut_point(text, inst, pin, port):
+    """The netlist text with one input pin of one instance driven by a new port instead."""
+    found = re.search(r'\n  \w+ ' + re.escape('\\' + inst if not re.match(r'^[A-Za-z_]\w*$', inst) else inst)
+                      + r'\s*\((.*?)\);', text, re.S)
+    if not found:
+        raise SystemExit(f'cut point {inst} not found')
+    body = found.group(1)
+    base, _, bit = pin.partition('[')
+    connection = re.search(r'\.' + re.escape(base) + r'\s*\(\s*(\{[^}]*\}|\\\S+\s*|[^()\s]*)\s*\)', body)
+    if not connection:
+        raise SystemExit(f'cut point {inst}/{pin} not found')
+    if bit:
+        parts = [part.strip() for part in connection.group(1).strip()[1:-1].split(',')]
+        parts[len(parts) - 1 - int(bit.rstrip(']'))] = port
+        replacement = '{ ' + ', '.join(parts) + ' }'
+    else:
+        replacement = port
+    body = body[:connection.start(1)] + replacement + body[connection.end(1):]
+    return text[:found.start(1)] + body + text[found.end(1):]
+
+
+def cut(released_path, patched_path, functions, sequential, folder, points=()):
+    """Copies of both netlists in which each register that only the patched one has is an input,
+    and each listed point is driven by an input of its own, so that a comparison finds the rest."""
     patched = Netlist(patched_path, functions)
     released = Netlist(released_path, functions)
     released_registers = {register_key(inst) for inst, (cell, pins) in released.insts.items()
@@ -352,6 +374,11 @@ def cut(released_path, patched_path, functions, sequential, folder):
         text = re.sub(r'\n  wire ' + re.escape(escaped.strip()) + r'\s*;', '', text)
         text = text.replace('(' + escaped + ')', '(' + port + ')').replace('(' + escaped.strip() + ')', '(' + port + ')')
         texts['patched'] = text
+    for number, (inst, pin) in enumerate(points):
+        port = f'eco_point_{number}'
+        ports.append(port)
+        for name in texts:
+            texts[name] = cut_point(texts[name], inst, pin, port)
     for name, text in texts.items():
         if ports:
             text, headers = re.subn(r'module (\w+)\(', lambda match: f'module {match.group(1)}({", ".join(ports)}, ', text, count=1)
@@ -359,7 +386,7 @@ def cut(released_path, patched_path, functions, sequential, folder):
             if headers != 1 or inputs != 1:
                 raise SystemExit(f'{name}: the module header was not found')
         open(f'{folder}/{name}.v', 'w').write(text)
-    print(f'eco cut: {len(ports)} added registers made inputs')
+    print(f'eco cut: {len(ports)} added registers and found points made inputs')
 
 
 def main():
@@ -369,10 +396,14 @@ def main():
         parser.add_argument('--released', required=True)
         parser.add_argument('--patched', required=True)
         parser.add_argument('--liberty', action='append', required=True)
+        parser.add_argument('--points', help='points already found, one "instance pin" a line')
         parser.add_argument('--out', required=True)
         args = parser.parse_args()
         functions, sequential = read_liberty(args.liberty)
-        cut(args.released, args.patched, functions, sequential, args.out)
+        points = []
+        if args.points:
+            points = [tuple(line.split()) for line in open(args.points) if line.strip()]
+        cut(args.released, args.patched, functions, sequential, args.out, points)
         return
     parser = argparse.ArgumentParser()
     parser.add_argument('--patched', required=True, help='synthesized netlist of the patched RTL')

@@ -31,8 +31,18 @@ nearest leaf with room                     setup -0.135 ns at      their next st
                                                                    stages, mostly 1.0's cells, which repair may not size;
                                                                    the leaf's clock came 0.09 ns before the launch
                                                                    registers'
-latest-arriving leaf with room within      setup +0.077 ns,        kept; the outputs of the two registers have 2.9 ns of
-250 um                                     hold +0.111 ns          setup slack, so a later clock costs nothing there
+latest-arriving leaf with room within      setup +0.077 ns,        the outputs of the two registers have 2.9 ns of setup
+250 um                                     hold +0.111 ns          slack, so a later clock costs nothing there
+the same, on a later netlist                setup +0.006 to +0.029  the path's cells are 1.0's and repair may not size
+                                           ns                      them; one added clock buffer before the two registers
+                                                                   captures their next state later: +0.103 ns
+the layout above in the sign-off's gate     ``workload`` fails on   the equivalence checker lists only the points near the
+simulation (run ``so-eco-rec``)             the final netlist       first difference it finds: 7 points of the sequencer
+                                           (record 380, column 0   (``rd_pass``, ``rd_done``, two bits of ``scan_cycles``,
+                                           for 61)                 ``rd_group[5]``) were left with the released logic.
+                                                                   The points found are now made inputs of both netlists
+                                                                   and the checker runs again until it finds the two
+                                                                   equal; 87 points in three rounds
 ========================================= ======================= =======================================================
 
 Size

@@ -28,35 +28,49 @@ endif
 # CHANGED POINTS
 # The equivalence checker compares the released and the patched synthesized
 # netlists register by register, with each register that only the patched
-# one has made an input of both, and lists every point that differs.
+# one has made an input of both. On a design of this size it lists only the
+# points near the first difference it finds, so the points it lists are made
+# inputs of both netlists and it runs again, until it finds the two equal or
+# finds no difference within ECO_POINT_SECONDS; the proof that the list was
+# whole is then left to the equivalence checks of the finished layout.
+ECO_POINT_SECONDS ?= 300
 ifneq ($(ECO_START),)
 ECO_RELEASED_NETLIST ?= $(dir $(ECO_START))../synth/fbc.v
 ECO_POINTS = $(realpath $(BUILD))/eco/points
+ECO_POINT_ROUNDS := 8
 $(BUILD)/eco/changed.txt: $(BUILD)/eco/edits.sha
-	rm -rf $(ECO_POINTS) && mkdir -p $(ECO_POINTS)/in
-	python3 flow/eco_cones.py cut --released $(ECO_RELEASED_NETLIST) --patched $(NETLIST) \
-	    $(addprefix --liberty ,$(ECO_LIBS)) --out $(ECO_POINTS)/in
-	{ echo "input_paths: ['in/released.v', 'in/patched.v']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(shell echo $(ECO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/' '/', '/g")]"; \
-	  echo "registers: paired"; \
-	  echo "clock: ['clk', 'reg_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "max_reported_differences: 100000"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	} > $(ECO_POINTS)/job.yaml
-	cd $(ECO_POINTS) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	    if [ $$status -gt 1 ]; then tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit 1; fi
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	    points = [entry["candidate"] for entry in report["comparison"]["differences"]]; \
-	    assert report["verdict"] in ("EQUIVALENT", "NOT-EQUIVALENT") and len(points) == report["comparison"]["differences_found"] < 100000, "incomplete list"; \
-	    lines = [point[:-5] + " D" if point.endswith(":data") else (point.rsplit(".", 1)[0] + " " + point.rsplit(".", 1)[1] if "." in point else "port " + point) for point in points]; \
-	    assert all(":" not in line for line in lines), "point not understood"; \
-	    print("\n".join(sorted(lines)))' $(ECO_POINTS)/report.json > $@.new
-	mv $@.new $@
-	@echo "eco points: $$(wc -l < $@) points differ"
+	rm -rf $(ECO_POINTS) && mkdir -p $(ECO_POINTS) && : > $@.new
+	@for round in $$(seq 1 $(ECO_POINT_ROUNDS)); do \
+	    rm -rf $(ECO_POINTS)/in && mkdir -p $(ECO_POINTS)/in && cp -r $(dir $(ECO_RELEASED_NETLIST))stages $(ECO_POINTS)/in/stages_released \
+	        && cp -r $(dir $(NETLIST))stages $(ECO_POINTS)/in/stages_patched || exit 1; \
+	    python3 flow/eco_cones.py cut --released $(ECO_RELEASED_NETLIST) --patched $(NETLIST) \
+	        $(addprefix --liberty ,$(ECO_LIBS)) --points $@.new --out $(ECO_POINTS)/in || exit 1; \
+	    { echo "input_paths: ['in/released.v', 'in/patched.v']"; \
+	      echo "verilog_design1_top: '$(TOP)'"; \
+	      echo "verilog_design2_top: '$(TOP)'"; \
+	      echo "liberty_files: [$(shell echo $(ECO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/' '/', '/g")]"; \
+	      echo "registers: paired"; \
+	      echo "clock: ['clk', 'reg_clk']"; \
+	      echo "control_rule: off"; \
+	      echo "constants: {scan_en: 0}"; \
+	      echo "max_reported_differences: 100000"; \
+	      echo "hints: ['in/stages_released', 'in/stages_patched']"; \
+	      echo "budget_wall_s: $(ECO_POINT_SECONDS)"; \
+	      echo "threads: $(THREADS)"; \
+	      echo "report_json: 'report.json'"; \
+	    } > $(ECO_POINTS)/job.yaml; \
+	    (cd $(ECO_POINTS) && eqcheck --config job.yaml > eqcheck_$$round.log 2>&1); status=$$?; \
+	    if [ $$status -gt 2 ]; then tail -5 $(ECO_POINTS)/eqcheck_$$round.log; echo "eqcheck exit $$status"; exit 1; fi; \
+	    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	        points = [entry["candidate"] for entry in report["comparison"]["differences"]]; \
+	        assert report["verdict"] in ("EQUIVALENT", "NOT-EQUIVALENT", "INCONCLUSIVE"), report["verdict"]; \
+	        assert (report["verdict"] == "NOT-EQUIVALENT") == bool(points), "verdict and list disagree"; \
+	        lines = [point[:-5] + " D" if point.endswith(":data") else point.rsplit(".", 1)[0] + " " + point.rsplit(".", 1)[1] for point in points]; \
+	        assert all(":" not in line and " " in line for line in lines), "point not understood"; \
+	        print("\n".join(lines))' $(ECO_POINTS)/report.json > $(ECO_POINTS)/round_$$round.txt || exit 1; \
+	    echo "eco points: round $$round, $$(grep -c . $(ECO_POINTS)/round_$$round.txt) more points differ"; \
+	    if [ $$status -eq 2 ]; then echo "eco points: no further difference found in $(ECO_POINT_SECONDS) s, not proved"; fi; \
+	    if [ $$status -ne 1 ]; then sort -u -o $@.new $@.new; mv $@.new $@; exit 0; fi; \
+	    cat $(ECO_POINTS)/round_$$round.txt >> $@.new; \
+	done; echo "eco points: still not equal after $(ECO_POINT_ROUNDS) rounds"; exit 1
 endif

@@ -8,47 +8,13 @@ The picture shows the routed database of the release run `release-1` (the same l
 
 ## Status
 
-The design is **signed off**: SIGNOFF PASS, 30 checks passed under the release bars, and every project check passed (run `release-2`, commit 342fe52, record runs/release-1.rst). `make signoff` from a clean checkout of commit e8e8eb4 (run `release-1`) had passed the same 29 checks and every project check but failed the record check, because `runs/signoff.csv` had no row for the figure `timed_endpoints`. The row was added from the same layout (run `so-rec6`, commit 342fe52), and `release-2` is `make signoff` run again in that checkout after pulling it, with every stage up to date, so its layout is the clean checkout's.
+Release 1.0 (commit 342fe52) is **signed off**: SIGNOFF PASS, 30 checks passed under the release bars, and every project check passed (run `release-2`, record runs/release-1.rst). Releases are named by commit in doc/release.rst.
 
-The RTL was frozen at commit 37b8b41 and changed once since, with its reason (design review R24, commit ddedab7). The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. The figures below are from `release-1`, whose layout is bit for bit that of run `s5e` (flow of commit 60650da); the flow-against-sign-off figures from `s5e`, and the CI figures from `.ci/run` on a clean clone of commit e8e8eb4. Records of every run are in [runs/](runs/README.rst), the closure runs in runs/closure-1.rst.
+Release 1.1, the specification's stall rule as a functional ECO on the 1.0 layout, is **STATUS11**. Its RTL and testbench changes are the patches in `eco/eco1/`; `rtl/`, `tb/`, `constraints/` and the flow stay as released, so `make signoff` still rebuilds the 1.0 layout. The ECO stage copies the changed cones of the patched netlist into 1.0's final database, removes the released logic that lost its loads, and places the new cells in the room that fill left with every cell of 1.0 locked (record runs/eco-1.rst). The ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`, run `SO11`) was made on the ECO layout of commit COMMIT11 in the working tree; the release run of 1.1 from a clean checkout, `make signoff` over both layouts, was not made in this session.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met in both modes at every corner, worst +0.530 ns slow, +1.813 typical, +2.277 fast; hold worst +0.239 slow, +0.145 typical, +0.087 fast | `release-1` |
-| capture rate | at least 1.95 fails a cycle (conflict-free burst) | 2.000 | `release-1` bench |
-| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 | `release-1` bench |
-| lanes | 4 to 8 | 4 | `release-1` bench |
-| record latency | at most 10 cycles | 10, measured at the port and by `LATENCY_MAX` | `release-1` bench |
-| record gap | at most 1 | 1 | `release-1` bench |
-| macro area | at least 1,623,000 um2 | 1,623,435 um2 | `release-1` |
-| outline | 1.4:1 at 62% starting utilization | 1.400:1, 62.06% at the floorplan (`make check-outline`) | `release-1` |
-| cells | about 128,000 planned at 4 lanes; 210,000 in the limits | 126,929 after the sign-off's synthesis, 146,860 placed after routing (buffers, clock tree, hold cells) | `release-1` |
-| clock insertion, skew | at most 3.0 ns, 0.6 ns | mean register arrival 1.743 ns at slow (sign-off), latest sink 1.851 ns, skew 0.361 ns over 20,383 sinks and 0.235 ns over the registers; SRAM clock pins 0.223 to 0.290 ns ahead of the register mean (`make check-clock-tree`) | `release-1` |
-| power | workload power reported | 140.6 mW at typical, 46.1 mW of it in the clock | `release-1` |
-| static IR drop | at most 3% per rail | 0.086% on VDD, 0.080% on VSS, with ideal supplies at the TopMetal1 pins | `release-1` |
-| layer RC table | within 5% of extraction on every routing layer | Metal1 to TopMetal1 all within 3.45% (Metal5 capacitance the largest) | `release-1`, table from `s5b` |
-| slack correlation | 200 worst endpoints within 0.3 ns | 200 of 200, largest difference 0.099 ns | `release-1` |
-| flow against sign-off | the flow's final slack near the sign-off's | hold within 25 ps at 152 to 200 of the 200 worst endpoints of each corner and within 0.056 ns at all; setup within 0.15 ns, the flow at most 0.079 ns above the sign-off | `s5e` (the same layout), runs record closure-1 |
+The RTL of 1.0 was frozen at commit 37b8b41 and changed once, with its reason (design review R24, commit ddedab7); 1.1 changes only the scan sequencer. The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. Records of every run are in [runs/](runs/README.rst).
 
-Closed:
-
-- Timing: the flow extracts and times as the sign-off does (the kit's pattern rules at nominal, capacitance x1.12 slow and x0.88 fast, slow, typical and fast corners in every repair and in the ECO). On the 200 worst endpoints of each corner the flow's hold lies within 25 ps of the sign-off's at 152 to 200 of them and within 0.056 ns at all, and the flow never reads setup more than 0.079 ns over the sign-off (`make flow-signoff` on `s5e`, run record closure-1); the ECO's margins of 0.09 ns setup and 0.06 ns hold come from that table. Hold is met at all 1,358 SRAM input pins of the 14 macros at every corner.
-- Function: the sign-off's twelve bench runs pass against the model, and so do the runs of the third review (R20 to R24) beside them; coverage is 100% of lines and branches (one exclusion, the tile state machine's unused state codes); record latency is measured at the port against the specification's schedule as well as by `LATENCY_MAX`, and the two agree on every planned tile; the bench passes on the synthesized and the routed netlist from random and all-ones starts (sign-off `gatesim`).
-- Equivalence: the synthesized and the routed netlists are proved equal to the RTL (`make equiv`, `make equiv-routed`), and the sign-off's `equiv` and `rtl` checks pass.
-- Layout: no router DRC, no antenna violation, all supply pins connected, every net routed (`make check-route`); the layer RC table lies within 3.5% of extraction on every routing layer, Metal1 and TopMetal1 included (`make check-layer-rc`); the estimate after global routing lies within 0.1 ns of extraction on the 200 worst setup endpoints (`make check-slack-correlation`); the scan pattern shifts through all 17 chains of the routed netlist (`make scan-shift-final`), and no control output is unknown after reset in a four-state simulation of it (`make reset-x-final`).
-
-Open:
-
-- Nothing of the sign-off. The release run that passed (`release-2`) did not start from an empty `build/`: it reused the clean checkout's layout of `release-1`.
-- Release 1.0 is tagged `v1.0` at commit 342fe52; the views were written and read back from the release layout (`make views`, `make check-views`, run record views-2, all passed).
-
-Not run or weak:
-
-- The kit's extra DRC rule sets are left out of whole sign-off runs, as the sign-off leaves them out of a release over 10,000 cells. In `so-full1` (layout `route-3`) sets 1 and 2 gave no marker and sets 0, 3, 4 and 5 had not ended after 70 minutes.
-- The flow's timer reads setup on the SRAM read paths at slow up to 0.086 ns better than the sign-off, with the same parasitics and Liberty; the ECO's setup margin carries it, and its cause was not found.
-- The engine's stall rule keeps no two-cycle reserve and holds back reads of groups without fails while records are backed up (R25, R26). Both meet the latency limit and the scan goal; the testbench keeps the specification's rule as the listed miss `stall_rule`.
-- Mutant survivors: a bit of the capped lead that no value reaches at 4 lanes (proved equal by the equivalence tool at module level, though the sign-off's own proof does not finish), the core acknowledge's reset (believed to show only as a request taken one `reg_clk` edge later, which the specification does not time), and the clear-start condition (shown unreachable by an assertion that every run makes, not by the equivalence tool). The runs of the third review are made by the bench targets, not by the sign-off, so mutants and coverage do not count them.
-- Nothing was run at 8 lanes beyond one probe of R21.
+TARGETS
 
 ## Using it
 
