@@ -543,6 +543,8 @@ def main():
     layout_names = {register_key(inst): inst for inst, (cell, pins) in layout.insts.items()
                     if layout_values.boundary(cell)}
     chain_reconnects = []
+    chain_ends = {}
+    chain_next = {}
     added_registers = []
     for key in added:
         inst = patched_names[key]
@@ -574,12 +576,19 @@ def main():
                 raise SystemExit(f'added register {inst}: pin {pin} differs from {sibling}')
         connections['D'] = resolve(pins['D'])
         connections['SCE'] = ('pin', sibling, 'SCE')
-        following = [leaf for leaf in leaves(sibling_pins['Q'], {sibling_pins['Q']}) if leaf[1] == 'SCD']
-        if len(following) != 1:
-            raise SystemExit(f'the scan chain after {sibling} is not found in the layout')
-        connections['SCD'] = ('pin', following[0][0], 'SCD')
-        chain_reconnects.append((following[0][0], 'SCD', resolved[pins['Q']]))
+        # Registers added beside one neighbour join the chain one after another.
+        if sibling in chain_ends:
+            connections['SCD'] = chain_ends[sibling]
+        else:
+            following = [leaf for leaf in leaves(sibling_pins['Q'], {sibling_pins['Q']}) if leaf[1] == 'SCD']
+            if len(following) != 1:
+                raise SystemExit(f'the scan chain after {sibling} is not found in the layout')
+            connections['SCD'] = ('pin', following[0][0], 'SCD')
+            chain_next[sibling] = following[0][0]
+        chain_ends[sibling] = resolved[pins['Q']]
         new_insts.append((name, cell, connections))
+    for sibling, following in chain_next.items():
+        chain_reconnects.append((following, 'SCD', chain_ends[sibling]))
 
     targets = {}
     for (inst, pin), net in changed.items():

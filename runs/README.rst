@@ -278,3 +278,14 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (router), 0 (main deck)
      - 2.56 mm2 cells, die 6.47 mm2
      - release-1
+   * - eco-1
+     - b31f334
+     - functional ECO of 1.1 on the 1.0 layout, finish and GDS; whole sign-off started (``signoff-eco1``, not ended)
+     - +0.127 flow, +0.231 sign-off tables
+     - 0.000
+     - +0.111 flow, +0.092 sign-off tables
+     - \-
+     - 0 (router)
+     - 973 cells added, 336 removed
+     - eco-1
+

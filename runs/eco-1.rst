@@ -1,14 +1,14 @@
 eco-1: the stall rule as a functional ECO on the 1.0 layout
 ===========================================================
 
-Release 1.1 changes the scan sequencer so that it keeps the specification's stall rule (design review R25, R26). The change is a patch of 14 added and 2 removed lines in ``fbc_scan_ctrl.sv`` (``eco/eco1/rtl.patch``), put into release 1.0's routed database (layout ``s5e``, final DEF sha256 99b63adbaefb) by the ECO stage of ``make eco-layout``. These are the ECO stage's runs on commits 39fb4a7 to 03efd73, at 8 threads; the last of them is the layout that the sign-off judged.
+Release 1.1 changes the scan sequencer so that it keeps the specification's stall rule (design review R25, R26). The change is a patch of 14 added and 2 removed lines in ``fbc_scan_ctrl.sv`` (``eco/eco1/rtl.patch``), put into release 1.0's routed database (layout ``s5e``, final DEF sha256 99b63adbaefb) by the ECO stage of ``make eco-layout``. These are the ECO stage's runs on commits 39fb4a7 to b31f334, at 8 threads; the last of them (final DEF sha256 ce1a3da85ba5) is the layout that the sign-off judged.
 
 Where the change lands
 ----------------------
 
 ``make eco-equiv-rtl`` compares every module of 1.0 with 1.1 as its own top at ``LANES`` = 4. All modules but the sequencer are proved equal, ``fbc_top`` with the sequencer as a box. The sequencer differs at 63 points: the output ``bank_rd_en`` and the next state of ``scan_count``, ``scan_cycles``, ``lead_base``, ``lead_small[3]``, ``rd_group``, ``rd_pass``, ``rd_done``, ``rd_repeat``, ``eva_new``, ``eva_quiet``, ``eva_valid``, ``have_prev``, ``correct_pipe[0]``, ``g_lead4.late_add`` and ``status_scanning``. At 8 lanes, run by hand once, it differs at 66 points, with ``g_lead8.pending`` and ``lead_small[0]`` to ``[3]`` added.
 
-Between the released and the patched synthesized netlists the equivalence checker lists 81 points: the sequencer's registers above, the read and memory enables of the eight banks, their ``read_done`` registers and the window's ``edge_load``. Two register bits, ``u_scan_ctrl.lead_small[1]`` and ``[2]``, exist only in the patched netlist: synthesis of 1.0 dropped them as unused, since a lead of at most 7 needs only bit 3, and the patched limit of 5 reads them.
+Between the released and the patched synthesized netlists the equivalence checker finds 87 points in three rounds: the sequencer's registers above, the read and memory enables of the eight banks, their ``read_done`` registers and the window's ``edge_load``. Two register bits, ``u_scan_ctrl.lead_small[1]`` and ``[2]``, exist only in the patched netlist: synthesis of 1.0 dropped them as unused, since a lead of at most 7 needs only bit 3, and the patched limit of 5 reads them.
 
 How the stage works
 -------------------
@@ -51,16 +51,15 @@ Size
 ======================= ========= ===========================================================================
 Figure                  ECO       Goal set from the trial before the first sign-off run
 ======================= ========= ===========================================================================
-cells added             1,237     at most 1,500: 470 copied cells left after repair, 2 registers, 765 repair
-                                  cells (422 rebuffers, 168 remapped gates, 76 fanout, 71 hold, 25 slew
-                                  buffers, one antenna diode)
-cells removed           310       at most 400
+cells added             973       at most 1,500: cells copied from the changed cones, 2 registers, 1 clock
+                                  buffer and the repair cells
+cells removed           336       at most 400
 cells resized           0         0
 cells moved             0         0
-nets rerouted           2,011     at most 2,500
+nets rerouted           1,635     at most 2,500
 ======================= ========= ===========================================================================
 
-The sign-off's frozen check passed on this layout (run ``so-eco-a``): ports, pins, pin order, outline, placement and clock tree, with the 310 removed cells and the two added registers listed by name in ``signoff/fbc_eco1_frozen.toml``, which ``make eco-frozen`` writes from the stage's change list.
+The sign-off's frozen check passed on this layout (run ``signoff-eco1``): ports, pins, pin order, outline, placement and clock tree, with the 336 removed cells, the two added registers and their clock buffer listed by name in ``signoff/fbc_eco1_frozen.toml``, which ``make eco-frozen`` writes from the stage's change list.
 
 Timing
 ------
@@ -71,10 +70,28 @@ The flow's extracted slack of the released layout without fill, and of the ECO l
 Layout        setup slow     setup typical  setup fast     hold slow      hold typical   hold fast
 ============ ============== ============== ============== ============== ============== ==============
 1.0           +0.592         +1.774         +2.215         +0.244         +0.151         +0.100
-1.1           +0.077         +1.772         +2.213         +0.282         +0.175         +0.111
+1.1           +0.127         +1.772         +2.214         +0.281         +0.175         +0.111
 ============ ============== ============== ============== ============== ============== ==============
 
-The new worst setup path runs from ``g_bank[3].u_bank.rd_data[37]`` to ``u_scan_ctrl.lead_small[2]``. The sign-off's ``slack`` and ``electrical`` checks passed on the same layout (``so-eco-a``); its figures are in the release record.
+The worst setup paths run from the banks' output registers to ``u_scan_ctrl.lead_small[1]`` and ``[2]``.
+
+Sign-off
+--------
+
+``signoff run signoff/fbc_eco1.toml --record`` (run ``signoff-eco1``, 11 threads) on this layout had not ended when the record was written. Its lines so far::
+
+    PASS  frozen       7 of 7 items passed, 1258 s
+    PASS  slack        42 of 42 items passed, 906 s
+    PASS  electrical   19 of 19 items passed, 877 s
+    PASS  bench        16 of 16 items passed, 609 s
+    PASS  coverage     4 of 4 items passed, 1020 s
+    PASS  gatesim      24 of 24 items passed, 2033 s
+    ERROR equiv        5 of 6 items passed, 1237 s
+            error registers: 52 of 20441 registers' next states are undecided: u_window.next_row_fails[0], ...
+
+Lock, design, size, structure, antenna, grid, placement, crossings, macros, parasitics, corners, exceptions, constrained, clocks and sdc passed too. Its timing tables give setup slack +0.231, +1.812 and +2.275 ns and hold slack +0.273, +0.170 and +0.092 ns at slow, typical and fast (1.0 in ``release-1``: +0.530, +1.813, +2.277 and +0.239, +0.145, +0.087). The undecided registers are in the window, which the patch does not change: the ECO netlist keeps 1.0's synthesis there and the sign-off compares it with the patched resynthesis, which is built differently. On the layout before the last one (``so-eco-rec``), the sign-off's gate simulation of the workload failed with a record's column wrong, which found the incomplete list of points; on this one the gate simulation passed in all 24 runs.
+
+The project's ``check-route`` passed on this layout. ``check-slack-correlation`` failed on the layout before (157 of 200 within 0.3 ns, largest -0.716 ns): the estimate after global routing reads about 20% more capacitance than the extraction, which is small on the SRAM read paths that were 1.0's worst endpoints and adds up to 0.7 ns on the ECO's long paths from the banks' output registers through the fail count to the read decision. ``check-clock-tree``, ``check-outline`` (on the kept floorplan), ``check-layer-rc`` and ``reset-x-final`` passed. ``equiv-routed`` ended undecided after 3,600 s with 542 points open. ``scan-shift-final`` failed: the chains hold 20,440 of 20,441 flops, since both added registers were put after the same neighbour and the second insertion replaced the first; ``flow/eco_cones.py`` now chains them one after the other, and that change has not been laid out.
 
 Stall runs and stress tiles
 ---------------------------
@@ -100,4 +117,5 @@ Not done or weak
 - The ``stress`` run watches bank 0's macro pins inside the design to see when reads are issued, since no port shows them.
 - The testbench's plan at 8 lanes holds the same one-cycle wait as the engine, so only the throughput tile's scan cycles show R27.
 - ``make eco-equiv-rtl`` runs at 4 lanes only; the 8-lane comparison was made once by hand. Its sequencer list rests on the checker's diagnosis of 63 points, not on a certificate.
+- The list of changed points ends where the equivalence checker finds no further difference in 300 s; that it is whole is proved only by the layout's equivalence checks, which had not decided.
 - The copied cones are larger than the change: the patched synthesis restructured logic that the layout already has, and only matches that the solver showed equal were taken.

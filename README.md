@@ -10,11 +10,39 @@ The picture shows the routed database of the release run `release-1` (the same l
 
 Release 1.0 (commit 342fe52) is **signed off**: SIGNOFF PASS, 30 checks passed under the release bars, and every project check passed (run `release-2`, record runs/release-1.rst). Releases are named by commit in doc/release.rst.
 
-Release 1.1, the specification's stall rule as a functional ECO on the 1.0 layout, is **STATUS11**. Its RTL and testbench changes are the patches in `eco/eco1/`; `rtl/`, `tb/`, `constraints/` and the flow stay as released, so `make signoff` still rebuilds the 1.0 layout. The ECO stage copies the changed cones of the patched netlist into 1.0's final database, removes the released logic that lost its loads, and places the new cells in the room that fill left with every cell of 1.0 locked (record runs/eco-1.rst). The ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`, run `SO11`) was made on the ECO layout of commit COMMIT11 in the working tree; the release run of 1.1 from a clean checkout, `make signoff` over both layouts, was not made in this session.
+Release 1.1, the specification's stall rule as a functional ECO on the 1.0 layout, is **not signed off**. Its RTL and testbench changes are the patches in `eco/eco1/`; `rtl/`, `tb/`, `constraints/` and the flow stay as released, so `make signoff` still rebuilds the 1.0 layout. The ECO stage copies the changed cones of the patched netlist into 1.0's final database, removes the released logic that lost its loads, and places the new cells in the room that fill left with every cell of 1.0 locked (record runs/eco-1.rst). The ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`, run `signoff-eco1`) was made on the ECO layout of commit b31f334 in the working tree (final DEF sha256 ce1a3da85ba5) and had not ended when this commit was made: every check that had ended passed but the equivalence check, which left 52 registers of the unchanged window undecided (listed in `signoff/pending`). The release run of 1.1 from a clean checkout, `make signoff` over both layouts, was not made.
 
 The RTL of 1.0 was frozen at commit 37b8b41 and changed once, with its reason (design review R24, commit ddedab7); 1.1 changes only the scan sequencer. The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. Records of every run are in [runs/](runs/README.rst).
 
-TARGETS
+| Target | Specification | 1.1 measured | Run |
+|---|---|---|---|
+| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met at every corner, worst +0.231 ns slow, +1.812 typical, +2.275 fast; hold +0.273 slow, +0.170 typical, +0.092 fast (1.0: +0.530, +1.813, +2.277; +0.239, +0.145, +0.087) | `signoff-eco1` timing tables |
+| stall rule | first record taken by t+8 with the FIFO empty; groups without fails not held | the runs `stall_rule`, `stall_reserve`, `stall_backlog`, `stress` pass at 4 and 8 lanes; worst latency of the stress tiles 8 cycles (1.0: 10) | `signoff-eco1` bench, `make eco-lanes8` |
+| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 at 4 lanes; 584 x 8 = 4,672 at 8 lanes (R27, not built) | bench |
+| record latency | at most 10 cycles | 8 on every planned tile | bench |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree kept | passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name | `signoff-eco1` frozen |
+| ECO size goals | cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500 | 973 added, 336 removed, 0 resized, 0 moved, 1,635 nets rerouted (the stage's change list) | eco-1 |
+| flow slack | the ECO's margins 0.09 ns setup, 0.06 ns hold | +0.127 ns setup slow, +0.111 ns hold fast | eco-1 |
+| slack correlation | 200 worst endpoints within 0.3 ns | 157 of 200 on the earlier ECO layout, largest -0.716 ns (open) | eco-checks |
+
+Closed in 1.1:
+
+- The stall rule: the engine keeps the two-cycle reserve and lets reads that complete groups without fails through (R25, R26), at both lane counts; the specification and the interface describe the engine of 1.1 and have a release section each.
+- The testbench carries the runs of the third review, the stall runs and `ack_reset` (the register port's take edge after a core reset, which catches mutant 102) in its twelve entries, so that mutants and coverage count them; the stress run judges at the ports.
+- Every module but the sequencer is proved equal between 1.0 and 1.1 (`make eco-equiv-rtl`), with the sequencer's 63 differing points listed.
+- The ECO layout passes the sign-off's frozen, placement, routing-related (antenna, grid, parasitics, electrical), slack, clocks, structure, crossings, bench, coverage and gate simulation checks, and the project's `check-route`, `check-clock-tree`, `check-outline`, `check-layer-rc` and `reset-x-final`; the views of the ECO layout read back (abstract, Liberty within 0.0026 ns, SDC).
+
+Open:
+
+- No clean-checkout release run of 1.1, and the ECO's whole sign-off had not ended (mutants, power, IR, DRC, LVS, `rtl`, goals and record still running), so `runs/signoff.csv` has no rows for `fbc_eco1`.
+- The sign-off's `equiv` left 52 registers of the unchanged window undecided between the ECO netlist and the patched resynthesis (pending row); The list of changed points rests on the equivalence checker finding no further difference in 300 s, not on a proof.
+- `check-slack-correlation` fails on the ECO layout: the global-route estimate is about 20% high on capacitance, which the new long paths from the banks' output registers to the read decision add up to 0.7 ns.
+- At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
+- `scan-shift-final` fails on the ECO layout: the chains hold 20,440 of its 20,441 flops, because both added lead registers were put into the chain after the same neighbour and the second insertion replaced the first. `flow/eco_cones.py` now chains them one after the other; the layout has not been made again with that change, so its figures are those of the layout before it.
+- The project's `equiv-routed` ended undecided on the ECO netlist after its budget of 3,600 s (542 points), so the ECO netlist is not proved equal to the patched RTL; the gate simulation of every bench run passed on it.
+- The kit's extra DRC rule sets were started on the 1.1 GDS and had not ended.
+- The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
+- The bench's twelve entries take about 80 s in Verilator, above the 40 s that the sign-off asks for.
 
 ## Using it
 
