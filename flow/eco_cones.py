@@ -577,7 +577,13 @@ def main():
         connections['D'] = resolve(pins['D'])
         connections['SCE'] = ('pin', sibling, 'SCE')
         # Registers added beside one neighbour join the chain one after another.
-        if sibling in chain_ends:
+        # In a netlist from before stitching, where the neighbour's scan input is
+        # tied, the added register's is tied the same way.
+        scan_driver = layout.driver.get(sibling_pins.get('SCD'), ('', ''))
+        unstitched = bool(scan_driver[0]) and layout.insts[scan_driver[0]][0].startswith('sg13g2_tie')
+        if unstitched:
+            connections['SCD'] = ('pin', sibling, 'SCD')
+        elif sibling in chain_ends:
             connections['SCD'] = chain_ends[sibling]
         else:
             following = [leaf for leaf in leaves(sibling_pins['Q'], {sibling_pins['Q']}) if leaf[1] == 'SCD']
@@ -585,7 +591,8 @@ def main():
                 raise SystemExit(f'the scan chain after {sibling} is not found in the layout')
             connections['SCD'] = ('pin', following[0][0], 'SCD')
             chain_next[sibling] = following[0][0]
-        chain_ends[sibling] = resolved[pins['Q']]
+        if not unstitched:
+            chain_ends[sibling] = resolved[pins['Q']]
         new_insts.append((name, cell, connections))
     for sibling, following in chain_next.items():
         chain_reconnects.append((following, 'SCD', chain_ends[sibling]))
