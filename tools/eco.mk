@@ -19,10 +19,32 @@ $(ECO_EDITS): $(BUILD)/eco/changed.txt
 	@tail -1 $(@D)/cones.log
 
 $(BUILD)/eco/inputs.sha: $(ECO_EDITS) FORCE
-	$(call checksum,$@,$(ECO_START) $(ECO_EDITS) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco_function.tcl,)
+	$(call checksum,$@,$(ECO_START) $(ECO_EDITS) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco_function.tcl flow/eco_edits.tcl,)
 $(ECO): $(BUILD)/eco/inputs.sha
 	$(STAGE_ENV) FBC_IN=$(ECO_START) FBC_EDITS=$(abspath $(ECO_EDITS)) FBC_OUT=$(@D) \
 	    $(PNR_RUN) $(@D)/eco.log flow/eco_function.tcl
+
+# ECO NETLIST
+# The same edits on the released synthesized netlist: edits are drawn against
+# it as against the layout, and applied by the same script. The sign-off's
+# equivalence check proves the ECO layout equal to this netlist, whose logic
+# is the released synthesis but for the changed cones; its rtl check proves
+# the layout equal to the patched RTL.
+ECO_NETLIST := $(BUILD)/eco/netlist/fbc.v
+gds: $(ECO_NETLIST)
+$(BUILD)/eco/netlist/inputs.sha: $(BUILD)/eco/changed.txt FORCE
+	$(call checksum,$@,$(NETLIST) $(ECO_RELEASED_NETLIST) $(BUILD)/eco/changed.txt $(TECH) flow/eco_cones.py flow/eco_edits.tcl flow/eco_netlist.tcl tools/eco.mk,$(ECO_NAME))
+$(ECO_NETLIST): $(BUILD)/eco/netlist/inputs.sha
+	mkdir -p $(@D)/solver
+	python3 flow/eco_cones.py --patched $(NETLIST) --layout $(ECO_RELEASED_NETLIST) $(addprefix --liberty ,$(ECO_LIBS)) \
+	    --changed $(BUILD)/eco/changed.txt \
+	    --prefix $(ECO_NAME)_ --work $(@D)/solver --tcl $(@D)/edits.tcl --report $(@D)/cones.rpt > $(@D)/cones.log 2>&1 \
+	    || { tail -5 $(@D)/cones.log; exit 1; }
+	@tail -1 $(@D)/cones.log
+	$(STAGE_ENV) FBC_NETLIST=$(ECO_RELEASED_NETLIST) FBC_EDITS=$(abspath $(@D)/edits.tcl) FBC_OUT=$@.new \
+	    $(PNR_RUN) $(@D)/netlist.log flow/eco_netlist.tcl
+	@grep -E '^eco( netlist)?:' $(@D)/netlist.log
+	mv $@.new $@
 endif
 
 # CHANGED POINTS
