@@ -18,3 +18,30 @@ fbc,setup_slack_ns,0.530038
 fbc,synth_cells,126929
 fbc,timed_endpoints,124012
 fbc,wire_length_um,1.00006e+07
+fbc_eco1,bench_capture_rate,2
+fbc_eco1,bench_lanes,4
+fbc_eco1,bench_record_gap,1
+fbc_eco1,bench_record_latency,8
+fbc_eco1,bench_stress_scan_cycles_1,1510
+fbc_eco1,bench_stress_scan_cycles_2,1478
+fbc_eco1,bench_stress_scan_cycles_3,1444
+fbc_eco1,bench_stress_scan_cycles_4,1912
+fbc_eco1,bench_stress_worst_latency_1,8
+fbc_eco1,bench_stress_worst_latency_2,8
+fbc_eco1,bench_stress_worst_latency_3,8
+fbc_eco1,bench_stress_worst_latency_4,8
+fbc_eco1,bench_tile_scan_cycles,1040
+fbc_eco1,cell_area_um2,2.56896e+06
+fbc_eco1,core_area_um2,6.36301e+06
+fbc_eco1,die_area_um2,6.47207e+06
+fbc_eco1,excepted_endpoints,1944
+fbc_eco1,exceptions,10
+fbc_eco1,hold_slack_ns,0.091958
+fbc_eco1,max_delays_ns,7.843
+fbc_eco1,period_ns,7.843
+fbc_eco1,power_mw,139.926
+fbc_eco1,scan_lane_cycles,4160
+fbc_eco1,setup_slack_ns,0.212745
+fbc_eco1,synth_cells,127225
+fbc_eco1,timed_endpoints,124024
+fbc_eco1,wire_length_um,1.01525e+07

@@ -1,8 +1,14 @@
 include = ["signoff/fbc.limits.toml", "signoff/fbc_common.toml", "signoff/fbc_eco1_frozen.toml"]
 design = "eco/eco1/design.json"
 
+# The synthesized netlist of release 1.1 is the ECO netlist: release 1.0's synthesized netlist with the
+# changed cones copied from the patched RTL's resynthesis and the released cells left without load swept,
+# by the same edits that the ECO stage makes on the layout. The equivalence check proves the ECO layout
+# equal to it, and the rtl check proves the layout equal to the patched RTL. The patched resynthesis
+# itself was tried here first: the check left 52 registers of the fail-count adders undecided, since
+# the two syntheses build those adders differently (run signoff-eco1 in runs/eco-1.rst).
 [files]
-synth = "build/fbc_eco1/synth/fbc.v"
+synth = "build/fbc_eco1/eco/netlist/fbc.v"
 def = "build/fbc_eco1/finish/final.def"
 gds = "build/fbc_eco1/finish/final.gds"
 
