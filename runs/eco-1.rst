@@ -1,14 +1,14 @@
 eco-1: the stall rule as a functional ECO on the 1.0 layout
 ===========================================================
 
-Release 1.1 changes the scan sequencer so that it keeps the specification's stall rule (design review R25, R26). The change is a patch of 14 added and 2 removed lines in ``fbc_scan_ctrl.sv`` (``eco/eco1/rtl.patch``), put into release 1.0's routed database (layout ``s5e``, final DEF sha256 99b63adbaefb) by the ECO stage of ``make eco-layout``. These are the ECO stage's runs on commits 39fb4a7 to b31f334, at 8 threads; the last of them (final DEF sha256 ce1a3da85ba5) is the layout that the sign-off judged.
+Release 1.1 changes the scan sequencer so that it keeps the specification's stall rule (design review R25, R26). The change is a patch of 14 added and 2 removed lines in ``fbc_scan_ctrl.sv`` (``eco/eco1/rtl.patch``), put into release 1.0's routed database (layout ``s5e``, final DEF sha256 99b63adbaefb) by the ECO stage of ``make eco-layout``. These are the ECO stage's runs on commits 39fb4a7 to 4c6db67, at 8 threads. The layout of b31f334 (final DEF sha256 ce1a3da85ba5) was the first that the whole sign-off judged; the layout of commit 4cb4a14 onwards (final DEF sha256 4e6297bcac8b, GDS 8538a5668b5b), which chains both added registers, is the one that the runs below judge unless they name the other.
 
 Where the change lands
 ----------------------
 
 ``make eco-equiv-rtl`` compares every module of 1.0 with 1.1 as its own top at ``LANES`` = 4. All modules but the sequencer are proved equal, ``fbc_top`` with the sequencer as a box. The sequencer differs at 63 points: the output ``bank_rd_en`` and the next state of ``scan_count``, ``scan_cycles``, ``lead_base``, ``lead_small[3]``, ``rd_group``, ``rd_pass``, ``rd_done``, ``rd_repeat``, ``eva_new``, ``eva_quiet``, ``eva_valid``, ``have_prev``, ``correct_pipe[0]``, ``g_lead4.late_add`` and ``status_scanning``. At 8 lanes, run by hand once, it differs at 66 points, with ``g_lead8.pending`` and ``lead_small[0]`` to ``[3]`` added.
 
-Between the released and the patched synthesized netlists the equivalence checker finds 87 points in three rounds: the sequencer's registers above, the read and memory enables of the eight banks, their ``read_done`` registers and the window's ``edge_load``. Two register bits, ``u_scan_ctrl.lead_small[1]`` and ``[2]``, exist only in the patched netlist: synthesis of 1.0 dropped them as unused, since a lead of at most 7 needs only bit 3, and the patched limit of 5 reads them.
+Between the released and the patched synthesized netlists the equivalence checker finds 87 points in three to five rounds (the rounds end on a time budget, so their number varies from run to run; the list came out the same, 87 points, in each of the last four runs): the sequencer's registers above, the read and memory enables of the eight banks, their ``read_done`` registers and the window's ``edge_load``. Two register bits, ``u_scan_ctrl.lead_small[1]`` and ``[2]``, exist only in the patched netlist: synthesis of 1.0 dropped them as unused, since a lead of at most 7 needs only bit 3, and the patched limit of 5 reads them.
 
 How the stage works
 -------------------
@@ -16,7 +16,8 @@ How the stage works
 - The patched RTL is synthesized with the released script but without inferred clock gates. The first trial inferred 15 gates on the fail input's skid register, which the released netlist does not have, because the tool's choice follows timing.
 - The 81 points' new cones are copied from the patched netlist down to nets that the layout already carries. Candidates come from simulating both netlists on shared random leaf values, and a candidate is taken only when a SAT solver shows the two nets equal: 439 were taken and 255 refused. 610 cells were copied, 72 layout nets moved whole with their buffer trees, 11 sinks were reconnected alone, and the 310 cells of the released cones that lost every load were removed.
 - 1.0 has no spare cells, so this is a placement ECO, not a metal-only one. Fill comes out, each new cell starts at the mean of the pins that it connects to (nets of more than 24 pins left out) and is legalized with every cell of 1.0 locked. Repair may size the new cells and add buffers but touches no cell of 1.0, with the flow's margins of 0.09 ns setup and 0.06 ns hold. Only the nets of new, moved or resized cells are routed again, and repair runs again on the routed extraction until timing and the electrical limits are met. The finish stage then fills, connects the supplies and writes the GDS.
-- Each added register takes the reset and scan enable of its neighbour bit, joins the scan chain right after it, and is clocked from a leaf of the same tree.
+- Each added register takes the reset and scan enable of its neighbour bit, joins the scan chain right after it (several added after one neighbour join one after the other), and is clocked from a leaf of the same tree.
+- The same edits, drawn against 1.0's synthesized netlist and applied by the same script (``flow/eco_edits.tcl``), give the ECO netlist (``build/fbc_eco1/eco/netlist/fbc.v``, 127,239 cells): 1.0's synthesis with the patch's cones, the added registers' scan inputs tied as their neighbour's. It is the sign-off's ``files.synth`` for 1.1. The sign-off's ``equiv`` first compared the layout with the patched RTL's own resynthesis and left 52 registers of the window's fail-count adders undecided (run ``signoff-eco1``): the two syntheses build those adders differently, and the layout keeps 1.0's. Against the ECO netlist it passes, and the sign-off's ``rtl`` check compares the layout with the patched RTL itself.
 
 Trials
 ------
@@ -43,6 +44,9 @@ simulation (run ``so-eco-rec``)             the final netlist       first differ
                                                                    The points found are now made inputs of both netlists
                                                                    and the checker runs again until it finds the two
                                                                    equal; 87 points in three rounds
+the layout of b31f334 in the project's      20,440 of 20,441 flops  both added registers were put after one neighbour and
+``scan-shift-final``                        on the chains           the second insertion replaced the first; the edits now
+                                                                   chain them in turn: 20,441 of 20,441 (``eco-checks4``)
 ========================================= ======================= =======================================================
 
 Size
@@ -51,15 +55,25 @@ Size
 ======================= ========= ===========================================================================
 Figure                  ECO       Goal set from the trial before the first sign-off run
 ======================= ========= ===========================================================================
-cells added             973       at most 1,500: cells copied from the changed cones, 2 registers, 1 clock
+cells added             1,039     at most 1,500: cells copied from the changed cones, 2 registers, 1 clock
                                   buffer and the repair cells
 cells removed           336       at most 400
 cells resized           0         0
 cells moved             0         0
-nets rerouted           1,635     at most 2,500
+nets rerouted           3,048     at most 2,500: **missed**. The goal was set from the stage's own count of
+                                  the nets it routed again (1,635 on the trial, 1,700 on this layout). The
+                                  frozen figure counts every net whose wires differ from 1.0's. A comparison
+                                  of the NETS sections of the two DEFs (by hand, once; not the sign-off's)
+                                  splits them into the 1,039 nets of the added cells, the nets of the 336
+                                  removed cells, 661 kept nets whose pins changed, and 1,019 kept nets that
+                                  the detailed router ripped up and routed again while it cleared the 2,004
+                                  violations of its first iteration; where those lie was not looked into.
+                                  Listed in ``signoff/pending``; the goal is kept
 ======================= ========= ===========================================================================
 
-The sign-off's frozen check passed on this layout (run ``signoff-eco1``): ports, pins, pin order, outline, placement and clock tree, with the 336 removed cells, the two added registers and their clock buffer listed by name in ``signoff/fbc_eco1_frozen.toml``, which ``make eco-frozen`` writes from the stage's change list.
+One change was tried against the router's ripple (run ``exp1``: the patch ``runs/exp1-hold-kept-nets.patch`` applied to a copy of ``flow/``, and the ECO stage's script run from that copy on the same inputs, 4 threads): every kept net with wires was set ``dont_touch`` during each detailed route of the stage. The router went through the same iterations with the same violation counts and wrote the same database (eco.odb sha256 6483763823da), so it does not read ``dont_touch`` on wires; the 1,019 kept nets are already changed in the stage's database, before the finish stage. Not tried yet: leaving the new cells more room (placement padding around them), so that fewer new wires crowd the kept ones, and routing the new nets on upper layers.
+
+The figures are the sign-off's (run ``so-eco-rec7``). Its frozen check passed on this layout: ports, pins, pin order, outline, placement and clock tree, with the 336 removed cells, the two added registers and their clock buffer listed by name in ``signoff/fbc_eco1_frozen.toml``, which ``make eco-frozen`` writes from the stage's change list.
 
 Timing
 ------
@@ -70,28 +84,35 @@ The flow's extracted slack of the released layout without fill, and of the ECO l
 Layout        setup slow     setup typical  setup fast     hold slow      hold typical   hold fast
 ============ ============== ============== ============== ============== ============== ==============
 1.0           +0.592         +1.774         +2.215         +0.244         +0.151         +0.100
-1.1           +0.127         +1.772         +2.214         +0.281         +0.175         +0.111
+1.1 (b31f334) +0.127         +1.772         +2.214         +0.281         +0.175         +0.111
+1.1           +0.082         +1.772         +2.214         +0.282         +0.175         +0.111
 ============ ============== ============== ============== ============== ============== ==============
 
-The worst setup paths run from the banks' output registers to ``u_scan_ctrl.lead_small[1]`` and ``[2]``.
+The worst setup paths run from the banks' output registers to ``u_scan_ctrl.lead_small[1]`` and ``[2]``. The flow's setup slack of the last layout, +0.082 ns, ends within the margin of 0.09 ns that repair aims at: repair passes stop once slack and the electrical limits are met, and the path's cells are 1.0's, which it may not size.
 
 Sign-off
 --------
 
-``signoff run signoff/fbc_eco1.toml --record`` (run ``signoff-eco1``, 11 threads) on this layout had not ended when the record was written. Its lines so far::
+On the layout of b31f334, ``signoff run signoff/fbc_eco1.toml --record`` (run ``signoff-eco1``) had not ended at the session's stop. All checks that had ended passed but ``equiv``, which left 52 registers of the window's adders undecided against the patched resynthesis (see above); gate simulation passed in all 24 runs.
 
-    PASS  frozen       7 of 7 items passed, 1258 s
-    PASS  slack        42 of 42 items passed, 906 s
-    PASS  electrical   19 of 19 items passed, 877 s
-    PASS  bench        16 of 16 items passed, 609 s
-    PASS  coverage     4 of 4 items passed, 1020 s
-    PASS  gatesim      24 of 24 items passed, 2033 s
-    ERROR equiv        5 of 6 items passed, 1237 s
-            error registers: 52 of 20441 registers' next states are undecided: u_window.next_row_fails[0], ...
+On the last layout, with the ECO netlist as ``files.synth``, these runs were made in the working tree of commit 4cb4a14 with the files of 4c6db67 (run ``so-eco-rec7``: ``--only equiv,frozen,size,bench,placement,routing,power,slack,clocks,exceptions,constrained,goals --record``, 6 threads; run ``so-eco-rtl``: ``--only rtl``)::
 
-Lock, design, size, structure, antenna, grid, placement, crossings, macros, parasitics, corners, exceptions, constrained, clocks and sdc passed too. Its timing tables give setup slack +0.231, +1.812 and +2.275 ns and hold slack +0.273, +0.170 and +0.092 ns at slow, typical and fast (1.0 in ``release-1``: +0.530, +1.813, +2.277 and +0.239, +0.145, +0.087). The undecided registers are in the window, which the patch does not change: the ECO netlist keeps 1.0's synthesis there and the sign-off compares it with the patched resynthesis, which is built differently. On the layout before the last one (``so-eco-rec``), the sign-off's gate simulation of the workload failed with a record's column wrong, which found the incomplete list of points; on this one the gate simulation passed in all 24 runs.
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  placement    3 of 3 items passed, 130 s
+    PASS  frozen       7 of 7 items passed, 476 s
+    PASS  equiv        6 of 6 items passed, 614 s
+    PASS  slack        42 of 42 items passed, 754 s
+    PASS  bench        16 of 16 items passed, 1503 s
+    PASS  power        4 of 4 items passed, 1624 s
+    FAIL  goals        13 of 14 items passed, 0 s
+            fail nets_rerouted: 3048 (at most 2500)
+    N/A   record       27 figures were written to runs/signoff.csv, not compared
+    PASS  rtl          7 of 7 items passed, 1158 s
+            note: not a full proof: 2414 of 65030 compare points rest on 20000 random cycles (g_lane[0].u_lane.g_vertical[0].count5_q[2], ...)
 
-The project's ``check-route`` passed on this layout. ``check-slack-correlation`` failed on the layout before (157 of 200 within 0.3 ns, largest -0.716 ns): the estimate after global routing reads about 20% more capacitance than the extraction, which is small on the SRAM read paths that were 1.0's worst endpoints and adds up to 0.7 ns on the ECO's long paths from the banks' output registers through the fail count to the read decision. ``check-clock-tree``, ``check-outline`` (on the kept floorplan), ``check-layer-rc`` and ``reset-x-final`` passed. ``equiv-routed`` ended undecided after 3,600 s with 542 points open. ``scan-shift-final`` failed: the chains hold 20,440 of 20,441 flops, since both added registers were put after the same neighbour and the second insertion replaced the first; ``flow/eco_cones.py`` now chains them one after the other, and that change has not been laid out.
+Routing, clocks, exceptions and constrained passed too. Setup slack +0.213, +1.812 and +2.275 ns and hold slack +0.274, +0.170 and +0.092 ns at slow, typical and fast (1.0 in ``release-1``: +0.530, +1.813, +2.277 and +0.239, +0.145, +0.087); workload power 139.9 mW (1.0: 140.6 mW). The whole sign-off of this layout is the release run's (``release-3``).
+
+Project checks on the last layout (``make eco-checks``, runs ``eco-checks4`` to ``eco-checks6``): ``scan-shift-final`` (17 chains, 20,441 flops), ``check-route``, ``reset-x-final``, ``check-clock-tree``, ``check-outline`` (on the kept floorplan), ``check-layer-rc`` and ``equiv-routed`` passed. ``equiv-routed`` proves the routed netlist equal to the patched RTL; with the synthesis stages of 1.0 and of the patched RTL both as hints it had run out of its 3,600 s (542 points open), and with 1.0's alone, whose synthesis the layout keeps but for the copied cones, it ended EQUIVALENT. ``check-slack-correlation`` failed: 194 of 200 endpoints within 0.3 ns, largest -0.482 ns. The six are the ECO's lead paths (``lead_small``, ``g_lead4.late_all``, ``late_a``), which run from the banks' output registers over 1.0's long wires into the new read decision. On such a wire, ``g_bank[3].u_bank.rd_data[36]`` (650 um), global routing's estimate gives 0.195 pF and extraction 0.160 pF, in 1.0's layout as in the ECO's; in 1.0 these wires ended on paths with slack to spare. The estimate's wire values belong to the released flow, which the ECO keeps, so the check stays open in ``signoff/pending``.
 
 Stall runs and stress tiles
 ---------------------------
@@ -107,7 +128,7 @@ Seed    4 lanes, 1.0                    4 lanes, 1.1                    8 lanes,
 4       10, 1,970                       8, 1,969                        10, 1,662                       8, 1,735
 ====== =============================== =============================== =============================== ===============================
 
-Poppy draws these tiles; Verilator's random generator draws other tiles from the same seeds (1.1 at 4 lanes: latency 8, 1,520, 1,506, 1,440 and 1,860 scan cycles).
+Poppy draws these tiles; Verilator's random generator draws other tiles from the same seeds. In the sign-off's bench, which runs in Verilator, 1.1 at 4 lanes recorded a worst latency of 8 and 1,510, 1,478, 1,444 and 1,912 scan cycles for seeds 1 to 4 (run ``so-eco-rec7``; an earlier Verilator run, written here before, gave 1,520, 1,506, 1,440 and 1,860, and the difference was not looked into). 1.0's bench has no stress run, so 1.0's figures are from Poppy only.
 
 At 8 lanes (``make eco-lanes8``) the five stall runs pass on 1.1 and the throughput tile takes 584 scan cycles against 520 (R27): the read that completes a group without fails is decided before that group's count is out, so it waits a cycle behind a group of two fails. 584 x 8 = 4,672 is above the scan goal of 4,300, so ``workload`` is a listed miss at 8 lanes. The release is built at 4 lanes, where the throughput tile takes 1,040 cycles as in 1.0.
 
@@ -117,5 +138,6 @@ Not done or weak
 - The ``stress`` run watches bank 0's macro pins inside the design to see when reads are issued, since no port shows them.
 - The testbench's plan at 8 lanes holds the same one-cycle wait as the engine, so only the throughput tile's scan cycles show R27.
 - ``make eco-equiv-rtl`` runs at 4 lanes only; the 8-lane comparison was made once by hand. Its sequencer list rests on the checker's diagnosis of 63 points, not on a certificate.
-- The list of changed points ends where the equivalence checker finds no further difference in 300 s; that it is whole is proved only by the layout's equivalence checks, which had not decided.
+- The list of changed points ends where the equivalence checker finds no further difference in 300 s. That it is whole rests on the layout's checks: the sign-off's ``rtl`` (proof with 2,414 of 65,030 points on random cycles) and the project's ``equiv-routed`` (EQUIVALENT).
+- The patched RTL's own resynthesis is not proved equal to the layout; the ECO netlist, which the layout implements, is.
 - The copied cones are larger than the change: the patched synthesis restructured logic that the layout already has, and only matches that the solver showed equal were taken.
