@@ -61,14 +61,21 @@ define whole_signoff
 endef
 
 .PHONY: signoff signoff-released signoff-eco
+# The two whole sign-offs run one after the other unless SIGNOFF_SIDE_BY_SIDE=1:
+# side by side they took up to all 47 GB of the build machine, and the system
+# stopped one of them for want of memory (run record release-3). The ECO
+# layout is made beside the first sign-off, which needs far less memory.
+SIGNOFF_SIDE_BY_SIDE ?= 0
 signoff: $(GDS) $(ECO_SRC)/patched
 	@status=0; \
 	mkdir -p $(ECO_BUILD); \
-	{ $(MAKE) --no-print-directory signoff-eco-only > $(ECO_BUILD)/signoff-eco.out 2>&1; echo $$? > $(ECO_BUILD)/signoff-eco.status; } & \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then eco_target=signoff-eco-only; else eco_target=eco-layout-only; fi; \
+	{ $(MAKE) --no-print-directory $$eco_target > $(ECO_BUILD)/signoff-eco.out 2>&1; echo $$? > $(ECO_BUILD)/signoff-eco.status; } & \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	wait; \
 	cat $(ECO_BUILD)/signoff-eco.out; \
 	[ "$$(cat $(ECO_BUILD)/signoff-eco.status)" = 0 ] || status=1; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" != 1 ]; then $(MAKE) --no-print-directory signoff-eco-only || status=1; fi; \
 	exit $$status
 
 # Release 1.0, as signed off.
