@@ -279,13 +279,23 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 2.56 mm2 cells, die 6.47 mm2
      - release-1
    * - eco-1
-     - b31f334
-     - functional ECO of 1.1 on the 1.0 layout, finish and GDS; whole sign-off started (``signoff-eco1``, not ended)
-     - +0.127 flow, +0.231 sign-off tables
+     - b31f334 to 4c6db67
+     - functional ECO of 1.1 on the 1.0 layout, finish and GDS; last layout 4e6297bcac8b, sign-off runs ``so-eco-rec7`` and ``so-eco-rtl``
+     - +0.082 flow, +0.213 sign-off
      - 0.000
-     - +0.111 flow, +0.092 sign-off tables
+     - +0.111 flow, +0.092 sign-off
      - \-
      - 0 (router)
-     - 973 cells added, 336 removed
+     - 2.57 mm2 cells; 1,039 cells added, 336 removed, 3,048 nets rerouted
      - eco-1
 
+   * - release-3
+     - 4c6db67
+     - clean clone, both layouts rebuilt; ECO's whole sign-off under the release bars (SIGNOFF FAIL: goals, nets_rerouted), 1.0's stopped after 20 passed checks
+     - +0.213 sign-off (1.1)
+     - 0.000
+     - +0.092 sign-off (1.1)
+     - \-
+     - 0 (router), 0 (main deck)
+     - 2.57 mm2 cells, die 6.47 mm2
+     - release-3

@@ -10,37 +10,38 @@ The picture shows the routed database of the release run `release-1` (the same l
 
 Release 1.0 (commit 342fe52) is **signed off**: SIGNOFF PASS, 30 checks passed under the release bars, and every project check passed (run `release-2`, record runs/release-1.rst). Releases are named by commit in doc/release.rst.
 
-Release 1.1, the specification's stall rule as a functional ECO on the 1.0 layout, is **not signed off**. Its RTL and testbench changes are the patches in `eco/eco1/`; `rtl/`, `tb/`, `constraints/` and the flow stay as released, so `make signoff` still rebuilds the 1.0 layout. The ECO stage copies the changed cones of the patched netlist into 1.0's final database, removes the released logic that lost its loads, and places the new cells in the room that fill left with every cell of 1.0 locked (record runs/eco-1.rst). The ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`, run `signoff-eco1`) was made on the ECO layout of commit b31f334 in the working tree (final DEF sha256 ce1a3da85ba5) and had not ended when this commit was made: every check that had ended passed but the equivalence check, which left 52 registers of the unchanged window undecided (listed in `signoff/pending`). The release run of 1.1 from a clean checkout, `make signoff` over both layouts, was not made.
+Release 1.1, the specification's stall rule as a functional ECO on the 1.0 layout, is at commit 4c6db67 and is **not signed off**: in the release run `release-3` its whole sign-off under the release bars gave SIGNOFF FAIL with 30 checks passed, DRC (main deck), LVS, rtl and mutants among them, and one failed: the goal `nets_rerouted` (3,048 against at most 2,500), a listed miss. Its RTL and testbench changes are the patches in `eco/eco1/`; `rtl/`, `tb/`, `constraints/` and the flow stay as released, and the release run `release-3` rebuilt the 1.0 layout bit for bit from an empty `build/` (final DEF sha256 99b63adbaefb) and its project checks passed there again; its whole sign-off passed every one of the 20 checks it reached, side by side with the ECO's, before it was stopped to give the ECO's sign-off the machine's memory (record runs/release-3.rst). The ECO stage copies the changed cones of the patched netlist into 1.0's final database, removes the released logic that lost its loads, and places the new cells in the room that fill left with every cell of 1.0 locked (record runs/eco-1.rst). The ECO layout repeats exactly: final DEF sha256 4e6297bcac8b in the working tree and in `release-3`. The figures below are from `release-3` at commit 4c6db67 unless they name another run.
 
 The RTL of 1.0 was frozen at commit 37b8b41 and changed once, with its reason (design review R24, commit ddedab7); 1.1 changes only the scan sequencer. The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. Records of every run are in [runs/](runs/README.rst).
 
-| Target | Specification | 1.1 measured | Run |
+| Target | Specification or goal | 1.1 measured | Run |
 |---|---|---|---|
-| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met at every corner, worst +0.231 ns slow, +1.812 typical, +2.275 fast; hold +0.273 slow, +0.170 typical, +0.092 fast (1.0: +0.530, +1.813, +2.277; +0.239, +0.145, +0.087) | `signoff-eco1` timing tables |
-| stall rule | first record taken by t+8 with the FIFO empty; groups without fails not held | the runs `stall_rule`, `stall_reserve`, `stall_backlog`, `stress` pass at 4 and 8 lanes; worst latency of the stress tiles 8 cycles (1.0: 10) | `signoff-eco1` bench, `make eco-lanes8` |
-| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 at 4 lanes; 584 x 8 = 4,672 at 8 lanes (R27, not built) | bench |
-| record latency | at most 10 cycles | 8 on every planned tile | bench |
-| frozen layout | ports, pins, pin order, outline, placement, clock tree kept | passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name | `signoff-eco1` frozen |
-| ECO size goals | cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500 | 973 added, 336 removed, 0 resized, 0 moved, 1,635 nets rerouted (the stage's change list) | eco-1 |
-| flow slack | the ECO's margins 0.09 ns setup, 0.06 ns hold | +0.127 ns setup slow, +0.111 ns hold fast | eco-1 |
-| slack correlation | 200 worst endpoints within 0.3 ns | 157 of 200 on the earlier ECO layout, largest -0.716 ns (open) | eco-checks |
+| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met at every corner, worst +0.213 ns slow, +1.812 typical, +2.275 fast; hold +0.274 slow, +0.170 typical, +0.092 fast (1.0: +0.530, +1.813, +2.277; +0.239, +0.145, +0.087) | `release-3` timing tables |
+| stall rule | first record taken by t+8 with the FIFO empty; groups without fails not held | the runs `stall_rule`, `stall_reserve`, `stall_backlog`, `stress` pass at 4 and 8 lanes; worst latency of the stress tiles 8 cycles (1.0: 10) | `release-3` bench, `make eco-lanes8` |
+| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 at 4 lanes; 584 x 8 = 4,672 at 8 lanes (R27, not built) | `release-3` bench, eco-1 |
+| record latency | at most 10 cycles | 8 | `release-3` bench |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree kept | passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name | `release-3` frozen |
+| ECO size goals | cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500 | 1,039 added, 336 removed, 0 resized, 0 moved; **3,048 nets rerouted (missed)** | `release-3` goals |
+| static IR drop | at most 3% on each rail | 0.085% (1.02 mV); workload power 139.9 mW (1.0: 140.6) | `release-3` ir, power |
+| slack correlation | 200 worst endpoints within 0.3 ns | 194 of 200, largest -0.482 ns (open) | `release-3` project checks |
 
 Closed in 1.1:
 
 - The stall rule: the engine keeps the two-cycle reserve and lets reads that complete groups without fails through (R25, R26), at both lane counts; the specification and the interface describe the engine of 1.1 and have a release section each.
 - The testbench carries the runs of the third review, the stall runs and `ack_reset` (the register port's take edge after a core reset, which catches mutant 102) in its twelve entries, so that mutants and coverage count them; the stress run judges at the ports.
 - Every module but the sequencer is proved equal between 1.0 and 1.1 (`make eco-equiv-rtl`), with the sequencer's 63 differing points listed.
-- The ECO layout passes the sign-off's frozen, placement, routing-related (antenna, grid, parasitics, electrical), slack, clocks, structure, crossings, bench, coverage and gate simulation checks, and the project's `check-route`, `check-clock-tree`, `check-outline`, `check-layer-rc` and `reset-x-final`; the views of the ECO layout read back (abstract, Liberty within 0.0026 ns, SDC).
+- The ECO's synthesized netlist is the ECO netlist: 1.0's synthesized netlist with the patch's cones, made by the same edits as the layout (`flow/eco_netlist.tcl`). The sign-off's `equiv` proves the ECO layout equal to it and its `rtl` check compares the layout with the patched RTL; the project's `equiv-routed` proves the routed netlist equal to the patched RTL. The patched RTL's own resynthesis, which the sign-off first compared, left 52 registers of the window's adders undecided, since the layout keeps 1.0's adders.
+- Both added registers are on the scan chains (`scan-shift-final`: 17 chains, 20,441 flops).
+- In `release-3` the ECO layout passed every check of the sign-off under the release bars but the `nets_rerouted` goal, and every project check but `check-slack-correlation` (listed); its views were written and read back (`make eco-views`, `make eco-check-views`: abstract, Liberty at each corner, SDC of both modes, GDS).
 
 Open:
 
-- No clean-checkout release run of 1.1, and the ECO's whole sign-off had not ended (mutants, power, IR, DRC, LVS, `rtl`, goals and record still running), so `runs/signoff.csv` has no rows for `fbc_eco1`.
-- The sign-off's `equiv` left 52 registers of the unchanged window undecided between the ECO netlist and the patched resynthesis (pending row); The list of changed points rests on the equivalence checker finding no further difference in 300 s, not on a proof.
-- `check-slack-correlation` fails on the ECO layout: the global-route estimate is about 20% high on capacitance, which the new long paths from the banks' output registers to the read decision add up to 0.7 ns.
+- Release 1.1 is not signed off: the `nets_rerouted` goal below. 1.0's whole sign-off was not completed in `release-3` (20 checks passed before it was stopped), so 1.0 at commit 4c6db67 rests on `release-2` for the checks it did not reach.
+- The ECO's goal of at most 2,500 rerouted nets is missed: 3,048 (pending row). The goal was set from the stage's own count of the nets it routed again (1,700), while the sign-off counts every net whose wires differ from 1.0's, among them 1,019 kept nets that the detailed router ripped up and routed again. Holding the kept nets as `dont_touch` through the route changed nothing (run `exp1`).
+- `check-slack-correlation` fails on the ECO layout (194 of 200 endpoints within 0.3 ns, largest -0.482 ns): the six are the ECO's lead paths, which run over 1.0's long wires from the banks' output registers, where global routing's estimate reads about 20% more capacitance than extraction (0.195 against 0.160 pF on `g_bank[3].u_bank.rd_data[36]`, in 1.0 as in 1.1). The estimate's wire values belong to the released flow.
+- The list of changed points rests on the equivalence checker finding no further difference in 300 s; the layout's `rtl` and `equiv-routed` checks are what show it whole.
+- The kit's extra DRC rule sets on the 1.1 GDS: sets 1, 2 and 4 ran to the end with no marker (20, 61 and 84 minutes); sets 0, 3 and 5 did not finish (stopped after 91, 10 and 6 minutes, to free memory for the release run). A set that did not finish is not a pass.
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
-- `scan-shift-final` fails on the ECO layout: the chains hold 20,440 of its 20,441 flops, because both added lead registers were put into the chain after the same neighbour and the second insertion replaced the first. `flow/eco_cones.py` now chains them one after the other; the layout has not been made again with that change, so its figures are those of the layout before it.
-- The project's `equiv-routed` ended undecided on the ECO netlist after its budget of 3,600 s (542 points), so the ECO netlist is not proved equal to the patched RTL; the gate simulation of every bench run passed on it.
-- The kit's extra DRC rule sets were started on the 1.1 GDS and had not ended.
 - The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
 - The bench's twelve entries take about 80 s in Verilator, above the 40 s that the sign-off asks for.
 
@@ -54,9 +55,9 @@ The test command, which CI runs:
 
 It synthesizes the block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Once the 1.0 layout is finished it makes release 1.1's ECO layout from it and runs `check-route` on that too. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, then `signoff run signoff/fbc_eco1.toml --only lock,design,bench`, and `signoff run --early` on the placed DEF.
 
-`make signoff THREADS=8 SIGNOFF_THREADS=6` rebuilds the 1.0 layout to GDS and runs its whole sign-off (`signoff run signoff/fbc.toml`) with the project's own checks beside it and the margin table after it. Beside that it applies release 1.1's patches, makes the ECO layout from the 1.0 database and runs the ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`) with the same project checks on it. It fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs both sign-offs under the release bars. The flow is deterministic at a given thread count, and the layouts recorded in `runs/signoff.csv` were made at 8. `make views` and `make eco-views` write the hand-off views of either layout (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views` and `make eco-check-views` read each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
+`make signoff THREADS=8 SIGNOFF_THREADS=6` rebuilds the 1.0 layout to GDS and runs its whole sign-off (`signoff run signoff/fbc.toml`) with the project's own checks beside it and the margin table after it. Beside that it applies release 1.1's patches and makes the ECO layout from the 1.0 database; after it, it runs the ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`) with the same project checks on it. The two sign-offs run one after the other, since side by side they ran out of the build machine's 47 GB (run record release-3); `SIGNOFF_SIDE_BY_SIDE=1` runs them side by side on a larger machine. It fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs both sign-offs under the release bars. The flow is deterministic at a given thread count, and the layouts recorded in `runs/signoff.csv` were made at 8. `make views` and `make eco-views` write the hand-off views of either layout (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views` and `make eco-check-views` read each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
 
-Release 1.1's own targets: `make eco-src` applies the patches of `eco/eco1/` to a copy under `build/fbc_eco1/src/`; `make eco-layout` makes the ECO layout (synthesis of the patched RTL, the list of changed points, the edits, the ECO stage, finish, GDS); `make eco-frozen` writes the sign-off's frozen table from the stage's change list; `make eco-checks` runs the project checks on the ECO layout; `make eco-equiv-rtl` proves every module of 1.1 but the sequencer equal to 1.0's and lists the sequencer's differing points; `make eco-bench-verilator` and `eco-bench-sim` run 1.1's bench; `make eco-lanes8` runs the stall runs and the throughput tile at 8 lanes.
+Release 1.1's own targets: `make eco-src` applies the patches of `eco/eco1/` to a copy under `build/fbc_eco1/src/`; `make eco-layout` makes the ECO layout (synthesis of the patched RTL, the list of changed points, the edits, the ECO stage, finish, GDS) and the ECO netlist (`build/fbc_eco1/eco/netlist/fbc.v`, the sign-off's synthesized netlist of 1.1); `make eco-frozen` writes the sign-off's frozen table from the stage's change list; `make eco-checks` runs the project checks on the ECO layout; `make eco-equiv-rtl` proves every module of 1.1 but the sequencer equal to 1.0's and lists the sequencer's differing points; `make eco-bench-verilator` and `eco-bench-sim` run 1.1's bench; `make eco-lanes8` runs the stall runs and the throughput tile at 8 lanes.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `equiv`, `equiv-routed`, the project checks (`check-floorplan`, `check-outline`, `check-views`, `check-route`, `check-clock-tree`, `check-layer-rc`, `check-slack-correlation`, `scan-shift-final`, `reset-x-final`, `margin-table`, each with a `-bad` twin that must fail), `picture`, `picture-routed`, and the testbench in either simulator, `bench-sim` and `bench-verilator`. Each stage writes one database under `build/fbc/` (the ECO's under `build/fbc_eco1/`) and is redone only when the content of its inputs changes.
 
