@@ -190,7 +190,19 @@ for {set pass 0} {$pass <= 3} {incr pass} {
     puts "eco: pass $pass, [dict size $touched] nets routed again"
     dict for {name net} $touched { dict set rerouted $name 1 }
     global_route -end_incremental
-    detailed_route -output_drc $out/drc.rpt
+
+    # The router loads the wires that stay, but moves them to make way for
+    # the new ones: on the first layout of 1.1 it changed 1,013 kept nets
+    # whose pins had not changed, all within 10 um of a new wire. Every kept
+    # net with wires is named as one that gives way last, so that the new
+    # nets go round them; that left 329 such nets on this netlist.
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+        lappend kept [$net getName]
+    }
+    puts "eco: pass $pass, [llength $kept] kept nets give way last"
+    detailed_route -output_drc $out/drc.rpt -first_nets $kept
 }
 timing_summary $out/timing.rpt "extracted parasitics after the functional ECO"
 check_antennas -report_file $out/antenna.rpt
