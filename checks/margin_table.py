@@ -204,8 +204,11 @@ def chain_notes(run_dir, signoff_inputs):
                 break
     if signoff_inputs is not None:
         finish_dir = os.path.join(run_dir, "finish")
+        # A file is this run's only at the same path: an ECO's report also
+        # names the released layout's final.def, its frozen start.
         matched = [(name, digest) for name, digest in signoff_inputs.items()
-                   if os.path.isfile(os.path.join(finish_dir, os.path.basename(name)))]
+                   if os.path.isfile(os.path.join(finish_dir, os.path.basename(name)))
+                   and os.path.realpath(name) == os.path.realpath(os.path.join(finish_dir, os.path.basename(name)))]
         if not matched:
             notes.append("The sign-off report names no file of this run's finish stage, so its row was not tied to the run.")
         for name, digest in matched:
