@@ -48,12 +48,15 @@ eco-lanes8: $(ECO_SRC)/patched
 	$(ECO_MAKE) BENCH_LANES8_MISSES=workload bench-lanes8
 
 # HAND-OFF VIEWS OF THE ECO LAYOUT
-# The GDS view is checked against the ECO's own sign-off report.
+# The views are checked with the settings of the ECO's project checks: the
+# GDS view against the ECO's own sign-off report, and the netlist view with
+# 1.0's synthesis stages as hints, as equiv-routed proves the routed netlist,
+# since the layout keeps 1.0's logic outside the patch's cones.
 .PHONY: eco-views eco-check-views
 eco-views: eco-layout
 	$(ECO_MAKE) views
 eco-check-views: eco-views
-	$(ECO_MAKE) SIGNOFF_REPORT=build/signoff_$(ECO_NAME)/report.json check-views
+	$(ECO_MAKE) $(ECO_CHECK_VARS) check-views
 
 # FROZEN TABLE
 # The sign-off's [frozen] table lists by name each cell that the ECO removed
