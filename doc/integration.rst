@@ -6,24 +6,26 @@ LANNER-FBC is a hardened block of 3,003.84 x 2,154.60 um in IHP SG13G2. The chip
 Release 1.1
 -----------
 
-Release 1.1 (commit 4c6db67, LANNER-FBC releases) is a functional ECO on this layout and keeps its ports, pins, pin order, outline, placement and clock tree; the sign-off's frozen check holds them (``release-3``). Everything in these notes holds for 1.1 but the figures below, which replace the 1.0 figures named beside them. ``make eco-views`` writes the 1.1 views into ``build/fbc_eco1/views``, with the same file names, and ``make eco-check-views`` reads them back (``views-3``: abstract, Liberty at each corner, SDC and GDS passed).
+Release 1.1 (commit 99b1bf7, LANNER-FBC releases) is a functional ECO on this layout. It keeps its ports, pins, pin order, outline, placement and clock tree, and the sign-off's frozen check holds them (``release-4``). Everything in these notes holds for 1.1 except the figures below, which replace the 1.0 figures named beside them. ``make eco-views`` writes the 1.1 views into ``build/fbc_eco1/views``, with the same file names, and ``make eco-check-views`` reads them back (``views-4``).
 
 =================================== ======================= ======================= ==========================
 Figure                              1.0 (``release-1``)     1.1                     1.1 run
 =================================== ======================= ======================= ==========================
-``clk`` least period in the models  7.251, 4.457, 2.893 ns  7.762, 4.804, 3.170 ns  ``views-3``
+``clk`` least period in the models  7.251, 4.457, 2.893 ns  7.766, 4.833, 3.226 ns  ``views-4``
 (slow, typical, fast)
-``clk`` insertion, earliest to      1.374 to 1.756 ns       1.371 to 1.756 ns       ``views-3``
+``clk`` insertion, earliest to      1.374 to 1.756 ns       1.371 to 1.755 ns       ``views-4``
 latest, slow
-scan chain 9                        1,272 or 1,273 flops    1,275 flops (the two    ``release-3``
+scan chain 9                        1,272 or 1,273 flops    1,275 flops (the two    ``release-4``
                                                             added lead registers)
-flops on the chains                 20,439                  20,441                  ``release-3``
-workload power, typical             140.6 mW                139.9 mW                ``release-3``
-static IR drop, VDD                 0.086%                  0.085%                  ``release-3``
-``clk`` skew (sign-off)             0.235 ns                0.237 ns                ``release-3``
+flops on the chains                 20,439                  20,441                  ``release-4``
+workload power, typical             140.6 mW                139.9 mW                ``release-4``
+static IR drop, VDD                 0.086%                  0.085%                  ``release-4``
+``clk`` skew (sign-off)             0.235 ns                0.236 ns                ``release-4``
 =================================== ======================= ======================= ==========================
 
-The least period grew because the ECO's new paths from the banks' output registers to the read decision are the block's longest; it stays below 7.843 ns at each corner. The insertion delays at typical and fast, and every ``reg_clk`` figure, are within 0.003 ns of 1.0's.
+The least period grew because the ECO's new paths, from the banks' output registers to the read decision, are the block's longest. It stays below 7.843 ns at each corner.
+
+The first candidate for 1.1, commit 4c6db67 (views ``views-3``), had least periods of 7.762, 4.804 and 3.170 ns and a skew of 0.237 ns.
 
 The views are written by ``make views`` into ``build/fbc/views``:
 

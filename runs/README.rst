@@ -299,3 +299,23 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (router), 0 (main deck)
      - 2.57 mm2 cells, die 6.47 mm2
      - release-3
+   * - eco-2
+     - 99b1bf7
+     - ECO stage with kept nets giving way last (four attempts against the router's ripple), finish and GDS; layout 3b767a909d0f, sign-off run ``so-eco-fn1`` (frozen, goals, slack, electrical)
+     - +0.077 flow, +0.192 sign-off
+     - 0.000
+     - +0.111 flow, +0.092 sign-off
+     - \-
+     - 0 (router)
+     - 995 cells added, 336 removed, 2,319 nets rerouted
+     - eco-2
+   * - release-4
+     - 99b1bf7
+     - clean clone, both layouts rebuilt; both whole sign-offs under the release bars, one after the other: SIGNOFF PASS for 1.0 and 1.1; views of 1.1 written and read back (``views-4``); extra DRC rule sets on the 1.1 GDS (``so-eco-decks3``)
+     - +0.530 (1.0), +0.192 (1.1) sign-off
+     - 0.000
+     - +0.087 (1.0), +0.092 (1.1) sign-off
+     - \-
+     - 0 (router), 0 (main deck)
+     - 2.57 mm2 cells, die 6.47 mm2
+     - release-4

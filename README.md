@@ -8,42 +8,57 @@ The picture shows the routed database of the release run `release-1` (the same l
 
 ## Status
 
-Release 1.0 (commit 342fe52) is **signed off**: SIGNOFF PASS, 30 checks passed under the release bars, and every project check passed (run `release-2`, record runs/release-1.rst). Releases are named by commit in doc/release.rst.
+Release 1.1 (commit 99b1bf7) is **signed off**: a clean clone run of `make signoff` under the release bars (run `release-4`, record runs/release-4.rst) gave SIGNOFF PASS for release 1.0 (`signoff/fbc.toml`, 30 checks passed) and for release 1.1, the ECO (`signoff/fbc_eco1.toml`, 31 checks passed, 14 of 14 goals met). Every project check passed on the 1.0 layout. On the ECO layout every project check passed but `check-slack-correlation`, which is listed as open (see below). Releases are named by commit in doc/release.rst. Release 1.0 (commit 342fe52, run `release-2`) is signed off as before, and `release-4` rebuilt its layout bit for bit.
 
-Release 1.1, the specification's stall rule as a functional ECO on the 1.0 layout, is at commit 4c6db67 and is **not signed off**: in the release run `release-3` its whole sign-off under the release bars gave SIGNOFF FAIL with 30 checks passed, DRC (main deck), LVS, rtl and mutants among them, and one failed: the goal `nets_rerouted` (3,048 against at most 2,500), a listed miss. Its RTL and testbench changes are the patches in `eco/eco1/`; `rtl/`, `tb/`, `constraints/` and the flow stay as released, and the release run `release-3` rebuilt the 1.0 layout bit for bit from an empty `build/` (final DEF sha256 99b63adbaefb) and its project checks passed there again; its whole sign-off passed every one of the 20 checks it reached, side by side with the ECO's, before it was stopped to give the ECO's sign-off the machine's memory (record runs/release-3.rst). The ECO stage copies the changed cones of the patched netlist into 1.0's final database, removes the released logic that lost its loads, and places the new cells in the room that fill left with every cell of 1.0 locked (record runs/eco-1.rst). The ECO layout repeats exactly: final DEF sha256 4e6297bcac8b in the working tree and in `release-3`. The figures below are from `release-3` at commit 4c6db67 unless they name another run.
+Release 1.1 applies the specification's stall rule to the 1.0 layout as a functional ECO:
 
-The RTL of 1.0 was frozen at commit 37b8b41 and changed once, with its reason (design review R24, commit ddedab7); 1.1 changes only the scan sequencer. The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. Records of every run are in [runs/](runs/README.rst).
+- The RTL and testbench changes are the patches in `eco/eco1/`. `rtl/`, `tb/`, `constraints/` and the released stages stay as released.
+- `release-4` rebuilt the 1.0 layout bit for bit from an empty `build/` (final DEF sha256 99b63adbaefb).
+- The ECO stage copies the changed cones of the patched netlist into 1.0's final database. It removes the released logic that lost its loads and places the new cells in the room that fill left, with every cell of 1.0 locked (record runs/eco-1.rst).
+- In each detailed route of the stage, every kept net gives way last, so the router runs the new wires round the old ones (record runs/eco-2.rst).
+- The ECO layout repeats exactly: final DEF sha256 3b767a909d0f, in the working tree and in `release-4`.
+
+The figures below are from `release-4` at commit 99b1bf7 unless they name another run.
+
+The RTL of 1.0 was frozen at commit 37b8b41 and changed once, with its reason (design review R24, commit ddedab7). 1.1 changes only the scan sequencer. The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. Records of every run are in [runs/](runs/README.rst).
 
 | Target | Specification or goal | 1.1 measured | Run |
 |---|---|---|---|
-| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met at every corner, worst +0.213 ns slow, +1.812 typical, +2.275 fast; hold +0.274 slow, +0.170 typical, +0.092 fast (1.0: +0.530, +1.813, +2.277; +0.239, +0.145, +0.087) | `release-3` timing tables |
-| stall rule | first record taken by t+8 with the FIFO empty; groups without fails not held | the runs `stall_rule`, `stall_reserve`, `stall_backlog`, `stress` pass at 4 and 8 lanes; worst latency of the stress tiles 8 cycles (1.0: 10) | `release-3` bench, `make eco-lanes8` |
-| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 at 4 lanes; 584 x 8 = 4,672 at 8 lanes (R27, not built) | `release-3` bench, eco-1 |
-| record latency | at most 10 cycles | 8 | `release-3` bench |
-| frozen layout | ports, pins, pin order, outline, placement, clock tree kept | passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name | `release-3` frozen |
-| ECO size goals | cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500 | 1,039 added, 336 removed, 0 resized, 0 moved; **3,048 nets rerouted (missed)** | `release-3` goals |
-| static IR drop | at most 3% on each rail | 0.085% (1.02 mV); workload power 139.9 mW (1.0: 140.6) | `release-3` ir, power |
-| slack correlation | 200 worst endpoints within 0.3 ns | 194 of 200, largest -0.482 ns (open) | `release-3` project checks |
+| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met at every corner, worst +0.192 ns slow, +1.813 typical, +2.276 fast; hold +0.274 slow, +0.170 typical, +0.092 fast (1.0: +0.530, +1.813, +2.277; +0.239, +0.145, +0.087) | `release-4` slack |
+| stall rule | first record taken by t+8 with the FIFO empty; groups without fails not held | the runs `stall_rule`, `stall_reserve`, `stall_backlog` and `stress` pass at 4 lanes (`release-4` bench) and 8 lanes (`make eco-lanes8`, record eco-1); worst latency of the stress tiles 8 cycles (1.0: 10) | `release-4` bench, eco-1 |
+| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 at 4 lanes; 584 x 8 = 4,672 at 8 lanes (R27, not built) | `release-4` bench, eco-1 |
+| record latency | at most 10 cycles | 8 | `release-4` bench |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree kept | passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name | `release-4` frozen |
+| ECO size goals | cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500 | 995 added, 336 removed, 0 resized, 0 moved, 2,319 nets rerouted: all met (the first ECO layout had 3,048, record eco-2) | `release-4` goals |
+| static IR drop | at most 3% on each rail | 0.085% (1.02 mV); workload power 139.9 mW (1.0: 140.6) | `release-4` ir, power |
+| slack correlation | 200 worst endpoints within 0.3 ns | 1.0: 200 of 200; 1.1: 190 of 200, largest -0.476 ns (open) | `release-4` project checks |
 
 Closed in 1.1:
 
-- The stall rule: the engine keeps the two-cycle reserve and lets reads that complete groups without fails through (R25, R26), at both lane counts; the specification and the interface describe the engine of 1.1 and have a release section each.
-- The testbench carries the runs of the third review, the stall runs and `ack_reset` (the register port's take edge after a core reset, which catches mutant 102) in its twelve entries, so that mutants and coverage count them; the stress run judges at the ports.
+- The stall rule: the engine keeps the two-cycle reserve and lets reads that complete groups without fails through (R25, R26), at both lane counts. The specification and the interface describe the engine of 1.1, and each has a release section.
+- The testbench carries the runs of the third review, the stall runs and `ack_reset` in its twelve entries, so that mutants and coverage count them. `ack_reset` is the register port's take edge after a core reset, and it catches mutant 102. The stress run judges at the ports.
 - Every module but the sequencer is proved equal between 1.0 and 1.1 (`make eco-equiv-rtl`), with the sequencer's 63 differing points listed.
-- The ECO's synthesized netlist is the ECO netlist: 1.0's synthesized netlist with the patch's cones, made by the same edits as the layout (`flow/eco_netlist.tcl`). The sign-off's `equiv` proves the ECO layout equal to it and its `rtl` check compares the layout with the patched RTL; the project's `equiv-routed` proves the routed netlist equal to the patched RTL. The patched RTL's own resynthesis, which the sign-off first compared, left 52 registers of the window's adders undecided, since the layout keeps 1.0's adders.
+- The ECO's synthesized netlist is the ECO netlist: 1.0's synthesized netlist with the patch's cones, made by the same edits as the layout (`flow/eco_netlist.tcl`).
+  - The sign-off's `equiv` proves the ECO layout equal to it, and its `rtl` check compares the layout with the patched RTL.
+  - The project's `equiv-routed` proves the routed netlist equal to the patched RTL.
+  - The sign-off first compared the patched RTL's own resynthesis, which left 52 registers of the window's adders undecided, since the layout keeps 1.0's adders.
+- The goal `nets_rerouted` is met, 2,319 against at most 2,500 (3,048 on the first ECO layout). The detailed router had moved 1,013 kept nets to make way for new wires, all within 10 um of them. Of four changes tried against that, naming every kept net as one that gives way last cut those nets to 329 and is now in the stage (record eco-2). The other three were routing without timing (2,853), padding the new cells (3,156) and new nets on upper layers (4,066).
 - Both added registers are on the scan chains (`scan-shift-final`: 17 chains, 20,441 flops).
-- In `release-3` the ECO layout passed every check of the sign-off under the release bars but the `nets_rerouted` goal, and every project check but `check-slack-correlation` (listed); its views were written and read back (`make eco-views`, `make eco-check-views`: abstract, Liberty at each corner, SDC of both modes, GDS).
+- `make signoff` runs the two whole sign-offs one after the other. `release-4` completed both from a clean clone in 116 minutes, where side by side they had run out of memory in `release-3`.
+- The ECO's views were written and read back from this layout (`make eco-views`, `make eco-check-views`, run `views-4`; see doc/integration.rst).
 
 Open:
 
-- Release 1.1 is not signed off: the `nets_rerouted` goal below. 1.0's whole sign-off was not completed in `release-3` (20 checks passed before it was stopped), so 1.0 at commit 4c6db67 rests on `release-2` for the checks it did not reach.
-- The ECO's goal of at most 2,500 rerouted nets is missed: 3,048 (pending row). The goal was set from the stage's own count of the nets it routed again (1,700), while the sign-off counts every net whose wires differ from 1.0's, among them 1,019 kept nets that the detailed router ripped up and routed again. Holding the kept nets as `dont_touch` through the route changed nothing (run `exp1`).
-- `check-slack-correlation` fails on the ECO layout (194 of 200 endpoints within 0.3 ns, largest -0.482 ns): the six are the ECO's lead paths, which run over 1.0's long wires from the banks' output registers, where global routing's estimate reads about 20% more capacitance than extraction (0.195 against 0.160 pF on `g_bank[3].u_bank.rd_data[36]`, in 1.0 as in 1.1). The estimate's wire values belong to the released flow.
-- The list of changed points rests on the equivalence checker finding no further difference in 300 s; the layout's `rtl` and `equiv-routed` checks are what show it whole.
-- The kit's extra DRC rule sets on the 1.1 GDS: sets 1, 2 and 4 ran to the end with no marker (20, 61 and 84 minutes); sets 0, 3 and 5 did not finish (stopped after 91, 10 and 6 minutes, to free memory for the release run). A set that did not finish is not a pass.
+- `check-slack-correlation` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns, and the largest difference is -0.476 ns (pending row).
+  - The largest are the ECO's lead paths. They run over 1.0's long wires from the banks' output registers.
+  - On those wires, global routing's estimate reads about 20% more capacitance than extraction: 0.195 against 0.160 pF on `g_bank[3].u_bank.rd_data[36]`, in 1.0 as in 1.1.
+  - The estimate's wire values belong to the released flow, which the ECO keeps. The check passes on 1.0, where those paths have slack to spare.
+- The list of changed points rests on the equivalence checker finding no further difference in 300 s. The layout's `rtl` and `equiv-routed` checks are what show it whole.
+- The kit's extra DRC rule sets on the 1.1 GDS have not all run to the end. See doc/release.rst, "Not run or open in 1.1", for each set and how long it ran.
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
 - The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
 - The bench's twelve entries take about 80 s in Verilator, above the 40 s that the sign-off asks for.
+- The recorded figures of the ECO in `runs/signoff.csv` are from the first ECO layout (run `so-eco-rec7`). The sign-off's record check found `release-4`'s figures within its 2% bars (setup slack at slow +0.192 against +0.213 ns).
 
 ## Using it
 
