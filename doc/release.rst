@@ -39,6 +39,7 @@ Run ``release-4`` (record release-4) was ``make signoff THREADS=8 SIGNOFF_THREAD
 - Project checks: every one passed on both layouts, except ``check-slack-correlation`` on the ECO's, which is listed.
 - 1.1 timing: setup slack +0.192, +1.813 and +2.276 ns and hold slack +0.274, +0.170 and +0.092 ns at slow, typical and fast. 1.0 has +0.530, +1.813 and +2.277 ns and +0.239, +0.145 and +0.087 ns.
 - 1.1 power and supply: workload power 139.9 mW (1.0: 140.6); static IR drop 0.085%.
+- The kit's extra DRC rule sets on the 1.1 GDS (run ``so-eco-decks3``, ``signoff/fbc_eco1_decks.toml`` with ``--only drc``, in the same checkout after the sign-offs): every set ran to the end with no marker, and the sign-off's drc check passed with 862 KLayout rules in 78 minutes. Set 0 took 69 minutes, set 1 11, set 2 24, set 3 22, set 4 32 and set 5 15. On the first ECO layout (``so-eco-decks2``), sets 0, 3 and 5 had been stopped before they ended.
 
 Views
 ~~~~~
@@ -49,7 +50,7 @@ Not run or open in 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The project's ``check-slack-correlation`` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns. ``signoff/pending`` lists it with its cause.
-- The kit's extra DRC rule sets on the 1.1 GDS (``signoff/fbc_eco1_decks.toml``, ``--only drc``, run ``so-eco-decks3``, started at 00:21 UTC on 2026-12-24): sets 1 and 2 ended with no marker, after 11 and 24 minutes. Sets 0, 3, 4 and 5 had not ended when this was written (00:50 UTC). A set that did not finish is not a pass. On the first ECO layout (run ``so-eco-decks2``), sets 1, 2 and 4 ended with no marker, after 20, 61 and 84 minutes. Sets 0, 3 and 5 did not finish there: they were stopped after 91, 10 and 6 minutes.
+- The kit's extra DRC rule sets ran to the end on the 1.1 GDS of ``release-4`` (sha256 f6700b19fce40d21), with no marker. This is ``signoff/fbc_eco1_decks.toml``, ``--only drc``, run ``so-eco-decks3``, in the release checkout after both sign-offs; it is listed under "The release run" above.
 - At 8 lanes the throughput tile misses the scan goal (design review R27). 1.1 is built at 4 lanes.
 - The ECO's rows in ``runs/signoff.csv`` were recorded on the first ECO layout (run ``so-eco-rec7``). ``release-4``'s figures lie within the record check's 2% bars.
 

@@ -97,3 +97,29 @@ After the sign-offs, ``make eco-check-views THREADS=4`` ran in the same checkout
 The netlist view's proof took the patched resynthesis's stages as hints. Commit f300ca1 gives ``eco-check-views`` the ECO's project-check settings: 1.0's stages as hints, as ``equiv-routed`` takes them, and an hour's budget.
 
 In the models, the ``clk`` least period is 7.766, 4.833 and 3.226 ns at slow, typical and fast. The ``clk`` insertion at slow runs from 1.371 to 1.755 ns, taken from the first column of the clock tree path tables.
+
+Extra DRC rule sets (``so-eco-decks3``)
+---------------------------------------
+
+After the sign-offs, ``signoff run signoff/fbc_eco1_decks.toml --only drc --out build/so-eco-decks3`` ran in the same checkout, on the GDS of this run (sha256 f6700b19fce40d21). It started at 00:12 UTC on 2026-12-24, and the extra sets began at 00:21. Nothing else heavy ran beside it. The only other jobs were the views check and the netlist-view proof of commit f300ca1 in the working tree.
+
+::
+
+    PASS  drc          3 of 3 items passed, 4664 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The run held the GDS to the database (0 shapes missing, 0 cells differ) and ran 862 KLayout rules with no marker. Each extra set ended with "Number of DRC errors for maximum rule set: 0":
+
+====== ===========
+Set    Minutes
+====== ===========
+0      69
+1      11
+2      24
+3      22
+4      32
+5      15
+====== ===========
+
+On the first ECO layout (``so-eco-decks2``), sets 0, 3 and 5 were stopped before they ended. They ran beside the release run there.

@@ -45,6 +45,7 @@ Closed in 1.1:
 - The goal `nets_rerouted` is met, 2,319 against at most 2,500 (3,048 on the first ECO layout). The detailed router had moved 1,013 kept nets to make way for new wires, all within 10 um of them. Of four changes tried against that, naming every kept net as one that gives way last cut those nets to 329 and is now in the stage (record eco-2). The other three were routing without timing (2,853), padding the new cells (3,156) and new nets on upper layers (4,066).
 - Both added registers are on the scan chains (`scan-shift-final`: 17 chains, 20,441 flops).
 - `make signoff` runs the two whole sign-offs one after the other. `release-4` completed both from a clean clone in 116 minutes, where side by side they had run out of memory in `release-3`.
+- The kit's extra DRC rule sets all ran to the end on the 1.1 GDS of `release-4`, with no marker (run `so-eco-decks3`: the sign-off's drc with `[decks] extra_rules = true`, 862 rules, 78 minutes; set 0 alone took 69).
 - The ECO's views were written and read back from this layout (`make eco-views`, `make eco-check-views`, run `views-4`; see doc/integration.rst).
 
 Open:
@@ -54,7 +55,6 @@ Open:
   - On those wires, global routing's estimate reads about 20% more capacitance than extraction: 0.195 against 0.160 pF on `g_bank[3].u_bank.rd_data[36]`, in 1.0 as in 1.1.
   - The estimate's wire values belong to the released flow, which the ECO keeps. The check passes on 1.0, where those paths have slack to spare.
 - The list of changed points rests on the equivalence checker finding no further difference in 300 s. The layout's `rtl` and `equiv-routed` checks are what show it whole.
-- The kit's extra DRC rule sets on the 1.1 GDS have not all run to the end. See doc/release.rst, "Not run or open in 1.1", for each set and how long it ran.
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
 - The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
 - The bench's twelve entries take about 80 s in Verilator, above the 40 s that the sign-off asks for.
