@@ -50,7 +50,6 @@ Not run or open in 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The project's ``check-slack-correlation`` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns. ``signoff/pending`` lists it with its cause.
-- The kit's extra DRC rule sets ran to the end on the 1.1 GDS of ``release-4`` (sha256 f6700b19fce40d21), with no marker. This is ``signoff/fbc_eco1_decks.toml``, ``--only drc``, run ``so-eco-decks3``, in the release checkout after both sign-offs; it is listed under "The release run" above.
 - At 8 lanes the throughput tile misses the scan goal (design review R27). 1.1 is built at 4 lanes.
 - The ECO's rows in ``runs/signoff.csv`` were recorded on the first ECO layout (run ``so-eco-rec7``). ``release-4``'s figures lie within the record check's 2% bars.
 
