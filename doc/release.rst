@@ -51,7 +51,6 @@ Not run or open in 1.1
 
 - The project's ``check-slack-correlation`` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns. ``signoff/pending`` lists it with its cause.
 - At 8 lanes the throughput tile misses the scan goal (design review R27). 1.1 is built at 4 lanes.
-- The ECO's rows in ``runs/signoff.csv`` were recorded on the first ECO layout (run ``so-eco-rec7``). ``release-4``'s figures lie within the record check's 2% bars.
 
 Release 1.0
 -----------

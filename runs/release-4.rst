@@ -79,7 +79,7 @@ hold slack (func)             +0.274 ns            +0.170 ns            +0.092 n
 
 - Frozen: cells added 995, removed 336, resized 0, moved 0; nets rerouted 2,319. Every goal is met (goals 14 of 14).
 - Workload power 139.9 mW. Static IR drop 0.085% (1.02 mV). Clock skew 0.236 ns. Cell area 2,568,365 um2.
-- The sign-off's record check compared these figures with the rows of ``runs/signoff.csv`` and found them within its 2% bars. Those rows were recorded on the earlier ECO layout 4e6297bcac8b (run ``so-eco-rec7``). The setup slack at slow moved from +0.213 to +0.192 ns.
+- The sign-off's record check compared these figures with the rows of ``runs/signoff.csv`` and found them within its 2% bars. Those rows had been recorded on the earlier ECO layout 4e6297bcac8b (run ``so-eco-rec7``). The setup slack at slow moved from +0.213 to +0.192 ns. Afterwards, run ``so-eco-rec8`` recorded the ECO's rows again on this layout, in the working tree of commit 0c8767d (``--only equiv,frozen,size,bench,placement,routing,power,slack,clocks,exceptions,constrained,goals --record``: 12 checks passed, 27 figures written).
 
 The margin table of each layout is in ``doc/setup_margins.rst`` and ``doc/setup_margins_eco1.rst``. The make run wrote the ECO's table with a note that the sign-off had read another final.def. That note was wrong: the ECO's report also names 1.0's final.def, its frozen start. The generator now matches files by their full path (commit 75718a9), and both tables were written again from this run's reports.
 

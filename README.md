@@ -58,7 +58,6 @@ Open:
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
 - The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
 - The bench's twelve entries take about 80 s in Verilator, above the 40 s that the sign-off asks for.
-- The recorded figures of the ECO in `runs/signoff.csv` are from the first ECO layout (run `so-eco-rec7`). The sign-off's record check found `release-4`'s figures within its 2% bars (setup slack at slow +0.192 against +0.213 ns).
 
 ## Using it
 
