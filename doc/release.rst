@@ -12,7 +12,7 @@ Release  Commit   Layout                                                    Sign
                   1.0 layout, final DEF sha256 3b767a909d0f
 ======== ======== ========================================================= ==================================
 
-The commits after 99b1bf7 change only these things: the documents and run records, the margin table's generator (commit 75718a9), the settings of ``make eco-check-views`` (f300ca1) and the ECO's recorded figures (0139d41). None of them changes a layout or a sign-off configuration.
+The commits after 99b1bf7 change only these things: the documents and run records, the wording of the pending row for ``check-slack-correlation`` (43bd10b), the margin table's generator (commit 75718a9), the settings of ``make eco-check-views`` (f300ca1) and the ECO's recorded figures (0139d41). None of them changes a layout or a sign-off configuration.
 
 Commit 4c6db67 was the first candidate for 1.1 (ECO layout 4e6297bcac8b). Its release run ``release-3`` gave SIGNOFF FAIL on the goal ``nets_rerouted`` alone. It is not a release.
 
