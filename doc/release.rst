@@ -3,16 +3,23 @@ LANNER-FBC releases
 
 A release is a commit of this repository, named by that commit. ``make signoff`` from a clean checkout of it rebuilds and signs off every layout that it holds.
 
-======== ======== ========================================================= ==================================
-Release  Commit   Layout                                                    Sign-off
-======== ======== ========================================================= ==================================
-1.0      342fe52  ``build/fbc/``, final DEF sha256 99b63adbaefb              SIGNOFF PASS, run ``release-2``;
-                                                                            rebuilt bit for bit and SIGNOFF PASS again in ``release-4``
-1.1      99b1bf7  ``build/fbc_eco1/``, the functional ECO of 1.1 on the     SIGNOFF PASS, run ``release-4``
-                  1.0 layout, final DEF sha256 3b767a909d0f
-======== ======== ========================================================= ==================================
+.. list-table::
+   :header-rows: 1
 
-The commits after 99b1bf7 change only these things: the documents and run records, the wording of the pending row for ``check-slack-correlation`` (43bd10b), the margin table's generator (commit 75718a9), the settings of ``make eco-check-views`` (f300ca1) and the ECO's recorded figures (0139d41). None of them changes a layout or a sign-off configuration.
+   * - Release
+     - Commit
+     - Layout
+     - Sign-off
+   * - 1.0
+     - 342fe52
+     - ``build/fbc/``, final DEF sha256 99b63adbaefb
+     - SIGNOFF PASS, run ``release-2``; rebuilt bit for bit and SIGNOFF PASS again in ``release-4``
+   * - 1.1
+     - 99b1bf7
+     - ``build/fbc_eco1/``, the functional ECO of 1.1 on the 1.0 layout, final DEF sha256 3b767a909d0f
+     - SIGNOFF PASS, run ``release-4``
+
+The commits after 99b1bf7 change only these things: the documents and run records, the wording of the pending row for ``check-slack-correlation`` (43bd10b, and again with record eco-3), the margin table's generator (commit 75718a9), the settings of ``make eco-check-views`` (f300ca1) and the ECO's recorded figures (0139d41). None of them changes a layout or a sign-off configuration.
 
 Commit 4c6db67 was the first candidate for 1.1 (ECO layout 4e6297bcac8b). Its release run ``release-3`` gave SIGNOFF FAIL on the goal ``nets_rerouted`` alone. It is not a release.
 
@@ -51,7 +58,7 @@ Views
 Not run or open in 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The project's ``check-slack-correlation`` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns. ``signoff/pending`` lists it with its cause.
+- The project's ``check-slack-correlation`` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns. Three changes to the ECO stage did worse or failed setup (record eco-3), so it stays open with this figure. ``signoff/pending`` lists it with its cause: the flow's estimate reads short wires heavy, and the ECO's new logic is deep.
 - At 8 lanes the throughput tile misses the scan goal (design review R27). 1.1 is built at 4 lanes.
 
 Release 1.0

@@ -319,3 +319,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (router), 0 (main deck)
      - 2.57 mm2 cells, die 6.47 mm2
      - release-4
+   * - eco-3
+     - ee97988
+     - ECO stage with three changes against the slack correlation miss (exp6 repair on global routes, exp7 slew held on the ECO's paths, exp8 repair on the extraction rules' estimate), stage databases only; estimate models compared on both finished layouts
+     - +0.090, +0.085, -1.541 flow
+     - 0.000, 0.000, -8.566
+     - \-
+     - \-
+     - \-
+     - 1,183, 1,248 and 1,715 cells added; 2,646, 2,785 and 3,685 nets differing
+     - eco-3

@@ -31,7 +31,7 @@ The RTL of 1.0 was frozen at commit 37b8b41 and changed once, with its reason (d
 | frozen layout | ports, pins, pin order, outline, placement, clock tree kept | passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name | `release-4` frozen |
 | ECO size goals | cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500 | 995 added, 336 removed, 0 resized, 0 moved, 2,319 nets rerouted: all met (the first ECO layout had 3,048, record eco-2) | `release-4` goals |
 | static IR drop | at most 3% on each rail | 0.085% (1.02 mV); workload power 139.9 mW (1.0: 140.6) | `release-4` ir, power |
-| slack correlation | 200 worst endpoints within 0.3 ns | 1.0: 200 of 200; 1.1: 190 of 200, largest -0.476 ns (open) | `release-4` project checks |
+| slack correlation | 200 worst endpoints within 0.3 ns | 1.0: 200 of 200; 1.1: 190 of 200, largest -0.476 ns (open after three attempts, record eco-3) | `release-4` project checks |
 
 Closed in 1.1:
 
@@ -50,14 +50,14 @@ Closed in 1.1:
 
 Open:
 
-- `check-slack-correlation` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns, and the largest difference is -0.476 ns (pending row).
-  - The largest are the ECO's lead paths. They run over 1.0's long wires from the banks' output registers.
-  - On those wires, global routing's estimate reads about 20% more capacitance than extraction: 0.195 against 0.160 pF on `g_bank[3].u_bank.rd_data[36]`, in 1.0 as in 1.1.
-  - The estimate's wire values belong to the released flow, which the ECO keeps. The check passes on 1.0, where those paths have slack to spare.
+- `check-slack-correlation` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns, and the largest difference is -0.476 ns (pending row). Three changes to the ECO stage did not meet it, so it stays open with this figure (record eco-3).
+  - The failing endpoints lie on the new read decision's deep paths. Global routing's estimate, with the released flow's per-layer table, reads the wires of nets under 10 fF about 1.5 times heavier than extraction, and over 41 stages that sums to 0.30 ns of the worst path's 0.47 ns.
+  - Repairing the ECO on global routes (159 of 200) and holding slew on its paths (171 of 200) made it worse, and the router's repair made no change on the extraction rules' estimate.
+  - That estimate, at each corner's scale, gives 200 of 200 on both layouts, but it is not the flow's. The ECO keeps the released flow's estimate. The next implementation should estimate by the rules from its first placement.
 - The list of changed points rests on the equivalence checker finding no further difference in 300 s. The layout's `rtl` and `equiv-routed` checks are what show it whole.
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
 - The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
-- The bench's twelve entries take about 80 s in Verilator, above the 40 s that the sign-off asks for.
+- The bench's twelve entries ran for 41.7 s of simulation together in the ECO's sign-off of `release-4`, a little above the 40 s that the sign-off asks for (34.7 s in a local CI run at fd0c791, 36.8 s in `so-eco-rec8`), as Verilator reports each run's wall time. `eoc,eoc_start` takes 9.6 s of it.
 
 ## Using it
 
