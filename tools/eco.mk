@@ -19,9 +19,9 @@ $(ECO_EDITS): $(BUILD)/eco/changed.txt
 	@tail -1 $(@D)/cones.log
 
 $(BUILD)/eco/inputs.sha: $(ECO_EDITS) FORCE
-	$(call checksum,$@,$(ECO_START) $(ECO_EDITS) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco_function.tcl flow/eco_edits.tcl,)
+	$(call checksum,$@,$(ECO_START) $(ECO_EDITS) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco_function.tcl flow/eco_edits.tcl $(ESTIMATE_HOOKS),)
 $(ECO): $(BUILD)/eco/inputs.sha
-	$(STAGE_ENV) FBC_IN=$(ECO_START) FBC_EDITS=$(abspath $(ECO_EDITS)) FBC_OUT=$(@D) \
+	$(STAGE_ENV) FBC_IN=$(ECO_START) FBC_EDITS=$(abspath $(ECO_EDITS)) FBC_OUT=$(@D) FBC_HOOKS=$(abspath $(ESTIMATE_HOOKS)) \
 	    $(PNR_RUN) $(@D)/eco.log flow/eco_function.tcl
 
 # ECO NETLIST
