@@ -36,8 +36,10 @@ ECO_SIGNOFF_CONFIG := signoff/fbc_$(ECO_NAME).toml
 # netlist is 1.0's synthesis but for the changed cones, so the routed-netlist
 # proof takes 1.0's synthesis stages as hints (with the patched synthesis's
 # stages beside them it ran out of its budget); the slack correlation's ECO
-# shift is taken from 1.0's routing stage.
+# shift is taken from 1.0's routing stage, and its estimate uses the rules
+# that the ECO stage estimated by.
 ECO_CHECK_VARS = SLACK_ROUTE_STAGE=$(BUILD)/route/global_route.odb OUTLINE_DEF=$(BUILD)/floorplan/floorplan.def \
+    SLACK_ESTIMATE_RULES=$(ECO_BUILD)/eco/slow.rules \
     ROUTED_STAGES=$(BUILD)/synth/stages EQUIV_BUDGET=3600 \
     MARGIN_REPORTS="place=$(BUILD)/place/timing.rpt cts=$(BUILD)/cts/timing.rpt route=$(BUILD)/route/global_timing.rpt" \
     MARGIN_OUT=doc/setup_margins_$(ECO_NAME).rst SIGNOFF_REPORT=build/signoff_$(ECO_NAME)/report.json

@@ -2,7 +2,9 @@
 # check-slack-correlation compares the setup slack that global routing
 # estimates with the extracted slack of the finished layout at the worst
 # extracted endpoints, on one netlist: the finished database keeps the global
-# routes of every net, so the estimate is made there. The ECO's own change of
+# routes of every net, so the estimate is made there. It prices wires as the
+# layout's flow did: by the per-layer table, or for the ECO by the rules file
+# that its stage wrote (SLACK_ESTIMATE_RULES). The ECO's own change of
 # slack, from the routing stage's database, is written beside it as a figure.
 # check-slack-correlation-bad runs it on an estimate with the changes of
 # tests/cases/slack_shift.txt and passes only if every changed endpoint is
@@ -12,6 +14,7 @@ SLACK_GLOBAL_ROUTE ?= $(LAYOUT)/finish/final.odb
 SLACK_ROUTE_STAGE ?= $(LAYOUT)/route/global_route.odb
 SLACK_FINAL ?= $(LAYOUT)/finish/final.odb
 SLACK_SPEF ?= $(LAYOUT)/finish/slow.spef
+SLACK_ESTIMATE_RULES ?=
 SLACK_DIR ?= $(BUILD)/slack
 SLACK_ENDPOINTS := 200
 SLACK_LIMIT := 0.3
@@ -31,9 +34,10 @@ $(SLACK_DIR)/extracted.txt: $(SLACK_DIR)/extracted.sha
 	    $(PNR_RUN) $(@D)/extracted.log checks/slack_endpoints.tcl
 
 $(SLACK_DIR)/estimated.sha: $(SLACK_GLOBAL_ROUTE) $(SLACK_DIR)/extracted.txt $(TECH) FORCE
-	$(call checksum,$@,$(SLACK_GLOBAL_ROUTE) $(SLACK_DIR)/extracted.txt $(SDC) $(TECH) $(FLOW_COMMON) flow/layer_rc.tcl checks/slack_endpoints.tcl,)
+	$(call checksum,$@,$(SLACK_GLOBAL_ROUTE) $(SLACK_DIR)/extracted.txt $(SDC) $(TECH) $(FLOW_COMMON) flow/layer_rc.tcl checks/slack_endpoints.tcl $(if $(SLACK_ESTIMATE_RULES),$(SLACK_ESTIMATE_RULES) $(ESTIMATE_HOOKS)),)
 $(SLACK_DIR)/estimated.txt: $(SLACK_DIR)/estimated.sha
 	$(STAGE_ENV) FBC_IN=$(SLACK_GLOBAL_ROUTE) FBC_ENDPOINT_FILE=$(SLACK_DIR)/extracted.txt FBC_OUT=$@ \
+	    $(if $(SLACK_ESTIMATE_RULES),FBC_ESTIMATE_RULES=$(abspath $(SLACK_ESTIMATE_RULES)) FBC_HOOKS=$(abspath $(ESTIMATE_HOOKS))) \
 	    $(PNR_RUN) $(@D)/estimated.log checks/slack_endpoints.tcl
 
 $(SLACK_DIR)/route_stage.sha: $(SLACK_ROUTE_STAGE) $(SLACK_DIR)/extracted.txt $(TECH) FORCE

@@ -30,6 +30,12 @@ if {[info exists ::env(FBC_SPEF)]} {
 } else {
 
     # ESTIMATED SIDE
+    # A layout whose flow estimated by extraction rules is judged by the same
+    # rules.
+    if {[info exists ::env(FBC_ESTIMATE_RULES)]} {
+        source $::env(FBC_HOOKS)
+        use_extraction_rules $::env(FBC_ESTIMATE_RULES)
+    }
     estimate_parasitics -global_routing
     puts $out "# estimated from global routing, $::env(FBC_IN), wns [format %.4f [sta::worst_slack -corner slow -max]] ns"
     set endpoints [open $::env(FBC_ENDPOINT_FILE)]

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $::env(FBC_HOOKS)
 set out $::env(FBC_OUT)
 file mkdir $out
 load_stage $::env(FBC_IN)
@@ -126,10 +127,13 @@ set rerouted [dict create]
 
 # REPAIR AND ROUTING
 # The cells of the start are held: repair sizes the cells that the ECO adds
-# and adds buffers, with the flow's margins. The first pass repairs on
-# estimated wires of the new nets, the next ones on the routed design's
-# extraction, until timing and the electrical limits are met. Each pass
-# routes again only the nets with a new, moved or resized cell on them.
+# and adds buffers, with the flow's margins. The first pass repairs on wires
+# estimated from global routes, the next ones on the routed design's
+# extraction, until timing meets the margins and the electrical limits are
+# met. Each pass routes again only the nets with a new, moved or resized
+# cell on them. Electrical repair keeps to the ECO's own nets, those with a
+# pin on an added cell or that lost loads, so that it leaves the rest of the
+# released layout as it is.
 proc eco_hold_start {held} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $::start [$inst getName]]} continue
@@ -147,6 +151,24 @@ proc eco_snapshot {} {
     return $cells
 }
 
+proc eco_repair_design {} {
+    set block [ord::get_db_block]
+    set own [dict create]
+    foreach name [dict keys $::lost_loads] { dict set own $name 1 }
+    foreach inst [$block getInsts] {
+        if {[dict exists $::start [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set own [$net getName] 1 }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $own [$net getName]]} { $net setDoNotTouch 1 }
+    }
+    repair_design
+    foreach net [$block getNets] { $net setDoNotTouch 0 }
+}
+
 proc eco_violations {} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     return [regexp -all {\(VIOLATED\)} $text]
@@ -162,17 +184,64 @@ for {set pass 0} {$pass <= 3} {incr pass} {
     if {$pass > 0} {
         extract_corners $out
         timing_summary $out/timing_pass$pass.rpt "extracted parasitics before repair pass $pass"
-        if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [eco_violations] == 0} break
+        if {[sta::worst_slack -max] >= $fbc(eco_setup_margin) && [sta::worst_slack -min] >= $fbc(eco_hold_margin) && [eco_violations] == 0} break
         if {$pass == 3} break
         set before [eco_snapshot]
         set touched [dict create]
+    } else {
+
+        # The new nets and the kept nets on added cells are routed globally
+        # first. Every wire is then estimated from global routes by the
+        # kit's extraction rules, with the capacitance scaled for the slow
+        # corner as extract_corners scales the extraction (record eco-3).
+        # The released flow's per-layer table reads the wires of short nets
+        # about half again too heavy, and the new logic's paths are deep:
+        # with it, global routing's estimate and the extraction of the first
+        # ECO layout parted by up to 0.48 ns. One rules file serves every
+        # corner, so wires read heavy at the fast corner in this pass, and
+        # the extraction passes judge hold.
+        global_route -start_incremental
+        foreach inst $added {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+            }
+        }
+        foreach net [dict values $touched] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        set scale [dict get $rc_scale slow]
+        set input [open $rcx_rules]
+        set output [open $out/slow.rules w]
+        set table ""
+        while {[gets $input line] >= 0} {
+            if {[regexp {^Metal \d+ (\S+)} $line -> table]} {
+            } elseif {$table ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+                lassign $line distance coupling fringe resistance
+                set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        use_extraction_rules $out/slow.rules
+        estimate_parasitics -global_routing
+        timing_summary $out/timing_global.rpt "global route parasitics before repair pass 0"
     }
     eco_hold_start 1
     global_route -start_incremental
-    if {$pass == 0} { estimate_parasitics -placement }
-    repair_design
-    repair_timing -setup -setup_margin $fbc(eco_setup_margin)
-    repair_timing -hold -hold_margin $fbc(eco_hold_margin)
+    eco_repair_design
+
+    # After the first pass, only what misses a margin is repaired: hold
+    # repair otherwise pads endpoints that meet it, each with a new buffer
+    # and a rerouted net.
+    if {$pass == 0 || [sta::worst_slack -max] < $fbc(eco_setup_margin)} {
+        repair_timing -setup -setup_margin $fbc(eco_setup_margin)
+    }
+    if {$pass == 0 || [sta::worst_slack -min] < $fbc(eco_hold_margin)} {
+        repair_timing -hold -hold_margin $fbc(eco_hold_margin)
+    }
     detailed_placement
     check_placement -verbose
     eco_hold_start 0
@@ -184,8 +253,13 @@ for {set pass 0} {$pass <= 3} {incr pass} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
         }
     }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            dict unset touched $name
+        } elseif {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     puts "eco: pass $pass, [dict size $touched] nets routed again"
     dict for {name net} $touched { dict set rerouted $name 1 }
