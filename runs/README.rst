@@ -320,12 +320,12 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 2.57 mm2 cells, die 6.47 mm2
      - release-4
    * - eco-3
-     - ee97988
-     - ECO stage with three changes against the slack correlation miss (exp6 repair on global routes, exp7 slew held on the ECO's paths, exp8 repair on the extraction rules' estimate), stage databases only; estimate models compared on both finished layouts
-     - +0.090, +0.085, -1.541 flow
-     - 0.000, 0.000, -8.566
+     - ee97988 to ba078bb
+     - ECO stage against the slack correlation miss: seven changes to the stage tried on its database (exp6 to exp8, exp10 to exp13), estimates compared on both finished layouts (exp9); the stage of ba078bb makes ECO layout a8adf3951fa2, sign-off run ``so-eco-fn2`` (frozen, goals, slack, electrical)
+     - +0.102 flow, +0.215 sign-off
+     - 0.000
+     - +0.104 flow, +0.087 sign-off
      - \-
-     - \-
-     - \-
-     - 1,183, 1,248 and 1,715 cells added; 2,646, 2,785 and 3,685 nets differing
+     - 0 (router)
+     - 1,099 cells added, 336 removed, 2,393 nets rerouted; slack correlation 200 of 200
      - eco-3
