@@ -8,7 +8,7 @@ The picture shows the routed database of the release run `release-1` (the same l
 
 ## Status
 
-Release 1.1 (commit 99b1bf7) is **signed off**: a clean clone run of `make signoff` under the release bars (run `release-4`, record runs/release-4.rst) gave SIGNOFF PASS for release 1.0 (`signoff/fbc.toml`, 30 checks passed) and for release 1.1, the ECO (`signoff/fbc_eco1.toml`, 31 checks passed, 14 of 14 goals met). Every project check passed on the 1.0 layout. On the ECO layout every project check passed but `check-slack-correlation`, which is listed as open (see below). Releases are named by commit in doc/release.rst. Release 1.0 (commit 342fe52, run `release-2`) is signed off as before, and `release-4` rebuilt its layout bit for bit.
+Release 1.1 (commit 99b1bf7) is **signed off**: a clean clone run of `make signoff` under the release bars (run `release-4`, record runs/release-4.rst) gave SIGNOFF PASS for release 1.0 (`signoff/fbc.toml`, 30 checks passed) and for release 1.1, the ECO (`signoff/fbc_eco1.toml`, 31 checks passed, 14 of 14 goals met). Every project check passed on the 1.0 layout, and on the ECO layout every one but `check-slack-correlation`. Commit ba078bb changes the ECO stage so that the ECO layout meets the slack correlation target too (new ECO layout a8adf3951fa2, record runs/eco-3.rst): all eight project checks passed on it in the working tree, and the sign-off's frozen, goals, slack and electrical checks passed (run `so-eco-fn2`). Its release run from a clean clone, `release-5`, is not yet recorded; until it is, release 1.1 stands as below. Releases are named by commit in doc/release.rst. Release 1.0 (commit 342fe52, run `release-2`) is signed off as before, and `release-4` rebuilt its layout bit for bit.
 
 Release 1.1 applies the specification's stall rule to the 1.0 layout as a functional ECO:
 
@@ -50,10 +50,7 @@ Closed in 1.1:
 
 Open:
 
-- `check-slack-correlation` fails on the ECO layout: 190 of 200 endpoints are within 0.3 ns, and the largest difference is -0.476 ns (pending row). Three changes to the ECO stage did not meet it, so it stays open with this figure (record eco-3).
-  - The failing endpoints lie on the new read decision's deep paths. Global routing's estimate, with the released flow's per-layer table, reads the wires of nets under 10 fF about 1.5 times heavier than extraction, and over 41 stages that sums to 0.30 ns of the worst path's 0.47 ns.
-  - Repairing the ECO on global routes (159 of 200) and holding slew on its paths (171 of 200) made it worse, and the router's repair made no change on the extraction rules' estimate.
-  - That estimate, at each corner's scale, gives 200 of 200 on both layouts, but it is not the flow's. The ECO keeps the released flow's estimate. The next implementation should estimate by the rules from its first placement.
+- `check-slack-correlation` fails on the ECO layout of 1.1: 190 of 200 endpoints are within 0.3 ns, and the largest difference is -0.476 ns. The flow's global-route estimate reads the wires of short nets about 1.5 times heavier than extraction, and the ECO's new logic is deep. The ECO stage of ba078bb repairs on an estimate by the kit's extraction rules at the slow corner's scale, and its layout gives 200 of 200 (largest -0.234 ns, record eco-3).
 - The list of changed points rests on the equivalence checker finding no further difference in 300 s. The layout's `rtl` and `equiv-routed` checks are what show it whole.
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
 - The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
