@@ -85,6 +85,8 @@ The layout
 
 The goals check errs in a run that leaves out the checks that measure its other figures; the five that it measured passed.
 
+``check-slack-correlation-bad`` on this layout, with the ECO's estimate, reported every endpoint of its case. The check with ``SLACK_ESTIMATE_RULES`` naming a file that does not exist stopped with an error (RCX-0589) and failed.
+
 ==================================== ============================= =============================
 Figure                               ECO of 99b1bf7 (3b767a909d0f) ECO of ba078bb (a8adf3951fa2)
 ==================================== ============================= =============================
