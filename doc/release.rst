@@ -17,9 +17,33 @@ A release is a commit of this repository, named by that commit. ``make signoff``
    * - 1.1
      - 99b1bf7
      - ``build/fbc_eco1/``, the functional ECO of 1.1 on the 1.0 layout, final DEF sha256 3b767a909d0f
-     - SIGNOFF PASS, run ``release-4``
+     - SIGNOFF PASS, run ``release-4``; ``check-slack-correlation`` open. Replaced by 1.2.
+   * - 1.2
+     - ba078bb
+     - ``build/fbc_eco1/``, the same ECO made by the revised ECO stage, final DEF sha256 a8adf3951fa2
+     - SIGNOFF PASS, run ``release-5``, every project check passed
 
-The commits after 99b1bf7 change only these things: the documents and run records, the wording of the pending row for ``check-slack-correlation`` (43bd10b, and again with record eco-3), the margin table's generator (commit 75718a9), the settings of ``make eco-check-views`` (f300ca1) and the ECO's recorded figures (0139d41). None of them changes a layout or a sign-off configuration.
+The commits after ba078bb change only the documents, the run records, the margin tables (written from ``release-5``'s reports) and the ECO's recorded figures. None of them changes a layout or a sign-off configuration.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function, the specification's stall rule, on a new ECO layout. The patches in ``eco/eco1/``, the ECO netlist, the edits, the frozen table and the sign-off configuration are those of 1.1. Only the ECO stage and the ECO's slack correlation changed (record eco-3):
+
+- The first repair pass works on wires estimated from global routes by the kit's extraction rules, with the capacitance scaled for the slow corner. In 1.1 it worked on placement estimates, and the check's estimate was the flow's per-layer table, which reads short wires about 1.5 times heavier than extraction. The ECO's new logic is deep, and in 1.1 that left 10 of the 200 worst endpoints more than 0.3 ns apart (largest -0.476 ns).
+- Electrical repair keeps to the ECO's own nets, and after the first pass setup and hold are repaired only where they miss the flow's margins (0.09 and 0.06 ns). The passes end when both margins are met.
+- ``check-slack-correlation`` on the ECO layout estimates by the same rules file that the stage wrote.
+
+1.2 replaces 1.1 for integration: its GDS and views differ from 1.1's, and its ports, pins, outline and clock tree are those of 1.0, as in 1.1.
+
+Run ``release-5`` (record release-5) was ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release`` on a clean clone of commit ba078bb, with an empty ``build/`` and an empty HOME. It took 127 minutes.
+
+- Layouts: it rebuilt the 1.0 layout bit for bit (final DEF sha256 99b63adbaefb) and made the ECO layout as in the working tree (a8adf3951fa2).
+- 1.0: SIGNOFF PASS, 30 checks passed. 1.2: SIGNOFF PASS, 31 checks passed, among them frozen, goals (14 of 14), DRC (main deck), LVS, rtl, equiv, gatesim, mutants and coverage.
+- Project checks: every one passed on both layouts. ``check-slack-correlation`` on the ECO layout: 200 of 200, largest difference -0.234 ns.
+- The ECO's frozen figures: 1,099 cells added and 336 removed, none of 1.0's cells resized or moved, 2,393 nets rerouted. Each is within its goal (at most 1,500, 400, 0, 0 and 2,500).
+- 1.2 timing: setup slack +0.215, +1.810 and +2.271 ns and hold slack +0.250, +0.157 and +0.087 ns at slow, typical and fast.
+- 1.2 power and supply: workload power 139.9 mW, static IR drop 0.085%, clock skew 0.235 ns.
 
 Commit 4c6db67 was the first candidate for 1.1 (ECO layout 4e6297bcac8b). Its release run ``release-3`` gave SIGNOFF FAIL on the goal ``nets_rerouted`` alone. It is not a release.
 
