@@ -3,29 +3,29 @@ LANNER-FBC integration notes
 
 LANNER-FBC is a hardened block of 3,003.84 x 2,154.60 um in IHP SG13G2. The chip places four of them, one for each pair of DUT sites, and connects each to its capture block on the west edge, its result DMA on the east edge and the host on the south edge. These notes give what the chip team needs for that without the RTL. Each figure names the run it comes from. All are from ``release-1``, the release run built from a clean checkout of commit e8e8eb4: its layout (the same as ``s5e``), the whole sign-off run on it, its project checks and the views written and read back by ``make views`` and ``make check-views`` (LANNER-FBC run records, ``views-2``).
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 (commit 99b1bf7, LANNER-FBC releases) is a functional ECO on this layout. It keeps its ports, pins, pin order, outline, placement and clock tree, and the sign-off's frozen check holds them (``release-4``). Everything in these notes holds for 1.1 except the figures below, which replace the 1.0 figures named beside them. ``make eco-views`` writes the 1.1 views into ``build/fbc_eco1/views``, with the same file names, and ``make eco-check-views`` reads them back (``views-4``).
+Release 1.2 (commit ba078bb, LANNER-FBC releases) is a functional ECO on this layout, and replaces release 1.1 (commit 99b1bf7). Both carry the same change of function. 1.2's ECO layout was made again by a revised ECO stage, so its GDS, netlist, SPEF and models differ from 1.1's. Both keep the ports, pins, pin order, outline, placement and clock tree of 1.0, and the sign-off's frozen check holds them (``release-5``). Everything in these notes holds for 1.2 except the figures below, which replace the 1.0 figures named beside them. ``make eco-views`` writes the views into ``build/fbc_eco1/views``, with the same file names, and ``make eco-check-views`` reads them back (``views-5``).
 
 =================================== ======================= ======================= ==========================
-Figure                              1.0 (``release-1``)     1.1                     1.1 run
+Figure                              1.0 (``release-1``)     1.2                     1.2 run
 =================================== ======================= ======================= ==========================
-``clk`` least period in the models  7.251, 4.457, 2.893 ns  7.766, 4.833, 3.226 ns  ``views-4``
+``clk`` least period in the models  7.251, 4.457, 2.893 ns  7.741, 4.726, 3.163 ns  ``views-5``
 (slow, typical, fast)
-``clk`` insertion, earliest to      1.374 to 1.756 ns       1.371 to 1.755 ns       ``views-4``
+``clk`` insertion, earliest to      1.374 to 1.756 ns       1.371 to 1.754 ns       ``views-5``
 latest, slow
-scan chain 9                        1,272 or 1,273 flops    1,275 flops (the two    ``release-4``
+scan chain 9                        1,272 or 1,273 flops    1,275 flops (the two    ``release-5``
                                                             added lead registers)
-flops on the chains                 20,439                  20,441                  ``release-4``
-workload power, typical             140.6 mW                139.9 mW                ``release-4``
-static IR drop, VDD                 0.086%                  0.085%                  ``release-4``
-``clk`` skew (sign-off)             0.235 ns                0.236 ns                ``release-4``
+flops on the chains                 20,439                  20,441                  ``release-5``
+workload power, typical             140.6 mW                139.9 mW                ``release-5``
+static IR drop, VDD                 0.086%                  0.085%                  ``release-5``
+``clk`` skew (sign-off)             0.235 ns                0.235 ns                ``release-5``
 =================================== ======================= ======================= ==========================
 
 The least period grew because the ECO's new paths, from the banks' output registers to the read decision, are the block's longest. It stays below 7.843 ns at each corner.
 
-The first candidate for 1.1, commit 4c6db67 (views ``views-3``), had least periods of 7.762, 4.804 and 3.170 ns and a skew of 0.237 ns.
+Release 1.1 (views ``views-4``) had least periods of 7.766, 4.833 and 3.226 ns, an insertion of 1.371 to 1.755 ns and a skew of 0.236 ns. The first candidate for 1.1, commit 4c6db67 (views ``views-3``), had least periods of 7.762, 4.804 and 3.170 ns and a skew of 0.237 ns.
 
 The views are written by ``make views`` into ``build/fbc/views``:
 

@@ -45,6 +45,17 @@ Run ``release-5`` (record release-5) was ``make signoff THREADS=8 SIGNOFF_THREAD
 - 1.2 timing: setup slack +0.215, +1.810 and +2.271 ns and hold slack +0.250, +0.157 and +0.087 ns at slow, typical and fast.
 - 1.2 power and supply: workload power 139.9 mW, static IR drop 0.085%, clock skew 0.235 ns.
 
+Views of 1.2
+~~~~~~~~~~~~
+
+``make eco-check-views THREADS=6`` ran in the checkout of ``release-5`` after the sign-offs (run ``views-5``, 5 minutes), and every part passed: the abstract, the Liberty at each corner (largest difference -0.005 ns against a tolerance of 0.010 ns), the SDC of both modes, the GDS view against the sign-off's report, and the netlist view, which the equivalence checker proved equal to the patched RTL. The chip team's notes, LANNER-FBC integration notes, give the figures of 1.2 where they differ from 1.0's.
+
+Not run or open in 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- At 8 lanes the throughput tile misses the scan goal (design review R27). 1.2 is built at 4 lanes.
+- The bench's twelve entries took 43.9 s of simulation together in the ECO's sign-off, a little over the 40 s that the sign-off asks for.
+
 Commit 4c6db67 was the first candidate for 1.1 (ECO layout 4e6297bcac8b). Its release run ``release-3`` gave SIGNOFF FAIL on the goal ``nets_rerouted`` alone. It is not a release.
 
 Release 1.1

@@ -329,3 +329,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (router)
      - 1,099 cells added, 336 removed, 2,393 nets rerouted; slack correlation 200 of 200
      - eco-3
+   * - release-5
+     - ba078bb
+     - clean clone, both layouts rebuilt; both whole sign-offs under the release bars, one after the other: SIGNOFF PASS for 1.0 and 1.2, every project check passed on both; views of 1.2 written and read back (``views-5``)
+     - +0.530 (1.0), +0.215 (1.2) sign-off
+     - 0.000
+     - +0.087 (1.0), +0.087 (1.2) sign-off
+     - \-
+     - 0 (router), 0 (main deck)
+     - 2.57 mm2 cells, die 6.47 mm2
+     - release-5

@@ -8,32 +8,33 @@ The picture shows the routed database of the release run `release-1` (the same l
 
 ## Status
 
-Release 1.1 (commit 99b1bf7) is **signed off**: a clean clone run of `make signoff` under the release bars (run `release-4`, record runs/release-4.rst) gave SIGNOFF PASS for release 1.0 (`signoff/fbc.toml`, 30 checks passed) and for release 1.1, the ECO (`signoff/fbc_eco1.toml`, 31 checks passed, 14 of 14 goals met). Every project check passed on the 1.0 layout, and on the ECO layout every one but `check-slack-correlation`. Commit ba078bb changes the ECO stage so that the ECO layout meets the slack correlation target too (new ECO layout a8adf3951fa2, record runs/eco-3.rst): all eight project checks passed on it in the working tree, and the sign-off's frozen, goals, slack and electrical checks passed (run `so-eco-fn2`). Its release run from a clean clone, `release-5`, is not yet recorded; until it is, release 1.1 stands as below. Releases are named by commit in doc/release.rst. Release 1.0 (commit 342fe52, run `release-2`) is signed off as before, and `release-4` rebuilt its layout bit for bit.
+Release 1.2 (commit ba078bb) is **signed off**: a clean clone run of `make signoff` under the release bars (run `release-5`, record runs/release-5.rst) gave SIGNOFF PASS for release 1.0 (`signoff/fbc.toml`, 30 checks passed) and for the ECO (`signoff/fbc_eco1.toml`, 31 checks passed, 14 of 14 goals met), and every project check passed on both layouts. Release 1.2 is release 1.1's function on a new ECO layout, made by a revised ECO stage that also meets the slack correlation target. Release 1.1 (commit 99b1bf7, run `release-4`) was signed off with `check-slack-correlation` open on its ECO layout, and 1.2 replaces it. Release 1.0 (commit 342fe52, run `release-2`) is signed off as before, and `release-5` rebuilt its layout bit for bit. Releases are named by commit in doc/release.rst.
 
-Release 1.1 applies the specification's stall rule to the 1.0 layout as a functional ECO:
+Releases 1.1 and 1.2 apply the specification's stall rule to the 1.0 layout as a functional ECO:
 
 - The RTL and testbench changes are the patches in `eco/eco1/`. `rtl/`, `tb/`, `constraints/` and the released stages stay as released.
-- `release-4` rebuilt the 1.0 layout bit for bit from an empty `build/` (final DEF sha256 99b63adbaefb).
+- `release-5` rebuilt the 1.0 layout bit for bit from an empty `build/` (final DEF sha256 99b63adbaefb).
 - The ECO stage copies the changed cones of the patched netlist into 1.0's final database. It removes the released logic that lost its loads and places the new cells in the room that fill left, with every cell of 1.0 locked (record runs/eco-1.rst).
 - In each detailed route of the stage, every kept net gives way last, so the router runs the new wires round the old ones (record runs/eco-2.rst).
-- The ECO layout repeats exactly: final DEF sha256 3b767a909d0f, in the working tree and in `release-4`.
+- Since 1.2, the stage's first repair works on global routes estimated by the kit's extraction rules at the slow corner's scale, and the ECO's slack correlation is judged on that estimate. Electrical repair keeps to the ECO's own nets, and the passes end at the flow's margins (record runs/eco-3.rst).
+- The ECO layout repeats exactly: final DEF sha256 a8adf3951fa2, in the working tree and in `release-5`.
 
-The figures below are from `release-4` at commit 99b1bf7 unless they name another run.
+The figures below are from `release-5` at commit ba078bb unless they name another run.
 
-The RTL of 1.0 was frozen at commit 37b8b41 and changed once, with its reason (design review R24, commit ddedab7). 1.1 changes only the scan sequencer. The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. Records of every run are in [runs/](runs/README.rst).
+The RTL of 1.0 was frozen at commit 37b8b41 and changed once, with its reason (design review R24, commit ddedab7). 1.1 and 1.2 change only the scan sequencer. The outline is fixed: die 3,003.84 x 2,154.60 um (6.472 mm2), core 2,984.64 x 2,131.92 um, 1.4:1 at 62% starting utilization. Records of every run are in [runs/](runs/README.rst).
 
-| Target | Specification or goal | 1.1 measured | Run |
+| Target | Specification or goal | 1.2 measured | Run |
 |---|---|---|---|
-| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met at every corner, worst +0.192 ns slow, +1.813 typical, +2.276 fast; hold +0.274 slow, +0.170 typical, +0.092 fast (1.0: +0.530, +1.813, +2.277; +0.239, +0.145, +0.087) | `release-4` slack |
-| stall rule | first record taken by t+8 with the FIFO empty; groups without fails not held | the runs `stall_rule`, `stall_reserve`, `stall_backlog` and `stress` pass at 4 lanes (`release-4` bench) and 8 lanes (`make eco-lanes8`, record eco-1); worst latency of the stress tiles 8 cycles (1.0: 10) | `release-4` bench, eco-1 |
-| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 at 4 lanes; 584 x 8 = 4,672 at 8 lanes (R27, not built) | `release-4` bench, eco-1 |
-| record latency | at most 10 cycles | 8 | `release-4` bench |
-| frozen layout | ports, pins, pin order, outline, placement, clock tree kept | passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name | `release-4` frozen |
-| ECO size goals | cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500 | 995 added, 336 removed, 0 resized, 0 moved, 2,319 nets rerouted: all met (the first ECO layout had 3,048, record eco-2) | `release-4` goals |
-| static IR drop | at most 3% on each rail | 0.085% (1.02 mV); workload power 139.9 mW (1.0: 140.6) | `release-4` ir, power |
-| slack correlation | 200 worst endpoints within 0.3 ns | 1.0: 200 of 200; 1.1: 190 of 200, largest -0.476 ns (open after three attempts, record eco-3) | `release-4` project checks |
+| core clock | 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty | setup met at every corner, worst +0.215 ns slow, +1.810 typical, +2.271 fast; hold +0.250 slow, +0.157 typical, +0.087 fast (1.0: +0.530, +1.813, +2.277; +0.239, +0.145, +0.087) | `release-5` slack |
+| stall rule | first record taken by t+8 with the FIFO empty; groups without fails not held | the runs `stall_rule`, `stall_reserve`, `stall_backlog` and `stress` pass at 4 lanes (`release-5` bench) and 8 lanes (`make eco-lanes8`, record eco-1); worst latency of the stress tiles 8 cycles (1.0: 10) | `release-5` bench, eco-1 |
+| scan cycles x lanes | at most 4,300 | 1,040 x 4 = 4,160 at 4 lanes; 584 x 8 = 4,672 at 8 lanes (R27, not built) | `release-5` bench, eco-1 |
+| record latency | at most 10 cycles | 8 | `release-5` bench |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree kept | passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name | `release-5` frozen |
+| ECO size goals | cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500 | 1,099 added, 336 removed, 0 resized, 0 moved, 2,393 nets rerouted: all met (1.1: 995 and 2,319) | `release-5` goals |
+| static IR drop | at most 3% on each rail | 0.085% (1.02 mV); workload power 139.9 mW (1.0: 140.6) | `release-5` ir, power |
+| slack correlation | 200 worst endpoints within 0.3 ns | 1.0: 200 of 200, largest -0.099 ns; 1.2: 200 of 200, largest -0.234 ns (1.1: 190 of 200, -0.476 ns) | `release-5` project checks, eco-3 |
 
-Closed in 1.1:
+Closed in 1.1 and 1.2:
 
 - The stall rule: the engine keeps the two-cycle reserve and lets reads that complete groups without fails through (R25, R26), at both lane counts. The specification and the interface describe the engine of 1.1, and each has a release section.
 - The testbench carries the runs of the third review, the stall runs and `ack_reset` in its twelve entries, so that mutants and coverage count them. `ack_reset` is the register port's take edge after a core reset, and it catches mutant 102. The stress run judges at the ports.
@@ -42,19 +43,20 @@ Closed in 1.1:
   - The sign-off's `equiv` proves the ECO layout equal to it, and its `rtl` check compares the layout with the patched RTL.
   - The project's `equiv-routed` proves the routed netlist equal to the patched RTL.
   - The sign-off first compared the patched RTL's own resynthesis, which left 52 registers of the window's adders undecided, since the layout keeps 1.0's adders.
-- The goal `nets_rerouted` is met, 2,319 against at most 2,500 (3,048 on the first ECO layout). The detailed router had moved 1,013 kept nets to make way for new wires, all within 10 um of them. Of four changes tried against that, naming every kept net as one that gives way last cut those nets to 329 and is now in the stage (record eco-2). The other three were routing without timing (2,853), padding the new cells (3,156) and new nets on upper layers (4,066).
+- The slack correlation target on the ECO layout (1.2): 200 of 200 endpoints within 0.3 ns. In 1.1 the flow's per-layer table read the short wires of the ECO's deep new logic about 1.5 times heavy, and 10 endpoints were up to 0.476 ns apart. Of seven changes to the stage, repairing on the extraction rules' estimate with electrical repair kept to the ECO's nets and the passes ending at the margins met it within the ECO's goals (record eco-3).
+- The goal `nets_rerouted` is met, 2,393 in 1.2 against at most 2,500 (3,048 on the first ECO layout of 1.1). The detailed router had moved 1,013 kept nets to make way for new wires, all within 10 um of them. Of four changes tried against that, naming every kept net as one that gives way last cut those nets to 329 and is now in the stage (record eco-2). The other three were routing without timing (2,853), padding the new cells (3,156) and new nets on upper layers (4,066).
 - Both added registers are on the scan chains (`scan-shift-final`: 17 chains, 20,441 flops).
-- `make signoff` runs the two whole sign-offs one after the other. `release-4` completed both from a clean clone in 116 minutes, where side by side they had run out of memory in `release-3`.
+- `make signoff` runs the two whole sign-offs one after the other. `release-5` completed both from a clean clone in 127 minutes, where side by side they had run out of memory in `release-3`.
 - The kit's extra DRC rule sets all ran to the end on the 1.1 GDS of `release-4`, with no marker (run `so-eco-decks3`: the sign-off's drc with `[decks] extra_rules = true`, 862 rules, 78 minutes; set 0 alone took 69).
-- The ECO's views were written and read back from this layout (`make eco-views`, `make eco-check-views`, run `views-4`; see doc/integration.rst).
+- The ECO's views of 1.2 were written and read back from its layout in the checkout of `release-5` (`make eco-check-views`, run `views-5`): every part passed, and the netlist view is proved equal to the patched RTL. doc/integration.rst gives the figures that differ from 1.0's. 1.1's views are in run `views-4`.
 
 Open:
 
-- `check-slack-correlation` fails on the ECO layout of 1.1: 190 of 200 endpoints are within 0.3 ns, and the largest difference is -0.476 ns. The flow's global-route estimate reads the wires of short nets about 1.5 times heavier than extraction, and the ECO's new logic is deep. The ECO stage of ba078bb repairs on an estimate by the kit's extraction rules at the slow corner's scale, and its layout gives 200 of 200 (largest -0.234 ns, record eco-3).
 - The list of changed points rests on the equivalence checker finding no further difference in 300 s. The layout's `rtl` and `equiv-routed` checks are what show it whole.
+- The kit's extra DRC rule sets have not yet run to the end on 1.2's GDS (run `so-eco-decks4`, started after `release-5`). They passed on 1.1's.
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
 - The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
-- The bench's twelve entries ran for 41.7 s of simulation together in the ECO's sign-off of `release-4`, a little above the 40 s that the sign-off asks for (34.7 s in a local CI run at fd0c791, 36.8 s in `so-eco-rec8`), as Verilator reports each run's wall time. `eoc,eoc_start` takes 9.6 s of it.
+- The bench's twelve entries ran for 43.9 s of simulation together in the ECO's sign-off of `release-5`, a little above the 40 s that the sign-off asks for (34.7 s in a local CI run at fd0c791, 41.7 s in `release-4`), as Verilator reports each run's wall time. `eoc,eoc_start` takes about 9.6 s of it.
 
 ## Using it
 
@@ -64,11 +66,11 @@ The test command, which CI runs:
 
     make ci
 
-It synthesizes the block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Once the 1.0 layout is finished it makes release 1.1's ECO layout from it and runs `check-route` on that too. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, then `signoff run signoff/fbc_eco1.toml --only lock,design,bench`, and `signoff run --early` on the placed DEF.
+It synthesizes the block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Once the 1.0 layout is finished it makes the ECO layout of release 1.2 from it and runs `check-route` on that too. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, then `signoff run signoff/fbc_eco1.toml --only lock,design,bench`, and `signoff run --early` on the placed DEF.
 
-`make signoff THREADS=8 SIGNOFF_THREADS=6` rebuilds the 1.0 layout to GDS and runs its whole sign-off (`signoff run signoff/fbc.toml`) with the project's own checks beside it and the margin table after it. Beside that it applies release 1.1's patches and makes the ECO layout from the 1.0 database; after it, it runs the ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`) with the same project checks on it. The two sign-offs run one after the other, since side by side they ran out of the build machine's 47 GB (run record release-3); `SIGNOFF_SIDE_BY_SIDE=1` runs them side by side on a larger machine. It fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs both sign-offs under the release bars. The flow is deterministic at a given thread count, and the layouts recorded in `runs/signoff.csv` were made at 8. `make views` and `make eco-views` write the hand-off views of either layout (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views` and `make eco-check-views` read each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
+`make signoff THREADS=8 SIGNOFF_THREADS=6` rebuilds the 1.0 layout to GDS and runs its whole sign-off (`signoff run signoff/fbc.toml`) with the project's own checks beside it and the margin table after it. Beside that it applies the ECO's patches and makes the ECO layout from the 1.0 database; after it, it runs the ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`) with the same project checks on it. The two sign-offs run one after the other, since side by side they ran out of the build machine's 47 GB (run record release-3); `SIGNOFF_SIDE_BY_SIDE=1` runs them side by side on a larger machine. It fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs both sign-offs under the release bars. The flow is deterministic at a given thread count, and the layouts recorded in `runs/signoff.csv` were made at 8. `make views` and `make eco-views` write the hand-off views of either layout (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views` and `make eco-check-views` read each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
 
-Release 1.1's own targets: `make eco-src` applies the patches of `eco/eco1/` to a copy under `build/fbc_eco1/src/`; `make eco-layout` makes the ECO layout (synthesis of the patched RTL, the list of changed points, the edits, the ECO stage, finish, GDS) and the ECO netlist (`build/fbc_eco1/eco/netlist/fbc.v`, the sign-off's synthesized netlist of 1.1); `make eco-frozen` writes the sign-off's frozen table from the stage's change list; `make eco-checks` runs the project checks on the ECO layout; `make eco-equiv-rtl` proves every module of 1.1 but the sequencer equal to 1.0's and lists the sequencer's differing points; `make eco-bench-verilator` and `eco-bench-sim` run 1.1's bench; `make eco-lanes8` runs the stall runs and the throughput tile at 8 lanes.
+The ECO's own targets: `make eco-src` applies the patches of `eco/eco1/` to a copy under `build/fbc_eco1/src/`; `make eco-layout` makes the ECO layout (synthesis of the patched RTL, the list of changed points, the edits, the ECO stage, finish, GDS) and the ECO netlist (`build/fbc_eco1/eco/netlist/fbc.v`, the sign-off's synthesized netlist of the ECO); `make eco-frozen` writes the sign-off's frozen table from the stage's change list; `make eco-checks` runs the project checks on the ECO layout; `make eco-equiv-rtl` proves every module of 1.1 but the sequencer equal to 1.0's and lists the sequencer's differing points; `make eco-bench-verilator` and `eco-bench-sim` run 1.1's bench; `make eco-lanes8` runs the stall runs and the throughput tile at 8 lanes.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `equiv`, `equiv-routed`, the project checks (`check-floorplan`, `check-outline`, `check-views`, `check-route`, `check-clock-tree`, `check-layer-rc`, `check-slack-correlation`, `scan-shift-final`, `reset-x-final`, `margin-table`, each with a `-bad` twin that must fail), `picture`, `picture-routed`, and the testbench in either simulator, `bench-sim` and `bench-verilator`. Each stage writes one database under `build/fbc/` (the ECO's under `build/fbc_eco1/`) and is redone only when the content of its inputs changes.
 
@@ -84,5 +86,5 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finis
 | `signoff/` | sign-off configurations of 1.0 and of the ECO, the locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
-| `eco/` | release 1.1: the RTL and testbench patches and the design file of the functional ECO |
+| `eco/` | releases 1.1 and 1.2: the RTL and testbench patches and the design file of the functional ECO |
 | `tests/` | scan shift simulation, cases for the project's own checks |
