@@ -88,3 +88,16 @@ Slacks are at slow, typical and fast. Every goal is met (goals 14 of 14). The re
 The bench's twelve entries ran for 43.9 s of simulation together in this sign-off, as Verilator reports each run's wall time, and the 1.0 bench for 24.5 s.
 
 The margin table of each layout was written again from this run's reports, with the run's name, into ``doc/setup_margins.rst`` and ``doc/setup_margins_eco1.rst``.
+
+Views (``views-5``)
+-------------------
+
+After the sign-offs, ``make eco-check-views THREADS=6 CHECK_THREADS=4`` ran in the same checkout, with an empty HOME, in 4 minutes 49 seconds, and every part passed:
+
+- ``check-views-abstract``: the outline is 3,003.84 x 2,154.60 um, as the die, and the abstract has 266 signal pins for the layout's 266 ports.
+- ``check-views-liberty-slow``, ``-typ`` and ``-fast``: 496 port checks were compared at each corner. The largest difference is -0.0050 ns, at ``scan_out[11]``, against a tolerance of 0.010 ns.
+- ``check-views-sdc-func`` and ``-shift``: the port delays are plain numbers, and the slacks match within 0.001 ns.
+- ``check-views-gds``: the view is the GDS whose digest the ECO's sign-off report holds, from a report in which DRC and LVS passed.
+- ``check-views-netlist``: EQUIVALENT (exit 0).
+
+In the models, the ``clk`` least period is 7.741, 4.726 and 3.163 ns at slow, typical and fast (1.1: 7.766, 4.833 and 3.226 ns). The ``clk`` insertion at slow runs from 1.371 to 1.754 ns, taken from the first column of the clock tree path tables.
