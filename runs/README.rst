@@ -3,7 +3,7 @@ Runs
 
 One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV and the SDC's uncertainty. Overflow is the global router's, in tracks over the hard capacity; DRC is the detailed router's count at the end. Area is the cell area with macros, and the utilization of the core. Each run that decided something has a record of its own.
 
-``signoff.csv`` holds the sign-off's recorded figures. The sign-off command writes it (``signoff run signoff/fbc.toml --only bench,size,placement,routing,power,slack,exceptions,goals --record``, run ``so-rec`` on layout ``route-5``; the rows of ``fbc_eco1`` by ``signoff run signoff/fbc_eco1.toml --only equiv,frozen,size,bench,placement,routing,power,slack,clocks,exceptions,constrained,goals --record``, run ``so-eco-rec8`` on ECO layout 3b767a909d0f); it is not edited by hand.
+``signoff.csv`` holds the sign-off's recorded figures. The sign-off command writes it (``signoff run signoff/fbc.toml --only bench,size,placement,routing,power,slack,exceptions,goals --record``, run ``so-rec`` on layout ``route-5``; the rows of ``fbc_eco1`` by ``signoff run signoff/fbc_eco1.toml --only equiv,frozen,size,bench,placement,routing,power,slack,clocks,exceptions,constrained,goals --record``, run ``so-eco-rec9`` on ECO layout a8adf3951fa2, in the checkout of ``release-5``); it is not edited by hand.
 
 .. list-table::
    :header-rows: 1

@@ -31,17 +31,17 @@ fbc_eco1,bench_stress_worst_latency_2,8
 fbc_eco1,bench_stress_worst_latency_3,8
 fbc_eco1,bench_stress_worst_latency_4,8
 fbc_eco1,bench_tile_scan_cycles,1040
-fbc_eco1,cell_area_um2,2.56836e+06
+fbc_eco1,cell_area_um2,2.56936e+06
 fbc_eco1,core_area_um2,6.36301e+06
 fbc_eco1,die_area_um2,6.47207e+06
 fbc_eco1,excepted_endpoints,1944
 fbc_eco1,exceptions,10
-fbc_eco1,hold_slack_ns,0.092022
+fbc_eco1,hold_slack_ns,0.087021
 fbc_eco1,max_delays_ns,7.843
 fbc_eco1,period_ns,7.843
-fbc_eco1,power_mw,139.912
+fbc_eco1,power_mw,139.933
 fbc_eco1,scan_lane_cycles,4160
-fbc_eco1,setup_slack_ns,0.192352
+fbc_eco1,setup_slack_ns,0.21548
 fbc_eco1,synth_cells,127225
 fbc_eco1,timed_endpoints,124024
-fbc_eco1,wire_length_um,1.0152e+07
+fbc_eco1,wire_length_um,1.01499e+07
