@@ -101,3 +101,8 @@ After the sign-offs, ``make eco-check-views THREADS=6 CHECK_THREADS=4`` ran in t
 - ``check-views-netlist``: EQUIVALENT (exit 0).
 
 In the models, the ``clk`` least period is 7.741, 4.726 and 3.163 ns at slow, typical and fast (1.1: 7.766, 4.833 and 3.226 ns). The ``clk`` insertion at slow runs from 1.371 to 1.754 ns, taken from the first column of the clock tree path tables.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit f41a8b6, with an empty HOME, beside the extra DRC run below: ``make ci passed`` in 26 minutes 19 seconds, the ECO stage and ``check-route`` on the ECO layout among it.
