@@ -45,6 +45,8 @@ Run ``release-5`` (record release-5) was ``make signoff THREADS=8 SIGNOFF_THREAD
 - 1.2 timing: setup slack +0.215, +1.810 and +2.271 ns and hold slack +0.250, +0.157 and +0.087 ns at slow, typical and fast.
 - 1.2 power and supply: workload power 139.9 mW, static IR drop 0.085%, clock skew 0.235 ns.
 
+The kit's extra DRC rule sets on the 1.2 GDS (run ``so-eco-decks4``, ``signoff/fbc_eco1_decks.toml`` with ``--only drc``, in the same checkout after the sign-offs): every set ran to the end with no marker, and the sign-off's drc check passed with 862 KLayout rules in 86 minutes. Set 0 took 76 minutes, set 1 12, set 2 30, set 3 24, set 4 41 and set 5 15.
+
 Views of 1.2
 ~~~~~~~~~~~~
 

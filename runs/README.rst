@@ -331,7 +331,7 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - eco-3
    * - release-5
      - ba078bb
-     - clean clone, both layouts rebuilt; both whole sign-offs under the release bars, one after the other: SIGNOFF PASS for 1.0 and 1.2, every project check passed on both; views of 1.2 written and read back (``views-5``)
+     - clean clone, both layouts rebuilt; both whole sign-offs under the release bars, one after the other: SIGNOFF PASS for 1.0 and 1.2, every project check passed on both; views of 1.2 written and read back (``views-5``); extra DRC rule sets on the 1.2 GDS (``so-eco-decks4``)
      - +0.530 (1.0), +0.215 (1.2) sign-off
      - 0.000
      - +0.087 (1.0), +0.087 (1.2) sign-off

@@ -105,4 +105,26 @@ In the models, the ``clk`` least period is 7.741, 4.726 and 3.163 ns at slow, ty
 CI
 --
 
-``.ci/run`` in a clean clone of commit f41a8b6, with an empty HOME, beside the extra DRC run below: ``make ci passed`` in 26 minutes 19 seconds, the ECO stage and ``check-route`` on the ECO layout among it.
+``.ci/run`` in a clean clone of commit f41a8b6, with an empty HOME, beside the extra DRC run: ``make ci passed`` in 26 minutes 19 seconds, the ECO stage and ``check-route`` on the ECO layout among it.
+
+Extra DRC rule sets (``so-eco-decks4``)
+---------------------------------------
+
+After the sign-offs, ``signoff run signoff/fbc_eco1_decks.toml --only drc --out build/so-eco-decks4 -j 6`` ran in the same checkout, on the 1.2 GDS of this run (sha256 b7c681578a690173). It started at 05:56 UTC, beside the record run ``so-eco-rec9`` and then the CI run, and ended at 07:22::
+
+    PASS  drc          3 of 3 items passed, 5157 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The run held the GDS to the database (0 shapes missing, 0 cells differ) and ran 862 KLayout rules with no marker. Each extra set ended with "Number of DRC errors for maximum rule set: 0":
+
+====== ======= ===========
+Set    Start   Minutes
+====== ======= ===========
+0      06:05   76
+1      06:05   12
+2      06:05   30
+3      06:47   24
+4      06:05   41
+5      06:43   15
+====== ======= ===========

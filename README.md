@@ -47,13 +47,12 @@ Closed in 1.1 and 1.2:
 - The goal `nets_rerouted` is met, 2,393 in 1.2 against at most 2,500 (3,048 on the first ECO layout of 1.1). The detailed router had moved 1,013 kept nets to make way for new wires, all within 10 um of them. Of four changes tried against that, naming every kept net as one that gives way last cut those nets to 329 and is now in the stage (record eco-2). The other three were routing without timing (2,853), padding the new cells (3,156) and new nets on upper layers (4,066).
 - Both added registers are on the scan chains (`scan-shift-final`: 17 chains, 20,441 flops).
 - `make signoff` runs the two whole sign-offs one after the other. `release-5` completed both from a clean clone in 127 minutes, where side by side they had run out of memory in `release-3`.
-- The kit's extra DRC rule sets all ran to the end on the 1.1 GDS of `release-4`, with no marker (run `so-eco-decks3`: the sign-off's drc with `[decks] extra_rules = true`, 862 rules, 78 minutes; set 0 alone took 69).
+- The kit's extra DRC rule sets all ran to the end on the 1.2 GDS of `release-5`, with no marker (run `so-eco-decks4`: the sign-off's drc with `[decks] extra_rules = true`, 862 rules, 86 minutes; set 0 alone took 76). They had also passed on 1.1's GDS (`so-eco-decks3`).
 - The ECO's views of 1.2 were written and read back from its layout in the checkout of `release-5` (`make eco-check-views`, run `views-5`): every part passed, and the netlist view is proved equal to the patched RTL. doc/integration.rst gives the figures that differ from 1.0's. 1.1's views are in run `views-4`.
 
 Open:
 
 - The list of changed points rests on the equivalence checker finding no further difference in 300 s. The layout's `rtl` and `equiv-routed` checks are what show it whole.
-- The kit's extra DRC rule sets have not yet run to the end on 1.2's GDS (run `so-eco-decks4`, started after `release-5`). They passed on 1.1's.
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
 - The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
 - The bench's twelve entries ran for 43.9 s of simulation together in the ECO's sign-off of `release-5`, a little above the 40 s that the sign-off asks for (34.7 s in a local CI run at fd0c791, 41.7 s in `release-4`), as Verilator reports each run's wall time. `eoc,eoc_start` takes about 9.6 s of it.
