@@ -1,0 +1,217 @@
+// Register file in clk: configuration, status, counter clears and read mux.
+module fbc_regs
+  import fbc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // ACCESS FROM THE PORT
+  input  logic                     core_req,
+  input  logic                     core_we,
+  input  logic [15:0]              core_addr,
+  input  logic [31:0]              core_wdata,
+  output logic                     core_ack,
+  output logic [31:0]              core_rdata,
+
+  // STATUS AND COUNTERS
+  input  logic                     status_busy,
+  input  logic                     status_scanning,
+  input  logic                     status_clearing,
+  input  logic [31:0]              drop_count,
+  output logic                     drop_clear,
+  input  logic [5:0][31:0]         class_count,
+  output logic [5:0]               class_clear,
+  input  logic [15:0]              scan_cycles,
+  input  logic [7:0]               latency_max,
+  output logic                     latency_clear,
+
+  // CONFIGURATION
+  output logic                     cfg_enable,
+  output logic                     cfg_start,
+  input  logic                     start_clear,       // end-of-capture beat taken at the fail port
+  output logic [TILE_BITS-1:0]     cfg_tile,
+  output logic [COUNT_BITS-1:0]    cfg_line_row,
+  output logic [COUNT_BITS-1:0]    cfg_line_col,
+  output logic [6:0]               cfg_block,
+  output logic [4:0]               cfg_cluster,
+  output logic [MAP_BITS-1:0][5:0] cfg_map_sel,
+  output logic [MAP_BITS-1:0][5:0] cfg_map_xsel,
+  output logic [MAP_BITS-1:0]      cfg_map_xen,
+  output logic [MAP_BITS-1:0]      cfg_map_inv
+);
+
+  // ACCESS
+  logic access;
+  logic write;
+  logic config_write;
+  logic map_hit;
+  logic [5:0] map_index;
+
+  // Each request is performed once, on the edge where it is first seen.
+  assign access = core_req & !core_ack;
+  assign write  = access & core_we;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ack <= 1'b0;
+    end else begin
+      core_ack <= core_req;
+    end
+  end
+
+  // ADDRESS DECODE
+  assign map_index = core_addr[7:2];
+  assign map_hit   = (core_addr[15:8] == ADDR_MAP_BASE[15:8]) & (core_addr[1:0] == 2'b00) & (map_index < 6'(MAP_BITS));
+
+  always_comb begin
+    case (core_addr)
+      ADDR_TILE        : config_write = write;
+      ADDR_LINE_ROW    : config_write = write;
+      ADDR_LINE_COL    : config_write = write;
+      ADDR_MASK_THRESH : config_write = write;
+      default          : config_write = write & map_hit;
+    endcase
+  end
+
+  // CONTROL AND STATUS
+  logic cfg_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_enable <= 1'b0;
+    end else if (write & (core_addr == ADDR_CTRL)) begin
+      cfg_enable <= core_wdata[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_start <= 1'b0;
+    end else if (start_clear) begin
+      cfg_start <= 1'b0;
+    end else if (write & (core_addr == ADDR_CTRL)) begin
+      cfg_start <= core_wdata[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_error <= 1'b0;
+    end else if (config_write & status_busy) begin
+      cfg_error <= 1'b1;
+    end else if (write & (core_addr == ADDR_STATUS) & core_wdata[1]) begin
+      cfg_error <= 1'b0;
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  logic config_taken;
+
+  assign config_taken = config_write & !status_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_tile     <= '0;
+      cfg_line_row <= LINE_ROW_DEFAULT;
+      cfg_line_col <= LINE_COL_DEFAULT;
+      cfg_block    <= BLOCK_DEFAULT;
+      cfg_cluster  <= CLUSTER_DEFAULT;
+    end else if (config_taken) begin
+      if (core_addr == ADDR_TILE) begin
+        cfg_tile <= core_wdata[TILE_BITS-1:0];
+      end
+      if (core_addr == ADDR_LINE_ROW) begin
+        cfg_line_row <= core_wdata[COUNT_BITS-1:0];
+      end
+      if (core_addr == ADDR_LINE_COL) begin
+        cfg_line_col <= core_wdata[COUNT_BITS-1:0];
+      end
+      if (core_addr == ADDR_MASK_THRESH) begin
+        cfg_block   <= core_wdata[6:0];
+        cfg_cluster <= core_wdata[12:8];
+      end
+    end
+  end
+
+  // DESCRAMBLER MAP
+  for (genvar k = 0; k < MAP_BITS; k++) begin : g_map
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_map_sel[k]  <= 6'(k);
+        cfg_map_xsel[k] <= '0;
+        cfg_map_xen[k]  <= 1'b0;
+        cfg_map_inv[k]  <= 1'b0;
+      end else if (config_taken & map_hit & (map_index == 6'(k))) begin
+        cfg_map_sel[k]  <= core_wdata[5:0];
+        cfg_map_xsel[k] <= core_wdata[13:8];
+        cfg_map_xen[k]  <= core_wdata[16];
+        cfg_map_inv[k]  <= core_wdata[24];
+      end
+    end
+  end
+
+  // COUNTER CLEARS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_clear    <= 1'b0;
+      class_clear   <= '0;
+      latency_clear <= 1'b0;
+    end else begin
+      drop_clear     <= write & (core_addr == ADDR_DROP_COUNT);
+      class_clear[0] <= write & (core_addr == ADDR_COUNT_SINGLE);
+      class_clear[1] <= write & (core_addr == ADDR_COUNT_PAIR);
+      class_clear[2] <= write & (core_addr == ADDR_COUNT_CLUSTER);
+      class_clear[3] <= write & (core_addr == ADDR_COUNT_BLOCK);
+      class_clear[4] <= write & (core_addr == ADDR_COUNT_LINE);
+      class_clear[5] <= write & (core_addr == ADDR_COUNT_EOT);
+      latency_clear  <= write & (core_addr == ADDR_LATENCY_MAX);
+    end
+  end
+
+  // READ MUX
+  logic [31:0] read_data;
+  logic [31:0] map_data;
+
+  always_comb begin
+    map_data = '0;
+    for (int k = 0; k < MAP_BITS; k++) begin
+      if (map_hit & (map_index == 6'(k))) begin
+        map_data[5:0]  = cfg_map_sel[k];
+        map_data[13:8] = cfg_map_xsel[k];
+        map_data[16]   = cfg_map_xen[k];
+        map_data[24]   = cfg_map_inv[k];
+      end
+    end
+  end
+
+  always_comb begin
+    case (core_addr)
+      ADDR_ID            : read_data = {ID_CODE, 8'(LANES)};
+      ADDR_CTRL          : read_data = {30'd0, cfg_start, cfg_enable};
+      ADDR_STATUS        : read_data = {28'd0, status_clearing, status_scanning, cfg_error, status_busy};
+      ADDR_TILE          : read_data = {14'd0, cfg_tile};
+      ADDR_LINE_ROW      : read_data = {16'd0, cfg_line_row};
+      ADDR_LINE_COL      : read_data = {16'd0, cfg_line_col};
+      ADDR_MASK_THRESH   : read_data = {19'd0, cfg_cluster, 1'b0, cfg_block};
+      ADDR_DROP_COUNT    : read_data = drop_count;
+      ADDR_COUNT_SINGLE  : read_data = class_count[0];
+      ADDR_COUNT_PAIR    : read_data = class_count[1];
+      ADDR_COUNT_CLUSTER : read_data = class_count[2];
+      ADDR_COUNT_BLOCK   : read_data = class_count[3];
+      ADDR_COUNT_LINE    : read_data = class_count[4];
+      ADDR_COUNT_EOT     : read_data = class_count[5];
+      ADDR_SCAN_CYCLES   : read_data = {16'd0, scan_cycles};
+      ADDR_LATENCY_MAX   : read_data = {24'd0, latency_max};
+      default            : read_data = map_data;
+    endcase
+  end
+
+  // Read data is held while the acknowledge crosses to reg_clk. Writes return zero. It has no
+  // reset, since an acknowledge still crossing when rst_n falls carries the data it was raised with.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      core_rdata <= core_we ? '0 : read_data;
+    end
+  end
+
+endmodule

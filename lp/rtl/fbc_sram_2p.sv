@@ -1,0 +1,104 @@
+// Two-port SRAM with bit mask, 256 words of 16 or 32 bits, both ports on one clock.
+module fbc_sram_2p #(
+  parameter int WIDTH = 16
+) (
+  input  logic             clk,
+
+  // PORT A
+  input  logic             a_men,
+  input  logic             a_wen,
+  input  logic             a_ren,
+  input  logic [7:0]       a_addr,
+  input  logic [WIDTH-1:0] a_din,
+  input  logic [WIDTH-1:0] a_bm,
+  output logic [WIDTH-1:0] a_dout,
+
+  // PORT B
+  input  logic             b_men,
+  input  logic             b_wen,
+  input  logic             b_ren,
+  input  logic [7:0]       b_addr,
+  input  logic [WIDTH-1:0] b_din,
+  input  logic [WIDTH-1:0] b_bm,
+  output logic [WIDTH-1:0] b_dout
+);
+
+  if (WIDTH == 16) begin : g_256x16
+    RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (a_men),
+      .A_WEN       (a_wen),
+      .A_REN       (a_ren),
+      .A_ADDR      (a_addr),
+      .A_DIN       (a_din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (a_dout),
+      .A_BM        (a_bm),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR (8'd0),
+      .A_BIST_DIN  (16'd0),
+      .A_BIST_BM   (16'd0),
+      .B_CLK       (clk),
+      .B_MEN       (b_men),
+      .B_WEN       (b_wen),
+      .B_REN       (b_ren),
+      .B_ADDR      (b_addr),
+      .B_DIN       (b_din),
+      .B_DLY       (1'b1),
+      .B_DOUT      (b_dout),
+      .B_BM        (b_bm),
+      .B_BIST_CLK  (1'b0),
+      .B_BIST_EN   (1'b0),
+      .B_BIST_MEN  (1'b0),
+      .B_BIST_WEN  (1'b0),
+      .B_BIST_REN  (1'b0),
+      .B_BIST_ADDR (8'd0),
+      .B_BIST_DIN  (16'd0),
+      .B_BIST_BM   (16'd0)
+    );
+  end else if (WIDTH == 32) begin : g_256x32
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (a_men),
+      .A_WEN       (a_wen),
+      .A_REN       (a_ren),
+      .A_ADDR      (a_addr),
+      .A_DIN       (a_din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (a_dout),
+      .A_BM        (a_bm),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR (8'd0),
+      .A_BIST_DIN  (32'd0),
+      .A_BIST_BM   (32'd0),
+      .B_CLK       (clk),
+      .B_MEN       (b_men),
+      .B_WEN       (b_wen),
+      .B_REN       (b_ren),
+      .B_ADDR      (b_addr),
+      .B_DIN       (b_din),
+      .B_DLY       (1'b1),
+      .B_DOUT      (b_dout),
+      .B_BM        (b_bm),
+      .B_BIST_CLK  (1'b0),
+      .B_BIST_EN   (1'b0),
+      .B_BIST_MEN  (1'b0),
+      .B_BIST_WEN  (1'b0),
+      .B_BIST_REN  (1'b0),
+      .B_BIST_ADDR (8'd0),
+      .B_BIST_DIN  (32'd0),
+      .B_BIST_BM   (32'd0)
+    );
+  end else begin : g_no_macro
+    $error("fbc_sram_2p: no 256-word macro of width %0d", WIDTH);
+  end
+
+endmodule
