@@ -410,3 +410,57 @@ Release 1.1 changes the scan sequencer alone, as a functional ECO on the routed 
 
 In 1.1 the first kind of read waits until the lead is at most 5, and the second kind goes at once at 4 lanes and one cycle late at 8 lanes. On the throughput tile at 4 lanes nothing changes (1,040 scan cycles). On the fail-dense stress tiles of the testbench the worst first-record latency falls from 10 to 8 cycles and the scan cycles rise by at most 3.4% (record eco-1).
 
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function laid out afresh in 1.0's outline and pins, with at least 15% less power: at most 119 mW on the workload at the typical corner, against 139.9 mW for 1.2. In 1.2, 120 of the 140 mW go with the clock. The tree takes 45 mW, and the flops' clock pins take 74.5 mW, although most large register groups hold their value in nearly every cycle (run record power-1). A free-running flop costs about 7.4 uW with its share of the leaf level, and one behind a gate that is shut costs next to nothing. 2.0 therefore gates the clock of the groups that hold, and the layout builds the tree around the gates.
+
+Power plan
+~~~~~~~~~~
+
+Each estimate is the flops behind the gate, times the cost of a flop with its leaf share from run record power-1, times the share of cycles in which the gate stays shut. A gate's own clock pin and the tree cells that stay clocked in front of it are charged against the saving.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 40
+
+   * - Change
+     - Estimate mW
+     - Rests on
+     - Figure
+   * - clock gates on the record's label buffers, one gate per buffer and field
+     - 27
+     - 4,404 flops at 7.38 uW
+     - the buffers load only on a label load or a shift, and buffer 0's fail bits also on a pick; busiest bit 0.6% of cycles
+   * - clock gates on the count tables' row and column flags
+     - 7
+     - 1,024 flops at 7.63 uW
+     - flags change in under 0.01% of cycles; the gate opens on a flag update or a clear
+   * - clock gates on the capture unit's bank write masks
+     - 3.5
+     - 512 flops at 7.54 uW
+     - loaded with a bank write, 6.5% of cycles
+   * - a clock gate on the configuration registers
+     - 4
+     - 569 flops at 7.57 uW
+     - written by the host only between tiles
+   * - clock gates on the window's row registers, behind the scan gate
+     - 3
+     - 1,846 flops at 3.54 uW
+     - loaded once a read slot, in half of the scan's cycles at 4 lanes
+   * - edge buffer reads only in the cycle whose word is used
+     - 1.5
+     - 2.02 mW a macro
+     - port A is enabled in 41% of cycles and its word used in about half of them
+   * - total
+     - 46
+     -
+     - against the 21 mW that the goal needs
+
+Not planned: the lane stages, which load new sums in every cycle of the scan; resizing cells off the critical paths, since combinational logic takes under 3% and leakage 0.04 mW; and a gate for groups of fewer than 16 flops, whose gate and tree would cost about what they save.
+
+Clock gates of 2.0
+~~~~~~~~~~~~~~~~~~
+
+Every new gate is an ``fbc_clock_gate`` with ``scan_en`` on its test enable, so that shift clocks every register. A gate's enable comes from registers through little logic, because the gate sits ahead of its registers in the tree and its latch must see the enable before the rising edge. Each gated register keeps its own hold condition, so the gate's enable need only be high in every cycle in which the register can load a new value.

@@ -339,3 +339,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (router), 0 (main deck)
      - 2.57 mm2 cells, die 6.47 mm2
      - release-5
+   * - power-1
+     - 2ac35cd
+     - sign-off power group alone on 1.2's ECO layout a8adf3951fa2 (run ``so-eco-pwr``), broken down by kind, unit, register group and SRAM port
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 139.9 mW: clock tree 45.1, flops 74.8, macros 16.1, logic 4.0
+     - power-1
