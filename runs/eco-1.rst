@@ -117,7 +117,7 @@ Project checks on the last layout (``make eco-checks``, runs ``eco-checks4`` to 
 Stall runs and stress tiles
 ---------------------------
 
-The testbench patch (``eco/eco1/tb.patch``) plans every tile with the specification's pick limit, lets one run make several tests in turn (``+test=a,b``), and adds ``stall_reserve`` (R25), ``stall_backlog`` (R26) and ``stress``. Each stall run fails on 1.0 and passes on 1.1 at 4 and at 8 lanes (Poppy; Verilator at 4 lanes for 1.1). ``stress`` makes four seeds of fail-dense tiles, with clusters and line segments across group and pass boundaries and dense groups 62 and 63, the last seed with ``rec_ready`` high 85% of the time. It measures each group's first-record latency from the read that completes its window, checks it against the limit of 10 where ``rec_ready`` stayed high, and passes on both releases:
+The testbench patch (``eco/eco1/tb.patch``) plans every tile with the specification's pick limit, lets one run make several tests in turn (``+test=a,b``), and adds ``stall_reserve`` (R25), ``stall_backlog`` (R26) and ``stress``. Each stall run fails on 1.0 and passes on 1.1 at 4 and at 8 lanes (the team's simulator; Verilator at 4 lanes for 1.1). ``stress`` makes four seeds of fail-dense tiles, with clusters and line segments across group and pass boundaries and dense groups 62 and 63, the last seed with ``rec_ready`` high 85% of the time. It measures each group's first-record latency from the read that completes its window, checks it against the limit of 10 where ``rec_ready`` stayed high, and passes on both releases:
 
 ====== =============================== =============================== =============================== ===============================
 Seed    4 lanes, 1.0                    4 lanes, 1.1                    8 lanes, 1.0                    8 lanes, 1.1
@@ -128,7 +128,7 @@ Seed    4 lanes, 1.0                    4 lanes, 1.1                    8 lanes,
 4       10, 1,970                       8, 1,969                        10, 1,662                       8, 1,735
 ====== =============================== =============================== =============================== ===============================
 
-Poppy draws these tiles; Verilator's random generator draws other tiles from the same seeds. In the sign-off's bench, which runs in Verilator, 1.1 at 4 lanes recorded a worst latency of 8 and 1,510, 1,478, 1,444 and 1,912 scan cycles for seeds 1 to 4 (run ``so-eco-rec7``; an earlier Verilator run, written here before, gave 1,520, 1,506, 1,440 and 1,860, and the difference was not looked into). 1.0's bench has no stress run, so 1.0's figures are from Poppy only.
+The team's simulator draws these tiles; Verilator's random generator draws other tiles from the same seeds. In the sign-off's bench, which runs in Verilator, 1.1 at 4 lanes recorded a worst latency of 8 and 1,510, 1,478, 1,444 and 1,912 scan cycles for seeds 1 to 4 (run ``so-eco-rec7``; an earlier Verilator run, written here before, gave 1,520, 1,506, 1,440 and 1,860, and the difference was not looked into). 1.0's bench has no stress run, so 1.0's figures are from the simulator only.
 
 At 8 lanes (``make eco-lanes8``) the five stall runs pass on 1.1 and the throughput tile takes 584 scan cycles against 520 (R27): the read that completes a group without fails is decided before that group's count is out, so it waits a cycle behind a group of two fails. 584 x 8 = 4,672 is above the scan goal of 4,300, so ``workload`` is a listed miss at 8 lanes. The release is built at 4 lanes, where the throughput tile takes 1,040 cycles as in 1.0.
 
