@@ -349,3 +349,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - 139.9 mW: clock tree 45.1, flops 74.8, macros 16.1, logic 4.0
      - power-1
+   * - bench-1
+     - 2ac35cd to d1fcd1e, bench of 823e883
+     - testbench: 1.2's bench twice in the sign-off (``so-rep1``, ``so-rep2``) and twice by ``make eco-bench-verilator``, every line the same; eco-1's first stress figures reproduced by 1.1's first stress run (``so-rep3``); the stall entry twice in the team's simulator (``so-rep4``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - stress scan cycles 1,510, 1,478, 1,444 and 1,912 in every run; bench time 41.4 to 47.4 s against 40
+     - bench-1
