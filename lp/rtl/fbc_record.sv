@@ -4,6 +4,7 @@ module fbc_record
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
   input  logic [TILE_BITS-1:0]                   cfg_tile,
 
   // LABELED SLOTS FROM THE LANES
@@ -164,34 +165,110 @@ module fbc_record
   assign pick_position = node_index[1][6:0];
   assign pick_class = node_class[1];
 
+  // RESET OPENS THE GATES
+  // A simulator applies a reset that is low from time zero only on a clock edge, so the gates
+  // below also open from reset to the first edge after its release. The flag is a register of
+  // its own to keep the die-wide reset net off the gate enables.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   // BUFFER UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_fail <= '0;
-      buffer_class <= '0;
-      buffer_left <= '0;
-      buffer_tag <= '0;
       occupancy <= '0;
       head_started <= 1'b0;
     end else if (advance) begin
-      for (int index = 0; index < LABEL_BUFFERS; index++) begin
-        if (head_done && index + 1 < int'(occupancy)) begin
-          buffer_fail[index] <= above_fail[index];
-          buffer_class[index] <= above_class[index];
-          buffer_left[index] <= above_left[index];
-          buffer_tag[index] <= above_tag[index];
-        end else if (loading && index == int'(load_index)) begin
-          buffer_fail[index] <= label_fail;
-          buffer_class[index] <= label_class;
-          buffer_left[index] <= label_count;
-          buffer_tag[index] <= label_tag;
-        end else if (index == 0 && picking) begin
-          buffer_fail[0] <= buffer_fail[0] & earlier_fail;
-          buffer_left[0] <= buffer_left[0] - 10'd1;
-        end
-      end
       occupancy <= occupancy - {{(OCC_BITS - 1){1'b0}}, head_done} + {{(OCC_BITS - 1){1'b0}}, loading};
       head_started <= picking & ~head_done;
+    end
+  end
+
+  // Each buffer's fields sit behind clock gates of their own: one for the fail bits, the count
+  // left and the tag, and one for each lane's classes. Each gate opens on exactly the cycles in
+  // which the register block below assigns its fields.
+  for (genvar index = 0; index < LABEL_BUFFERS; index++) begin : g_buffer
+    logic                                      shift;        // takes the buffer above
+    logic                                      fill;         // takes the labeled slot
+    logic                                      fail_enable;
+    logic                                      clk_fail;
+    logic [LANES-1:0][POSITIONS-1:0]           fail;
+    logic [SLOT_COUNT_BITS-1:0]                left;
+    slot_tag_t                                 tag;
+
+    assign shift = head_done & (index + 1 < int'(occupancy));
+    assign fill = loading & (index == int'(load_index));
+
+    if (index == 0) begin : g_head
+      assign fail_enable = shift | fill | picking;
+    end else begin : g_queued
+      assign fail_enable = shift | fill;
+    end
+
+    // Covers every load: shift, fill and, for buffer 0, picking are the block's only branches.
+    fbc_clock_gate u_fail_clock_gate (
+      .clk       (clk),
+      .enable    (in_reset | fail_enable),
+      .test_en   (scan_en),
+      .clk_gated (clk_fail)
+    );
+
+    always_ff @(posedge clk_fail or negedge rst_n) begin
+      if (!rst_n) begin
+        fail <= '0;
+        left <= '0;
+        tag <= '0;
+      end else if (advance) begin
+        if (head_done && index + 1 < int'(occupancy)) begin
+          fail <= above_fail[index];
+          left <= above_left[index];
+          tag <= above_tag[index];
+        end else if (loading && index == int'(load_index)) begin
+          fail <= label_fail;
+          left <= label_count;
+          tag <= label_tag;
+        end else if (index == 0 && picking) begin
+          fail <= fail & earlier_fail;
+          left <= left - 10'd1;
+        end
+      end
+    end
+
+    assign buffer_fail[index] = fail;
+    assign buffer_left[index] = left;
+    assign buffer_tag[index] = tag;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic                      clk_class;
+      logic [POSITIONS-1:0][2:0] classes;
+
+      // Covers every load: a pick clears fail bits only, so the classes take a shift or a fill.
+      fbc_clock_gate u_class_clock_gate (
+        .clk       (clk),
+        .enable    (in_reset | shift | fill),
+        .test_en   (scan_en),
+        .clk_gated (clk_class)
+      );
+
+      always_ff @(posedge clk_class or negedge rst_n) begin
+        if (!rst_n) begin
+          classes <= '0;
+        end else if (advance) begin
+          if (head_done && index + 1 < int'(occupancy)) begin
+            classes <= above_class[index][lane];
+          end else if (loading && index == int'(load_index)) begin
+            classes <= label_class[lane];
+          end
+        end
+      end
+
+      assign buffer_class[index][lane] = classes;
     end
   end
 
@@ -318,16 +395,38 @@ module fbc_record
   assign record_room = (fifo_count <= (FIFO_BITS + 1)'(RECORD_FIFO_DEPTH - 2));
   assign record_empty = ~fifo_has;
 
+  for (genvar index = 0; index < RECORD_FIFO_DEPTH; index++) begin : g_fifo
+    logic   write;
+    logic   clk_entry;
+    entry_t entry;
+
+    assign write = deliver & (fifo_write == FIFO_BITS'(index));
+
+    // Covers every load: the entry is written only on a delivery at its own write address.
+    fbc_clock_gate u_entry_clock_gate (
+      .clk       (clk),
+      .enable    (in_reset | write),
+      .test_en   (scan_en),
+      .clk_gated (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else if (write) begin
+        entry <= entry_now;
+      end
+    end
+
+    assign fifo[index] = entry;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo <= '0;
       fifo_read <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
     end else begin
-      if (deliver) begin
-        fifo[fifo_write] <= entry_now;
-      end
       if (push) begin
         fifo_write <= fifo_write + 1'b1;
       end
@@ -430,15 +529,28 @@ module fbc_record
   for (genvar index = 0; index < 6; index++) begin : g_class_count
     localparam logic [2:0] CODE = (index == 5) ? CLASS_EOT : 3'(index + 1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        clk_count;
+    logic [31:0] count;
+
+    // Covers every load: the counter changes only on its clear or on a record of its class.
+    fbc_clock_gate u_count_clock_gate (
+      .clk       (clk),
+      .enable    (in_reset | class_clear_q[index] | (taken & (taken_class == CODE))),
+      .test_en   (scan_en),
+      .clk_gated (clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
       if (!rst_n) begin
-        class_count[index] <= '0;
+        count <= '0;
       end else if (class_clear_q[index]) begin
-        class_count[index] <= '0;
+        count <= '0;
       end else if (taken && taken_class == CODE) begin
-        class_count[index] <= class_count[index] + 32'd1;
+        count <= count + 32'd1;
       end
     end
+
+    assign class_count[index] = count;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

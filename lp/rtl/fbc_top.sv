@@ -483,6 +483,7 @@ module fbc_top
   fbc_record u_record (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .cfg_tile      (cfg_tile),
     .advance       (scan_advance),
     .cycle_stamp   (cycle_stamp),
