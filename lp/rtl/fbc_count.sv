@@ -69,6 +69,7 @@ module fbc_count
   logic [TABLES-1:0]          valid2;
   logic [TABLES-1:0]          valid3;
   logic [TABLES-1:0][255:0]   flag_set;
+  logic [TABLES-1:0]          flag_hit;    // the update in the first forwarding stage reaches the threshold
 
   for (genvar t = 0; t < TABLES; t++) begin : g_table
     logic [7:0]            index1;
@@ -176,33 +177,66 @@ module fbc_count
     end
 
     // FLAG SET
+    assign flag_hit[t] = valid3[t] & (count3 >= threshold[t]);
+
     always_comb begin
       flag_set[t] = '0;
-      flag_set[t][index3] = valid3[t] & (count3 >= threshold[t]);
+      flag_set[t][index3] = flag_hit[t];
+    end
+  end
+
+  // RESET OPENS THE GATES
+  // A simulator applies a reset that is low from time zero only on a clock edge, so the gates
+  // below also open from reset to the first edge after its release. The flag is a register of
+  // its own to keep the die-wide reset net off the gate enables.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
     end
   end
 
   // LINE FLAGS
   // Flag bit {index, parity} belongs to table entry index of the parity's table.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_flags <= '0;
-      col_flags <= '0;
-    end else begin
-      for (int i = 0; i < 256; i++) begin
-        if (clear_start) begin
-          row_flags[2*i] <= 1'b0;
-          row_flags[2*i+1] <= 1'b0;
-          col_flags[2*i] <= 1'b0;
-          col_flags[2*i+1] <= 1'b0;
-        end else begin
-          row_flags[2*i] <= row_flags[2*i] | flag_set[0][i];
-          row_flags[2*i+1] <= row_flags[2*i+1] | flag_set[1][i];
-          col_flags[2*i] <= col_flags[2*i] | flag_set[2][i];
-          col_flags[2*i+1] <= col_flags[2*i+1] | flag_set[3][i];
+  logic [TABLES-1:0][255:0] flag_bits;
+
+  for (genvar t = 0; t < TABLES; t++) begin : g_flags
+    logic         clk_flags;
+    logic [255:0] flags;
+
+    // Covers every load: a flag changes only on the clear or on its table's update at the threshold.
+    fbc_clock_gate u_flag_clock_gate (
+      .clk       (clk),
+      .enable    (in_reset | clear_start | flag_hit[t]),
+      .test_en   (scan_en),
+      .clk_gated (clk_flags)
+    );
+
+    always_ff @(posedge clk_flags or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else begin
+        for (int i = 0; i < 256; i++) begin
+          if (clear_start) begin
+            flags[i] <= 1'b0;
+          end else begin
+            flags[i] <= flags[i] | flag_set[t][i];
+          end
         end
       end
     end
+
+    assign flag_bits[t] = flags;
+  end
+
+  for (genvar i = 0; i < 256; i++) begin : g_flag_bits
+    assign row_flags[2*i] = flag_bits[0][i];
+    assign row_flags[2*i+1] = flag_bits[1][i];
+    assign col_flags[2*i] = flag_bits[2][i];
+    assign col_flags[2*i+1] = flag_bits[3][i];
   end
 
   assign idle = ~|{req_valid, valid1, valid2, valid3};
