@@ -4,6 +4,7 @@ module fbc_capture
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // BEAT FROM THE INPUT QUEUE
   input  logic                              beat_valid,
@@ -172,7 +173,6 @@ module fbc_capture
     if (!rst_n) begin
       bank_we <= '0;
       bank_word <= '0;
-      bank_mask <= '0;
       row_inc_valid <= '0;
       row_inc_index <= '0;
       row_inc_two <= '0;
@@ -184,7 +184,6 @@ module fbc_capture
     end else begin
       bank_we <= bank_we_next;
       bank_word <= bank_word_next;
-      bank_mask <= bank_mask_next;
       row_inc_valid <= row_valid_next;
       row_inc_index <= row_index_next;
       row_inc_two <= row_two_next;
@@ -194,6 +193,50 @@ module fbc_capture
       out_valid <= issue0 | issue1;
       eoc_done <= finish & s1_eoc;
     end
+  end
+
+  // RESET OPENS THE GATES
+  // A simulator applies a reset that is low from time zero only on a clock edge, so the gates
+  // below also open from reset to the first edge after its release. The flag is a register of
+  // its own to keep the die-wide reset net off the gate enables.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // BANK WRITE MASKS
+  // A mask is nonzero only beside its write enable, so it can change only on an edge that writes
+  // its bank or on the edge after one. The lanes' banks come straight from the descrambler
+  // registers, ahead of the tile check and the conflict split.
+  for (genvar b = 0; b < BANKS; b++) begin : g_mask
+    logic                 mask_enable;
+    logic                 clk_mask;
+    logic [WORD_BITS-1:0] mask;
+
+    assign mask_enable = bank_we[b] | (s1_valid & ((lane_bank[0] == 3'(b)) | (lane_bank[1] == 3'(b))));
+
+    // Covers every load: a write needs a lane on this bank, and a set mask clears after bank_we.
+    fbc_clock_gate u_mask_clock_gate (
+      .clk       (clk),
+      .enable    (in_reset | mask_enable),
+      .test_en   (scan_en),
+      .clk_gated (clk_mask)
+    );
+
+    always_ff @(posedge clk_mask or negedge rst_n) begin
+      if (!rst_n) begin
+        mask <= '0;
+      end else begin
+        mask <= bank_mask_next[b];
+      end
+    end
+
+    assign bank_mask[b] = mask;
   end
 
   // DROP COUNTER

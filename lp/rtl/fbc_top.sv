@@ -246,6 +246,7 @@ module fbc_top
   fbc_capture u_capture (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_lane_valid (beat_lane_valid),
