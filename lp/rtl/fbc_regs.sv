@@ -4,6 +4,7 @@ module fbc_regs
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // ACCESS FROM THE PORT
   input  logic                     core_req,
@@ -104,12 +105,35 @@ module fbc_regs
     end
   end
 
+  // RESET OPENS THE GATES
+  // A simulator applies a reset that is low from time zero only on a clock edge, so the gates
+  // below also open from reset to the first edge after its release. The flag is a register of
+  // its own to keep the die-wide reset net off the gate enables.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   // CONFIGURATION REGISTERS
   logic config_taken;
+  logic clk_config;
 
   assign config_taken = config_write & !status_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Covers every load: a configuration register loads only on a taken write, which is an access.
+  fbc_clock_gate u_config_clock_gate (
+    .clk       (clk),
+    .enable    (in_reset | access),
+    .test_en   (scan_en),
+    .clk_gated (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
     if (!rst_n) begin
       cfg_tile     <= '0;
       cfg_line_row <= LINE_ROW_DEFAULT;
@@ -134,20 +158,45 @@ module fbc_regs
   end
 
   // DESCRAMBLER MAP
+  // Four gates of nine map entries each.
+  localparam int MAP_GROUP = 9;
+
+  logic [MAP_BITS/MAP_GROUP-1:0] clk_map;
+
+  for (genvar g = 0; g < MAP_BITS / MAP_GROUP; g++) begin : g_map_gate
+    // Covers every load: a map entry loads only on a taken write, which is an access.
+    fbc_clock_gate u_map_clock_gate (
+      .clk       (clk),
+      .enable    (in_reset | access),
+      .test_en   (scan_en),
+      .clk_gated (clk_map[g])
+    );
+  end
+
   for (genvar k = 0; k < MAP_BITS; k++) begin : g_map
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [5:0] sel;
+    logic [5:0] xsel;
+    logic       xen;
+    logic       inv;
+
+    always_ff @(posedge clk_map[k / MAP_GROUP] or negedge rst_n) begin
       if (!rst_n) begin
-        cfg_map_sel[k]  <= 6'(k);
-        cfg_map_xsel[k] <= '0;
-        cfg_map_xen[k]  <= 1'b0;
-        cfg_map_inv[k]  <= 1'b0;
+        sel  <= 6'(k);
+        xsel <= '0;
+        xen  <= 1'b0;
+        inv  <= 1'b0;
       end else if (config_taken & map_hit & (map_index == 6'(k))) begin
-        cfg_map_sel[k]  <= core_wdata[5:0];
-        cfg_map_xsel[k] <= core_wdata[13:8];
-        cfg_map_xen[k]  <= core_wdata[16];
-        cfg_map_inv[k]  <= core_wdata[24];
+        sel  <= core_wdata[5:0];
+        xsel <= core_wdata[13:8];
+        xen  <= core_wdata[16];
+        inv  <= core_wdata[24];
       end
     end
+
+    assign cfg_map_sel[k]  = sel;
+    assign cfg_map_xsel[k] = xsel;
+    assign cfg_map_xen[k]  = xen;
+    assign cfg_map_inv[k]  = inv;
   end
 
   // COUNTER CLEARS
@@ -208,7 +257,17 @@ module fbc_regs
 
   // Read data is held while the acknowledge crosses to reg_clk. Writes return zero. It has no
   // reset, since an acknowledge still crossing when rst_n falls carries the data it was raised with.
-  always_ff @(posedge clk) begin
+  logic clk_read;
+
+  // Covers every load: the register loads on an access alone.
+  fbc_clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (access),
+    .test_en   (scan_en),
+    .clk_gated (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     if (access) begin
       core_rdata <= core_we ? '0 : read_data;
     end

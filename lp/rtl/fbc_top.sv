@@ -105,6 +105,7 @@ module fbc_top
   fbc_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .core_req        (core_req),
     .core_we         (core_we),
     .core_addr       (core_addr),
