@@ -2,6 +2,7 @@
 module fbc_fail_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FAIL BUS
   input  logic        fail_valid,
@@ -68,25 +69,70 @@ module fbc_fail_in (
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      head_beat <= '0;
-      skid_beat <= '0;
     end else begin
       if (head_load) begin
         head_valid <= skid_valid | take;
-        if (skid_valid) begin
-          head_beat <= skid_beat;
-        end else if (take) begin
-          head_beat <= port_beat;
-        end
       end
       if (head_load & skid_valid) begin
         skid_valid <= take;
       end else if (~head_load & take) begin
         skid_valid <= 1'b1;
       end
-      if (take & (skid_valid | ~head_load)) begin
-        skid_beat <= port_beat;
+    end
+  end
+
+  // RESET OPENS THE GATES
+  // A simulator applies a reset that is low from time zero only on a clock edge, so the gates
+  // below also open from reset to the first edge after its release. The flag is a register of
+  // its own to keep the die-wide reset net off the gate enables.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // BEAT REGISTERS
+  // The gate enables leave out fail_valid, which arrives late from the port.
+  logic clk_head;
+  logic clk_skid;
+
+  // Covers every load: the head loads the skid entry or a taken beat, and a take needs fail_ready.
+  fbc_clock_gate u_head_clock_gate (
+    .clk       (clk),
+    .enable    (in_reset | skid_valid | fail_ready),
+    .test_en   (scan_en),
+    .clk_gated (clk_head)
+  );
+
+  // Covers every load: the skid entry loads only a taken beat, and a take needs fail_ready.
+  fbc_clock_gate u_skid_clock_gate (
+    .clk       (clk),
+    .enable    (in_reset | fail_ready),
+    .test_en   (scan_en),
+    .clk_gated (clk_skid)
+  );
+
+  always_ff @(posedge clk_head or negedge rst_n) begin
+    if (!rst_n) begin
+      head_beat <= '0;
+    end else if (head_load) begin
+      if (skid_valid) begin
+        head_beat <= skid_beat;
+      end else if (take) begin
+        head_beat <= port_beat;
       end
+    end
+  end
+
+  always_ff @(posedge clk_skid or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_beat <= '0;
+    end else if (take & (skid_valid | ~head_load)) begin
+      skid_beat <= port_beat;
     end
   end
 

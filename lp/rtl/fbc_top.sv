@@ -172,6 +172,7 @@ module fbc_top
   fbc_fail_in u_fail_in (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fail_valid      (fail_valid),
     .fail_lane_valid (fail_lane_valid),
     .fail_addr0      (fail_addr0),
