@@ -134,25 +134,55 @@ module fbc_window
   // Row layout: bits 6:0 are the edge columns 64p-7 to 64p-1, bits 70:7 the bank word.
   // The next rows copy the bank output registers on every advancing edge, with no enable in
   // front: those registers hold between reads, so the copy only changes when a read has landed.
+  // A read lands on the edge after it is issued, and window_shift is high from then until the
+  // advancing edge that copies it, so the row gates behind the scan clock's gate open with
+  // window_shift alone.
   logic [BANKS-1:0][WINDOW_COLS-1:0] next_rows;
   logic [BANKS-1:0][WINDOW_COLS-1:0] cur_rows;
+  logic [BANKS-1:0][6:0]             row_fails_d;
+  logic [BANKS-1:0][6:0]             next_row_fails;
 
-  always_ff @(posedge clk_scan or negedge rst_n) begin
-    if (!rst_n) begin
-      next_rows <= '0;
-    end else begin
-      for (int row = 0; row < BANKS; row++) begin
-        next_rows[row] <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
+  for (genvar row = 0; row < BANKS; row++) begin : g_rows
+    logic                   clk_rows;
+    logic [WINDOW_COLS-1:0] next_row;
+    logic [WINDOW_COLS-1:0] cur_row;
+    logic [6:0]             row_fails;
+
+    // Covers every load: a read lands with window_shift high until the copy, and cur_row loads with it.
+    fbc_clock_gate u_rows_clock_gate (
+      .clk       (clk_scan),
+      .enable    (window_shift),
+      .test_en   (scan_en),
+      .clk_gated (clk_rows)
+    );
+
+    always_ff @(posedge clk_rows or negedge rst_n) begin
+      if (!rst_n) begin
+        next_row <= '0;
+      end else begin
+        next_row <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
       end
     end
-  end
 
-  always_ff @(posedge clk_scan or negedge rst_n) begin
-    if (!rst_n) begin
-      cur_rows <= '0;
-    end else if (window_shift) begin
-      cur_rows <= next_rows;
+    always_ff @(posedge clk_rows or negedge rst_n) begin
+      if (!rst_n) begin
+        cur_row <= '0;
+      end else if (window_shift) begin
+        cur_row <= next_row;
+      end
     end
+
+    always_ff @(posedge clk_rows or negedge rst_n) begin
+      if (!rst_n) begin
+        row_fails <= '0;
+      end else begin
+        row_fails <= row_fails_d[row];
+      end
+    end
+
+    assign next_rows[row] = next_row;
+    assign cur_rows[row] = cur_row;
+    assign next_row_fails[row] = row_fails;
   end
 
   for (genvar row = 0; row < BANKS; row++) begin : g_edge_din
@@ -168,8 +198,26 @@ module fbc_window
     // slot A takes them from the current rows.
     logic [3:0][WINDOW_COLS-1:0] prev_rows;
     logic [2:0][WINDOW_COLS-1:0] last_lane_rows;   // next rows 0-2 for lane 7
+    logic                        clk_prev;
+    logic                        clk_last_lane;
 
-    always_ff @(posedge clk_scan or negedge rst_n) begin
+    // Covers every load: the previous rows load only with window_shift.
+    fbc_clock_gate u_prev_clock_gate (
+      .clk       (clk_scan),
+      .enable    (window_shift),
+      .test_en   (scan_en),
+      .clk_gated (clk_prev)
+    );
+
+    // Covers every load: a copy of the next rows changes only when they do.
+    fbc_clock_gate u_last_lane_clock_gate (
+      .clk       (clk_scan),
+      .enable    (window_shift),
+      .test_en   (scan_en),
+      .clk_gated (clk_last_lane)
+    );
+
+    always_ff @(posedge clk_prev or negedge rst_n) begin
       if (!rst_n) begin
         prev_rows <= '0;
       end else if (window_shift) begin
@@ -177,7 +225,7 @@ module fbc_window
       end
     end
 
-    always_ff @(posedge clk_scan or negedge rst_n) begin
+    always_ff @(posedge clk_last_lane or negedge rst_n) begin
       if (!rst_n) begin
         last_lane_rows <= '0;
       end else begin
@@ -202,19 +250,49 @@ module fbc_window
     // Slot B labels rows 4-7 of the current group, slot A rows 0-3 of the next one.
     logic [2:0][WINDOW_COLS-1:0] lane_rows;        // next rows 0-2 for lanes 0-2
     logic [6:0][WINDOW_COLS-1:0] last_lane_rows;   // next rows 0-6 for lane 3
+    logic                        clk_lane;
+    logic [1:0]                  clk_last_lane;    // rows 0-3 and 4-6
 
-    always_ff @(posedge clk_scan or negedge rst_n) begin
+    // Covers every load: a copy of the next rows changes only when they do.
+    fbc_clock_gate u_lane_clock_gate (
+      .clk       (clk_scan),
+      .enable    (window_shift),
+      .test_en   (scan_en),
+      .clk_gated (clk_lane)
+    );
+
+    for (genvar part = 0; part < 2; part++) begin : g_last_lane
+      // Covers every load: a copy of the next rows changes only when they do.
+      fbc_clock_gate u_last_lane_clock_gate (
+        .clk       (clk_scan),
+        .enable    (window_shift),
+        .test_en   (scan_en),
+        .clk_gated (clk_last_lane[part])
+      );
+    end
+
+    always_ff @(posedge clk_lane or negedge rst_n) begin
       if (!rst_n) begin
         lane_rows <= '0;
-        last_lane_rows <= '0;
       end else begin
         for (int row = 0; row < 3; row++) begin
           lane_rows[row] <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
         end
-        for (int row = 0; row < 7; row++) begin
-          last_lane_rows[row] <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
+      end
+    end
+
+    for (genvar row = 0; row < 7; row++) begin : g_last_lane_row
+      logic [WINDOW_COLS-1:0] copy;
+
+      always_ff @(posedge clk_last_lane[row / 4] or negedge rst_n) begin
+        if (!rst_n) begin
+          copy <= '0;
+        end else begin
+          copy <= {bank_rd_data[row], edge_q[EDGE_COLS*row+:EDGE_COLS]};
         end
       end
+
+      assign last_lane_rows[row] = copy;
     end
 
     always_comb begin
@@ -245,8 +323,6 @@ module fbc_window
   // halves of the next group only add four row counts.
   logic [WINDOW_COLS-1:0]            br_mask;
   logic [1:0][HALF_BITS-1:0]         br_bits;
-  logic [BANKS-1:0][6:0]             row_fails_d;
-  logic [BANKS-1:0][6:0]             next_row_fails;
   logic [1:0][8:0]                   next_fails_d;
 
   assign br_mask = {{3{br_last_pass}}, 64'hFFFF_FFFF_FFFF_FFFF, 4'b0000};
@@ -265,14 +341,6 @@ module fbc_window
   end
 
   assign br_fails_all = capped_add(br_fails[0], br_fails[1]);
-
-  always_ff @(posedge clk_scan or negedge rst_n) begin
-    if (!rst_n) begin
-      next_row_fails <= '0;
-    end else begin
-      next_row_fails <= row_fails_d;
-    end
-  end
 
   always_ff @(posedge clk_scan or negedge rst_n) begin
     if (!rst_n) begin
