@@ -436,7 +436,15 @@ module fbc_scan_ctrl
   assign bank_rd_en = go_read;
   assign bank_rd_word = {rd_group, rd_pass};
   assign read_first_pass = (rd_pass == 3'd0);
-  assign edge_rd_en = in_scan & ~rd_done & (rd_pass != 3'd0);
+
+  // The edge buffer is read only where a bitmap read can go, since its word is used only on
+  // the edge after a bitmap read. This leaves out the read decision, which settles late.
+  if (LANES == 8) begin : g_edge_read8
+    assign edge_rd_en = issue_ok & (rd_pass != 3'd0);
+  end else begin : g_edge_read4
+    assign edge_rd_en = issue_ok & ~eva_valid & (rd_pass != 3'd0);
+  end
+
   assign edge_rd_addr = {1'b0, ~rd_pass[0], rd_group};
 
   always_ff @(posedge clk or negedge rst_n) begin
