@@ -286,3 +286,8 @@ Release 1.1
 -----------
 
 Release 1.1 keeps every port, register and record of release 1.0 and changes only when scan reads are issued. A read that completes a row group with fails now leaves two cycles of the latency limit in reserve, and a read that completes a row group without fails no longer waits behind records of earlier groups (see Scan rate under Record timing). 1.0 met the latency limit with no cycle to spare and held such reads back. A host sees the difference only in ``SCAN_CYCLES`` and ``LATENCY_MAX`` on tiles with backlogs of records: ``LATENCY_MAX`` is now at most 8 while ``rec_ready`` stays high, and ``SCAN_CYCLES`` can be a few percent higher or lower.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps every port, pin, register and record of release 1.2, and every output in every cycle, for any input sequence with ``test_mode`` and ``scan_en`` low. It is built to use at least 15% less power than 1.2's 139.9 mW on the workload, and in 1.2 about 120 mW of that went with the clock, to registers that hold their value in nearly every cycle (run record power-1). 2.0 therefore gates the clock of those registers and reads the edge buffer only where a bitmap read can be issued, inside the block and out of the host's sight. Every new clock gate is opened by ``scan_en``, so shift clocks every flop as before, and the SRAM enables are still held low in shift.

@@ -268,6 +268,88 @@ Clock gating
 
 Two unit-level gates sit behind ``fbc_clock_gate``, which holds ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable. ``clk_scan`` clocks the window and the lanes and runs from the first read to the end of the pipeline drain. ``clk_capture`` clocks the descramblers and stops during the scan. The capture unit stays on ``clk``, because it holds the drop counter, which a register write can clear at any time. Both enables come from registers in the sequencer. Synthesis adds gates for register banks with an enable.
 
+Each bank's output register has a gate of its own, which opens on the edge after a read, because DOUT settles too late for a load-enable multiplexer.
+
+From release 2.0 the RTL also gates the register groups that hold their value in nearly every cycle, with 61 more gates in front of 8,906 flops at 4 lanes. Every one is an ``fbc_clock_gate`` with ``scan_en`` on its test enable, so shift clocks every register. The rules are:
+
+* A gated register keeps its own hold condition, so the gate's enable need only be high in every cycle in which the register can load a new value. The enable may be a superset of those cycles.
+* The gate sits ahead of its registers in the tree, and its latch must see the enable before the rising edge there. Each enable therefore comes from registers through a few levels of logic. None comes from the find-first tree, the read decision or a port.
+* A group has at least 16 flops and a gate at most about 300, split along the unit's structure, since the layout builds a tree behind each gate.
+* The gates on ``clk`` also open from the core reset to the first edge after its release. A simulator applies an asynchronous reset that is low from time zero only on a clock edge, and some reset values are not zero. Each unit holds that condition in a register of its own, so the die-wide reset net stays off the enables.
+* The window's gates sit behind the scan gate, on ``clk_scan``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 32 38
+
+   * - Unit
+     - Gates
+     - Flops a gate
+     - Registers behind each gate
+     - Enable
+   * - record
+     - 4
+     - 297
+     - fail bits, count left and tag of one labeled buffer
+     - the buffer takes the one above or the labeled slot, and for buffer 0 also a pick
+   * - record
+     - 16
+     - 201
+     - classes of one labeled buffer and lane
+     - the buffer takes the one above or the labeled slot
+   * - record
+     - 4
+     - 31
+     - one record FIFO entry
+     - a delivery at that entry's write address
+   * - record
+     - 6
+     - 32
+     - one class counter
+     - its clear, or a taken record of its class
+   * - count tables
+     - 4
+     - 256
+     - line flags of one table
+     - the flag clear, or an update in the table's first forwarding stage at or above the threshold
+   * - capture
+     - 8
+     - 64
+     - write mask of one bank
+     - the bank's write enable register, or a beat in stage S1 with a lane on that bank
+   * - registers
+     - 1
+     - 62
+     - tile and thresholds
+     - a register access
+   * - registers
+     - 4
+     - 126
+     - nine descrambler map entries
+     - a register access
+   * - registers
+     - 1
+     - 32
+     - read data held for the crossing
+     - a register access
+   * - fail input
+     - 2
+     - 75
+     - head beat, skid beat
+     - ``fail_ready`` or a full skid entry for the head, ``fail_ready`` for the skid
+   * - window
+     - 8
+     - 149
+     - current row, next row and next row's fail count of one bank
+     - ``window_shift``
+   * - window
+     - 3
+     - 213, 284, 213
+     - lane copies of next rows 0-2, and the last lane's copy of next rows 0-3 and 4-6
+     - ``window_shift``
+
+The labeled buffers, the FIFO entries and the class counters take exactly the conditions under which they load. The line flags are set only by an update that reaches its threshold. A bank's write mask is nonzero only beside its write enable, so it changes only on an edge that writes the bank or on the edge after one. The configuration registers load only on a register write, which is an access, and the map decode is left out of the enable because the address crosses from ``reg_clk``. A beat is taken only while ``fail_ready`` is high, and ``fail_valid`` is left out because it arrives late from the port. The bank and edge output registers load on the edge after a read, and ``window_shift`` is high from then until the advancing edge that copies them into the window, so every copy of the next rows loads only with ``window_shift``. At 8 lanes the previous rows and the last lane's copy have a gate each, with the same enable.
+
 Test
 ----
 
@@ -463,4 +545,8 @@ Not planned: the lane stages, which load new sums in every cycle of the scan; re
 Clock gates of 2.0
 ~~~~~~~~~~~~~~~~~~
 
-Every new gate is an ``fbc_clock_gate`` with ``scan_en`` on its test enable, so that shift clocks every register. A gate's enable comes from registers through little logic, because the gate sits ahead of its registers in the tree and its latch must see the enable before the rising edge. Each gated register keeps its own hold condition, so the gate's enable need only be high in every cycle in which the register can load a new value.
+The RTL of 2.0 is 1.2's with the 61 gates of the section "Clock gating" and one SRAM enable changed. Every output in every cycle must be 1.2's for every input sequence with ``scan_en`` and ``test_mode`` low. The gates cover 8,906 of the 20,446 flops, which are 1.2's 20,441 and one reset register in each of the five units with gates on ``clk``. Of the groups in run record power-1, the record unit's labeled buffers, FIFO and class counters take 4,720 of them, the line flags 1,024, the bank write masks 512, the register file 598, the fail input's beats 150 and the window's rows 1,902. The lanes stay on ``clk_scan`` as before, since their sums load in every cycle of the scan.
+
+The edge buffer's port A was enabled in every cycle of the scan, although its word is used only on the edge after a bitmap read. It is now enabled only in a cycle where a bitmap read can be issued: at 4 lanes one with no read on the last advancing edge, so at most one cycle of a read slot. The read decision itself is left out, because it settles late in the cycle. A disabled port holds DOUT, and no DOUT is used but the one after a read.
+
+The other SRAM enables are left as they were. A bank is enabled only for a clear, a capture write or a scan read, and every word read is used. The second read of group 63 returns the word that the bank output registers already hold, but skipping it would save only one bank read in 65, so it stays. A count table reads only for an increment, and writes only a sum or a clear. The read of an entry whose update is still in flight is forwarded past. Skipping it would change the registered DOUT word, which the add then ignores, and the four tables take 1.0 mW in all, so it stays.
