@@ -121,6 +121,9 @@ include views.mk
 # FUNCTIONAL ECO OF RELEASE 1.1
 include eco.mk
 
+# RELEASE 2.0
+include lp.mk
+
 # PROJECT CHECKS AND PICTURE
 # check-floorplan holds the placed design to the floorplan and scan targets
 # of the flow's settings; check-floorplan-bad runs it on a broken copy of the

@@ -77,14 +77,14 @@ read_sdc $::env(FBC_SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR
-estimate_parasitics -placement
+estimate_wires placement $out
 repair_timing -setup -setup_margin $fbc(setup_margin)
 repair_timing -hold -hold_margin $fbc(hold_margin)
 detailed_placement
 check_placement -verbose
 
 # REPORTS
-estimate_parasitics -placement
+estimate_wires placement $out
 timing_summary $out/timing.rpt "placement parasitics, propagated clocks"
 clock_report $out/clock_arrival.rpt
 report_clock_skew > $out/clock_skew.rpt

@@ -58,12 +58,12 @@ scan_stitch $fbc(chains_clk) $fbc(chains_reg_clk) $out/scan_chains.rpt
 # REPAIR
 # Ports get a buffer each, and repair_design builds the scan_en tree along
 # with the slew, load and fanout repairs.
-estimate_parasitics -placement
+estimate_wires placement $out
 buffer_ports
 repair_design
 global_placement -incremental -timing_driven -density $fbc(place_density)
 detailed_placement
-estimate_parasitics -placement
+estimate_wires placement $out
 repair_timing -setup -setup_margin $fbc(setup_margin)
 # improve_placement and optimize_mirroring are left out: they move cells for
 # wire length alone and cost this block about 1 ns on its worst path.
@@ -72,7 +72,7 @@ foreach flop $held { $flop setPlacementStatus PLACED }
 check_placement -verbose
 
 # REPORTS
-estimate_parasitics -placement
+estimate_wires placement $out
 timing_summary $out/timing.rpt "placement parasitics, ideal clocks"
 set ends [find_timing_paths -corner slow -path_delay max -group_path_count 20 -sort_by_slack]
 with_output_to_variable paths { sta::report_path_ends [lrange $ends 0 19] }

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file $out/congestion.rpt
-estimate_parasitics -global_routing
+estimate_wires global_routing $out
 repair_timing -setup
 repair_timing -hold -hold_margin $fbc(hold_margin)
 detailed_placement
@@ -24,7 +24,7 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 
-estimate_parasitics -global_routing
+estimate_wires global_routing $out
 timing_summary $out/global_timing.rpt "global route parasitics, propagated clocks"
 write_db $out/global_route.odb
 

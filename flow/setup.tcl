@@ -1,5 +1,6 @@
 source $::env(FBC_TECH)
 source [file dirname [info script]]/config.tcl
+if {[info exists ::env(FBC_SETTINGS)]} { source $::env(FBC_SETTINGS) }
 set build $::env(FBC_BUILD)
 
 # CORNERS
@@ -39,6 +40,62 @@ proc set_wire_values {} {
     }
     set_routing_layers -signal [join $::fbc(signal_layers) -] -clock [join $::fbc(clock_layers) -]
     set_dont_use $::dont_use
+    if {[estimate_by_rules]} { use_extraction_rules [scaled_rules slow] }
+}
+
+# ESTIMATES BY EXTRACTION RULES
+# Where the settings ask for it, estimates follow the kit's extraction rules
+# instead of the table. The rules can't be named per corner: the place and
+# route tool's rules file takes no corner, and its choice of a model in a
+# rules file holds for every corner at once. So the rules scaled for the
+# slow corner stay named, which prices the wires of each repair's own changes
+# as setup at slow needs them, and estimate_wires gives every corner its own
+# scale by writing the estimate and reading it back per corner, as
+# extract_corners does with the extraction. Repair keeps what was read back
+# on the nets that it does not change.
+proc estimate_by_rules {} {
+    expr {[info exists ::fbc(estimate)] && $::fbc(estimate) eq "rules"}
+}
+if {[estimate_by_rules]} { source $::env(FBC_HOOKS) }
+
+# A copy of the rules with every capacitance scaled for corner, under the
+# build folder.
+proc scaled_rules {corner} {
+    set file [file join $::build estimate $corner.rules]
+    file mkdir [file dirname $file]
+    set scale [dict get $::rc_scale $corner]
+    set input [open $::rcx_rules]
+    set output [open $file.[pid] w]
+    set table ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^Metal \d+ (\S+)} $line -> table]} {
+        } elseif {$table ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+            lassign $line distance coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    file rename -force $file.[pid] $file
+    return $file
+}
+
+# kind is placement or global_routing; folder takes the files for a moment.
+proc estimate_wires {kind folder} {
+    if {![estimate_by_rules]} {
+        estimate_parasitics -$kind
+        return
+    }
+    set named [dict get $::rc_scale slow]
+    estimate_parasitics -$kind -spef_file $folder/estimate.spef
+    foreach {corner scale} $::rc_scale {
+        set unit [format %.6g [expr {$scale / $named}]]
+        exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $unit PF/" $folder/estimate_$corner.spef > $folder/estimate_scaled.spef
+        read_spef -corner $corner $folder/estimate_scaled.spef
+        file delete $folder/estimate_$corner.spef
+    }
+    file delete $folder/estimate_scaled.spef
 }
 
 # EXTRACTION

@@ -1,0 +1,46 @@
+# RELEASE 2.0
+# The low-power implementation is laid out afresh from lp/rtl in a build
+# folder of its own, by the stage rules above with 2.0's settings read after
+# flow/config.tcl. Every clock gate of 2.0 is in its RTL, so synthesis infers
+# none.
+LP_BUILD := build/$(BLOCK)_lp
+LP_SETTINGS := flow/config_lp.tcl
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN=lp/design.json CLOCK_GATING=off \
+    FLOW_SETTINGS=$(LP_SETTINGS)
+
+# A build with settings of its own hands them to every stage, with the hooks
+# that name extraction rules for estimates.
+FLOW_SETTINGS ?=
+ifneq ($(FLOW_SETTINGS),)
+FLOW_COMMON += $(FLOW_SETTINGS) $(ESTIMATE_HOOKS)
+STAGE_ENV += FBC_SETTINGS=$(abspath $(FLOW_SETTINGS)) FBC_HOOKS=$(abspath $(ESTIMATE_HOOKS))
+endif
+
+.PHONY: lp-synth lp-place lp-layout lp-views lp-check-views lp-checks
+lp-synth:
+	$(LP_MAKE) synth
+
+lp-place:
+	$(LP_MAKE) place
+
+lp-layout:
+	$(LP_MAKE) gds
+
+lp-views: lp-layout
+	$(LP_MAKE) views
+
+# PROJECT CHECKS OF 2.0
+# The slack correlation judges the estimate that the flow repaired on, the
+# rules scaled for the slow corner. The GDS view is held to 2.0's own
+# sign-off report.
+LP_CHECKS := check-route equiv equiv-routed check-clock-tree check-outline check-layer-rc \
+    check-slack-correlation scan-shift-final reset-x-final
+LP_CHECK_VARS = SLACK_ESTIMATE_RULES=$(LP_BUILD)/estimate/slow.rules SIGNOFF_REPORT=build/signoff_lp/report.json
+
+lp-check-views: lp-views
+	$(LP_MAKE) $(LP_CHECK_VARS) check-views
+
+lp-checks: lp-layout
+	@status=0; for check in $(LP_CHECKS); do \
+	    $(call project_check,$$check,$(LP_MAKE) $(LP_CHECK_VARS),$(LP_BUILD),lp-$$check); \
+	done; exit $$status
