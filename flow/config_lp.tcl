@@ -3,3 +3,12 @@
 # each corner's scale; the per-layer table stays the hand-off's wire values.
 set fbc(estimate)        rules
 
+# CORE RESET TREE
+set fbc(reset_driver)    u_core_reset_sync.u_test_mux ;# synchronizer's bypass cell, which drives the core reset
+set fbc(reset_cell)      sg13g2_buf_16 ;# root, trunk and H-tree
+set fbc(reset_local_cell) sg13g2_buf_8 ;# upper levels of the local trees
+set fbc(reset_leaf_cell) sg13g2_buf_4  ;# leaves
+set fbc(reset_fanout)    8         ;# Liberty fanout limit
+set fbc(reset_levels)    3         ;# H-tree levels
+set fbc(reset_step)      1000.0    ;# um between trunk repeaters
+

@@ -33,3 +33,7 @@ set report [open $out/worst_paths.rpt w]
 puts $report $paths
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+if {[info exists fbc(reset_driver)]} {
+    source [file dirname [info script]]/reset.tcl
+    reset_report $fbc(reset_driver) $out/reset_tree.rpt
+}

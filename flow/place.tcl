@@ -55,6 +55,12 @@ global_placement -timing_driven -density $fbc(place_density)
 # SCAN CHAINS
 scan_stitch $fbc(chains_clk) $fbc(chains_reg_clk) $out/scan_chains.rpt
 
+# CORE RESET TREE
+if {[info exists fbc(reset_driver)]} {
+    source [file dirname [info script]]/reset.tcl
+    reset_tree $fbc(reset_driver) $out/reset_tree.rpt
+}
+
 # REPAIR
 # Ports get a buffer each, and repair_design builds the scan_en tree along
 # with the slew, load and fanout repairs.
