@@ -10,10 +10,10 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN=lp/design.json C
 
 # A build with settings of its own hands them to every stage, with the hooks
 # that name extraction rules for estimates, and its stages also take the
-# script of the reset tree.
+# scripts of the reset tree and the spare cells.
 FLOW_SETTINGS ?=
 ifneq ($(FLOW_SETTINGS),)
-FLOW_COMMON += $(FLOW_SETTINGS) $(ESTIMATE_HOOKS) flow/clock.tcl flow/reset.tcl
+FLOW_COMMON += $(FLOW_SETTINGS) $(ESTIMATE_HOOKS) flow/clock.tcl flow/reset.tcl flow/spare.tcl
 STAGE_ENV += FBC_SETTINGS=$(abspath $(FLOW_SETTINGS)) FBC_HOOKS=$(abspath $(ESTIMATE_HOOKS))
 endif
 

@@ -3,6 +3,16 @@
 # each corner's scale; the per-layer table stays the hand-off's wire values.
 set fbc(estimate)        rules
 
+# PLACEMENT
+# No incremental placement after electrical repair. On the rules estimate it
+# pulled the record unit's pick logic apart, up to 700 um between stages
+# (-4.6 ns at slow), and timing repair set those ends aside; detailed
+# placement alone gave -0.26 ns before timing repair and +0.02 ns after it.
+set fbc(incremental_placement) 0
+
+# SPARE CELLS
+set fbc(spare_pitch)     135.0     ;# um between groups of six spare cells, about 1% of the cells
+
 # CORE RESET TREE
 set fbc(reset_driver)    u_core_reset_sync.u_test_mux ;# synchronizer's bypass cell, which drives the core reset
 set fbc(reset_cell)      sg13g2_buf_16 ;# root, trunk and H-tree

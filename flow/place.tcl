@@ -52,6 +52,15 @@ puts "place: [llength $held] macro output registers held beside their pins"
 # TIMING-DRIVEN GLOBAL PLACEMENT
 global_placement -timing_driven -density $fbc(place_density)
 
+# SPARE CELLS
+# The groups are legalized at once and held where they stand.
+if {[info exists fbc(spare_pitch)]} {
+    source [file dirname [info script]]/spare.tcl
+    set spares [spare_cells $fbc(spare_pitch) $out/spares.rpt]
+    detailed_placement
+    foreach inst $spares { $inst setPlacementStatus FIRM }
+}
+
 # SCAN CHAINS
 scan_stitch $fbc(chains_clk) $fbc(chains_reg_clk) $out/scan_chains.rpt
 
@@ -67,7 +76,9 @@ if {[info exists fbc(reset_driver)]} {
 estimate_wires placement $out
 buffer_ports
 repair_design
-global_placement -incremental -timing_driven -density $fbc(place_density)
+if {![info exists fbc(incremental_placement)] || $fbc(incremental_placement)} {
+    global_placement -incremental -timing_driven -density $fbc(place_density)
+}
 detailed_placement
 estimate_wires placement $out
 repair_timing -setup -setup_margin $fbc(setup_margin)
