@@ -84,7 +84,15 @@ proc clock_htree {name from box levels pins {inverted 0}} {
     set kinds [dict create register {} macro {} gate {}]
     foreach pin $pins { dict lappend kinds [clock_sink_kind $pin] $pin }
     set leaves {}
-    if {$levels == $fbc(gate_lift) && [llength [dict get $kinds gate]] > 0} {
+    if {[clock_gates_at_leaves] && $levels > 0} {
+        set lifted [lmap pin [dict get $kinds gate] { if {[dict get $::clock_gate_lift $pin] != $levels} continue; set pin }]
+        if {[llength $lifted]} {
+            clock_hang ${name}_gates $from $x $y $inverted $lifted
+            set pins [lmap pin $pins { if {$pin in $lifted} continue; set pin }]
+            dict set kinds gate [lmap pin [dict get $kinds gate] { if {$pin in $lifted} continue; set pin }]
+        }
+    }
+    if {$levels == $fbc(gate_lift) && [llength [dict get $kinds gate]] > 0 && ![clock_gates_at_leaves]} {
         set clusters [dict create]
         foreach pin [dict get $kinds gate] {
             lassign [clock_pin_point $pin] px py
@@ -97,8 +105,10 @@ proc clock_htree {name from box levels pins {inverted 0}} {
         set pins [concat [dict get $kinds register] [dict get $kinds macro]]
     }
     if {$levels == 0} {
-        if {[llength [dict get $kinds register]] > 0} {
-            lappend leaves [clock_hang ${name}_register $from $x $y $inverted [dict get $kinds register]]
+        set hung [dict get $kinds register]
+        if {[clock_gates_at_leaves]} { lappend hung {*}[dict get $kinds gate] }
+        if {[llength $hung] > 0} {
+            lappend leaves [clock_hang ${name}_register $from $x $y $inverted $hung]
         }
         if {[llength [dict get $kinds macro]] > 0} {
             set net [clock_hang ${name}_macro $from $x $y $inverted {}]
@@ -437,11 +447,19 @@ proc clock_local_tree {out name top} {
     global fbc
     set net [$out getNet]
     set sinks [lsearch -all -inline -not -exact [$net getITerms] $out]
+    if {[clock_gates_at_leaves]} {
+        set sinks [lmap pin $sinks { if {[clock_sink_kind $pin] eq "gate"} continue; set pin }]
+    }
     foreach pin $sinks { $pin disconnect }
     set level 0
     while {[llength $sinks] > 0} {
         set runs [clock_patches $sinks $fbc(cts_cluster)]
         set master [expr {$level == 0 ? $fbc(gate_leaf_cell) : $fbc(balance_cell)}]
+        if {[llength $runs] == 1 && $top && [info exists fbc(gate_load)] \
+            && [clock_load [lindex $runs 0] [clock_pin_point $out]] <= $fbc(gate_load)} {
+            foreach pin [lindex $runs 0] { $pin connect $net }
+            break
+        }
         if {[llength $runs] == 1 && $top} {
             lassign [clock_pin_point $out] x y
             set cell_net [clock_buffer ${name}_$level $master $net $x $y]
@@ -470,6 +488,95 @@ proc clock_local_tree {out name top} {
     }
 }
 
+# Clock gates hang on the H-tree's leaf nets beside the local trees, where
+# the settings ask for it, rather than on clusters of their own higher up.
+proc clock_gates_at_leaves {} {
+    expr {[info exists ::fbc(gates_at_leaves)] && $::fbc(gates_at_leaves)}
+}
+
+# Load in pF that a driver at point sees from pins: their capacitance at the
+# slow corner and the half perimeter of the box round them and the driver,
+# at fbc(clock_wire_cap) a um.
+proc clock_load {pins point} {
+    set load 0.0
+    foreach pin $pins {
+        set cell [[$pin getInst] getMaster]
+        set lib_pin [lindex [get_lib_pins -quiet */[$cell getName]/[[$pin getMTerm] getName]] 0]
+        set load [expr {$load + [get_property $lib_pin capacitance]}]
+    }
+    lassign [clock_bounds $pins] x0 y0 x1 y1
+    lassign $point x y
+    set span [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {$load + $span / double($dbu) * $::fbc(clock_wire_cap)}]
+}
+
+# Output nets of the clock gates at leaves, each a group of its own for the
+# balance, so that a gate's registers are evened out apart from the others
+# on its leaf net.
+proc clock_gate_groups {} {
+    if {![clock_gates_at_leaves]} { return {} }
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *gcp* [[$inst getMaster] getName]] || [$inst getName] eq "u_scan_clock_gate.u_cell"} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} { lappend groups $net }
+    }
+    return $groups
+}
+
+# Levels of cells that the tree behind a clock gate will take, as
+# clock_local_tree builds it: none where the gate can drive its sinks
+# itself, one for the leaf cells, more while one cell would drive over the
+# fanout limit, and a cell beside the gate where it can't drive the top
+# level.
+proc clock_gate_depth {sinks} {
+    global fbc
+    set point [clock_box_center [clock_bounds $sinks]]
+    if {[llength $sinks] <= $fbc(cts_cluster) && [clock_load $sinks $point] <= $fbc(gate_load)} { return 0 }
+    set count [expr {int(ceil([llength $sinks] / double($fbc(cts_cluster))))}]
+    set master $fbc(gate_leaf_cell)
+    set depth 1
+    while {$count > $fbc(cts_cluster)} {
+        set count [expr {int(ceil($count / double($fbc(cts_cluster))))}]
+        set master $fbc(balance_cell)
+        incr depth
+    }
+    lassign [clock_bounds $sinks] x0 y0 x1 y1
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set input [get_property [lindex [get_lib_pins */$master/A] 0] capacitance]
+    set load [expr {$count * $input + (($x1 - $x0) + ($y1 - $y0)) / double($dbu) * $fbc(clock_wire_cap)}]
+    if {$load > $fbc(gate_load)} { incr depth }
+    return $depth
+}
+
+# Moves every clock gate but the scan gate to the middle of the sinks that
+# it drives, and sets how many H-tree levels above the leaves it hangs. At a
+# leaf net a gate stands in for the two levels of a local tree, so a gate
+# whose own tree is deeper hangs one level higher for each level more than
+# one, on a cell shared by the gates of that H-tree node.
+proc clock_gates_to_sinks {} {
+    global fbc
+    set ::clock_gate_lift [dict create]
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *gcp* [[$inst getMaster] getName]] || [$inst getName] eq "u_scan_clock_gate.u_cell"} continue
+        set out [$inst findITerm GCLK]
+        set sinks [lsearch -all -inline -not -exact [[$out getNet] getITerms] $out]
+        dict set ::clock_gate_lift [$inst findITerm CLK] 0
+        if {![llength $sinks]} continue
+        lassign [clock_box_center [clock_bounds $sinks]] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+        set lift [expr {min($fbc(free_levels), max(0, [clock_gate_depth $sinks] - 1))}]
+        dict set ::clock_gate_lift [$inst findITerm CLK] $lift
+        dict incr counts $lift
+    }
+    foreach lift [lsort -integer [dict keys $counts]] {
+        puts "clock: [dict get $counts $lift] clock gates $lift H-tree levels above the leaves"
+    }
+}
+
 # Tree behind a clock gate other than the scan gate: these gates drive at
 # most a few dozen registers in a row beside a macro or a unit.
 proc clock_gate_tree {gate} {
@@ -489,6 +596,7 @@ proc clock_find_groups {} {
             lappend groups $net
         }
     }
+    lappend groups {*}[clock_gate_groups]
     return $groups
 }
 

@@ -22,3 +22,14 @@ set fbc(reset_fanout)    8         ;# Liberty fanout limit
 set fbc(reset_levels)    3         ;# H-tree levels
 set fbc(reset_step)      1000.0    ;# um between trunk repeaters
 
+# CLOCK TREE
+# A clock gate stands at the middle of its registers. One that drives its
+# registers itself, or one level of leaf cells, hangs on the H-tree's leaf
+# net beside the local trees, as its own delay takes the place of their two
+# levels; a gate with a deeper tree hangs one H-tree level higher for each
+# level more. A gate drives the level below it itself while the load stays
+# under 0.030 pF: the gate cell's output reaches the 150 ps clock slew limit
+# at typical at about 0.035 pF with a 0.1 ns input edge.
+set fbc(gates_at_leaves) 1
+set fbc(gate_load)       0.030     ;# pF, most load on a clock gate's output
+set fbc(clock_wire_cap)  0.000144  ;# pF/um, clock wire at typical in the layer table

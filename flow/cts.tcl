@@ -6,6 +6,7 @@ load_stage $::env(FBC_IN)
 set block [ord::get_db_block]
 
 # UPPER LEVELS OF CLK
+if {[clock_gates_at_leaves]} { clock_gates_to_sinks }
 set tree_nets [clock_build_upper]
 set ::clock_group_nets [concat $tree_nets $::clock_gate_nets $::clock_macro_nets]
 
@@ -27,7 +28,7 @@ foreach net $::clock_gate_nets {
         incr i
     }
 }
-set ::clock_group_nets [concat $tree_nets $gate_groups $::clock_macro_nets]
+set ::clock_group_nets [concat $tree_nets $gate_groups $::clock_macro_nets [clock_gate_groups]]
 
 detailed_placement
 
