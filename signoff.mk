@@ -19,12 +19,10 @@ signoff-early: $(PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff-early -j $(SIGNOFF_THREADS)
 
 # WHOLE SIGN-OFF
-# Every stage to GDS, the sign-off command on it, and the project's own
-# checks of the layout and netlists, which run beside the sign-off; the
-# margin table waits for its report. Beside it, the layout of release 1.1,
-# the functional ECO on that GDS's database, is made and signed off the same
-# way, so that the two sign-offs overlap. A check that fails is open when signoff/pending
-# lists its name as a key, and fails the target otherwise.
+# A whole sign-off runs the sign-off command on a finished layout with the
+# project's own checks of the layout and netlists beside it; the margin table
+# waits for its report. A check that fails is open when signoff/pending lists
+# its name as a key, and fails the target otherwise.
 # SIGNOFF_FLAGS=--release runs the sign-off under the release bars, where
 # nothing may stay open.
 PROJECT_CHECKS := check-route equiv-routed check-clock-tree check-outline check-layer-rc \
@@ -62,13 +60,40 @@ define whole_signoff
 	$(call project_check,margin-table,$4,$3,$5margin-table)
 endef
 
-.PHONY: signoff signoff-released signoff-eco
+.PHONY: signoff signoff-1.2 signoff-released signoff-eco
+# RELEASE 2.0
+# make signoff builds 2.0 from its RTL and signs it off whole, with the
+# project's checks beside the sign-off and the margin table after it. The pin
+# check holds 2.0's abstract to 1.0's, so 1.0's layout and abstract are made
+# beside 2.0's layout first; the bench of 2.0 is 1.2's, from the patched copy.
+LP_SIGNOFF_CONFIG := signoff/fbc_lp.toml
+LP_SIGNOFF_VARS = $(LP_CHECK_VARS) MARGIN_OUT=doc/setup_margins_lp.rst
+LP_PINS_VARS = PINS_LEF=$(LP_BUILD)/views/fbc_top.lef PINS_REFERENCE_LEF=$(BUILD)/views/fbc_top.lef
+
+.PHONY: signoff-lp-inputs signoff-lp-layout signoff-lp-reference
+signoff: signoff-lp-inputs
+	@status=0; \
+	echo "== $(LP_SIGNOFF_CONFIG)"; \
+	$(call whole_signoff,$(LP_SIGNOFF_CONFIG),build/signoff_lp,$(LP_BUILD),$(LP_MAKE) $(LP_SIGNOFF_VARS),lp-); \
+	$(call project_check,check-pins,$(MAKE) $(LP_PINS_VARS),$(LP_BUILD),lp-check-pins); \
+	exit $$status
+
+signoff-lp-inputs: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory -j2 signoff-lp-layout signoff-lp-reference
+
+signoff-lp-layout:
+	@$(LP_MAKE) gds $(LP_BUILD)/views/fbc_top.lef
+
+signoff-lp-reference:
+	@$(MAKE) --no-print-directory $(VIEWS)/fbc_top.lef
+
+# RELEASES 1.0 AND 1.2
 # The two whole sign-offs run one after the other unless SIGNOFF_SIDE_BY_SIDE=1:
 # side by side they took up to all 47 GB of the build machine, and the system
 # stopped one of them for want of memory (run record release-3). The ECO
 # layout is made beside the first sign-off, which needs far less memory.
 SIGNOFF_SIDE_BY_SIDE ?= 0
-signoff: $(GDS) $(ECO_SRC)/patched
+signoff-1.2: $(GDS) $(ECO_SRC)/patched
 	@status=0; \
 	mkdir -p $(ECO_BUILD); \
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then eco_target=signoff-eco-only; else eco_target=eco-layout-only; fi; \
