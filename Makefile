@@ -121,6 +121,9 @@ include views.mk
 # FUNCTIONAL ECO OF RELEASE 1.1
 include eco.mk
 
+# RTL EQUIVALENCE OF RELEASE 2.0
+include tools/lp_rtl.mk
+
 # RELEASE 2.0
 include lp.mk
 
