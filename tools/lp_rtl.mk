@@ -22,8 +22,8 @@ LP_EQUIV_BUDGET ?= 1800
 LP_EQUIV_TOP_BUDGET ?= 1800
 LP_EQUIV_THREADS := 4
 LP_EQUIV_UNITS := fbc_record fbc_count fbc_capture fbc_fail_in fbc_regs
-LP_EQUIV_LANES := lane0:LANE=0,FIRST_ROW=0,LAST_ROW=4 lane1:LANE=1,FIRST_ROW=5,LAST_ROW=5 \
-    lane2:LANE=2,FIRST_ROW=6,LAST_ROW=6 lane3:LANE=3,FIRST_ROW=7,LAST_ROW=10
+LP_EQUIV_LANES := 0:LANE=0/FIRST_ROW=0/LAST_ROW=4 1:LANE=1/FIRST_ROW=5/LAST_ROW=5 \
+    2:LANE=2/FIRST_ROW=6/LAST_ROW=6 3:LANE=3/FIRST_ROW=7/LAST_ROW=10
 LP_EQUIV_PARTS = $(LP_EQUIV_UNITS) $(foreach lane,$(LP_EQUIV_LANES),fbc_lane_$(firstword $(subst :, ,$(lane)))) fbc_top
 LP_EQUIV_LIBS = $(shell sed -n 's/^set libs_slow {\(.*\)}/\1/p' $(TECH))
 LP_EQUIV_GOLDEN_FILES = $(ECO_RTL_FILES)
@@ -59,11 +59,11 @@ lp-equiv-rtl-parts: $(foreach part,$(LP_EQUIV_PARTS),$(LP_EQUIV)/$(part)/status)
 define lp_part
 	rm -rf $1 && mkdir -p $1/in
 	gatesyn ref --top $2 $(foreach lib,$(LP_EQUIV_LIBS),--lib $(lib)) --threads 1 \
-	    $(foreach box,$3,--blackbox $(box)) $(foreach parameter,$(subst $(comma), ,$4),-G $(parameter)) \
+	    $(foreach box,$3,--blackbox $(box)) $(foreach parameter,$(subst /, ,$4),-G $(parameter)) \
 	    -o $1/golden_words.v --findings $1/golden.findings $(LP_EQUIV_GOLDEN_FILES) > $1/golden.log 2>&1 \
 	    || { tail -3 $1/golden.log; exit 1; }
 	gatesyn ref --top $2 $(foreach lib,$(LP_EQUIV_LIBS),--lib $(lib)) --threads 1 \
-	    $(foreach box,$3,--blackbox $(box)) $(foreach parameter,$(subst $(comma), ,$4),-G $(parameter)) \
+	    $(foreach box,$3,--blackbox $(box)) $(foreach parameter,$(subst /, ,$4),-G $(parameter)) \
 	    -o $1/candidate_words.v --findings $1/candidate.findings $(LP_EQUIV_CANDIDATE_FILES) > $1/candidate.log 2>&1 \
 	    || { tail -3 $1/candidate.log; exit 1; }
 	python3 tools/eco_rtl.py names $1/golden_words.v $1/golden_named.v $1/golden.registers

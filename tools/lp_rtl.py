@@ -215,7 +215,7 @@ def lane_check(folder, lanes):
         return [f"lanes not checked: {error}"]
     given = {frozenset((name, int(value, 16)) for name, value in re.findall(r"\.(\w+)\(32'sh([0-9a-f]+)\)", found))
              for found in re.findall(r"^// fbc_lane__\w+: fbc_lane #\((.*)\)$", boxes, re.M)}
-    proved = {frozenset((name, int(value)) for name, value in (item.split("=") for item in lane.split(":")[1].split(",")))
+    proved = {frozenset((name, int(value)) for name, value in (item.split("=") for item in lane.split(":")[1].split("/")))
               for lane in lanes}
     if not given:
         return ["no lane box in fbc_top"]
@@ -269,7 +269,7 @@ command.add_argument("--budget", required=True)
 command.add_argument("--threads", required=True)
 command.add_argument("golden")
 command = commands.add_parser("summary")
-command.add_argument("--lane", action="append", default=[], help="NAME:PARAMETER=VALUE,..")
+command.add_argument("--lane", action="append", default=[], help="NAME:PARAMETER=VALUE/..")
 command.add_argument("--folder", required=True)
 command.add_argument("--output", required=True)
 command.add_argument("parts", nargs="+")
