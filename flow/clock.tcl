@@ -437,6 +437,25 @@ proc clock_patches {pins size} {
     return $runs
 }
 
+# Halves every run whose box is over span um round, along its longer side,
+# until each is within it or holds one pin. The registers behind a clock
+# gate can lie in clusters far apart, and one leaf cell between them drove
+# its clock pins with edges of over 200 ps.
+proc clock_split_spread {runs span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set done {}
+    while {[llength $runs]} {
+        set runs [lassign $runs run]
+        lassign [clock_bounds $run] x0 y0 x1 y1
+        if {[llength $run] < 2 || ($x1 - $x0 + $y1 - $y0) <= $span * $dbu} {
+            lappend done $run
+            continue
+        }
+        lappend runs {*}[clock_runs $run [expr {int(ceil([llength $run] / 2.0))}]]
+    }
+    return $done
+}
+
 # Local tree below the driver pin out, built by hand: leaf cells drive
 # patches of at most fbc(cts_cluster) sinks, and an upper level is added
 # while there are more cells than one cell may drive. Two or three levels
@@ -454,6 +473,7 @@ proc clock_local_tree {out name top} {
     set level 0
     while {[llength $sinks] > 0} {
         set runs [clock_patches $sinks $fbc(cts_cluster)]
+        if {$level == 0 && $top && [info exists fbc(leaf_span)]} { set runs [clock_split_spread $runs $fbc(leaf_span)] }
         set master [expr {$level == 0 ? $fbc(gate_leaf_cell) : $fbc(balance_cell)}]
         if {[llength $runs] == 1 && $top && [info exists fbc(gate_load)] \
             && [clock_load [lindex $runs 0] [clock_pin_point $out]] <= $fbc(gate_load)} {

@@ -33,3 +33,4 @@ set fbc(reset_step)      1000.0    ;# um between trunk repeaters
 set fbc(gates_at_leaves) 1
 set fbc(gate_load)       0.030     ;# pF, most load on a clock gate's output
 set fbc(clock_wire_cap)  0.000144  ;# pF/um, clock wire at typical in the layer table
+set fbc(leaf_span)       200.0     ;# um, half perimeter of the registers of a gate's leaf cell at most
