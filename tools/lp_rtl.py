@@ -202,7 +202,7 @@ def verdict(folder):
         if comparison.get("difference_kind") == "refuted" and comparison.get("differences"):
             return "NOT EQUIVALENT", lines
         return "UNDECIDED", lines + ["no trace from reset shows the difference"]
-    return "UNDECIDED", [f"exit {status}, {report.get('verdict')}: {report.get('why', '')}"]
+    return "UNDECIDED", [f"{wall:.0f} s", f"exit {status}, {report.get('verdict')}: {report.get('why', '')}"]
 
 
 # BOXED LANES
