@@ -359,3 +359,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - stress scan cycles 1,510, 1,478, 1,444 and 1,912 in every run; bench time 41.4 to 47.4 s against 40
      - bench-1
+   * - lp-equiv-1
+     - 2.0's RTL at d15cb39 (and at 2ac35cd), target of 44020cf
+     - RTL: 2.0 against 1.2 from reset by ``make lp-equiv-rtl``, five gated units, four lanes and ``fbc_top`` with them as boxes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - units and lanes EQUIVALENT; ``fbc_top`` UNDECIDED in 1,800 s (window row gates, edge buffer read enable); at 2ac35cd every part EQUIVALENT
+     - lp-equiv-1
