@@ -32,11 +32,13 @@ lp-views: lp-layout
 
 # PROJECT CHECKS OF 2.0
 # The slack correlation judges the estimate that the flow repaired on, the
-# rules scaled for the slow corner. The GDS view is held to 2.0's own
-# sign-off report.
+# rules scaled for the slow corner, and the layer check 2.0's own table,
+# written by make layer-rc-table from 2.0's layout. The GDS view is held to
+# 2.0's own sign-off report.
 LP_CHECKS := check-route equiv equiv-routed check-clock-tree check-outline check-layer-rc \
     check-slack-correlation scan-shift-final reset-x-final
-LP_CHECK_VARS = SLACK_ESTIMATE_RULES=$(LP_BUILD)/estimate/slow.rules SIGNOFF_REPORT=build/signoff_lp/report.json
+LP_CHECK_VARS = SLACK_ESTIMATE_RULES=$(LP_BUILD)/estimate/slow.rules LAYER_RC_TABLE=flow/layer_rc_lp.tcl \
+    SIGNOFF_REPORT=build/signoff_lp/report.json
 
 lp-check-views: lp-views
 	$(LP_MAKE) $(LP_CHECK_VARS) check-views

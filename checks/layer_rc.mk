@@ -3,7 +3,8 @@
 # flow/layer_rc.tcl, which set_wire_values sources. check-layer-rc holds that
 # table to the extraction of the layout, layer by layer; check-layer-rc-bad
 # runs it on the table with the changes of tests/cases/layer_rc_bad.txt and
-# passes only if every layer that the case breaks is reported.
+# passes only if every layer that the case breaks is reported. LAYER_RC_TABLE
+# names another layout's table.
 LAYOUT ?= $(BUILD)
 LAYER_RC_FINAL ?= $(LAYOUT)/finish/final.odb
 LAYER_RC_RUN ?= $(LAYER_RC_FINAL)
@@ -11,6 +12,7 @@ LAYER_RC_DIR ?= $(BUILD)/layer_rc
 LAYER_RC_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 LAYER_RC_NETS := $(LAYER_RC_DIR)/nets.tsv
 LAYER_RC = python3 checks/layer_rc.py
+LAYER_RC_TABLE ?= flow/layer_rc.tcl
 tech_value = $$(sed -n 's/^set $1 //p' $(TECH))
 
 .PHONY: layer-rc-table check-layer-rc check-layer-rc-bad
@@ -31,15 +33,15 @@ $(LAYER_RC_NETS): $(LAYER_RC_DIR)/inputs.sha
 
 layer-rc-table: $(LAYER_RC_NETS)
 	$(LAYER_RC) table --nets $< --run "$(LAYER_RC_RUN), $(notdir $(LAYER_RC_FINAL)) sha256 $$(sha256sum $(LAYER_RC_FINAL) | cut -c1-12)" \
-	    --out flow/layer_rc.tcl --report $(LAYER_RC_DIR)/table.rpt
+	    --out $(LAYER_RC_TABLE) --report $(LAYER_RC_DIR)/table.rpt
 	@cat $(LAYER_RC_DIR)/table.rpt
 
 check-layer-rc: $(LAYER_RC_NETS)
-	@$(LAYER_RC) check --nets $< --layout $(LAYER_RC_FINAL) --table flow/layer_rc.tcl --layers $(LAYER_RC_LAYERS) \
+	@$(LAYER_RC) check --nets $< --layout $(LAYER_RC_FINAL) --table $(LAYER_RC_TABLE) --layers $(LAYER_RC_LAYERS) \
 	    --report $(LAYER_RC_DIR)/check_layer_rc.rpt
 
 check-layer-rc-bad: $(LAYER_RC_NETS)
-	@$(LAYER_RC) break --table flow/layer_rc.tcl --case tests/cases/layer_rc_bad.txt --out $(LAYER_RC_DIR)/layer_rc_bad.tcl
+	@$(LAYER_RC) break --table $(LAYER_RC_TABLE) --case tests/cases/layer_rc_bad.txt --out $(LAYER_RC_DIR)/layer_rc_bad.tcl
 	@if $(LAYER_RC) check --nets $< --layout $(LAYER_RC_FINAL) --table $(LAYER_RC_DIR)/layer_rc_bad.tcl --layers $(LAYER_RC_LAYERS) \
 	    --report $(LAYER_RC_DIR)/check_layer_rc_bad.rpt > $(LAYER_RC_DIR)/check_layer_rc_bad.log 2>&1; then \
 	    echo "check-layer-rc-bad: the broken table passed"; exit 1; fi
