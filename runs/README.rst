@@ -369,3 +369,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - units and lanes EQUIVALENT; ``fbc_top`` UNDECIDED in 1,800 s (window row gates, edge buffer read enable); at 2ac35cd every part EQUIVALENT
      - lp-equiv-1
+   * - lp-flow-1
+     - 1.2's RTL at f567c4c; 2.0's RTL at 067dc39 with the flow of e3d4fcf
+     - GDS of release 2.0 (``make lp-layout``), sign-off slack, electrical, structure and clocks groups (``so-lp-1`` to ``so-lp-3``), project checks (``make lp-checks``)
+     - +0.372 (sign-off, 2.0's RTL)
+     - 0
+     - +0.078 (sign-off)
+     - \-
+     - 0 (router); 2 antenna nets
+     - 159,435 cells without fill
+     - lp-flow-1
