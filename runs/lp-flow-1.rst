@@ -53,7 +53,7 @@ Router violations and antennas
 
 Several layouts had one or two ``NS Metal`` violations on Metal2 at bank 3's output pins (``A_DOUT``), where the router entered the 0.26 um pin from the wrong side. Routing the net again with other seeds, with its neighbours, first, or with vias kept in the pin left it in place; the last layout has none. Where such a violation stays, the router also leaves the antenna cure out: a try that took the dont_touch off the nets from the H-tree to the lifted gates ended with two violations and 325 nets over the antenna ratio, and was dropped.
 
-The last layout keeps two antenna violations, on ``clk_free_h_00_gates_net`` and ``clk_free_h_10_gates_net``: long double-width wires on the upper layers into the clock pins of the lifted gates, cumulative area ratio 322 to 623 against 200 on Metal5 and TopMetal1. The router mends no antenna on a dont_touch net, so these stay, and ``check-route`` fails on them.
+The last layout keeps two antenna violations, on ``clk_free_h_00_gates_net`` and ``clk_free_h_10_gates_net``: long double-width wires on the upper layers into the clock pins of the lifted gates, cumulative area ratio 322 to 623 against 200 on Metal5 and TopMetal1. The router mends no antenna on a dont_touch net, so these stay, and ``check-route`` fails on them. Standing the shared cell among its gates instead of at the H-tree node brought back two router violations at bank 3, with the antenna cure left out (328 nets), and was dropped too.
 
 Results
 -------
