@@ -253,9 +253,9 @@ Addresses are byte addresses, and every register is 32 bits wide. Bits not liste
 
 ``MASK_THRESH`` resets to a block threshold of 12 and a cluster threshold of 6. A threshold above the largest possible count (64 and 25) switches that rule off.
 
-``CTRL`` can be written at any time, busy or not. A host write sets or clears ``start`` like the rest of the register. ``start`` is also cleared by ``rst_n`` and on the edge where the end-of-capture beat is taken at the fail port, and that clear wins over a ``CTRL`` write on the same edge. A ``start`` written during the scan or the clear takes effect when the clear ends, so a host that keeps one configuration can set it early.
+``CTRL`` can be written at any time, busy or not. A host write sets or clears ``start`` like the rest of the register. ``start`` is also cleared by ``rst_n`` and on the edge where the end-of-capture beat is taken at the fail port, and that clear wins over a ``CTRL`` write on the same edge. A host that keeps one configuration can set ``start`` early, in the scan or the clear, and the edge on which it takes effect is given below.
 
-The way into capture closes on the edge where the end-of-capture beat enters capture. A beat waiting in the input queue can enter capture once the clear that follows that tile has finished and ``CTRL.start`` has been set after the end-of-capture beat was taken. A ``start`` written in the drain, the scan or the clear takes effect when the clear ends, and one written on the edge that takes the end-of-capture beat is lost, because the clear of ``start`` wins. ``STATUS.busy`` is set from the edge after which the first beat of a tile can enter capture until the clear after that tile ends, and during the clear after ``rst_n``. That beat enters capture on the next edge, so a configuration write on that edge is refused. In the ready state ``STATUS.busy`` is clear whenever no beat can enter capture, which includes a beat held in the queue while ``CTRL.start`` is clear, so configuration writes are accepted as soon as the clear has finished. ``STATUS.scanning`` is set from the first bitmap read of the scan to the end-of-tile record, and ``STATUS.clearing`` during each clear.
+The way into capture closes on the edge where the end-of-capture beat enters capture. A beat waiting in the input queue can enter capture once the clear that follows that tile has finished and ``CTRL.start`` has been set after the end-of-capture beat was taken. A ``start`` written in the drain, the scan or the clear takes effect on the edge after the clear ends, so ``STATUS.busy`` is clear for that one cycle, and a configuration write performed in it applies to the whole next tile. A ``start`` written on the edge that takes the end-of-capture beat is lost, because the clear of ``start`` wins. ``STATUS.busy`` is set from the edge after which the first beat of a tile can enter capture until the clear after that tile ends, and during the clear after ``rst_n``. That beat enters capture on the next edge, so a configuration write on that edge is refused. In the ready state ``STATUS.busy`` is clear whenever no beat can enter capture, which includes a beat held in the queue while ``CTRL.start`` is clear, so configuration writes are accepted as soon as the clear has finished. ``STATUS.scanning`` is set from the first bitmap read of the scan to the end-of-tile record, and ``STATUS.clearing`` during each clear.
 
 ``LATENCY_MAX`` holds the largest number of cycles from the last bitmap read that a row group's windows need to the edge that takes its first record, over every row group with at least one fail whose first record was taken with ``rec_ready`` high since that read. Groups that waited on ``rec_ready`` low are not measured.
 

@@ -219,7 +219,7 @@ A pulse on ``rst_n`` or ``reg_rst_n`` shorter than one ``clk`` period, even one 
 
 A configuration register is written only while ``STATUS.busy`` is clear. The map, the active tile and the thresholds are used by capture and scan throughout a tile, and a change in the middle would label one tile by two settings. A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counter writes and ``CTRL`` are accepted at any time.
 
-The start bit lets the host set up each tile before it begins. The beat taken after the end-of-capture beat waits in the skid queue through the scan and the clear, while ``STATUS.busy`` keeps the host from changing ``TILE``. Without the start bit that beat would enter capture as soon as the clear ended and be compared with the old tile. With it, ``STATUS.busy`` clears at the end of the clear, the host writes the configuration and sets ``CTRL.start``, and the beat enters capture under the new setting. A host that keeps one configuration can set ``CTRL.start`` during the scan or the clear, and it takes effect when the clear ends. The outcomes seen at the ports are given in the LANNER-FBC interface, "Fail bus", "Registers" and "Crossings and resets".
+The start bit lets the host set up each tile before it begins. The beat taken after the end-of-capture beat waits in the skid queue through the scan and the clear, while ``STATUS.busy`` keeps the host from changing ``TILE``. Without the start bit that beat would enter capture as soon as the clear ended and be compared with the old tile. With it, ``STATUS.busy`` clears at the end of the clear, the host writes the configuration and sets ``CTRL.start``, and the beat enters capture under the new setting. A host that keeps one configuration can set ``CTRL.start`` during the scan or the clear, and it takes effect on the edge after the clear ends. The outcomes seen at the ports are given in the LANNER-FBC interface, "Fail bus", "Registers" and "Crossings and resets".
 
 Clocks and crossings
 --------------------
