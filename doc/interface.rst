@@ -147,14 +147,14 @@ The engine measures two of these itself, in ``SCAN_CYCLES`` and ``LATENCY_MAX``.
 Register port
 -------------
 
-The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. The engine takes a new request only on a ``reg_clk`` edge where the previous access's acknowledge, synchronized into ``reg_clk``, is low, so a request raised right after ``reg_ack`` falls is taken on the third or fourth ``reg_clk`` edge after the one on which ``reg_ack`` falls. A request is acknowledged 5 to 7 ``reg_clk`` cycles after it is raised, since it crosses into ``clk`` and back, and back-to-back accesses run one every 7 to 9 cycles (140 to 180 ns).
+The port is a four-phase handshake in ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low. The host raises the next ``reg_req`` only after ``reg_ack`` has fallen. The engine takes a new request only on a ``reg_clk`` edge where the previous access's acknowledge, synchronized into ``reg_clk``, is low, so a request raised right after ``reg_ack`` falls is taken on the third or fourth ``reg_clk`` edge after the one on which ``reg_ack`` falls. A request raised while the port is idle is acknowledged on the fourth or fifth ``reg_clk`` edge after it is raised, and one raised right after ``reg_ack`` falls is acknowledged on the sixth to eighth, since it crosses into ``clk`` and back. Back-to-back accesses run one every 7 to 9 cycles (140 to 180 ns).
 
 Each access is performed exactly once. Reads have no side effects. Writes to read-only registers and to unmapped addresses are acknowledged and change nothing; unmapped addresses read as zero. ``reg_rdata`` is zero for writes.
 
 Registers
 ~~~~~~~~~
 
-Addresses are byte addresses, and every register is 32 bits wide. Bits not listed read as zero. A configuration register (kind *config*) can only be written while the engine is idle, which means enabled or not, its tables cleared, and no beat able to enter capture (``STATUS.busy`` clear). A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counters (kind *count*) are cleared by any write, and a clear wins over an increment in the same cycle. Counters wrap at 2^32.
+Addresses are byte addresses, and every register is 32 bits wide. An address that is not a multiple of 4 is unmapped. Bits not listed read as zero. A configuration register (kind *config*) can only be written while the engine is idle, which means enabled or not, its tables cleared, and no beat able to enter capture (``STATUS.busy`` clear). A configuration write while busy is acknowledged, changes nothing and sets ``STATUS.cfg_error``. Counters (kind *count*) are cleared by any write, and a clear wins over an increment in the same cycle. Counters wrap at 2^32.
 
 .. list-table::
    :header-rows: 1
