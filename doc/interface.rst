@@ -105,7 +105,7 @@ After the last fail record of the tile, the engine sends one end-of-tile record.
 Records
 -------
 
-A record is taken on a rising edge of ``clk`` where ``rec_valid`` and ``rec_ready`` are both high. While ``rec_valid`` is high and ``rec_ready`` low, ``rec_valid`` and ``rec_data`` hold. ``rec_ready`` may change in any cycle. Every record is sent exactly once and in order, whatever the pattern of ``rec_ready``.
+A record is taken on a rising edge of ``clk`` where ``rec_valid`` and ``rec_ready`` are both high. A record is sent on the edge that takes it. While ``rec_valid`` is high and ``rec_ready`` low, ``rec_valid`` and ``rec_data`` hold. ``rec_ready`` may change in any cycle. Every record is sent exactly once and in order, whatever the pattern of ``rec_ready``.
 
 A fail record:
 
@@ -138,7 +138,7 @@ Record timing
 
 These limits hold while ``rec_ready`` is high. They are the throughput and latency of the engine, and the testbench measures them.
 
-- Latency. A row group's first record is taken at most 10 cycles after the edge that issues the last bitmap read that its windows need. Without records of earlier groups still waiting it is taken after 8 cycles, or after 7 at ``LANES`` = 4 when all its fails lie in its first four rows, which are labeled one slot earlier.
+- Latency. A row group's first record is taken at most 10 cycles after the edge that issues the last bitmap read that its windows need. Without records of earlier groups still waiting it is taken after 8 cycles, or after 7 at ``LANES`` = 4 when its first fail lies in its first four rows, which are labeled one cycle earlier.
 - Gap. The records of one row group are taken on consecutive edges.
 - Scan rate. The scan issues one bitmap read a cycle at ``LANES`` = 8 and one every two cycles at ``LANES`` = 4. Each pass reads its 64 words and then its last word a second time, so a tile takes 520 x 8 / ``LANES`` read cycles, plus stalls. A read that completes a row group with fails is held back until the group's first record would be taken within 8 cycles of the read, with the record queue empty, which leaves two cycles of the latency limit in reserve. A read that completes a row group without fails is not held back for records of earlier groups at 4 lanes, and for one cycle at most at 8 lanes. Every read is also held while the record queue could not take two more records, which happens while ``rec_ready`` is low.
 
@@ -238,7 +238,7 @@ Addresses are byte addresses, and every register is 32 bits wide. An address tha
    * - 0x0060
      - SCAN_CYCLES
      - ro
-     - [15:0] cycles from the first bitmap read of the last finished scan to the end of its last read slot (one cycle at 8 lanes, two at 4); 520 x 8 / ``LANES`` without stalls
+     - [15:0] cycles, modulo 2^16, from the first bitmap read of the last finished scan to the end of its last read slot (one cycle at 8 lanes, two at 4); 520 x 8 / ``LANES`` without stalls
      - 0
    * - 0x0064
      - LATENCY_MAX
@@ -255,7 +255,7 @@ Addresses are byte addresses, and every register is 32 bits wide. An address tha
 
 ``CTRL`` can be written at any time, busy or not. A host write sets or clears ``start`` like the rest of the register. ``start`` is also cleared by ``rst_n`` and on the edge where the end-of-capture beat is taken at the fail port, and that clear wins over a ``CTRL`` write on the same edge. A host that keeps one configuration can set ``start`` early, in the scan or the clear, and the edge on which it takes effect is given below.
 
-The way into capture closes on the edge where the end-of-capture beat enters capture. A beat waiting in the input queue can enter capture once the clear that follows that tile has finished and ``CTRL.start`` has been set after the end-of-capture beat was taken. A ``start`` written in the drain, the scan or the clear takes effect on the edge after the clear ends, so ``STATUS.busy`` is clear for that one cycle, and a configuration write performed in it applies to the whole next tile. A ``start`` written on the edge that takes the end-of-capture beat is lost, because the clear of ``start`` wins. ``STATUS.busy`` is set from the edge after which the first beat of a tile can enter capture until the clear after that tile ends, and during the clear after ``rst_n``. That beat enters capture on the next edge, so a configuration write on that edge is refused. In the ready state ``STATUS.busy`` is clear whenever no beat can enter capture, which includes a beat held in the queue while ``CTRL.start`` is clear, so configuration writes are accepted as soon as the clear has finished. ``STATUS.scanning`` is set from the first bitmap read of the scan to the end-of-tile record, and ``STATUS.clearing`` during each clear.
+The way into capture closes on the edge where the end-of-capture beat enters capture. A beat waiting in the input queue can enter capture once the clear that follows that tile has finished and ``CTRL.start`` has been set after the end-of-capture beat was taken. A ``start`` written in the drain, the scan or the clear takes effect on the edge after the clear ends, so ``STATUS.busy`` is clear for that one cycle, and a configuration write performed in it applies to the whole next tile. A ``start`` written on the edge that takes the end-of-capture beat is lost, because the clear of ``start`` wins. ``STATUS.busy`` is set from the edge after which the first beat of a tile can enter capture until the clear after that tile ends, and during the clear after ``rst_n``. That beat enters capture on the next edge, so a configuration write on that edge is refused. In the ready state ``STATUS.busy`` is clear whenever no beat can enter capture, which includes a beat held in the queue while ``CTRL.start`` is clear, so configuration writes are accepted as soon as the clear has finished. ``STATUS.scanning`` is set from the first bitmap read of the scan to the edge that takes the end-of-tile record, and ``STATUS.clearing`` during each clear.
 
 ``LATENCY_MAX`` holds the largest number of cycles from the last bitmap read that a row group's windows need to the edge that takes its first record, over every row group with at least one fail whose first record was taken with ``rec_ready`` high since that read. Groups that waited on ``rec_ready`` low are not measured.
 
