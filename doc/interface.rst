@@ -41,7 +41,7 @@ Every functional input except ``rec_ready`` is registered at its edge, and every
 Fail bus
 --------
 
-A beat is transferred on a rising edge of ``clk`` where ``fail_valid`` and ``fail_ready`` are both high. A beat carries zero, one or two fails. Bit i of ``fail_lane_valid`` marks lane i; a clear bit means that lane's address and DQ are ignored. A beat may carry ``fail_eoc`` with or without fails, and its fails belong to the tile that it ends.
+A beat is transferred on a rising edge of ``clk`` where ``fail_valid`` and ``fail_ready`` are both high. The source may change or withdraw a beat that has not been taken. A beat carries zero, one or two fails. Bit i of ``fail_lane_valid`` marks lane i; a clear bit means that lane's address and DQ are ignored. A beat may carry ``fail_eoc`` with or without fails, and its fails belong to the tile that it ends.
 
 ``fail_ready`` rises once ``CTRL.enable`` and ``CTRL.start`` are both set and the bitmap and count tables are clear. The edge that takes the beat carrying ``fail_eoc`` clears ``CTRL.start``, and ``fail_ready`` falls on the edge after it, so at most one more beat can be taken on that edge, none if the input queue is full. That beat, and only that beat, is held in the engine and belongs to the next tile. ``fail_ready`` then stays low until the tile has been scanned, its end-of-tile record has left the record port, the bitmap, count tables and line flags have been cleared, and ``CTRL.start`` is set again. It also falls for one or more cycles while the engine's two-entry input queue is full, and while ``CTRL.enable`` or ``CTRL.start`` is clear.
 
