@@ -79,7 +79,7 @@ same bit (same row and column)               the bit is set, both counts increas
 
 A conflict of any kind makes the beat take two cycles of the capture unit instead of one: lane 0 first, then lane 1 alone. A dropped fail never conflicts. Beats are processed in the order taken, and an increment still in flight in a count table is forwarded to the next update of the same entry, so every increment is counted exactly once whatever the spacing of two fails to one entry.
 
-The capture unit takes two fails a cycle for beats without conflicts, which is the rate for sequential tester addresses, since adjacent rows and columns fall into different banks and different parity tables. Beats whose two fails keep hitting one bank or one parity table run at one fail a cycle. This is expected, and the input queue turns it into ``fail_ready`` low cycles.
+The capture unit takes two fails a cycle for beats without conflicts. Sequential tester addresses paired from an even address put both fails of every beat in one bitmap word and run at that rate. Paired from an odd address, a beat that joins columns 64w+63 and 64w+64 of one row is a bank conflict, which happens in 7 beats of every 256, so that stream runs at 512/263, about 1.947 fails a cycle. Beats whose two fails keep hitting one bank or one parity table run at one fail a cycle. This is expected, and the input queue turns it into ``fail_ready`` low cycles.
 
 A line flag is set for a row (or a column) when an update leaves its count at or above ``LINE_ROW.threshold`` (or ``LINE_COL.threshold``). Flags are only set during capture and are cleared with the tables.
 

@@ -198,7 +198,7 @@ The eight bitmap banks and the four count tables are all banks, each with one ac
 
 No queue can lift the rate of a stream whose fails keep hitting one table parity, since a 2P table does one read-modify-write a cycle. The resulting rates are:
 
-* Sequential tester addresses put the two fails of a beat in adjacent rows or columns, hence in different banks and parities, and run at 2 fails a cycle. The testbench measures this as ``FIGURE capture_rate`` (goal at least 1.95).
+* Sequential tester addresses paired from an even address put both fails of a beat in one bitmap word and in different column tables, and run at 2 fails a cycle. The testbench measures this stream as ``FIGURE capture_rate`` (goal at least 1.95). Paired from an odd address, 7 beats of every 256 join columns 64w+63 and 64w+64 of one row, which lie in one bank at different words, so that stream runs at 512/263, about 1.947 fails a cycle.
 * Alternate-row patterns, such as (row 0, column 100) with (row 2, column 100), hit one row parity every beat and run at 1 fail a cycle.
 * Random fails avoid a row table conflict with a probability of 1/2 + 1/512 and a column table conflict likewise, so a beat is free of conflicts with a probability of about 0.251 (a bank conflict always implies a row table conflict but for fails in one row). The rate is 2 / (2 - 0.251) = about 1.14 fails a cycle.
 
