@@ -1,0 +1,84 @@
+# LOCKSTEP OF RELEASES 1.2 AND 2.0
+# check-lp-lockstep runs 1.2's fbc_top and 2.0's side by side on one stimulus
+# and compares fail_ready, rec_valid, rec_data and scan_out on every clk edge
+# and reg_ack and reg_rdata on every reg_clk edge, x included. Both releases
+# use the same module names, so 1.2's set is renamed in a generated copy. The
+# stimulus is one run of directed tiles, one for each finding of design review
+# rows R28 to R32 with resets and register port resets, and two runs of random
+# tiles, side by side. rst_n is pulsed only while no register access is in
+# flight, since 2.0's register port changes there on purpose.
+# check-lp-lockstep-bad runs the directed tiles on a copy of lp/rtl with the
+# record unit's broken gate enable of tests/cases/lp_equiv_bad.patch, and
+# passes only if a difference is reported.
+-include tools/rtl_sim.mk
+
+LP_LOCKSTEP_DIR ?= build/lp_review/lockstep
+LP_LOCKSTEP_TB := tests/lp_lockstep/lp_lockstep_tb.sv
+LP_LOCKSTEP_TOP := lp_lockstep_tb
+LP_LOCKSTEP_TIMEOUT := 600
+LP_LOCKSTEP_BAD_CASE := tests/cases/lp_equiv_bad.patch
+LP_LOCKSTEP_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
+    RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+LP_LOCKSTEP_LIBRARY := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Runs by name, with their plusargs (a slash stands for a space)
+LP_LOCKSTEP_RUNS ?= directed:+runs=window,ready,label,line,edge,resets/+seed=1 \
+    random1:+runs=random/+seed=1/+tiles=100 random2:+runs=random/+seed=2/+tiles=100
+LP_LOCKSTEP_BAD_RUNS := directed:+runs=label,line/+seed=1
+
+# $(call lp_lockstep_sources,FOLDER,2.0 FILES) renames 1.2's modules and writes the file list
+define lp_lockstep_sources
+	rm -rf $1 && mkdir -p $1
+	python3 tests/lp_lockstep/rename_modules.py --prefix reference_ --output $1/reference \
+	    --list $1/reference.f $(ECO_RTL_FILES)
+	{ printf '%s\n' $(LP_LOCKSTEP_MODELS); cat $1/reference.f; printf '%s\n' $(abspath $2 $(LP_LOCKSTEP_TB)); } > $1/files.f
+endef
+
+# $(call lp_lockstep_runs,FOLDER,RUNS) runs side by side, one log each, and leaves the
+# number of runs that failed to finish in FOLDER/unfinished
+define lp_lockstep_runs
+	@for run in $2; do \
+	    name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr / ' '); \
+	    ( timeout $(LP_LOCKSTEP_TIMEOUT) $(call rtl_sim,$(LP_LOCKSTEP_TOP),$1/files.f,$(LP_LOCKSTEP_LIBRARY),$1/cache_$$name,$$plusargs) \
+	        > $1/$$name.log 2>&1; echo $$? > $1/$$name.status ) & \
+	done; wait
+	@unfinished=0; for run in $2; do \
+	    name=$${run%%:*}; \
+	    if [ "$$(cat $1/$$name.status)" != 0 ] || ! grep -q '^lockstep: .* compared' $1/$$name.log; then \
+	        echo "lockstep $$name: did not finish (exit $$(cat $1/$$name.status)), see $1/$$name.log"; \
+	        unfinished=$$((unfinished + 1)); fi; \
+	done; echo $$unfinished > $1/unfinished
+endef
+
+.PHONY: check-lp-lockstep check-lp-lockstep-bad
+
+check-lp-lockstep: $(ECO_SRC)/patched
+	$(if $(value rtl_sim),,$(error check-lp-lockstep: tools/rtl_sim.mk gives no simulator command))
+	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR),$(LP_RTL_FILES))
+	$(call lp_lockstep_runs,$(LP_LOCKSTEP_DIR),$(LP_LOCKSTEP_RUNS))
+	@status=0; for run in $(LP_LOCKSTEP_RUNS); do \
+	    name=$${run%%:*}; log=$(LP_LOCKSTEP_DIR)/$$name.log; \
+	    grep -v warning $$log | grep -m 10 'DIFFERENCE\|UNKNOWN\|BENCH ERROR\|watchdog'; \
+	    if grep -q '^LOCKSTEP PASS' $$log && ! grep -q '^LOCKSTEP FAIL' $$log; then \
+	        echo "lockstep $$name: pass, $$(sed -n 's/^lockstep: \(.* compared\).*/\1/p' $$log)"; \
+	    else echo "lockstep $$name: FAIL, see $$log"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ] && [ "$$(cat $(LP_LOCKSTEP_DIR)/unfinished)" = 0 ]; then echo "check-lp-lockstep: pass"; \
+	else echo "check-lp-lockstep: FAIL"; exit 1; fi
+
+check-lp-lockstep-bad: $(ECO_SRC)/patched
+	$(if $(value rtl_sim),,$(error check-lp-lockstep-bad: tools/rtl_sim.mk gives no simulator command))
+	rm -rf $(LP_LOCKSTEP_DIR)_bad/src && mkdir -p $(LP_LOCKSTEP_DIR)_bad/src
+	cp -r lp $(LP_LOCKSTEP_DIR)_bad/src/
+	patch -s -p1 -d $(LP_LOCKSTEP_DIR)_bad/src < $(LP_LOCKSTEP_BAD_CASE)
+	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR)_bad/run,$(addprefix $(LP_LOCKSTEP_DIR)_bad/src/,$(LP_RTL_FILES)))
+	$(call lp_lockstep_runs,$(LP_LOCKSTEP_DIR)_bad/run,$(LP_LOCKSTEP_BAD_RUNS))
+	@test "$$(cat $(LP_LOCKSTEP_DIR)_bad/run/unfinished)" = 0 || { echo "check-lp-lockstep-bad: FAIL, the run did not finish"; exit 1; }
+	@log=$(LP_LOCKSTEP_DIR)_bad/run/directed.log; \
+	if grep -q '^LOCKSTEP FAIL' $$log && grep -q 'lockstep: DIFFERENCE' $$log; then \
+	    grep -m 3 'lockstep: DIFFERENCE' $$log; grep 'lockstep: first difference' $$log; \
+	    echo "check-lp-lockstep-bad: pass, the broken gate enable was found"; \
+	else echo "check-lp-lockstep-bad: FAIL, no difference reported for the broken case, see $$log"; exit 1; fi
