@@ -465,7 +465,7 @@ module regport_reset_tb;
   initial begin
     int offsets;
     int total;
-    int failures = 0;
+    int failures;
     access_t first;
 
     void'($value$plusargs("sweep=%s", sweep));
@@ -496,6 +496,7 @@ module regport_reset_tb;
 
     for (int index = 0; index < total; index++)
       placement(index, offsets);
+    failures = 0;
 
     $display("regport-reset: sweep %s, %0d placements of rst_n from %0.1f to %0.1f ns after the take edge in %0.2f ns steps",
              sweep, placements, first_ns, last_ns, step_ns);
