@@ -53,27 +53,38 @@ define lp_lockstep_runs
 	done; echo $$unfinished > $1/unfinished
 endef
 
-.PHONY: check-lp-lockstep check-lp-lockstep-bad
-
-check-lp-lockstep: $(ECO_SRC)/patched
-	$(if $(value rtl_sim),,$(error check-lp-lockstep: tools/rtl_sim.mk gives no simulator command))
-	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR),$(LP_RTL_FILES))
-	$(call lp_lockstep_runs,$(LP_LOCKSTEP_DIR),$(LP_LOCKSTEP_RUNS))
-	@status=0; for run in $(LP_LOCKSTEP_RUNS); do \
-	    name=$${run%%:*}; log=$(LP_LOCKSTEP_DIR)/$$name.log; \
+# $(call lp_lockstep_verdict,FOLDER,RUNS,TARGET) prints each run's first differences and
+# verdict and fails unless every run finished and passed
+define lp_lockstep_verdict
+	@status=0; for run in $2; do \
+	    name=$${run%%:*}; log=$1/$$name.log; \
 	    grep -v warning $$log | grep -m 10 'DIFFERENCE\|UNKNOWN\|BENCH ERROR\|watchdog'; \
 	    if grep -q '^LOCKSTEP PASS' $$log && ! grep -q '^LOCKSTEP FAIL' $$log; then \
 	        echo "lockstep $$name: pass, $$(sed -n 's/^lockstep: \(.* compared\).*/\1/p' $$log)"; \
 	    else echo "lockstep $$name: FAIL, see $$log"; status=1; fi; \
 	done; \
-	if [ $$status = 0 ] && [ "$$(cat $(LP_LOCKSTEP_DIR)/unfinished)" = 0 ]; then echo "check-lp-lockstep: pass"; \
-	else echo "check-lp-lockstep: FAIL"; exit 1; fi
+	if [ $$status = 0 ] && [ "$$(cat $1/unfinished)" = 0 ]; then echo "$3: pass"; \
+	else echo "$3: FAIL"; exit 1; fi
+endef
+
+# $(call lp_lockstep_patched,FOLDER,CASE) copies lp/ into FOLDER/src with the case applied
+define lp_lockstep_patched
+	rm -rf $1/src && mkdir -p $1/src
+	cp -r lp $1/src/
+	patch -s -p1 -d $1/src < $2
+endef
+
+.PHONY: check-lp-lockstep check-lp-lockstep-bad lp-lockstep-case
+
+check-lp-lockstep: $(ECO_SRC)/patched
+	$(if $(value rtl_sim),,$(error check-lp-lockstep: tools/rtl_sim.mk gives no simulator command))
+	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR),$(LP_RTL_FILES))
+	$(call lp_lockstep_runs,$(LP_LOCKSTEP_DIR),$(LP_LOCKSTEP_RUNS))
+	$(call lp_lockstep_verdict,$(LP_LOCKSTEP_DIR),$(LP_LOCKSTEP_RUNS),check-lp-lockstep)
 
 check-lp-lockstep-bad: $(ECO_SRC)/patched
 	$(if $(value rtl_sim),,$(error check-lp-lockstep-bad: tools/rtl_sim.mk gives no simulator command))
-	rm -rf $(LP_LOCKSTEP_DIR)_bad/src && mkdir -p $(LP_LOCKSTEP_DIR)_bad/src
-	cp -r lp $(LP_LOCKSTEP_DIR)_bad/src/
-	patch -s -p1 -d $(LP_LOCKSTEP_DIR)_bad/src < $(LP_LOCKSTEP_BAD_CASE)
+	$(call lp_lockstep_patched,$(LP_LOCKSTEP_DIR)_bad,$(LP_LOCKSTEP_BAD_CASE))
 	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR)_bad/run,$(addprefix $(LP_LOCKSTEP_DIR)_bad/src/,$(LP_RTL_FILES)))
 	$(call lp_lockstep_runs,$(LP_LOCKSTEP_DIR)_bad/run,$(LP_LOCKSTEP_BAD_RUNS))
 	@test "$$(cat $(LP_LOCKSTEP_DIR)_bad/run/unfinished)" = 0 || { echo "check-lp-lockstep-bad: FAIL, the run did not finish"; exit 1; }
@@ -82,3 +93,14 @@ check-lp-lockstep-bad: $(ECO_SRC)/patched
 	    grep -m 3 'lockstep: DIFFERENCE' $$log; grep 'lockstep: first difference' $$log; \
 	    echo "check-lp-lockstep-bad: pass, the broken gate enable was found"; \
 	else echo "check-lp-lockstep-bad: FAIL, no difference reported for the broken case, see $$log"; exit 1; fi
+
+# The whole lockstep on a copy of lp/rtl with LP_LOCKSTEP_CASE applied, such as a hand-made
+# mutant. It fails as the check does, on a difference or a run that does not finish.
+LP_LOCKSTEP_CASE ?=
+lp-lockstep-case: $(ECO_SRC)/patched
+	$(if $(LP_LOCKSTEP_CASE),,$(error lp-lockstep-case: give LP_LOCKSTEP_CASE))
+	$(if $(value rtl_sim),,$(error lp-lockstep-case: tools/rtl_sim.mk gives no simulator command))
+	$(call lp_lockstep_patched,$(LP_LOCKSTEP_DIR)_case,$(LP_LOCKSTEP_CASE))
+	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR)_case/run,$(addprefix $(LP_LOCKSTEP_DIR)_case/src/,$(LP_RTL_FILES)))
+	$(call lp_lockstep_runs,$(LP_LOCKSTEP_DIR)_case/run,$(LP_LOCKSTEP_RUNS))
+	$(call lp_lockstep_verdict,$(LP_LOCKSTEP_DIR)_case/run,$(LP_LOCKSTEP_RUNS),lp-lockstep-case $(notdir $(LP_LOCKSTEP_CASE)))

@@ -189,7 +189,56 @@ module lp_lockstep_tb;
       fills_ready_low++;
   end
 
+  // Edges of the window's row clock while rst_n is low. The window's gates have no reset term,
+  // so a simulator that applies a reset held from time zero only on a clock edge resets those
+  // registers only if this clock runs during the reset.
+  longint unsigned row_clock_in_reset = 0;
+  logic row_unknown_at_start;
+
+  always @(posedge dut.u_window.g_rows[0].clk_rows)
+    if (!rst_n)
+      row_clock_in_reset++;
+
+  initial begin
+    #1.0;
+    row_unknown_at_start = $isunknown(dut.u_window.g_rows[0].next_row);
+  end
+
+  // What the surviving mutants 5 and 105 would need to show at a port: the inputs of the
+  // window's row copies changing on a scan clock edge without window_shift, and the end of
+  // the scan with the end-of-tile record taken outside the scan state.
+  localparam int ROW_INPUT_BITS = $bits(dut.u_window.bank_rd_data) + $bits(dut.u_window.edge_q);
+  logic [ROW_INPUT_BITS-1:0] row_inputs_loaded;
+  longint unsigned row_inputs_changed_unshifted = 0;
+  longint unsigned end_outside_scan = 0;
+
+  // The copies reset to zero, as do the bank and edge output registers
+  always @(negedge rst_n)
+    row_inputs_loaded = '0;
+
+  always @(posedge dut.u_window.clk_scan) begin
+    if (!rst_n)
+      row_inputs_loaded = '0;
+    else if (dut.u_window.window_shift)
+      row_inputs_loaded = {dut.u_window.bank_rd_data, dut.u_window.edge_q};
+    else if (rst_n && {dut.u_window.bank_rd_data, dut.u_window.edge_q} !== row_inputs_loaded)
+    begin
+      row_inputs_changed_unshifted++;
+      if (row_inputs_changed_unshifted <= 3)
+        $display("lockstep: window row inputs changed without window_shift at %0.1f ns, scenario %s", $realtime, scenario);
+    end
+  end
+
+  always @(posedge clk)
+    if (rst_n && dut.u_scan_ctrl.scan_finished && dut.u_scan_ctrl.eot_taken
+        && dut.u_scan_ctrl.state != dut.u_scan_ctrl.SCAN)
+      end_outside_scan++;
+
   function automatic void show_activity();
+    $display("lockstep: activity in 2.0: window row inputs changed without window_shift %0d, scan end with the end-of-tile record taken outside the scan state %0d",
+             row_inputs_changed_unshifted, end_outside_scan);
+    $display("lockstep: activity in 2.0: window row 0 unknown at 1 ns %b, its gated clock edges during the first reset %0d",
+             row_unknown_at_start, row_clock_in_reset);
     $display("lockstep: activity in 2.0: window counts loaded with fails %0d, held against another count %0d",
              count_loads_shift, count_held_changed);
     $display("lockstep: activity in 2.0: rec_ready low with a record presented %0d, labels loaded with rec_ready low %0d, label shifts with rec_ready low by occupancy 0-4: %0d %0d %0d %0d %0d",
