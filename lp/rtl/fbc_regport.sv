@@ -22,6 +22,8 @@ module fbc_regport (
   output logic        core_we,
   output logic [15:0] core_addr,
   output logic [31:0] core_wdata,
+  output logic        core_tag,
+  output logic        answered_tag,
   input  logic        core_ack,
   input  logic [31:0] core_rdata
 );
@@ -89,12 +91,32 @@ module fbc_regport (
     end
   end
 
+  // Each request carries a one-bit tag, and the front end returns the tag of the last request that
+  // it answered, so that the core can tell after a reset whether a held request has been answered.
+  logic answered_q;
+
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      core_tag <= 1'b0;
+    end else if (take) begin
+      core_tag <= !core_tag;
+    end
+  end
+
   // CROSSING TO CLK
+  // rst_n leaves the request synchronizer alone, so the core sees a held request fall even in reset.
   fbc_sync u_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (req_q),
     .q     (core_req)
+  );
+
+  fbc_sync u_answered_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (answered_q),
+    .q     (answered_tag)
   );
 
   // CROSSING TO REG_CLK
@@ -124,9 +146,11 @@ module fbc_regport (
 
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
-      reg_rdata <= '0;
+      reg_rdata  <= '0;
+      answered_q <= 1'b0;
     end else if (ack_rise) begin
-      reg_rdata <= core_rdata;
+      reg_rdata  <= core_rdata;
+      answered_q <= core_tag;
     end
   end
 

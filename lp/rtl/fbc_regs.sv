@@ -11,6 +11,8 @@ module fbc_regs
   input  logic                     core_we,
   input  logic [15:0]              core_addr,
   input  logic [31:0]              core_wdata,
+  input  logic                     core_tag,
+  input  logic                     answered_tag,
   output logic                     core_ack,
   output logic [31:0]              core_rdata,
 
@@ -41,22 +43,57 @@ module fbc_regs
   output logic [MAP_BITS-1:0]      cfg_map_inv
 );
 
-  // ACCESS
+  // ACCESS SIGNALS
   logic access;
   logic write;
   logic config_write;
   logic map_hit;
   logic [5:0] map_index;
 
-  // Each request is performed once, on the edge where it is first seen.
-  assign access = core_req & !core_ack;
+  // SERVICE AFTER A CORE RESET
+  // Requests are served from the third edge after the release of rst_n. A request that was
+  // performed before the reset and is still held is performed again from the twelfth edge, when
+  // any answer from the window after the fall of rst_n has crossed back, and its acknowledge is
+  // raised only if the front end has not answered it. This holds for a reg_clk of 50 MHz and a clk
+  // of 127.5 MHz.
+  localparam logic [3:0] SERVE_FROM = 4'd2;
+  localparam logic [3:0] SETTLED    = 4'd11;
+
+  logic [3:0] released_cycles;
+  logic       serve;
+  logic       settled;
+  logic       served;
+  logic       core_done;
+  logic       answered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released_cycles <= '0;
+    end else if (released_cycles != SETTLED) begin
+      released_cycles <= released_cycles + 4'd1;
+    end
+  end
+
+  assign serve    = released_cycles >= SERVE_FROM;
+  assign settled  = released_cycles == SETTLED;
+  assign answered = core_done & (answered_tag == core_tag);
+
+  // core_done marks the held request as performed until the core sees it fall, and rst_n leaves
+  // it alone. served and core_ack, which the reset clears, mark it as performed since the release.
+  always_ff @(posedge clk) begin
+    core_done <= core_req & (core_done | access);
+  end
+
+  assign access = core_req & !served & serve & (!core_done | settled);
   assign write  = access & core_we;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      served   <= 1'b0;
       core_ack <= 1'b0;
     end else begin
-      core_ack <= core_req;
+      served   <= core_req & (served | access);
+      core_ack <= core_req & (core_ack | (access & !answered));
     end
   end
 
@@ -255,8 +292,8 @@ module fbc_regs
     endcase
   end
 
-  // Read data is held while the acknowledge crosses to reg_clk. Writes return zero. It has no
-  // reset, since an acknowledge still crossing when rst_n falls carries the data it was raised with.
+  // Read data loads only when an access is performed. After a reset it reloads no earlier than the
+  // twelfth edge after the release, when the window's acknowledge has loaded it. Writes return zero.
   logic clk_read;
 
   // Covers every load: the register loads on an access alone.

@@ -55,27 +55,31 @@ module fbc_top
   logic        core_we;
   logic [15:0] core_addr;
   logic [31:0] core_wdata;
+  logic        core_tag;
+  logic        answered_tag;
   logic        core_ack;
   logic [31:0] core_rdata;
 
   fbc_regport u_regport (
-    .reg_clk    (reg_clk),
-    .reg_rst_n  (reg_rst_n),
-    .clk        (clk),
-    .core_rst_n (core_rst_n),
-    .test_mode  (test_mode),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .core_req   (core_req),
-    .core_we    (core_we),
-    .core_addr  (core_addr),
-    .core_wdata (core_wdata),
-    .core_ack   (core_ack),
-    .core_rdata (core_rdata)
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .test_mode    (test_mode),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .core_req     (core_req),
+    .core_we      (core_we),
+    .core_addr    (core_addr),
+    .core_wdata   (core_wdata),
+    .core_tag     (core_tag),
+    .answered_tag (answered_tag),
+    .core_ack     (core_ack),
+    .core_rdata   (core_rdata)
   );
 
   logic                       cfg_enable;
@@ -110,6 +114,8 @@ module fbc_top
     .core_we         (core_we),
     .core_addr       (core_addr),
     .core_wdata      (core_wdata),
+    .core_tag        (core_tag),
+    .answered_tag    (answered_tag),
     .core_ack        (core_ack),
     .core_rdata      (core_rdata),
     .status_busy     (status_busy),
