@@ -262,13 +262,14 @@ The way into capture closes on the edge where the end-of-capture beat enters cap
 Crossings and resets
 --------------------
 
-The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled. The core reset crosses into ``reg_clk`` as data through a two-flop synchronizer of its own, and no ``reg_clk`` flop is cleared by ``rst_n``. ``reg_ack`` rises only on an edge where the acknowledge has crossed, the request is held and the synchronized core reset is released, and ``reg_rdata`` loads on that edge. The address, data and write-enable registers load only on the ``reg_clk`` edge that takes a new request, never while the front-end reset is asserted, and hold at all other times.
+The port's request crosses into ``clk`` through a two-flop synchronizer, the acknowledge crosses back the same way, and address, data and write enable are held by the protocol while they are sampled. The core reset crosses into ``reg_clk`` as data through a two-flop synchronizer of its own, and no ``reg_clk`` flop is cleared by ``rst_n``. ``reg_ack`` rises only on an edge where the acknowledge has crossed, the request is held and the synchronized core reset is released, and ``reg_rdata`` loads on that edge. Each request taken carries a one-bit tag, and the front end returns the tag of the last request that it answered to the core through a two-flop synchronizer, so that after a core reset the core can tell whether a request still held has been answered. The address, data and write-enable registers load only on the ``reg_clk`` edge that takes a new request, never while the front-end reset is asserted, and hold at all other times.
 
 ============================================ ==============================================================
 Case                                         Outcome
 ============================================ ==============================================================
 ``rst_n`` asserted, register request pending The request is not served while the core is in reset. It is served after the release, once.
-``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge, with the read data of its access, which the core holds through the reset. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously. The reset clears the core's acknowledge at once, so a request raised right after that ``reg_ack`` falls is taken earlier than without a reset: on the first ``reg_clk`` edge after the one on which ``reg_ack`` falls if ``rst_n`` fell before the edge ahead of that one, on the second if ``rst_n`` fell in the ``reg_clk`` cycle before it, and on the third if ``rst_n`` fell after it.
+``rst_n`` asserted, acknowledge crossing     An acknowledge can still rise on the first two ``reg_clk`` edges after ``rst_n`` falls, or three if the fall meets an edge, with the read data of its access, which the core holds unchanged until ``reg_ack`` has risen. The reset undoes the access. ``reg_ack`` then falls on the first ``reg_clk`` edge where ``reg_req`` is low, never asynchronously. The reset clears the core's acknowledge at once, so a request raised right after that ``reg_ack`` falls is taken earlier than without a reset: on the first ``reg_clk`` edge after the one on which ``reg_ack`` falls if ``rst_n`` fell before the edge ahead of that one, on the second if ``rst_n`` fell in the ``reg_clk`` cycle before it, and on the third if ``rst_n`` fell after it. It is acknowledged only by its own acknowledge, with its own data.
+``rst_n`` asserted, request still held       A request that the core performed before the reset and that is still held on the twelfth ``clk`` edge after the release is performed again on that edge, from the registers that took it, since the reset undid it. Its acknowledge is raised only if ``reg_ack`` has not yet risen for it, and then carries the read data of this second access. A request that has fallen by then is not performed again.
 ``rst_n`` alone                              Config registers return to their reset values, ``CTRL.start`` is clear and counters clear. The input queue is emptied, so a held beat of the next tile is lost and not counted in ``DROP_COUNT``. ``rec_valid`` goes low and stays low until the clear after the release has finished. ``fail_ready`` goes low and stays low until that clear has finished and the host has set ``CTRL.start``, so no fail is taken before the host has written the configuration. Records not yet taken are lost.
 ``reg_rst_n`` alone                          The front end clears and ``reg_ack`` stays low. A request in progress is dropped. A write that the core has already sampled is performed whole, otherwise not at all, and no other register changes, because the address, data and write-enable registers hold through the reset whatever the host drives. The host issues the request again after the release.
 An access in the first cycle after a reset   It is served normally.
@@ -290,4 +291,4 @@ Release 1.1 keeps every port, register and record of release 1.0 and changes onl
 Release 2.0
 -----------
 
-Release 2.0 keeps every port, pin, register and record of release 1.2, and every output in every cycle, for any input sequence with ``test_mode`` and ``scan_en`` low. It is built to use at least 15% less power than 1.2's 139.9 mW on the workload, and in 1.2 about 120 mW of that went with the clock, to registers that hold their value in nearly every cycle (run record power-1). 2.0 therefore gates the clock of those registers and reads the edge buffer only where a bitmap read can be issued, inside the block and out of the host's sight. Every new clock gate is opened by ``scan_en``, so shift clocks every flop as before, and the SRAM enables are still held low in shift.
+Release 2.0 keeps every port, pin, register and record of release 1.2, and every output in every cycle, for any input sequence with ``test_mode`` and ``scan_en`` low, except after an ``rst_n`` pulse that meets a register access. There 1.2 serves a request still held after the release again at once and raises its acknowledge, which can answer the host's next request with this access's data, or reload the read data close to the edge on which the window's acknowledge loads it. 2.0 behaves as "Crossings and resets" gives. It is built to use at least 15% less power than 1.2's 139.9 mW on the workload, and in 1.2 about 120 mW of that went with the clock, to registers that hold their value in nearly every cycle (run record power-1). 2.0 therefore gates the clock of those registers and reads the edge buffer only where a bitmap read can be issued, inside the block and out of the host's sight. Every new clock gate is opened by ``scan_en``, so shift clocks every flop as before, and the SRAM enables are still held low in shift.

@@ -211,7 +211,9 @@ Resets and configuration
 
 No ``reg_clk`` flop is cleared by ``rst_n``, because ``rst_n`` is unrelated to ``reg_clk`` and could otherwise move ``reg_ack`` inside the host's setup and hold window. The core reset reaches the front end as data instead. A ``clk`` flop that the core reset clears crosses into ``reg_clk`` through a two-flop synchronizer, and ``reg_ack`` rises only on an edge where the synchronized acknowledge, the front end's request register and this synchronized core reset are all high. Once high, ``reg_ack`` falls on the first ``reg_clk`` edge where ``reg_req`` is low.
 
-The synchronizer leaves a window. An acknowledge already crossing when ``rst_n`` falls can still rise on the first two ``reg_clk`` edges after the fall, or three if the fall meets an edge. It belongs to an access performed before the reset, which the reset undoes unless the core serves the still-held request again after the release. No later acknowledge can rise until the core has left reset. The core's request synchronizer is still reset by the core reset, so a request pending across the reset is seen again after the release and served once.
+The synchronizer leaves a window. An acknowledge already crossing when ``rst_n`` falls can still rise on the first two ``reg_clk`` edges after the fall, or three if the fall meets an edge, so the window closes at most 60 ns after the fall. It belongs to an access performed before the reset, which the reset undoes. The reset clears the core's acknowledge at once, which lets the front end take the next request early, but not the core's request synchronizer nor the flag that marks the held request as performed (``core_done``), so the core still knows whether a request that it sees after the release was performed before it. Each request taken toggles a one-bit tag held beside the address, and the front end returns the tag of the last request that it answered through a two-flop synchronizer into ``clk``.
+
+After the release the core serves a request not yet performed from the third ``clk`` edge, as before the reset. A request performed before the reset and still held is performed again from the twelfth ``clk`` edge after the release, since the reset undid it. By then at least 94 ns have passed since the fall, so an answer given in the window has crossed back, which takes at most three ``clk`` edges after the window closes. The core raises the acknowledge of this second access only if the returned tag shows that the front end has not answered the request. Every acknowledge that rises after the fall of ``rst_n`` therefore belongs to the request that the front end holds, and the core never reloads the read data that the window's acknowledge loads. The twelve edges hold for the two clock frequencies of this design.
 
 ``reg_rst_n`` alone clears the front end and holds ``reg_ack`` low. The core sees the request fall and returns its side of the handshake to idle. The front end's address, data and write-enable registers have no reset. They load only on the ``reg_clk`` edge that takes a new request, which is the edge that raises the request register, never while the front-end reset is asserted, and hold at all other times. A host in reset may drive zeros while ``reg_req`` is still high, and a reset that lands while the core samples these registers therefore cannot produce a write to a half-cleared address. They reload no earlier than the third ``reg_clk`` edge after ``reg_rst_n`` falls, while the core drops a cut-off request and its acknowledge within four ``clk`` edges, which holds only while the ``clk`` period stays well below the ``reg_clk`` period.
 
@@ -241,7 +243,13 @@ shift       25 MHz     both clock ports in scan shift, period 40 ns
      - Scheme
    * - request
      - ``reg_clk`` to ``clk``
-     - request register through a two-flop ``fbc_sync``, reset by the core reset
+     - request register through a two-flop ``fbc_sync`` without reset, which follows the request through a core reset
+   * - request tag
+     - ``reg_clk`` to ``clk``
+     - toggles on the ``reg_clk`` edge that raises the request register and is held with the address, so it is sampled as the address is
+   * - answered tag
+     - ``reg_clk`` to ``clk``
+     - loaded with the request tag on the edge where ``reg_ack`` rises, through a two-flop ``fbc_sync`` reset by the core reset, and read by the core only from the twelfth ``clk`` edge after the release of the core reset
    * - address, data, write enable
      - ``reg_clk`` to ``clk``
      - held registers without reset, loaded only on the ``reg_clk`` edge that raises the request register and never while the front-end reset is asserted, and sampled by the core only after the synchronized request is seen
@@ -250,7 +258,7 @@ shift       25 MHz     both clock ports in scan shift, period 40 ns
      - two-flop ``fbc_sync``, then ``reg_ack``, which rises on an edge where the synchronized acknowledge, the front end's request register and the synchronized core reset are all high, and falls on the first edge where ``reg_req`` is low
    * - read data
      - ``clk`` to ``reg_clk``
-     - held by the core while its acknowledge is high, loaded into ``reg_rdata`` on the edge where ``reg_ack`` rises
+     - loaded by the core only when it performs an access, and after a core reset no earlier than the twelfth ``clk`` edge after the release for a request that is still held, so it is stable for at least two ``clk`` cycles before the edge where ``reg_ack`` rises and ``reg_rdata`` loads it
    * - core reset
      - ``clk`` to ``reg_clk``
      - a ``clk`` flop that the core reset clears, through a two-flop ``fbc_sync`` reset by the front-end reset
