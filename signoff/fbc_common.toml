@@ -55,11 +55,6 @@ from = ["u_regport.core_we", "u_regport.core_addr", "u_regport.core_wdata"]
 reason = "write enable, address and data are loaded when a request is taken and held by the handshake; the register file samples them only on the first clk edge that sees the synchronized request"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_regs.core_rdata"]
-reason = "read data is loaded with the acknowledge and held until the request falls; the front end captures it only on the first reg_clk edge that sees the synchronized acknowledge"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]

@@ -42,3 +42,9 @@ max = 2500
 # As for 1.0, whole runs take the main deck alone; the extra rule sets run in signoff/fbc_eco1_decks.toml.
 [decks]
 extra_rules = false
+
+# READ DATA CROSSING
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data is loaded when the core serves a request and is captured in reg_clk on the edge that raises reg_ack, at least two reg_clk edges after the acknowledge rose; an rst_n pulse during an access lets the core serve the held request again after the release and reload it within the window of the fall, a defect of this release that release 2.0 repairs"

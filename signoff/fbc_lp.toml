@@ -12,3 +12,19 @@ gds = "build/fbc_lp/finish/final.gds"
 # As for 1.0, whole runs take the main deck alone.
 [decks]
 extra_rules = false
+
+# REGISTER PORT CROSSINGS
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data loads only when the core performs an access, at least two reg_clk edges before the edge that raises reg_ack captures it; after a core reset a held request is performed again no earlier than the twelfth clk edge after the release, when the window of the fall has closed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_tag"]
+reason = "the request tag toggles only on the reg_clk edge that takes a request and is held with the address, so the core samples it as it samples the address"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.answered_q"]
+reason = "the tag of the last answered request crosses into clk through the two-flop synchronizer u_regport.u_answered_sync, read by the core only from the twelfth clk edge after the release of the core reset"
