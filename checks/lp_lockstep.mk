@@ -104,3 +104,39 @@ lp-lockstep-case: $(ECO_SRC)/patched
 	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR)_case/run,$(addprefix $(LP_LOCKSTEP_DIR)_case/src/,$(LP_RTL_FILES)))
 	$(call lp_lockstep_runs,$(LP_LOCKSTEP_DIR)_case/run,$(LP_LOCKSTEP_RUNS))
 	$(call lp_lockstep_verdict,$(LP_LOCKSTEP_DIR)_case/run,$(LP_LOCKSTEP_RUNS),lp-lockstep-case $(notdir $(LP_LOCKSTEP_CASE)))
+
+# UNKNOWN STATE OF 2.0 AFTER THE CLEAR
+# check-lp-reset-x starts both releases with both resets low from time zero, as the
+# sign-off's bench does, waits for the clear, and dumps every signal. It fails on a
+# signal of 2.0 that is unknown while its twin in 1.2 is known, and on any unknown
+# output of 2.0 in the run. Timing-check notifiers are left out. check-lp-reset-x-bad
+# runs it with the record FIFO entries of 2.0 without their reset and passes only if
+# they are reported.
+LP_RESET_X_BAD_CASE := tests/cases/lp_reset_x_bad.patch
+LP_RESET_X_BAD_SIGNAL := u_record.g_fifo[0].entry
+
+# $(call lp_reset_x_run,FOLDER) leaves the dump's verdict in the shell's status
+lp_reset_x_run = timeout $(LP_LOCKSTEP_TIMEOUT) $(call rtl_sim,$(LP_LOCKSTEP_TOP),$1/files.f,$(LP_LOCKSTEP_LIBRARY),$1/cache_reset_x,+runs=none +dump=$(abspath $1)/after_clear.vcd) \
+    > $1/reset_x.log 2>&1 && grep -q '^LOCKSTEP PASS' $1/reset_x.log \
+    && python3 tests/lp_lockstep/unknown_state.py --instance lp_lockstep_tb.dut --twin lp_lockstep_tb.golden \
+        --report $1/unknown_state.rpt $1/after_clear.vcd; status=$$?
+
+.PHONY: check-lp-reset-x check-lp-reset-x-bad
+
+check-lp-reset-x: $(ECO_SRC)/patched
+	$(if $(value rtl_sim),,$(error check-lp-reset-x: tools/rtl_sim.mk gives no simulator command))
+	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR)_reset_x,$(LP_RTL_FILES))
+	@$(call lp_reset_x_run,$(LP_LOCKSTEP_DIR)_reset_x); \
+	    head -1 $(LP_LOCKSTEP_DIR)_reset_x/unknown_state.rpt 2>/dev/null; \
+	    if [ $$status = 0 ]; then echo "check-lp-reset-x: pass"; \
+	    else echo "check-lp-reset-x: FAIL, see $(LP_LOCKSTEP_DIR)_reset_x/reset_x.log"; exit 1; fi
+
+check-lp-reset-x-bad: $(ECO_SRC)/patched
+	$(if $(value rtl_sim),,$(error check-lp-reset-x-bad: tools/rtl_sim.mk gives no simulator command))
+	$(call lp_lockstep_patched,$(LP_LOCKSTEP_DIR)_reset_x_bad,$(LP_RESET_X_BAD_CASE))
+	$(call lp_lockstep_sources,$(LP_LOCKSTEP_DIR)_reset_x_bad/run,$(addprefix $(LP_LOCKSTEP_DIR)_reset_x_bad/src/,$(LP_RTL_FILES)))
+	@$(call lp_reset_x_run,$(LP_LOCKSTEP_DIR)_reset_x_bad/run); \
+	    if [ $$status = 0 ]; then echo "check-lp-reset-x-bad: FAIL, the case without the reset passed"; exit 1; fi
+	@grep -qF 'UNKNOWN $(LP_RESET_X_BAD_SIGNAL)' $(LP_LOCKSTEP_DIR)_reset_x_bad/run/unknown_state.rpt \
+	    || { echo "check-lp-reset-x-bad: FAIL, $(LP_RESET_X_BAD_SIGNAL) not reported"; exit 1; }
+	@echo "check-lp-reset-x-bad: pass, $(LP_RESET_X_BAD_SIGNAL) without its reset is reported unknown"
