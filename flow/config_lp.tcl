@@ -34,3 +34,6 @@ set fbc(gates_at_leaves) 1
 set fbc(gate_load)       0.030     ;# pF, most load on a clock gate's output
 set fbc(clock_wire_cap)  0.000144  ;# pF/um, clock wire at typical in the layer table
 set fbc(leaf_span)       200.0     ;# um, half perimeter of the registers of a gate's leaf cell at most
+
+# ANTENNAS
+set fbc(gate_clock_diode) sg13g2_antennanp ;# beside every lifted clock gate's clock pin
