@@ -165,18 +165,23 @@ readme-picture: $(BUILD)/place/place.png $(BUILD)/finish/final.png
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing and the finish stage
 # beside the sign-off's testbench, coverage and mutants, 8 threads and 6.
-# Once the released layout is finished, release 1.1's ECO stage and its
-# routing check run beside the released layout's checks, and the ECO's
-# testbench follows the released one's mutants and coverage.
-.PHONY: ci-routed ci-eco
+# Once the released layout is finished, release 1.2's ECO stage and its
+# routing check run beside the released layout's checks, and the digests of
+# both layouts are compared with the signed-off ones. Release 2.0 is then laid
+# out afresh and its routing checked. The design groups of the three releases
+# and the register-port and lockstep benches of 2.0 run beside the flow.
+.PHONY: ci-routed ci-eco ci-lp
 ci:
 	$(MAKE) check-tools
+	$(MAKE) eco-src
 	$(MAKE) -j2 ci-flow ci-design
 
 ci-flow:
 	$(MAKE) -j1 THREADS=8 synth place equiv check-floorplan check-floorplan-bad signoff-early
 	$(MAKE) -j1 THREADS=8 gds eco-src
 	$(MAKE) -j2 ci-routed ci-eco
+	$(MAKE) -j1 check-digests check-digests-bad
+	$(MAKE) -j1 ci-lp
 
 ci-routed:
 	$(MAKE) -j1 THREADS=4 CHECK_THREADS=2 check-route check-route-bad equiv-routed
@@ -185,8 +190,13 @@ ci-eco:
 	$(MAKE) -j1 THREADS=8 eco-layout-only
 	$(ECO_MAKE) $(ECO_CHECK_VARS) THREADS=4 check-route
 
+ci-lp:
+	$(MAKE) -j1 THREADS=8 lp-layout
+	$(LP_MAKE) $(LP_CHECK_VARS) THREADS=8 check-route
+
 ci-design:
-	$(MAKE) -j1 SIGNOFF_THREADS=6 signoff-design signoff-design-eco
+	$(MAKE) -j1 SIGNOFF_THREADS=6 signoff-design signoff-design-eco signoff-design-lp
+	$(MAKE) -j1 check-regport-reset check-regport-reset-bad check-lp-lockstep check-lp-lockstep-bad
 
 clean:
 	rm -rf $(BUILD)

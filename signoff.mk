@@ -14,6 +14,11 @@ signoff-design:
 signoff-design-eco: $(ECO_SRC)/patched
 	signoff run signoff/fbc_$(ECO_NAME).toml --only lock,design,bench --out build/signoff-ci-$(ECO_NAME) -j $(SIGNOFF_THREADS)
 
+# Release 2.0's lock, design file, bench, mutants and coverage; its bench is 1.2's patched copy.
+.PHONY: signoff-design-lp
+signoff-design-lp: $(ECO_SRC)/patched
+	signoff run signoff/fbc_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-lp -j $(SIGNOFF_THREADS)
+
 # Both modes' constraints on the placed design, which has the scan ports stitched.
 signoff-early: $(PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff-early -j $(SIGNOFF_THREADS)
