@@ -243,3 +243,72 @@ A fresh reading of the specification's stall rule, the interface and the RTL pat
      - ``+test=workload`` at 8 lanes (``make eco-lanes8``), a listed miss there
      - failing at 8 lanes, listed (record eco-1)
 
+Cases of the review of release 2.0
+----------------------------------
+
+A reading of 2.0's specification and interface alone, without its RTL, raised five findings against the clock gates and the edge buffer's read enable and three minor points. Every row below was run on 2.0's RTL of commit d15cb39 beside 1.2's RTL in one simulation (``make check-lp-lockstep``), where both take the same stimulus and every output of 2.0 must equal 1.2's on every ``clk`` and ``reg_clk`` edge, unknowns included. Its directed run holds one group of tiles for each finding, and two runs of 100 random tiles each add random fail sets, thresholds, maps, ``rec_ready`` patterns, register traffic beside the tiles and core resets. ``rst_n`` is pulsed only while no register access is in flight, because 2.0's register port is being changed for a core reset during an access. The runs compared 1,550,483 ``clk`` cycles and 608,099 ``reg_clk`` cycles with no difference, and ``make check-lp-lockstep-bad`` reports a difference for the record unit's broken gate enable. The figures of activity below are counted inside 2.0 in the directed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 28 19 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R28
+     - The window's 56 per-bank fail-count flops sit behind the ``window_shift`` gates, so a count could miss a load when fails land in a bank while the window does not shift.
+     - serious
+     - None needed. The bank and edge output registers load only on the edge after a read, and ``window_shift`` is high from that edge until the advancing edge that copies them, so a count's input changes only while its gate is open.
+     - ``make check-lp-lockstep``, directed tiles ``window_counts_high``, ``window_counts_bursts`` and ``window_counts_random``, with 0 to 8 fails in every bank row of the chosen groups in passes 0-1, 1-2 and 6-7, and the random runs
+     - no difference. The counts loaded a nonzero value 2,942 times and never held while the bank registers showed another count
+   * - R29
+     - The gate enables of the class counters and the record FIFO depend on ``rec_ready``, a port.
+     - serious
+     - None needed. ``rec_ready`` reaches these enables only through registers loaded on the edge that samples it: the class counters' through the registered take, the FIFO entries' through ``advance`` and the pick. Each enable is its register's own load condition.
+     - ``make check-lp-lockstep``, directed tiles ``ready_toggle`` (every cycle), ``ready_long_low`` (low for 200 to 3,000 cycles), ``ready_drop_on_present`` and ``ready_drop_on_present_groups`` (low on the edge after each new record is presented, for 1 to 4 cycles), and six ``rec_ready`` modes in the random runs
+     - no difference
+   * - R30
+     - A labeled buffer shifts when nothing is above it, and a label is tagged while ``rec_ready`` is low.
+     - serious
+     - None needed. A buffer takes the one above only when that one is occupied, and the tag loads with the fill, both inside the gate's enable.
+     - ``make check-lp-lockstep``, directed tiles ``label_high``, ``label_bursts``, ``label_long_low``, ``label_drop_on_present``, ``label_halves_toggle`` and ``label_halves_bursts``, with one to five records in each group and both halves of every group labeled
+     - no difference. With ``rec_ready`` low, 736 shifts had the head alone, 673 had one buffer above it and 1,318 labels were loaded and tagged. Shifts with three or four buffers occupied and ``rec_ready`` low were not reached
+   * - R31
+     - The line flag gate's enable changes on the edge that sets the flag, so the flag could miss its update.
+     - serious
+     - None needed. The enable is the threshold compare of the table's first forwarding stage, from registers, and is high in the cycle before the edge that sets the flag.
+     - ``make check-lp-lockstep``, directed tiles ``line_row_16``, ``line_row_16_gap1``, ``line_row_16_gap3``, ``line_row_17``, ``line_row_2``, ``line_column_16``, ``line_column_16_gap2`` and ``line_column_3``: eight beats of two fails in row 100 (or column 100), then a ninth beat after 0 to 3 idle cycles, at thresholds 2, 3, 16 and 17
+     - no difference
+   * - R32
+     - The edge buffer's port A is enabled only where a read can be issued, so an edge read on the first or last cycle that the enable allows could return a stale word.
+     - serious
+     - None needed. Every bitmap read of passes 1 to 7 had the port enabled, and a cycle with the port enabled and no read only moves the macro's output, which is used after a read alone.
+     - ``make check-lp-lockstep``, directed tiles ``edge_high``, ``edge_random`` and ``edge_bursts``: fails in the eight columns on each side of every pass boundary, in rows 0 to 15 and 496 to 511, in columns 500 to 511 and on rows 0, 7, 8, 503, 504 and 511
+     - no difference. 11,375 reads had the port enabled and none of passes 1 to 7 lacked it; the port was enabled without a read in 17,200 cycles, and 1,277 reads followed such a cycle
+   * - R33
+     - The window's gates have no term that opens them during reset, so 2.0 could leave unknown state behind a reset held from time zero.
+     - minor
+     - None in the RTL. The window's rows are unknown until the first ``clk`` edge of the reset and are reset on it, because the gated clock rises from unknown. A simulator that keeps a gated clock low while its enable is unknown would leave them unknown until the first read of the scan. A reset term in the window's enables would remove that dependence.
+     - ``make check-lp-reset-x``: both releases from both resets low at time zero, every signal dumped after the clear. ``make check-lp-reset-x-bad`` finds record FIFO entries without their reset
+     - passed: no unknown output, and the 94 unknown signals of 2.0 after the clear are unknown in 1.2 too (outputs of SRAM words never read). One simulator only
+   * - R34
+     - The specification's power plan gives 569 configuration flops behind the register file's gate, and the RTL has 566.
+     - minor
+     - The specification's figure should read 566. Run record power-1 counted every register of ``u_regs`` named ``cfg_*``, which includes ``CTRL.enable``, ``CTRL.start`` and ``STATUS.cfg_error``, and these stay on ``clk``. The estimate moves from 4.31 to 4.28 mW.
+     - flops counted by their clock net in 2.0's synthesized netlist of commit d15cb39's RTL: 62 behind the configuration gate, 4 x 126 behind the map gates, 32 behind the read data gate
+     - 566 configuration flops, 598 behind the six gates; the specification is not changed here
+   * - R35
+     - Scan shift crosses from one gated subtree to another, and a flop behind a gate can see a later clock than the next flop on its chain, which is a hold risk in shift.
+     - minor
+     - A layout matter. The sign-off's slack group times hold in mode shift, where ``scan_en`` is held high and every gate is open, on the routed layout with its extraction. The check is the hold slack at the fast corner of the chain paths whose two flops sit behind different gates, or one behind a gate and one on the free tree.
+     - not run here. The status of 2.0 gives run ``so-lp-3``'s worst hold as +0.078 ns at fast; its split by mode and by subtree was not read
+     - open
+   * - R36
+     - Sign-off survivors 5 (the test enable of the last lane's gate for next rows 4-6 inverted, so the gate is always open in functional mode) and 105 (``clear_kick`` set by the end of the scan with the end-of-tile record taken, in any state).
+     - minor
+     - None can be caught at the ports. Behind gate 5 the copies load the bank and edge output registers, which change only while ``window_shift`` is high (R28), so an open gate reloads the value they hold. Mutant 105 differs only when the end-of-tile record is taken outside the scan state, which cannot happen, since the state leaves the scan on that take and no second end-of-tile record follows. Mutant 5 shows only in shift, on the stitched netlist, where ``check-gate-test-enable`` and ``scan-shift-final`` judge the test enables.
+     - ``make lp-lockstep-case`` with the two hand-made mutants of the test cases, ``lp_mutant5`` and ``lp_mutant105``, the whole lockstep each, which also counts both conditions inside 2.0
+     - no difference for either; neither condition occurred. No extra bench
