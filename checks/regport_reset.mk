@@ -3,9 +3,9 @@
 # one run for each sweep, one after another, and passes only if every run
 # ends in BENCH PASS. check-regport-reset-1.2 runs it on release 1.2's RTL,
 # the copy that make eco-src patches. check-regport-reset-bad runs it on a
-# copy of 2.0's RTL whose register port, register file and top are taken
-# from REGPORT_RESET_BAD_COMMIT, before the mend of issue 25, and passes only
-# if every sweep ends in BENCH FAIL.
+# copy of 2.0's RTL with tests/cases/regport_unmended.patch applied, which
+# takes its register port, register file and top back to their text before
+# the mend, and passes only if every sweep ends in BENCH FAIL.
 -include tools/rtl_sim.mk
 
 REGPORT_RESET_DIR := build/regport_reset
@@ -14,8 +14,7 @@ REGPORT_RESET_TOP := regport_reset_tb
 REGPORT_RESET_SWEEPS ?= read write once
 REGPORT_RESET_TIMEOUT := 300
 REGPORT_RESET_PERIOD := $(shell python3 -c 'import json; print(json.load(open("lp/design.json"))["clocks"][0]["period_ns"])')
-REGPORT_RESET_BAD_COMMIT := d15cb39
-REGPORT_RESET_BAD_FILES := lp/rtl/fbc_regport.sv lp/rtl/fbc_regs.sv lp/rtl/fbc_top.sv
+REGPORT_RESET_BAD_CASE := tests/cases/regport_unmended.patch
 REGPORT_RESET_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -69,7 +68,6 @@ check-regport-reset-bad:
 	$(if $(value rtl_sim),,$(error check-regport-reset-bad: tools/rtl_sim.mk gives no simulator command))
 	rm -rf $(REGPORT_RESET_DIR)/bad/src && mkdir -p $(REGPORT_RESET_DIR)/bad/src
 	cp -r lp $(REGPORT_RESET_DIR)/bad/src/
-	for file in $(REGPORT_RESET_BAD_FILES); do \
-	    git show $(REGPORT_RESET_BAD_COMMIT):$$file > $(REGPORT_RESET_DIR)/bad/src/$$file || exit 1; done
+	patch -s -p1 -d $(REGPORT_RESET_DIR)/bad/src < $(REGPORT_RESET_BAD_CASE)
 	$(call regport_reset_runs,$(REGPORT_RESET_DIR)/bad,$(addprefix $(REGPORT_RESET_DIR)/bad/src/,$(call regport_reset_design_files,lp/design.json)))
 	$(call regport_reset_verdict,check-regport-reset-bad,$(REGPORT_RESET_DIR)/bad,FAIL)

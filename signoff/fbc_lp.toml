@@ -28,3 +28,10 @@ reason = "the request tag toggles only on the reg_clk edge that takes a request 
 scheme = "synchroniser"
 from = ["u_regport.answered_q"]
 reason = "the tag of the last answered request crosses into clk through the two-flop synchronizer u_regport.u_answered_sync, read by the core only from the twelfth clk edge after the release of the core reset"
+
+# EXTRA BENCHES
+# The register-port reset bench sweeps a short rst_n pulse over an access and its acknowledge.
+[[extra_bench]]
+top = "regport_reset_tb"
+files = ["tests/regport_reset/regport_reset_tb.sv"]
+plusargs = ["+sweep=read", "+sweep=write", "+sweep=once"]
