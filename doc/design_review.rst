@@ -279,7 +279,7 @@ A reading of 2.0's specification and interface alone, without its RTL, raised fi
    * - R31
      - The line flag gate's enable changes on the edge that sets the flag, so the flag could miss its update.
      - serious
-     - None needed. The enable is the threshold compare of the table's first forwarding stage, from registers, and is high in the cycle before the edge that sets the flag.
+     - None needed. The enable is the threshold compare of the table's first forwarding stage, from registers, and is high through the cycle that ends on the edge that sets the flag.
      - ``make check-lp-lockstep``, directed tiles ``line_row_16``, ``line_row_16_gap1``, ``line_row_16_gap3``, ``line_row_17``, ``line_row_2``, ``line_column_16``, ``line_column_16_gap2`` and ``line_column_3``: eight beats of two fails in row 100 (or column 100), then a ninth beat after 0 to 3 idle cycles, at thresholds 2, 3, 16 and 17
      - no difference
    * - R32
@@ -304,7 +304,7 @@ A reading of 2.0's specification and interface alone, without its RTL, raised fi
      - Scan shift crosses from one gated subtree to another, and a flop behind a gate can see a later clock than the next flop on its chain, which is a hold risk in shift.
      - minor
      - A layout matter. The sign-off's slack group times hold in mode shift, where ``scan_en`` is held high and every gate is open, on the routed layout with its extraction. The check is the hold slack at the fast corner of the chain paths whose two flops sit behind different gates, or one behind a gate and one on the free tree.
-     - not run here. The status of 2.0 gives run ``so-lp-3``'s worst hold as +0.078 ns at fast; its split by mode and by subtree was not read
+     - not run here. LANNER-FBC, section Status, gives run ``so-lp-3``'s worst hold as +0.078 ns at fast; its split by mode and by subtree was not read
      - open
    * - R36
      - Sign-off survivors 5 (the test enable of the last lane's gate for next rows 4-6 inverted, so the gate is always open in functional mode) and 105 (``clear_kick`` set by the end of the scan with the end-of-tile record taken, in any state).
