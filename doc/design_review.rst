@@ -246,7 +246,7 @@ A fresh reading of the specification's stall rule, the interface and the RTL pat
 Cases of the review of release 2.0
 ----------------------------------
 
-A reading of 2.0's specification and interface alone, without its RTL, raised five findings against the clock gates and the edge buffer's read enable and three minor points. Every row below was run on 2.0's RTL of commit d15cb39 beside 1.2's RTL in one simulation (``make check-lp-lockstep``), where both take the same stimulus and every output of 2.0 must equal 1.2's on every ``clk`` and ``reg_clk`` edge, unknowns included. Its directed run holds one group of tiles for each finding, and two runs of 100 random tiles each add random fail sets, thresholds, maps, ``rec_ready`` patterns, register traffic beside the tiles and core resets. ``rst_n`` is pulsed only while no register access is in flight, because 2.0's register port is being changed for a core reset during an access. The runs compared 1,550,483 ``clk`` cycles and 608,099 ``reg_clk`` cycles with no difference, and ``make check-lp-lockstep-bad`` reports a difference for the record unit's broken gate enable. The figures of activity below are counted inside 2.0 in the directed run.
+A reading of 2.0's specification and interface alone, without its RTL, raised five findings against the clock gates and the edge buffer's read enable and three minor points. Every row below was run on 2.0's RTL of commit d15cb39, and again with the register port of commit e5fc9a7, beside 1.2's RTL in one simulation (``make check-lp-lockstep``), where both take the same stimulus and every output of 2.0 must equal 1.2's on every ``clk`` and ``reg_clk`` edge, unknowns included. Its directed run holds one group of tiles for each finding, and two runs of 100 random tiles each add random fail sets, thresholds, maps, ``rec_ready`` patterns, register traffic beside the tiles and core resets. ``rst_n`` is pulsed only while no register access is in flight, because from e5fc9a7 2.0's register port answers a core reset during an access differently from 1.2's, on purpose. The runs compared 1,550,483 ``clk`` cycles and 608,099 ``reg_clk`` cycles with no difference, and ``make check-lp-lockstep-bad`` reports a difference for the record unit's broken gate enable. The figures of activity below are counted inside 2.0 in the directed run.
 
 .. list-table::
    :header-rows: 1

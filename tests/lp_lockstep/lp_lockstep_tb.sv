@@ -531,7 +531,7 @@ module lp_lockstep_tb;
 
   // RESETS
   // rst_n is pulsed only with the register port quiet: no access in flight and every crossing
-  // settled, since 2.0's register port is being changed for a short rst_n during an access.
+  // settled, since 2.0's register port answers a short rst_n during an access differently.
   task automatic core_reset(real width_ns);
     host.get(1);
     repeat (8)
