@@ -533,7 +533,7 @@ Each estimate is the flops behind the gate, times the cost of a flop with its le
      - loaded with a bank write, 6.5% of cycles
    * - a clock gate on the configuration registers
      - 4
-     - 569 flops at 7.57 uW
+     - 566 flops at 7.57 uW
      - written by the host only between tiles
    * - clock gates on the window's row registers, behind the scan gate
      - 3
@@ -553,7 +553,7 @@ Not planned: the lane stages, which load new sums in every cycle of the scan; re
 Clock gates of 2.0
 ~~~~~~~~~~~~~~~~~~
 
-The RTL of 2.0 is 1.2's with the 61 gates of the section "Clock gating" and one SRAM enable changed. Every output in every cycle must be 1.2's for every input sequence with ``scan_en`` and ``test_mode`` low. The gates cover 8,906 of the 20,446 flops, which are 1.2's 20,441 and one reset register in each of the five units with gates on ``clk``. Of the groups in run record power-1, the record unit's labeled buffers, FIFO and class counters take 4,720 of them, the line flags 1,024, the bank write masks 512, the register file 598, the fail input's beats 150 and the window's rows 1,902. The lanes stay on ``clk_scan`` as before, since their sums load in every cycle of the scan.
+The RTL of 2.0 is 1.2's with the 61 gates of the section "Clock gating", one SRAM enable changed and the register-port repair of the section "Resets and configuration". Every output in every cycle must be 1.2's for every input sequence with ``scan_en`` and ``test_mode`` low, except after an ``rst_n`` pulse that meets a register access, where the repair changes the acknowledge and the read data. The gates cover 8,906 of the 20,456 flops, which are 1.2's 20,441, one reset register in each of the five units with gates on ``clk`` and the repair's ten (the request and answered tags, the answered tag's synchronizer, and in the register file the release counter and two flags). Of the groups in run record power-1, the record unit's labeled buffers, FIFO and class counters take 4,720 of them, the line flags 1,024, the bank write masks 512, the register file 598, the fail input's beats 150 and the window's rows 1,902. The lanes stay on ``clk_scan`` as before, since their sums load in every cycle of the scan.
 
 The edge buffer's port A was enabled in every cycle of the scan, although its word is used only on the edge after a bitmap read. It is now enabled only in a cycle where a bitmap read can be issued: at 4 lanes one with no read on the last advancing edge, so at most one cycle of a read slot. The read decision itself is left out, because it settles late in the cycle. A disabled port holds DOUT, and no DOUT is used but the one after a read.
 
