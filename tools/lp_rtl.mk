@@ -26,7 +26,7 @@ LP_EQUIV_LANES := 0:LANE=0/FIRST_ROW=0/LAST_ROW=4 1:LANE=1/FIRST_ROW=5/LAST_ROW=
     2:LANE=2/FIRST_ROW=6/LAST_ROW=6 3:LANE=3/FIRST_ROW=7/LAST_ROW=10
 LP_EQUIV_PARTS = $(LP_EQUIV_UNITS) $(foreach lane,$(LP_EQUIV_LANES),fbc_lane_$(firstword $(subst :, ,$(lane)))) fbc_top
 LP_EQUIV_LIBS = $(shell sed -n 's/^set libs_slow {\(.*\)}/\1/p' $(TECH))
-LP_EQUIV_GOLDEN_FILES = $(ECO_RTL_FILES)
+LP_EQUIV_GOLDEN_FILES = $(subst $(ECO_SRC)/,$(LP_EQUIV_REFERENCE)/,$(ECO_RTL_FILES))
 LP_EQUIV_CANDIDATE_FILES = $(LP_RTL_FILES)
 
 # EDGE BUFFER READ PORTS
@@ -47,6 +47,20 @@ lp-equiv-rtl: $(ECO_SRC)/patched $(TECH)
 	    $(foreach lane,$(LP_EQUIV_LANES),--lane $(lane)) $(LP_EQUIV_PARTS)
 
 lp-equiv-rtl-parts: $(foreach part,$(LP_EQUIV_PARTS),$(LP_EQUIV)/$(part)/status)
+
+# REFERENCE
+# 2.0 carries the register-port repair of issue 25, so the reference is 1.2's
+# patched RTL with the same repair, in a copy of its own.
+LP_EQUIV_REFERENCE = $(LP_EQUIV)/reference
+LP_EQUIV_REPAIR := lp/repair/regport_1.2.patch
+
+$(LP_EQUIV_REFERENCE)/patched: $(ECO_SRC)/patched $(LP_EQUIV_REPAIR)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(ECO_SRC)/rtl $(@D)/
+	patch -s -p1 -d $(@D) < $(LP_EQUIV_REPAIR)
+	touch $@
+
+$(foreach part,$(LP_EQUIV_PARTS),$(LP_EQUIV)/$(part)/status): $(LP_EQUIV_REFERENCE)/patched
 
 # ONE PART
 # $(call lp_part,FOLDER,TOP,BOXES,PARAMETERS,READ PORTS,BUDGET)
