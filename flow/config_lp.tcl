@@ -36,4 +36,7 @@ set fbc(clock_wire_cap)  0.000144  ;# pF/um, clock wire at typical in the layer 
 set fbc(leaf_span)       200.0     ;# um, half perimeter of the registers of a gate's leaf cell at most
 
 # ANTENNAS
-set fbc(gate_clock_diode) sg13g2_antennanp ;# beside every lifted clock gate's clock pin
+# The nets from the H-tree to the lifted clock gates are dont_touch, so the
+# router cures no antenna on them. They are freed for one more detailed
+# route at the end of the timing ECO, after the last repair.
+set fbc(gate_antenna_cure) 1

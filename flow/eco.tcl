@@ -151,6 +151,23 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     repair_timing -hold -hold_margin $fbc(eco_hold_margin)
     eco_route $before {} $out/drc.rpt
 }
+
+# CLOCK GATE ANTENNAS
+# The router cures no antenna on a dont_touch net. Where the settings ask for
+# it, the nets from the H-tree to the lifted clock gates are freed for one
+# more detailed route, which keeps their rule and layers, and held again.
+if {[info exists fbc(gate_antenna_cure)] && $fbc(gate_antenna_cure)} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match clk_*_gates*_net [$net getName]] && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    detailed_route -output_drc $out/drc.rpt
+    foreach net $held { $net setDoNotTouch 1 }
+    puts "eco: [llength $held] clock gate nets open to the antenna cure"
+}
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/eco.odb

@@ -6,42 +6,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FBC_SDC)
 set_propagated_clock [all_clocks]
 
-# CLOCK GATE DIODES
-# The nets from the H-tree to the lifted clock gates are dont_touch, so the
-# router cures no antenna on them, and a double-width Metal5 run of over
-# about 200 um into one gate's clock pin breaks the ratio of 200. Where the
-# settings name a diode cell, one is placed beside each such pin before the
-# first global route.
-if {[info exists fbc(gate_clock_diode)]} {
-    set block [ord::get_db_block]
-    set diode_master [[ord::get_db] findMaster $fbc(gate_clock_diode)]
-    set diodes 0
-    foreach net [$block getNets] {
-        if {![string match clk_*_gates*_net [$net getName]]} continue
-        set i 0
-        foreach pin [$net getITerms] {
-            if {![$pin isInputSignal]} continue
-            set gate [$pin getInst]
-            set diode [odb::dbInst_create $block $diode_master [string range [$net getName] 0 end-4]_diode_$i]
-            lassign [$gate getLocation] x y
-            $diode setOrient [$gate getOrient]
-            $diode setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
-            $diode setPlacementStatus PLACED
-            set held [$net isDoNotTouch]
-            $net setDoNotTouch 0
-            foreach diode_pin [$diode getITerms] {
-                if {[$diode_pin getSigType] eq "SIGNAL"} { $diode_pin connect $net }
-            }
-            $net setDoNotTouch $held
-            $diode setDoNotTouch 1
-            incr diodes
-            incr i
-        }
-    }
-    puts "route: $diodes diodes beside the clock pins of the lifted gates"
-    detailed_placement
-}
-
 # GLOBAL ROUTING
 # Metal2 and Metal3 carry the pin access of the cells and macros, so less of
 # them is offered to global routes; this shortened detailed routing at this
