@@ -32,7 +32,7 @@ lp-equiv-boxes: $(ECO_SRC)/patched
 	    grep '^boxes:' $(LP_BOXES_DIR)/run/word$$word.log; \
 	done
 	@grep -q '^BOXES SAME' $(LP_BOXES_DIR)/run/word0.log && grep -q '^BOXES DIFFERENT' $(LP_BOXES_DIR)/run/word1.log \
-	    || { echo "lp-equiv-boxes: FAIL, the view did not differ with the other word alone, see $(LP_BOXES_DIR)/run"; exit 1; }
+	    || { echo "lp-equiv-boxes: FAIL, the view must match with the early end alone and differ with the other word, see $(LP_BOXES_DIR)/run"; exit 1; }
 	@echo "lp-equiv-boxes: pass, the boxes let the window's view of 2.0 differ from 1.2's"
 
 lp-equiv-boxes-bad: $(ECO_SRC)/patched
