@@ -369,6 +369,16 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - units and lanes EQUIVALENT; ``fbc_top`` UNDECIDED in 1,800 s (window row gates, edge buffer read enable); at 2ac35cd every part EQUIVALENT
      - lp-equiv-1
+   * - lp-equiv-2
+     - 2.0's RTL at e5fc9a7, target of 0ba7972, boxes bench of c90a46f
+     - RTL: 2.0 against 1.2 with the register-port repair from reset by ``make lp-equiv-rtl``, by part; the boxed ``fbc_top`` part driven in simulation (``make lp-equiv-boxes``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - units and lanes EQUIVALENT (160 s); ``fbc_top`` UNDECIDED in 900 s, its claim does not hold with the record unit and macros as boxes (view differs for 3 cycles); with the scan's end held back in both sequencers still UNDECIDED; ``lp-equiv-rtl-bad`` finds its case
+     - lp-equiv-2
    * - lp-flow-1
      - 1.2's RTL at f567c4c; 2.0's RTL at 067dc39 with the flow of e3d4fcf
      - GDS of release 2.0 (``make lp-layout``), sign-off slack, electrical, structure and clocks groups (``so-lp-1`` to ``so-lp-3``), project checks (``make lp-checks``)
