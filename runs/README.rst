@@ -389,3 +389,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (router); 2 antenna nets
      - 159,435 cells without fill
      - lp-flow-1
+   * - lp-flow-2
+     - 2.0's RTL at 067dc39 with the flows of 876122e, ee23685 and 24b7ee3
+     - GDS of release 2.0 (``make lp-layout``) in ``build/fbc_lp_flow``, sign-off slack, electrical and clocks groups (``so-flow-1`` to ``so-flow-3``), power group (``so-flow-4``), project checks (``make lp-checks``)
+     - +0.372 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - \-
+     - 0 (router); 0 antenna nets
+     - 99.61 mW workload power
+     - lp-flow-2
