@@ -23,6 +23,8 @@ A release is a commit of this repository, named by that commit. ``make signoff``
      - ``build/fbc_eco1/``, the same ECO made by the revised ECO stage, final DEF sha256 a8adf3951fa2
      - SIGNOFF PASS, run ``release-5``, every project check passed
 
+Release 1.0's layout is pictured routed in ``route_1.0.png`` and placed in ``place_1.0.png`` (in this folder), from the release run ``release-1`` (the same layout as ``s5e``) without its supply straps: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the signal wires of the cells between them. The ECO layouts of 1.1 and 1.2 look the same at this scale.
+
 The commits after ba078bb change only the documents, the run records, the margin tables (written from ``release-5``'s reports) and the ECO's recorded figures. None of them changes a layout or a sign-off configuration.
 
 Release 1.2
