@@ -40,3 +40,8 @@ set fbc(leaf_span)       200.0     ;# um, half perimeter of the registers of a g
 # router cures no antenna on them. They are freed for one more detailed
 # route at the end of the timing ECO, after the last repair.
 set fbc(gate_antenna_cure) 1
+
+# PIN EDITS
+# The ways into two bank pins that the router leaves with a jog at the pin's
+# corner are rebuilt at the end of the timing ECO (flow/pin_edits_lp.tcl).
+set fbc(pin_edits) pin_edits_lp.tcl

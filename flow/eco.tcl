@@ -156,6 +156,65 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # The router cures no antenna on a dont_touch net. Where the settings ask for
 # it, the nets from the H-tree to the lifted clock gates are freed for one
 # more detailed route, which keeps their rule and layers, and held again.
+# WAYS INTO MACRO PINS
+# The router can leave a jog at the corner of a 0.26 um Metal2 pin on the
+# banks' turned edge, which its own passes do not see and its last check
+# reports (NS Metal, or Metal Spacing to the next pin's jog); it then also
+# leaves the antenna cure out. Where the settings name an edit file, those
+# nets' ways into their pins are rebuilt by the file's edits, each of which
+# fails unless the router's paths are there as it left them, and the router
+# checks the result before the last detailed route.
+proc wire_paths {net} {
+    set paths {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set current {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH} {
+            if {[llength $current]} { lappend paths $current }
+            set current [list [[$decoder getLayer] getName] {} {}]
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            lset current 1 [concat [lindex $current 1] [list [$decoder getPoint]]]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            lset current 2 [[$decoder getTechVia] getName]
+        } else {
+            error "eco: [$net getName] has a wire part that the pin edits do not rebuild (op $op)"
+        }
+    }
+    if {[llength $current]} { lappend paths $current }
+    return $paths
+}
+
+proc edit_wire {name remove add} {
+    set tech [ord::get_db_tech]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name for a pin edit" }
+    set paths [wire_paths $net]
+    foreach path $remove {
+        set index [lsearch -exact $paths $path]
+        if {$index < 0} { error "eco: $name has no path $path, so its pin edit does not fit this layout" }
+        set paths [lreplace $paths $index $index]
+    }
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach path [concat $paths $add] {
+        lassign $path layer points via
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        foreach point $points { $encoder addPoint {*}$point }
+        if {$via ne ""} { $encoder addTechVia [$tech findVia $via] }
+    }
+    $encoder end
+    puts "eco: $name rebuilt into its pin, [llength $remove] paths replaced by [llength $add]"
+}
+
+if {[info exists fbc(pin_edits)]} {
+    source [file join [file dirname [info script]] $fbc(pin_edits)]
+    detailed_route -check_only -output_drc $out/drc_pins.rpt
+}
+
 if {[info exists fbc(gate_antenna_cure)] && $fbc(gate_antenna_cure)} {
     set held {}
     foreach net [[ord::get_db_block] getNets] {
