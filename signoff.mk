@@ -54,11 +54,11 @@ define project_check
 	else echo "FAIL $4: see $3/$1.log"; status=1; fi
 endef
 
-# $(call whole_signoff,CONFIG,OUT,LOG FOLDER,MAKE,KEY PREFIX)
+# $(call whole_signoff,CONFIG,OUT,LOG FOLDER,MAKE,KEY PREFIX[,CHECKS])
 define whole_signoff
 	{ signoff run $1 $(SIGNOFF_FLAGS) --out $2 -j $(SIGNOFF_THREADS) > $3/signoff.log 2>&1; \
 	  echo $$? > $3/signoff.status; } & \
-	for check in $(PROJECT_CHECKS); do $(call project_check,$$check,$4,$3,$5$$check); done; \
+	for check in $(or $6,$(PROJECT_CHECKS)); do $(call project_check,$$check,$4,$3,$5$$check); done; \
 	wait; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)|^ +(fail|error)' $3/signoff.log; \
 	[ "$$(cat $3/signoff.status)" = 0 ] || status=1; \
@@ -72,14 +72,18 @@ endef
 # check holds 2.0's abstract to 1.0's, so 1.0's layout and abstract are made
 # beside 2.0's layout first; the bench of 2.0 is 1.2's, from the patched copy.
 LP_SIGNOFF_CONFIG := signoff/fbc_lp.toml
-LP_SIGNOFF_VARS = $(LP_CHECK_VARS) MARGIN_OUT=doc/setup_margins_lp.rst
+LP_SIGNOFF_VARS = $(LP_CHECK_VARS) MARGIN_OUT=doc/setup_margins_lp.rst GATE_NETLIST=$(LP_BUILD)/finish/final.v
+# 2.0 adds the test enables of its clock gates on the routed netlist, the
+# register-port reset bench, the lockstep with 1.2 and the sequential proof
+# against 1.2 with the register-port repair.
+LP_PROJECT_CHECKS = $(PROJECT_CHECKS) check-gate-test-enable check-regport-reset check-lp-lockstep lp-equiv-rtl
 LP_PINS_VARS = PINS_LEF=$(LP_BUILD)/views/fbc_top.lef PINS_REFERENCE_LEF=$(BUILD)/views/fbc_top.lef
 
 .PHONY: signoff-lp-inputs signoff-lp-layout signoff-lp-reference
 signoff: signoff-lp-inputs
 	@status=0; \
 	echo "== $(LP_SIGNOFF_CONFIG)"; \
-	$(call whole_signoff,$(LP_SIGNOFF_CONFIG),build/signoff_lp,$(LP_BUILD),$(LP_MAKE) $(LP_SIGNOFF_VARS),lp-); \
+	$(call whole_signoff,$(LP_SIGNOFF_CONFIG),build/signoff_lp,$(LP_BUILD),$(LP_MAKE) $(LP_SIGNOFF_VARS),lp-,$(LP_PROJECT_CHECKS)); \
 	$(call project_check,check-pins,$(MAKE) $(LP_PINS_VARS),$(LP_BUILD),lp-check-pins); \
 	exit $$status
 
