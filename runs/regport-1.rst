@@ -15,7 +15,7 @@ Repair
 - Each request taken toggles a one-bit tag held with the address, and the front end returns the tag of the last request it answered through a two-flop synchronizer.
 - After the release a request not yet performed is served from the third ``clk`` edge, as before. A request performed before the reset and still held is performed again from the twelfth edge, at least 94 ns after the fall, when an answer from the window has crossed back, and its acknowledge rises only if the front end has not answered it.
 
-A first try that never performed a held request again failed ``ack_sweep``, whose third part holds a written ``CTRL`` across a core reset and wants it in effect afterwards. A second that performed it again with a fresh acknowledge had to tag the acknowledge itself, whose tag would cross beside ``core_rdata`` as it changed.
+A first try that never performed a held request again failed ``ack_sweep``, whose third part holds a written ``CTRL`` across a core reset and wants it in effect afterwards. Performing it again with a fresh acknowledge in every case was not tried: the front end would then need the acknowledge itself tagged, and that tag would cross beside ``core_rdata`` while it changes.
 
 Runs
 ----
