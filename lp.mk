@@ -13,7 +13,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN=lp/design.json C
 # scripts of the reset tree and the spare cells.
 FLOW_SETTINGS ?=
 ifneq ($(FLOW_SETTINGS),)
-FLOW_COMMON += $(FLOW_SETTINGS) $(ESTIMATE_HOOKS) flow/clock.tcl flow/reset.tcl flow/spare.tcl $(wildcard flow/pin_edits_lp.tcl)
+FLOW_COMMON += $(FLOW_SETTINGS) $(ESTIMATE_HOOKS) flow/clock.tcl flow/reset.tcl flow/spare.tcl $(wildcard flow/pin_edits_lp.tcl flow/pins_1.0.tcl)
 STAGE_ENV += FBC_SETTINGS=$(abspath $(FLOW_SETTINGS)) FBC_HOOKS=$(abspath $(ESTIMATE_HOOKS))
 endif
 

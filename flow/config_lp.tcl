@@ -41,7 +41,7 @@ set fbc(leaf_span)       200.0     ;# um, half perimeter of the registers of a g
 # route at the end of the timing ECO, after the last repair.
 set fbc(gate_antenna_cure) 1
 
-# PIN EDITS
-# The ways into two bank pins that the router leaves with a jog at the pin's
-# corner are rebuilt at the end of the timing ECO (flow/pin_edits_lp.tcl).
-set fbc(pin_edits) pin_edits_lp.tcl
+# PINS
+# 2.0 must drop into 1.0's slot, so its pins stand where 1.0's floorplan put
+# them; the pin placer would place them anew for 2.0's netlist.
+set fbc(pin_table) pins_1.0.tcl

@@ -168,16 +168,22 @@ proc ports {patterns} {
     }
     return [lsort -dictionary -unique $names]
 }
-set clock_y [expr {$core_top - 2 * $fbc(macro_halo)}]
-place_pin -pin_name clk -layer $fbc(pin_layer_h) -location [list 0 $clock_y] -force_to_die_boundary
-set west_top [expr {$table_band_bottom - $fbc(pin_channel)}]
-set_io_pin_constraint -pin_names [ports {fail_* rst_n}] -region left:[expr {$core_bottom + 100}]-$west_top
-set east_mid [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [ports rec_*] -region right:[expr {$east_mid - 300}]-[expr {$east_mid + 300}]
-set_io_pin_constraint -pin_names [ports reg_*] -region bottom:[expr {$core_left + 40}]-[expr {$edge_row_left - $fbc(pin_channel)}]
-set_io_pin_constraint -pin_names [ports {test_mode scan_*}] \
-    -region top:[expr {$core_left + $table_width + $fbc(pin_channel)}]-[expr {$bank_row_left - $fbc(pin_channel)}]
-place_pins -hor_layers $fbc(pin_layer_h) -ver_layers $fbc(pin_layer_v) -min_distance 2 -min_distance_in_tracks
+# A layout that must drop into 1.0's slot takes every signal pin where 1.0's
+# floorplan put it, from the table that flow/pin_table.py wrote from it.
+if {[info exists fbc(pin_table)]} {
+    source [file join [file dirname [info script]] $fbc(pin_table)]
+} else {
+    set clock_y [expr {$core_top - 2 * $fbc(macro_halo)}]
+    place_pin -pin_name clk -layer $fbc(pin_layer_h) -location [list 0 $clock_y] -force_to_die_boundary
+    set west_top [expr {$table_band_bottom - $fbc(pin_channel)}]
+    set_io_pin_constraint -pin_names [ports {fail_* rst_n}] -region left:[expr {$core_bottom + 100}]-$west_top
+    set east_mid [expr {$die_height / 2}]
+    set_io_pin_constraint -pin_names [ports rec_*] -region right:[expr {$east_mid - 300}]-[expr {$east_mid + 300}]
+    set_io_pin_constraint -pin_names [ports reg_*] -region bottom:[expr {$core_left + 40}]-[expr {$edge_row_left - $fbc(pin_channel)}]
+    set_io_pin_constraint -pin_names [ports {test_mode scan_*}] \
+        -region top:[expr {$core_left + $table_width + $fbc(pin_channel)}]-[expr {$bank_row_left - $fbc(pin_channel)}]
+    place_pins -hor_layers $fbc(pin_layer_h) -ver_layers $fbc(pin_layer_v) -min_distance 2 -min_distance_in_tracks
+}
 
 # POWER GRID
 source [file dirname [info script]]/pdn.tcl
