@@ -89,7 +89,7 @@ ECO := $(BUILD)/eco/eco.odb
 eco: $(ECO)
 ifeq ($(ECO_START),)
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
-	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco.tcl flow/clock.tcl,)
+	$(call checksum,$@,$(ROUTE) $(SDC) $(TECH) $(FLOW_COMMON) flow/eco.tcl flow/clock.tcl $(ECO_STAGE_INPUTS),)
 $(ECO): $(BUILD)/eco/inputs.sha
 	$(STAGE_ENV) FBC_IN=$(ROUTE) FBC_OUT=$(@D) $(PNR_RUN) $(@D)/eco.log flow/eco.tcl
 endif

@@ -13,8 +13,14 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN=lp/design.json C
 # scripts of the reset tree and the spare cells.
 FLOW_SETTINGS ?=
 ifneq ($(FLOW_SETTINGS),)
-FLOW_COMMON += $(FLOW_SETTINGS) $(ESTIMATE_HOOKS) flow/clock.tcl flow/reset.tcl flow/spare.tcl $(wildcard flow/pin_edits_lp.tcl flow/pins_1.0.tcl)
+FLOW_COMMON += $(FLOW_SETTINGS) $(ESTIMATE_HOOKS) flow/clock.tcl flow/reset.tcl flow/spare.tcl $(wildcard flow/pins_1.0.tcl)
 STAGE_ENV += FBC_SETTINGS=$(abspath $(FLOW_SETTINGS)) FBC_HOOKS=$(abspath $(ESTIMATE_HOOKS))
+
+# The timing ECO of 2.0 rebuilds the ways into bank pins that the router
+# leaves with a jog at a pin's corner, by the edits of flow/pin_edits_lp.tcl,
+# which only that stage reads.
+ECO_STAGE_INPUTS := $(wildcard flow/pin_edits_lp.tcl)
+STAGE_ENV += $(if $(ECO_STAGE_INPUTS),FBC_PIN_EDITS=$(abspath $(ECO_STAGE_INPUTS)))
 endif
 
 .PHONY: lp-synth lp-place lp-layout lp-views lp-check-views lp-checks

@@ -160,7 +160,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # The router can leave a jog at the corner of a 0.26 um Metal2 pin on the
 # banks' turned edge, which its own passes do not see and its last check
 # reports (NS Metal, or Metal Spacing to the next pin's jog); it then also
-# leaves the antenna cure out. Where the settings name an edit file, those
+# leaves the antenna cure out. Where the build names an edit file, those
 # nets' ways into their pins are rebuilt by the file's edits, each of which
 # fails unless the router's paths are there as it left them, and the router
 # checks the result before the last detailed route.
@@ -210,8 +210,8 @@ proc edit_wire {name remove add} {
     puts "eco: $name rebuilt into its pin, [llength $remove] paths replaced by [llength $add]"
 }
 
-if {[info exists fbc(pin_edits)]} {
-    source [file join [file dirname [info script]] $fbc(pin_edits)]
+if {[info exists ::env(FBC_PIN_EDITS)]} {
+    source $::env(FBC_PIN_EDITS)
     detailed_route -check_only -output_drc $out/drc_pins.rpt
 }
 
