@@ -27,6 +27,21 @@ Release 1.0's layout is pictured routed in ``route_1.0.png`` and placed in ``pla
 
 The commits after ba078bb change only the documents, the run records, the margin tables (written from ``release-5``'s reports) and the ECO's recorded figures. None of them changes a layout or a sign-off configuration.
 
+Release 2.0
+-----------
+
+Release 2.0 carries the repair of the register port after a short ``rst_n`` pulse (record regport-1) and is the low-power implementation of 1.2's function (specification, "Release 2.0"; records power-2, lp-flow-1, lp-flow-2). It is laid out afresh from ``lp/rtl`` by ``make lp-layout`` into ``build/fbc_lp/`` (final DEF sha256 f318bdfd7409 at 8 threads), in 1.0's outline with 1.0's pins, and signed off with ``signoff/fbc_lp.toml``. ``make signoff`` builds it and runs its whole sign-off with the project's checks; ``make signoff-1.2`` rebuilds and signs off 1.0 and 1.2 as ``release-5`` did, and CI checks that 1.0's and 1.2's final DEFs keep their digests.
+
+@@R7@@
+
+Not run or open in 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``check-slack-correlation``: 190 of 200 endpoints within 0.3 ns (signoff/pending).
+- ``make lp-equiv-rtl``: the ``fbc_top`` part of the sequential proof against 1.2 with the repair is undecided (record lp-equiv-2).
+- 2.0's views were not written and read back, and no clean-checkout release run was made on the released layout.
+- Mutant survivors 5, 9, 14 and 104 have no test.
+
 Release 1.2
 -----------
 

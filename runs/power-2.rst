@@ -6,7 +6,7 @@ Where release 2.0's workload power goes, against 1.2's (record power-1), and how
     python3 flow/power_breakdown.py --instances build/so-lp-rec/power/instances.tsv --netlist build/fbc_lp/finish/final.v \
         --activity build/so-lp-rec/activity/activity.tcl --spef build/so-lp-rec/parasitics/typ_1p20V_25C.spef --clock-pin-pf 0.00294
 
-The layout before it, b2e7183d4246 of ``release-6``, whose pins the pin placer had placed anew, took 99.5 mW: its tree had 7,048 cells and 42.76 mW, against 6,340 cells and 38.33 mW with the clock pin at 1.0's place in the northwest corner; every other kind was within 0.2 mW.
+The layout before it, b2e7183d4246 of ``release-6``, whose pins the pin placer had placed anew, took 99.5 mW: its tree had 7,048 cells and 42.76 mW, against 6,340 cells and 38.33 mW with every pin at 1.0's place, a difference that follows the placement and that was not traced further; every other kind was within 0.2 mW.
 
 By kind
 -------

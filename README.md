@@ -2,18 +2,13 @@
 
 LANNER-FBC is the fail-bitmap descrambler and defect-signature classifier of a memory tester's fail-processing ASIC. It takes two fails a cycle from the capture block, descrambles each logical address into tile, row and column, ORs the fails of the active tile into a 512 x 512 bitmap held in eight SRAM banks and counts them per row and column. After the end of capture it scans the tile with 3x3, 5x5 and 8x8 masks, labels every fail bit single, pair, cluster, block or line, and sends one 64-bit record per fail bit to the result DMA. It is one flat block in IHP SG13G2 at 127.5 MHz, with 14 SRAM macros and, at `LANES` = 4, about 128,000 cells.
 
-![Routed LANNER-FBC](doc/route.png)
+![Routed LANNER-FBC, release 2.0](doc/route.png)
 
-The picture shows the routed database of the release run `release-1` (the same layout as `s5e`) without its supply straps: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the signal wires of the cells between them. [doc/place.png](doc/place.png) shows it after placement.
+The picture shows release 2.0's routed layout (final DEF b2e7183d4246, made by `make lp-layout` at commit 5bccf03 and again by the release run `release-6`) without its supply straps: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the signal wires of the cells between them. [doc/place.png](doc/place.png) shows it after placement. The pictures of 1.0's layout are in the release notes (doc/release.rst).
 
 ## Status
 
-Release 2.0, the low-power implementation of 1.2's function (sign-off configuration `signoff/fbc_lp.toml`, goal `power_mw` at most 119), is **open, not signed off**. At commit e3d4fcf and after:
-
-- Done: the power breakdown of 1.2 (record runs/power-1.rst: 139.9 mW, of which 45.1 mW clock tree and 74.8 mW flops, nearly all clock-pin power) and the power plan in the specification (section Release 2.0); 2.0's RTL in `lp/rtl` with 61 new clock gates in front of 8,906 flops and the edge buffer's read port enabled only where a read can be issued; its bench (1.2's locked bench) passes 12 of 12 runs, coverage passes and mutants catch 29 of 30 and 19 of 20 in control logic (run `so-lp-rtl2`, survivors 5 and 105 listed below); 2.0's flow (`lp.mk`, `flow/config_lp.tcl`) with the extraction-rules estimate from placement on, a planned core reset tree, 1,380 spare cells and a clock tree built around the gates; the checks `check-pins`, `check-digests` and `check-gate-test-enable`, each with its `-bad` twin; record runs/bench-1.rst (the bench repeats line for line).
-- Measured on 2.0's layouts, not yet in a whole sign-off: a trial layout of 2.0's RTL at 68b519f (run `so-snap1`, `--only power,slack,electrical,clocks`) gave 95.9 mW workload power and failed the clocks group on clock-pin slew in shift at typical (214 ps against 150 at 77 pins). The flow's commit e3d4fcf splits the gates' leaf runs to at most 200 um, and on 2.0's RTL at 067dc39 the slack, electrical and clocks groups pass (run `so-lp-3`: setup +0.372, +1.476, +2.123 ns and hold +0.292, +0.195, +0.078 ns at slow, typical and fast; clock-pin slew at most 86.9 ps); `check-clock-tree` passes at 2.763 ns insertion and 0.532 ns skew with 7,049 tree cells (1.2: 3,462). Power was not measured on that layout.
-- Equivalence of 2.0's RTL against 1.2's (`make lp-equiv-rtl`, record runs/lp-equiv-1.rst): the five gated units and the four lanes are proved equivalent from reset; `fbc_top` with them as boxes is undecided in its budget (the window's row gates and the edge buffer's read enable), so the target fails. A side-by-side simulation of both RTLs on the twelve bench runs showed no difference over 535,400 cycles (not committed).
-- Open: `check-route` fails on 2.0's layout at two antenna violations on clock nets from the H-tree to the gates hung higher up (record lp-flow-1; every other project check passes there, and 1.0 and the ECO still rebuild to 99b63adbaefb and a8adf3951fa2); the clock tree's 7,049 cells; a whole sign-off of 2.0 and its power on the committed flow; the `fbc_top` part of the sequential proof; the five findings of the review of 2.0's documents (not yet entered in the design review or run); views of 2.0; CI does not yet build 2.0 or check the digests; the bench's twelve runs take 41 to 47 s against the sign-off's 40 s (record bench-1).
+@@STATUS20@@
 
 Release 1.2 below stays the signed-off release.
 
