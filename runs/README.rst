@@ -399,3 +399,33 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0 (router); 0 antenna nets
      - 99.61 mW workload power
      - lp-flow-2
+   * - regport-1
+     - 2.0's RTL before and at e5fc9a7; 1.2's patched RTL
+     - register-port reset bench (``make check-regport-reset``, ``-1.2``, ``-bad``), locked bench (``so-lp-bench1`` to ``so-lp-bench3``), lockstep
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3 of 3 sweeps fail before the repair and on 1.2, pass after it; locked bench 16 of 16
+     - regport-1
+   * - release-6
+     - 5bccf03, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``: 2.0's layout b2e7183d4246, whole sign-off and project checks
+     - +0.503 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - \-
+     - 0
+     - 157,118 placed cells; 99.53 mW; SIGNOFF FAIL on record alone; check-pins and check-slack-correlation FAIL
+     - release-6
+   * - power-2
+     - 9510bbd, layout f318bdfd7409 (``so-lp-rec``)
+     - power breakdown of 2.0 against 1.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 95.30 mW; the six planned changes saved 51.83 mW against 46 estimated
+     - power-2

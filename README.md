@@ -10,7 +10,7 @@ The picture shows release 2.0's routed layout (final DEF b2e7183d4246, made by `
 
 @@STATUS20@@
 
-Release 1.2 below stays the signed-off release.
+Releases 1.0 and 1.2 below stay signed off as released, with the register-port defect in their layouts.
 
 Release 1.2 (commit ba078bb) is **signed off**: a clean clone run of `make signoff` under the release bars (run `release-5`, record runs/release-5.rst) gave SIGNOFF PASS for release 1.0 (`signoff/fbc.toml`, 30 checks passed) and for the ECO (`signoff/fbc_eco1.toml`, 31 checks passed, 14 of 14 goals met), and every project check passed on both layouts. Release 1.2 is release 1.1's function on a new ECO layout, made by a revised ECO stage that also meets the slack correlation target. Release 1.1 (commit 99b1bf7, run `release-4`) was signed off with `check-slack-correlation` open on its ECO layout, and 1.2 replaces it. Release 1.0 (commit 342fe52, run `release-2`) is signed off as before, and `release-5` rebuilt its layout bit for bit. Releases are named by commit in doc/release.rst.
 
@@ -58,7 +58,7 @@ Open:
 
 - The list of changed points rests on the equivalence checker finding no further difference in 300 s. The layout's `rtl` and `equiv-routed` checks are what show it whole.
 - At 8 lanes the engine waits one cycle before a read that completes a group without fails, and the throughput tile misses the scan goal (R27).
-- The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). The next implementation should give the core reset a planned buffer tree, built like the clock's, or a release synchronizer beside each bank, so that repair does not string buffers along a die-wide net.
+- The reset from `u_core_reset_sync` reaches the banks' read data registers through a chain of about 40 repair buffers (run record closure-1). Release 2.0 gives the core reset a planned buffer tree instead.
 - The bench's twelve entries ran for 43.9 s of simulation together in the ECO's sign-off of `release-5`, a little above the 40 s that the sign-off asks for (34.7 s in a local CI run at fd0c791, 41.7 s in `release-4`), as Verilator reports each run's wall time. `eoc,eoc_start` takes about 9.6 s of it.
 
 ## Using it
@@ -69,9 +69,11 @@ The test command, which CI runs:
 
     make ci
 
-It synthesizes the block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Once the 1.0 layout is finished it makes the ECO layout of release 1.2 from it and runs `check-route` on that too. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, then `signoff run signoff/fbc_eco1.toml --only lock,design,bench`, and `signoff run --early` on the placed DEF.
+It synthesizes release 1.0's block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Once the 1.0 layout is finished it makes the ECO layout of release 1.2 from it and runs `check-route` on that too, then compares both final DEFs with the signed-off digests (`check-digests`, and its broken case), and then lays out release 2.0 afresh and runs `check-route` on it. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/fbc_eco1.toml --only lock,design,bench`, `signoff run signoff/fbc_lp.toml --only lock,design,bench,mutants,coverage` and `signoff run --early` on the placed DEF, and then the register-port reset bench and the lockstep of 1.2 and 2.0, each with its failing twin. A clean-checkout run of `.ci/run` took 46 minutes at commit 9510bbd.
 
-`make signoff THREADS=8 SIGNOFF_THREADS=6` rebuilds the 1.0 layout to GDS and runs its whole sign-off (`signoff run signoff/fbc.toml`) with the project's own checks beside it and the margin table after it. Beside that it applies the ECO's patches and makes the ECO layout from the 1.0 database; after it, it runs the ECO's whole sign-off (`signoff run signoff/fbc_eco1.toml`) with the same project checks on it. The two sign-offs run one after the other, since side by side they ran out of the build machine's 47 GB (run record release-3); `SIGNOFF_SIDE_BY_SIDE=1` runs them side by side on a larger machine. It fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs both sign-offs under the release bars. The flow is deterministic at a given thread count, and the layouts recorded in `runs/signoff.csv` were made at 8. `make views` and `make eco-views` write the hand-off views of either layout (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views` and `make eco-check-views` read each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
+`make signoff THREADS=8 SIGNOFF_THREADS=6` builds release 2.0 to GDS (with 1.0's layout beside it for the abstract that the pin check compares) and runs its whole sign-off (`signoff run signoff/fbc_lp.toml`) with the project's checks beside it: those of 1.x, and for 2.0 the clock gates' test enables, the register-port reset bench, the lockstep and the sequential proof against 1.2 (`lp-equiv-rtl`). The margin table and `check-pins` follow. It fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs the sign-off under the release bars. `make signoff-1.2` rebuilds the 1.0 layout and the ECO layout of 1.2 and signs off both as `release-5` did, one after the other, since side by side they ran out of the build machine's 47 GB (run record release-3); `SIGNOFF_SIDE_BY_SIDE=1` runs them side by side on a larger machine. The flow is deterministic at a given thread count, and the layouts recorded in `runs/signoff.csv` were made at 8. `make views`, `make eco-views` and `make lp-views` write the hand-off views of each layout (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views`, `make eco-check-views` and `make lp-check-views` read each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
+
+Release 2.0's own targets: `make lp-layout` (its layout in `build/fbc_lp/`), `make lp-checks` (the project checks on it), `make lp-equiv-rtl` (the sequential proof against 1.2 with the repair), `make check-lp-lockstep` and `make check-regport-reset` (with `-bad` twins and `check-regport-reset-1.2`).
 
 The ECO's own targets: `make eco-src` applies the patches of `eco/eco1/` to a copy under `build/fbc_eco1/src/`; `make eco-layout` makes the ECO layout (synthesis of the patched RTL, the list of changed points, the edits, the ECO stage, finish, GDS) and the ECO netlist (`build/fbc_eco1/eco/netlist/fbc.v`, the sign-off's synthesized netlist of the ECO); `make eco-frozen` writes the sign-off's frozen table from the stage's change list; `make eco-checks` runs the project checks on the ECO layout; `make eco-equiv-rtl` proves every module of 1.1 but the sequencer equal to 1.0's and lists the sequencer's differing points; `make eco-bench-verilator` and `eco-bench-sim` run 1.1's bench; `make eco-lanes8` runs the stall runs and the throughput tile at 8 lanes.
 
@@ -86,8 +88,9 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finis
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow library: technology set-up, floorplan, grid, placement, scan, clock tree, routing, finish, ECO |
 | `tools/` | everything that names the team's tools: make include, synthesis script, log excerpts, versions |
-| `signoff/` | sign-off configurations of 1.0 and of the ECO, the locked limits, open items |
+| `signoff/` | sign-off configurations of 1.0, of the ECO and of 2.0, the locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `eco/` | releases 1.1 and 1.2: the RTL and testbench patches and the design file of the functional ECO |
-| `tests/` | scan shift simulation, cases for the project's own checks |
+| `lp/` | release 2.0: its RTL (`lp/rtl`), its design file, and the register-port repair as a patch on 1.2's RTL |
+| `tests/` | scan shift, reset and lockstep simulations, the register-port reset bench, cases for the project's own checks |
