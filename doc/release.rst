@@ -22,6 +22,10 @@ A release is a commit of this repository, named by that commit. ``make signoff``
      - ba078bb
      - ``build/fbc_eco1/``, the same ECO made by the revised ECO stage, final DEF sha256 a8adf3951fa2
      - SIGNOFF PASS, run ``release-5``, every project check passed
+   * - 2.0
+     - a0d0d18
+     - ``build/fbc_lp/``, laid out afresh from ``lp/rtl`` in 1.0's outline and pins, final DEF sha256 f318bdfd7409
+     - SIGNOFF PASS, run ``release-7``; ``check-slack-correlation`` and ``lp-equiv-rtl`` open
 
 Release 1.0's layout is pictured routed in ``route_1.0.png`` and placed in ``place_1.0.png`` (in this folder), from the release run ``release-1`` (the same layout as ``s5e``) without its supply straps: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the signal wires of the cells between them. The ECO layouts of 1.1 and 1.2 look the same at this scale.
 
@@ -32,14 +36,21 @@ Release 2.0
 
 Release 2.0 carries the repair of the register port after a short ``rst_n`` pulse (record regport-1) and is the low-power implementation of 1.2's function (specification, "Release 2.0"; records power-2, lp-flow-1, lp-flow-2). It is laid out afresh from ``lp/rtl`` by ``make lp-layout`` into ``build/fbc_lp/`` (final DEF sha256 f318bdfd7409 at 8 threads), in 1.0's outline with 1.0's pins, and signed off with ``signoff/fbc_lp.toml``. ``make signoff`` builds it and runs its whole sign-off with the project's checks; ``make signoff-1.2`` rebuilds and signs off 1.0 and 1.2 as ``release-5`` did, and CI checks that 1.0's and 1.2's final DEFs keep their digests.
 
-@@R7@@
+Run ``release-7`` (record release-7) was ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release`` in the working tree at commit a0d0d18, on the layout f318bdfd7409 that CI's clean checkout also rebuilt. It gave SIGNOFF PASS for ``fbc_lp`` (30 checks passed, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` not applicable) and every project check passed but ``check-slack-correlation`` and ``lp-equiv-rtl``, which signoff/pending lists as open.
+
+- Timing: setup slack +0.175, +1.503 and +2.118 ns and hold slack +0.273, +0.145 and +0.065 ns at slow, typical and fast.
+- Power and supply: workload power 95.30 mW against the goal of 119, static IR drop 0.056%, clock skew 0.601 ns and latency 2.505 ns at slow (sign-off).
+- 156,505 placed cells; bench 31.5 s of simulation; the pins are 1.0's (``check-pins``).
+
+The first release run, ``release-6`` on a clean clone of 5bccf03, passed every sign-off check but ``record`` on the layout before 2.0 took 1.0's pins (record release-6).
 
 Not run or open in 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - ``check-slack-correlation``: 190 of 200 endpoints within 0.3 ns (signoff/pending).
 - ``make lp-equiv-rtl``: the ``fbc_top`` part of the sequential proof against 1.2 with the repair is undecided (record lp-equiv-2).
-- 2.0's views were not written and read back, and no clean-checkout release run was made on the released layout.
+- The release run of the released layout was made in the working tree, not a clean clone.
+- @@VIEWS@@
 - Mutant survivors 5, 9, 14 and 104 have no test.
 
 Release 1.2

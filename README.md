@@ -8,7 +8,34 @@ The picture shows release 2.0's routed layout (final DEF b2e7183d4246, made by `
 
 ## Status
 
-@@STATUS20@@
+Release 2.0 is the release that carries the repair of the register port after a short `rst_n` pulse (issue 25). It is **signed off**: its whole sign-off under the release bars gave SIGNOFF PASS (run `release-7`, `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release` in the working tree at commit a0d0d18, on the layout that CI and `make lp-layout` rebuild; 30 checks passed), with every project check passed but two that `signoff/pending` lists as open: `check-slack-correlation` and the sequential proof `lp-equiv-rtl`. It is also the low-power implementation of 1.2's function in 1.0's outline and pins (configuration `signoff/fbc_lp.toml`, goal `power_mw` at most 119), laid out afresh from `lp/rtl` by `make lp-layout` (final DEF f318bdfd7409 at commit 9510bbd). Its figures below are from the whole sign-off run `release-7` on that layout (record runs/release-7.rst) unless they name another run.
+
+- Register port (record runs/regport-1.rst): after an `rst_n` pulse that meets an access, every access is answered only by its own acknowledge with its own data, and the read data never changes near the `reg_clk` edge that loads it. `rst_n` no longer clears the core's request synchronizer or its flag that the held request was performed. A one-bit request tag, and the tag of the last answered request returned through a synchronizer, tell the core from the twelfth `clk` edge after the release whether a request still held has been answered. The locked bench passes unchanged, `ack_reset` and `ack_sweep` included. The register-port reset bench (`make check-regport-reset`, in `[[extra_bench]]`) fails on the RTL before the repair and on 1.2, and passes on 2.0. The interface ("Crossings and resets") and the specification ("Resets and configuration", crossing table) state the repaired behaviour.
+- Releases 1.0 to 1.2 keep the defect in their layouts. `lp/repair/regport_1.2.patch` applies the same repair to 1.2's RTL; it is the reference of 2.0's equivalence and is laid out in no release.
+- Documents (issue 26): nine corrections to the interface and the specification. For sequential addresses paired from an odd address they give 512/263, about 1.947 fails a cycle (7 beats in 256 conflict), not the issue's 64/33: the word boundary that joins column 511 of one row with column 0 of the next is no conflict in the capture unit's logic. That figure was derived from the RTL and not simulated.
+- 2.0 against 1.2, from `release-7` and 1.2's `release-5`:
+
+| Figure | 1.2 | 2.0 |
+|---|---|---|
+| workload power, typical | 139.9 mW | 95.3 mW |
+| setup slack, slow / typ / fast | +0.215 / +1.810 / +2.271 ns | +0.175 / +1.503 / +2.118 ns |
+| hold slack, slow / typ / fast | +0.250 / +0.157 / +0.087 ns | +0.273 / +0.145 / +0.065 ns |
+| static IR drop | 0.085% | 0.056% |
+| placed cells | 146,874 (1.0) | 156,505 |
+| registers, behind clock gates | 20,441, behind the ten gates of 1.0 where gated | 20,456, 8,906 of them behind 61 new gates |
+| clock tree cells | 3,462 | 6,340, about 1,600 of them balance cells; insertion 2.737 ns, skew 0.564 ns (`check-clock-tree`) |
+| core reset distribution | repair buffers, chains of about 40 | planned buffer tree, 3,021 cells in 8 levels |
+| spare cells | none | 230 groups, 1,380 cells and 460 ties |
+
+- Power (record runs/power-2.rst, run `so-lp-rec` on the released layout): 95.3 mW against 139.9. Flops fell from 74.8 to 37.7 mW and the clock tree from 45.1 to 38.3 mW, where the tree's upper levels grew by 5.2 mW for the balance cells. The six planned changes saved 51.8 mW against 46 estimated. The 230 spare flops on `clk` take 2.1 mW.
+- Closed for 2.0 besides: the pins are 1.0's (`check-pins` against 1.0's abstract), antennas on the lifted clock gates' nets (record lp-flow-2), the router's jog at bank 3's `A_DOUT[62]` (an edit of the timing ECO, `flow/pin_edits_lp.tcl`), review findings R28 to R36 (each run by `check-lp-lockstep`, no difference from 1.2), the bench's time (31.8 s in `so-lp-rec`, under 40 s).
+- Open for 2.0:
+  - `check-slack-correlation`: 190 of 200 endpoints within 0.3 ns (signoff/pending). The misses follow the routing of long chains of weak cells.
+  - The sequential proof against 1.2 (`make lp-equiv-rtl`, record lp-equiv-2) is undecided at its `fbc_top` part; the units and lanes are proved. `check-lp-lockstep` shows no difference.
+  - The release run of the released layout was made in the working tree, not in a clean clone; the clean-clone run `release-6` passed every sign-off check but `record` on the layout before the pin fix.
+  - @@VIEWS@@
+  - Mutant survivors at 2.0's sign-off: 5 (a gate's test enable inverted), 9 (`answered_q` without reset), 14 (the core reset synchronizer's first stage stuck at 1) and 104 (`clear_kick`); none has a test yet.
+  - The clock tree's balance cells, about 1,600 (record lp-flow-2).
 
 Releases 1.0 and 1.2 below stay signed off as released, with the register-port defect in their layouts.
 
