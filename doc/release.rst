@@ -42,6 +42,8 @@ Run ``release-7`` (record release-7) was ``make signoff THREADS=8 SIGNOFF_THREAD
 - Power and supply: workload power 95.30 mW against the goal of 119, static IR drop 0.056%, clock skew 0.601 ns and latency 2.505 ns at slow (sign-off).
 - 156,505 placed cells; bench 31.5 s of simulation; the pins are 1.0's (``check-pins``).
 
+``make lp-check-views THREADS=8`` ran in the same checkout after the sign-off, and every part passed: the abstract, the Liberty at each corner (largest difference -0.0066 ns against a tolerance of 0.010 ns), the SDC of both modes, the GDS view against the sign-off's report, and the netlist view, proved equal to 2.0's RTL.
+
 The first release run, ``release-6`` on a clean clone of 5bccf03, passed every sign-off check but ``record`` on the layout before 2.0 took 1.0's pins (record release-6).
 
 Not run or open in 2.0
@@ -50,7 +52,6 @@ Not run or open in 2.0
 - ``check-slack-correlation``: 190 of 200 endpoints within 0.3 ns (signoff/pending).
 - ``make lp-equiv-rtl``: the ``fbc_top`` part of the sequential proof against 1.2 with the repair is undecided (record lp-equiv-2).
 - The release run of the released layout was made in the working tree, not a clean clone.
-- @@VIEWS@@
 - Mutant survivors 5, 9, 14 and 104 have no test.
 
 Release 1.2

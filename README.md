@@ -22,19 +22,18 @@ Release 2.0 is the release that carries the repair of the register port after a 
 | hold slack, slow / typ / fast | +0.250 / +0.157 / +0.087 ns | +0.273 / +0.145 / +0.065 ns |
 | static IR drop | 0.085% | 0.056% |
 | placed cells | 146,874 (1.0) | 156,505 |
-| registers, behind clock gates | 20,441, behind the ten gates of 1.0 where gated | 20,456, 8,906 of them behind 61 new gates |
+| registers and clock gates | 20,441; the ten gates of 1.0 | 20,456; 8,906 of them behind 61 new gates |
 | clock tree cells | 3,462 | 6,340, about 1,600 of them balance cells; insertion 2.737 ns, skew 0.564 ns (`check-clock-tree`) |
 | core reset distribution | repair buffers, chains of about 40 | planned buffer tree, 3,021 cells in 8 levels |
 | spare cells | none | 230 groups, 1,380 cells and 460 ties |
 
 - Power (record runs/power-2.rst, run `so-lp-rec` on the released layout): 95.3 mW against 139.9. Flops fell from 74.8 to 37.7 mW and the clock tree from 45.1 to 38.3 mW, where the tree's upper levels grew by 5.2 mW for the balance cells. The six planned changes saved 51.8 mW against 46 estimated. The 230 spare flops on `clk` take 2.1 mW.
-- Closed for 2.0 besides: the pins are 1.0's (`check-pins` against 1.0's abstract), antennas on the lifted clock gates' nets (record lp-flow-2), the router's jog at bank 3's `A_DOUT[62]` (an edit of the timing ECO, `flow/pin_edits_lp.tcl`), review findings R28 to R36 (each run by `check-lp-lockstep`, no difference from 1.2), the bench's time (31.8 s in `so-lp-rec`, under 40 s).
+- Closed for 2.0 besides: the pins are 1.0's (`check-pins` against 1.0's abstract), antennas on the lifted clock gates' nets (record lp-flow-2), the router's jog at bank 3's `A_DOUT[62]` (an edit of the timing ECO, `flow/pin_edits_lp.tcl`), review findings R28 to R36 (each run by `check-lp-lockstep`, no difference from 1.2), the bench's time (31.8 s in `so-lp-rec`, under 40 s), and 2.0's views, written and read back by `make lp-check-views` after `release-7` (every part passed: abstract, Liberty at each corner within 0.0066 ns, SDC of both modes, the GDS as signed off, the netlist proved equal to 2.0's RTL).
 - Open for 2.0:
   - `check-slack-correlation`: 190 of 200 endpoints within 0.3 ns (signoff/pending). The misses follow the routing of long chains of weak cells.
   - The sequential proof against 1.2 (`make lp-equiv-rtl`, record lp-equiv-2) is undecided at its `fbc_top` part; the units and lanes are proved. `check-lp-lockstep` shows no difference.
   - The release run of the released layout was made in the working tree, not in a clean clone; the clean-clone run `release-6` passed every sign-off check but `record` on the layout before the pin fix.
-  - @@VIEWS@@
-  - Mutant survivors at 2.0's sign-off: 5 (a gate's test enable inverted), 9 (`answered_q` without reset), 14 (the core reset synchronizer's first stage stuck at 1) and 104 (`clear_kick`); none has a test yet.
+  - Mutant survivors at 2.0's sign-off: 5 (a gate's test enable inverted) and 104 (`clear_kick`), which the lockstep shows change no output (design review R36), and 9 (`answered_q` without reset) and 14 (the core reset synchronizer's first stage stuck at 1), which have no test yet.
   - The clock tree's balance cells, about 1,600 (record lp-flow-2).
 
 Releases 1.0 and 1.2 below stay signed off as released, with the register-port defect in their layouts.
