@@ -429,3 +429,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - \-
      - 95.30 mW; the six planned changes saved 51.83 mW against 46 estimated
      - power-2
+   * - release-7
+     - a0d0d18 (layout of 9510bbd)
+     - ``make signoff SIGNOFF_FLAGS=--release`` in the working tree: 2.0's layout f318bdfd7409, whole sign-off and project checks; then ``make lp-check-views``
+     - +0.175 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - \-
+     - 0
+     - 156,505 placed cells; 95.30 mW; SIGNOFF PASS; check-slack-correlation and lp-equiv-rtl open; views pass
+     - release-7
