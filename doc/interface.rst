@@ -238,7 +238,7 @@ Addresses are byte addresses, and every register is 32 bits wide. An address tha
    * - 0x0060
      - SCAN_CYCLES
      - ro
-     - [15:0] cycles, modulo 2^16, from the first bitmap read of the last finished scan to the end of its last read slot (one cycle at 8 lanes, two at 4); 520 x 8 / ``LANES`` without stalls
+     - [15:0] cycles, modulo 2^16, from the first bitmap read of the last finished scan to the end of its last read slot (one cycle at 8 lanes, two at 4); 520 x 8 / ``LANES`` without stalls. It takes the new value on the edge that issues the scan's last read, which can come before the end-of-tile record is taken.
      - 0
    * - 0x0064
      - LATENCY_MAX
