@@ -34,4 +34,4 @@ reason = "the tag of the last answered request crosses into clk through the two-
 [[extra_bench]]
 top = "regport_reset_tb"
 files = ["tests/regport_reset/regport_reset_tb.sv"]
-plusargs = ["+sweep=read", "+sweep=write", "+sweep=once"]
+plusargs = ["+sweep=read", "+sweep=write", "+sweep=once", "+sweep=tag"]

@@ -13,6 +13,8 @@ module regport_reset_tb;
   localparam logic [31:0] MASK_THRESH_RESET = 32'h0000_060C;
   localparam logic [31:0] CTRL_RESET        = 32'h0;
   localparam logic [31:0] CTRL_ENABLE       = 32'h1;
+  localparam logic [31:0] TILE_RESET        = 32'h0;
+  localparam int          IDLE_READS        = 40;   // reads of STATUS while the clear after rst_n runs
 
   // PORTS
   logic        clk = 1'b0;
@@ -119,7 +121,7 @@ module regport_reset_tb;
 
   // CHECKS
   typedef enum int {OWN_ACK, READ_DATA, WINDOW_DATA, WRITE_ZERO, RDATA_STABLE, ACK_FALL, NOT_LOST, WRITE_ONCE,
-                    KINDS} kind_t;
+                    READ_ONCE, KINDS} kind_t;
 
   string kind_text [KINDS] = '{
     "acknowledge not before its own",
@@ -129,10 +131,11 @@ module regport_reset_tb;
     "reg_rdata stable while reg_ack high",
     "reg_ack falls after reg_req falls",
     "access acknowledged within 40 cycles",
-    "write performed at most once"
+    "write performed at most once",
+    "read acknowledged exactly once"
   };
   string kind_name [KINDS] = '{"own_ack", "read_data", "window_data", "write_zero", "rdata_stable", "ack_fall",
-                               "not_lost", "write_once"};
+                               "not_lost", "write_once", "read_once"};
   int checked [KINDS];
   int failed [KINDS];
   string placement_text = "setup";
@@ -150,8 +153,10 @@ module regport_reset_tb;
   // The host works HOST_DELAY after each reg_clk edge. It holds a request until reg_ack is high and
   // then drops it with the other port inputs scrambled, as the handshake allows.
   bit          host_pending = 1'b0;
+  int          port_takes = 0;   // requests taken since the front end left reset, all answered
   logic        ack_before = 1'b0;
   logic [31:0] rdata_before = '0;
+  int          ack_rises = 0;
 
   task automatic host_edge();
     @(posedge reg_clk);
@@ -159,8 +164,11 @@ module regport_reset_tb;
     if (ack_before === 1'b1 && reg_ack === 1'b1)
       check(RDATA_STABLE, reg_rdata === rdata_before,
             $sformatf("reg_rdata 0x%08h, was 0x%08h on the edge before", reg_rdata, rdata_before));
-    if (ack_before !== 1'b1 && reg_ack === 1'b1 && !host_pending)
-      check(OWN_ACK, 1'b0, $sformatf("reg_ack rose with no request held, reg_rdata 0x%08h", reg_rdata));
+    if (ack_before !== 1'b1 && reg_ack === 1'b1) begin
+      ack_rises++;
+      if (!host_pending)
+        check(OWN_ACK, 1'b0, $sformatf("reg_ack rose with no request held, reg_rdata 0x%08h", reg_rdata));
+    end
     ack_before = reg_ack;
     rdata_before = reg_rdata;
   endtask
@@ -178,6 +186,8 @@ module regport_reset_tb;
     case (address)
       ADDR_ID          : name = "ID";
       ADDR_CTRL        : name = "CTRL";
+      ADDR_STATUS      : name = "STATUS";
+      ADDR_TILE        : name = "TILE";
       ADDR_MASK_THRESH : name = "MASK_THRESH";
       default          : name = $sformatf("0x%04h", address);
     endcase
@@ -214,6 +224,7 @@ module regport_reset_tb;
     end
     result.acked = reg_edges;
     result.rdata = reg_rdata;
+    port_takes++;
 
     take = result.raised + 1;
     if (take < take_floor)
@@ -258,6 +269,7 @@ module regport_reset_tb;
     quiet(4);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    port_takes = 0;
     quiet(8);
   endtask
 
@@ -459,8 +471,132 @@ module regport_reset_tb;
     quiet(2);
   endtask
 
+  // TAG SWEEP
+  // A read of TILE, the first request after a reg_rst_n pulse, is met by a short rst_n pulse. The
+  // last request answered before reg_rst_n carried tag 1, as does this read, so a front end that
+  // kept its answered tag through reg_rst_n would show the core the read as answered.
+  realtime port_widths [] = '{0.5, 3.0, 11.0, 24.0, 41.0, 60.0};
+  int      holds [] = '{0, 1, 3, 6};
+  int      before_perform_count = 0;
+  int      after_perform_count = 0;
+  int      near_perform_count = 0;
+  realtime port_fall_at;
+  realtime port_rise_at;
+
+  task automatic pulse_reg_rst_n(realtime fall, realtime width);
+    port_fall_at = off_edges(fall);
+    port_rise_at = off_edges(port_fall_at + width);
+    fork
+      begin
+        #(port_fall_at - $realtime);
+        reg_rst_n = 1'b0;
+        port_takes = 0;
+        #(port_rise_at - port_fall_at);
+        reg_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic tag_trial(int index, int offsets);
+    int round = index / offsets;
+    int mix = (index * 7 + round * 11) % (widths.size() * port_widths.size() * phases * holds.size());
+    realtime offset = first_ns + step_ns * ((index % offsets) + real'(round) / rounds);
+    realtime width = widths[mix % widths.size()];
+    realtime port_width = port_widths[(mix / widths.size()) % port_widths.size()];
+    int phase = (mix / (widths.size() * port_widths.size())) % phases;
+    int hold = holds[mix / (widths.size() * port_widths.size() * phases)];
+    realtime port_offset = 0.5 + REG_PERIOD * ((index * 3 + round) % 20) / 20.0;
+    logic [31:0] tile_value = 32'(1 + (index * 9973) % 262143);
+    access_t status;
+    access_t setup;
+    access_t read;
+    realtime take_at;
+    place_t place;
+    int reads = 0;
+    int rises;
+
+    // Clear after the last rst_n
+    placement_text = $sformatf("trial %0d, waiting for STATUS.busy to clear", index);
+    do begin
+      quiet(8);
+      access(1'b0, ADDR_STATUS, 32'b0, 0, 0, status);
+      if (status.lost)
+        return;
+      reads++;
+    end while (status.rdata[0] !== 1'b0 && reads < IDLE_READS);
+    check(READ_DATA, status.rdata[0] === 1'b0,
+          $sformatf("STATUS reads 0x%08h after %0d reads, busy never cleared", status.rdata, reads));
+
+    // Old TILE value, and tag 1 on the last request answered
+    placement_text = $sformatf("trial %0d, writing TILE", index);
+    quiet(3);
+    access(1'b1, ADDR_TILE, tile_value, 0, 0, setup);
+    if (setup.lost)
+      return;
+    quiet(3);
+    access(1'b0, ADDR_TILE, 32'b0, 0, 0, setup);
+    if (setup.lost)
+      return;
+    check(READ_DATA, setup.rdata === tile_value,
+          $sformatf("TILE reads 0x%08h after a write of 0x%08h", setup.rdata, tile_value));
+    if (port_takes % 2 == 0) begin
+      quiet(3);
+      access(1'b0, ADDR_ID, 32'b0, 0, 0, setup);
+      if (setup.lost)
+        return;
+      check(READ_DATA, setup.rdata === ID_VALUE, $sformatf("ID reads 0x%08h, expected 0x%08h", setup.rdata, ID_VALUE));
+    end
+
+    // reg_rst_n alone, then the read of TILE once the front end is out of reset
+    quiet(3);
+    pulse_reg_rst_n(reg_time(reg_edges + 1) + port_offset, port_width);
+    quiet(int'($ceil((port_offset + port_width) / REG_PERIOD)) + 4);
+    align(phase);
+
+    // rst_n placed against the read
+    placement_text = $sformatf("trial %0d (rst_n %0.2f ns after the take edge, %0.1f ns wide, reg_rst_n %0.1f ns wide, clk phase %0d of %0d, reg_req held %0d edges after reg_ack)",
+                               index, offset, width, port_width, phase, phases, hold);
+    take_at = reg_time(reg_edges + 1);
+    pulse_rst_n(take_at + offset, width);
+    placements++;
+    phase_count[phase]++;
+    width_count[mix % widths.size()]++;
+    rises = ack_rises;
+    access(1'b0, ADDR_TILE, 32'b0, 0, hold, read);
+    if (read.lost)
+      return;
+
+    // A second acknowledge would come from a perform on the twelfth clk edge after the release
+    quiet(12);
+    check(READ_ONCE, ack_rises - rises == 1,
+          $sformatf("read of TILE raised reg_ack %0d times", ack_rises - rises));
+
+    // The read crosses two flops into clk and is performed on the third clk edge after the take
+    // edge. Its acknowledge needs three more reg_clk edges to reach reg_ack, on the fourth or fifth
+    // edge after the raise. Falls from before the take edge to 75 ns after it therefore land before
+    // the perform, between the perform and reg_ack, and in the window.
+    place = place_of(read);
+    place_count[place]++;
+    placement_text = $sformatf("%s, read acknowledged %0.1f ns after the fall (%s)", placement_text,
+                               reg_time(read.acked) - fall_at, place_name[place]);
+    if (place == ACK_AFTER) begin
+      if (fall_at < take_at + 2.0 * clk_step)
+        before_perform_count++;
+      else if (fall_at > take_at + 3.0 * clk_step + 0.1)
+        after_perform_count++;
+      else
+        near_perform_count++;
+      check(READ_DATA, read.rdata === TILE_RESET,
+            $sformatf("read of TILE answered after the release returned 0x%08h, expected 0x%08h", read.rdata, TILE_RESET));
+    end else begin
+      check(kind_t'(place == ACK_WINDOW ? WINDOW_DATA : READ_DATA), read.rdata === tile_value,
+            $sformatf("read of TILE returned 0x%08h, expected 0x%08h from before the reset", read.rdata, tile_value));
+    end
+  endtask
+
   // RUN
   real watchdog_us = 0.0;
+  real placement_us = 1.5;
 
   initial begin
     int offsets;
@@ -469,6 +605,11 @@ module regport_reset_tb;
     access_t first;
 
     void'($value$plusargs("sweep=%s", sweep));
+    if (sweep == "tag") begin
+      last_ns = 75.0;
+      rounds = 2;
+      placement_us = 8.0;
+    end
     void'($value$plusargs("step_ns=%f", step_ns));
     void'($value$plusargs("phases=%d", phases));
     void'($value$plusargs("rounds=%d", rounds));
@@ -477,7 +618,7 @@ module regport_reset_tb;
     width_count = new[widths.size()];
     offsets = int'($floor((last_ns - first_ns) / step_ns + 1.0e-6)) + 1;
     total = offsets * rounds;
-    if (sweep != "read" && sweep != "write" && sweep != "once") begin
+    if (sweep != "read" && sweep != "write" && sweep != "once" && sweep != "tag") begin
       $display("regport-reset: unknown sweep %s", sweep);
       $display("BENCH FAIL");
       $finish;
@@ -494,29 +635,49 @@ module regport_reset_tb;
     check(READ_DATA, !first.lost && first.rdata === ID_VALUE,
           $sformatf("ID reads 0x%08h, expected 0x%08h", first.rdata, ID_VALUE));
 
-    for (int index = 0; index < total; index++)
-      placement(index, offsets);
+    for (int index = 0; index < total; index++) begin
+      if (sweep == "tag")
+        tag_trial(index, offsets);
+      else
+        placement(index, offsets);
+    end
     failures = 0;
 
     $display("regport-reset: sweep %s, %0d placements of rst_n from %0.1f to %0.1f ns after the take edge in %0.2f ns steps",
              sweep, placements, first_ns, last_ns, step_ns);
-    $display("regport-reset: first access %s %0d, %s %0d, %s %0d; either value allowed in %0d",
-             place_name[ACK_BEFORE], place_count[ACK_BEFORE], place_name[ACK_WINDOW], place_count[ACK_WINDOW],
-             place_name[ACK_AFTER], place_count[ACK_AFTER], either_count);
-    $display("regport-reset: next request 0, 1, 2 edges after reg_ack fell: %0d, %0d, %0d; early take allowed in %0d, seen in %0d",
-             delay_count[0], delay_count[1], delay_count[2], early_take_count, early_ack_count);
+    if (sweep == "tag") begin
+      $display("regport-reset: rst_n %0.1f to %0.1f ns wide, reg_rst_n %0.1f to %0.1f ns wide, reg_req held %0d to %0d edges after reg_ack",
+               widths[0], widths[widths.size() - 1], port_widths[0], port_widths[port_widths.size() - 1], holds[0],
+               holds[holds.size() - 1]);
+      $display("regport-reset: read of TILE %s %0d, %s %0d, %s %0d; of the last, rst_n fell before the perform in %0d, after it in %0d, near it in %0d",
+               place_name[ACK_BEFORE], place_count[ACK_BEFORE], place_name[ACK_WINDOW], place_count[ACK_WINDOW],
+               place_name[ACK_AFTER], place_count[ACK_AFTER], before_perform_count, after_perform_count,
+               near_perform_count);
+    end else begin
+      $display("regport-reset: first access %s %0d, %s %0d, %s %0d; either value allowed in %0d",
+               place_name[ACK_BEFORE], place_count[ACK_BEFORE], place_name[ACK_WINDOW], place_count[ACK_WINDOW],
+               place_name[ACK_AFTER], place_count[ACK_AFTER], either_count);
+      $display("regport-reset: next request 0, 1, 2 edges after reg_ack fell: %0d, %0d, %0d; early take allowed in %0d, seen in %0d",
+               delay_count[0], delay_count[1], delay_count[2], early_take_count, early_ack_count);
+    end
     for (int kind = 0; kind < KINDS; kind++) begin
       $display("regport-reset: %s: %0d checked, %0d failed (%s)", kind_name[kind], checked[kind], failed[kind],
                kind_text[kind]);
       failures += failed[kind];
     end
-    if (place_count[ACK_BEFORE] == 0 || place_count[ACK_WINDOW] == 0 || place_count[ACK_AFTER] == 0) begin
+    if (sweep != "tag" && (place_count[ACK_BEFORE] == 0 || place_count[ACK_WINDOW] == 0 || place_count[ACK_AFTER] == 0)) begin
       $display("regport-reset: the sweep missed a placement of the acknowledge against the fall of rst_n");
       failures++;
     end
+    if (sweep == "tag" && (place_count[ACK_WINDOW] == 0 || before_perform_count == 0 || after_perform_count == 0)) begin
+      $display("regport-reset: the sweep missed a read answered in the window, or one answered after the release with rst_n falling before or after the perform");
+      failures++;
+    end
     for (int kind = 0; kind < KINDS; kind++) begin
-      // The read sweep makes no write near a reset, and the once sweep's first access is a write
-      if (checked[kind] == 0 && !(kind == WRITE_ONCE && sweep == "read") && !(kind == WINDOW_DATA && sweep == "once")) begin
+      // The read and tag sweeps make no write near a reset, the once sweep's first access is a
+      // write, and only the tag sweep counts acknowledges
+      if (checked[kind] == 0 && !(kind == WRITE_ONCE && (sweep == "read" || sweep == "tag"))
+          && !(kind == WINDOW_DATA && sweep == "once") && !(kind == READ_ONCE && sweep != "tag")) begin
         $display("regport-reset: %s was never checked", kind_name[kind]);
         failures++;
       end
@@ -532,7 +693,7 @@ module regport_reset_tb;
   initial begin
     #1;
     if (watchdog_us <= 0.0)
-      watchdog_us = 100.0 + 1.5 * rounds * ((last_ns - first_ns) / step_ns + 1.0);
+      watchdog_us = 100.0 + placement_us * rounds * ((last_ns - first_ns) / step_ns + 1.0);
     #(watchdog_us * 1000.0 - 1.0);
     $display("regport-reset: watchdog expired after %0.0f us, %s", watchdog_us, placement_text);
     $display("BENCH FAIL");
