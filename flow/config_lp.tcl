@@ -10,6 +10,17 @@ set fbc(estimate)        rules
 # placement alone gave -0.26 ns before timing repair and +0.02 ns after it.
 set fbc(incremental_placement) 0
 
+# A register that drives an output port alone stands in front of the port.
+set fbc(port_registers)  1
+set fbc(port_register_inset) 8.0   ;# um from the core edge
+
+# SIGNAL SLEW
+# The estimate from global routes misses single nets' capacitance by 20 to
+# 40% either way, and a small cell with a slow edge turns that into tenths of
+# a ns. The repairs hold signal edges to 0.6 ns at slow, well under the
+# library's 2.5 ns, so that such nets get a larger driver or a buffer.
+set fbc(signal_slew)     0.6       ;# ns
+
 # SPARE CELLS
 set fbc(spare_pitch)     135.0     ;# um between groups of six spare cells, about 1% of the cells
 

@@ -75,6 +75,7 @@ clock_balance
 # tree is built, so they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(FBC_SDC)
+limit_signal_slew
 set_propagated_clock [all_clocks]
 
 # REPAIR

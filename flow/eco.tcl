@@ -5,6 +5,7 @@ file mkdir $out
 load_stage $::env(FBC_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FBC_SDC)
+limit_signal_slew
 set_propagated_clock [all_clocks]
 
 proc eco_extract {file title} {

@@ -3,6 +3,7 @@ source [file dirname [info script]]/scan.tcl
 set out $::env(FBC_OUT)
 file mkdir $out
 load_stage $::env(FBC_IN)
+limit_signal_slew
 
 # FIRST GLOBAL PLACEMENT
 # A rough placement without timing, so that no buffers stand yet between the
@@ -45,9 +46,38 @@ foreach macro [$block getInsts] {
         lappend held $flop
     }
 }
+
+# OUTPUT PORT REGISTERS
+# Where the settings ask for it, a register that drives an output port is put
+# just inside the core in front of that port and held there through repair.
+# The port's budget leaves the register little time for wire, while its input
+# side, with the enable's hold path, has the whole cycle.
+set port_registers 0
+if {[info exists fbc(port_registers)] && $fbc(port_registers)} {
+    set core [$block getCoreArea]
+    set inset [expr {round($fbc(port_register_inset) * $dbu)}]
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
+        if {[llength [[$port getNet] getBTerms]] != 1} continue
+        set driver {}
+        foreach pin [[$port getNet] getITerms] {
+            if {[$pin isOutputSignal]} { lappend driver $pin }
+        }
+        if {[llength $driver] != 1} continue
+        set flop [$driver getInst]
+        if {![string match sg13g2_sdf* [[$flop getMaster] getName]] || [[$driver getMTerm] getName] ne "Q"} continue
+        set shape [$port getBBox]
+        set x [expr {min(max(([$shape xMin] + [$shape xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set y [expr {min(max(([$shape yMin] + [$shape yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+        $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$y - [[$flop getMaster] getHeight] / 2}]
+        lappend held $flop
+        incr port_registers
+    }
+}
+
 detailed_placement
 foreach flop $held { $flop setPlacementStatus FIRM }
-puts "place: [llength $held] macro output registers held beside their pins"
+puts "place: [expr {[llength $held] - $port_registers}] macro output registers held beside their pins, $port_registers output port registers beside their ports"
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
 global_placement -timing_driven -density $fbc(place_density)

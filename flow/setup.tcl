@@ -20,6 +20,13 @@ proc load_stage {odb} {
     set_wire_values
 }
 
+# SIGNAL SLEW
+# Where the settings give a signal slew, the repair stages hold every pin to
+# it as well as to the library's limits.
+proc limit_signal_slew {} {
+    if {[info exists ::fbc(signal_slew)]} { set_max_transition $::fbc(signal_slew) [current_design] }
+}
+
 # WIRE VALUES
 # Estimates take the per-layer values that make layer-rc-table derives from
 # this block's own extraction at nominal, with each corner's capacitance
