@@ -439,3 +439,63 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0
      - 156,505 placed cells; 95.30 mW; SIGNOFF PASS; check-slack-correlation and lp-equiv-rtl open; views pass
      - release-7
+   * - lp-corr-A
+     - 8419912 with a slew limit of 0.75 ns
+     - 2.0 layout and ``check-slack-correlation``, 8 threads
+     - +0.307 (flow, extracted)
+     - 0
+     - +0.099 (flow, fast)
+     - \-
+     - 1 (Metal2 spacing at bank 1)
+     - 199 of 200 within 0.3 ns, largest -0.399 ns (``rec_data[55]``); check-route FAIL
+     - lp-corr-1
+   * - lp-corr-B
+     - as lp-corr-A, slew limit 0.6 ns, 4 threads
+     - 2.0 layout and ``check-slack-correlation``
+     - +0.360 (flow, extracted)
+     - 0
+     - +0.079 (flow)
+     - \-
+     - 2 (Metal2 spacing at bank 1)
+     - 200 of 200, largest -0.299 ns
+     - lp-corr-1
+   * - lp-corr-A2
+     - as lp-corr-A, with output port registers
+     - 2.0 layout and ``check-slack-correlation``, 8 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 198 of 200, largest -0.557 ns (``pick_class_q[1]``)
+     - lp-corr-1
+   * - lp-corr-F
+     - 50d7c94 (slew limit 0.6 ns, output port registers)
+     - 2.0 layout c1dc4bcfc223 and ``make lp-checks``, 8 threads, twice
+     - +0.180 (flow, extracted)
+     - 0
+     - +0.110 (flow)
+     - \-
+     - 0
+     - 200 of 200, largest -0.183 ns; every project check of ``lp-checks`` passed
+     - lp-corr-1
+   * - so-tag-mut
+     - c167530
+     - ``signoff run signoff/fbc_lp.toml --only mutants`` with the register-port bench's tag sweep
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant 9 caught by the tag sweep; survivors 5, 14 and 104; bench runs 46 s with the extra bench (``so-tag-bench``)
+     - \-
+   * - so-lp-rec2
+     - 50d7c94, layout c1dc4bcfc223
+     - ``signoff run signoff/fbc_lp.toml --only size,bench,placement,routing,power,slack,clocks,exceptions,constrained,goals --record``
+     - +0.319 (sign-off)
+     - 0
+     - +0.104 (sign-off)
+     - \-
+     - 0
+     - 95.04 mW; rows of ``fbc_lp`` in signoff.csv
+     - \-

@@ -58,17 +58,17 @@ fbc_lp,bench_stress_worst_latency_2,8
 fbc_lp,bench_stress_worst_latency_3,8
 fbc_lp,bench_stress_worst_latency_4,8
 fbc_lp,bench_tile_scan_cycles,1040
-fbc_lp,cell_area_um2,2.74458e+06
+fbc_lp,cell_area_um2,2.81137e+06
 fbc_lp,core_area_um2,6.36301e+06
 fbc_lp,die_area_um2,6.47207e+06
 fbc_lp,excepted_endpoints,1950
 fbc_lp,exceptions,10
-fbc_lp,hold_slack_ns,0.06489
+fbc_lp,hold_slack_ns,0.103942
 fbc_lp,max_delays_ns,7.843
 fbc_lp,period_ns,7.843
-fbc_lp,power_mw,95.3036
+fbc_lp,power_mw,95.0381
 fbc_lp,scan_lane_cycles,4160
-fbc_lp,setup_slack_ns,0.175398
+fbc_lp,setup_slack_ns,0.31887
 fbc_lp,synth_cells,126991
 fbc_lp,timed_endpoints,124680
-fbc_lp,wire_length_um,1.09234e+07
+fbc_lp,wire_length_um,1.02977e+07
