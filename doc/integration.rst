@@ -35,40 +35,40 @@ Release 2.0 is laid out afresh from its own RTL in 1.0's outline, with 1.0's fou
 =================================== ======================= ======================= ==========================
 Figure                              1.2 (``release-5``)     2.0                     2.0 run
 =================================== ======================= ======================= ==========================
-workload power, typical             139.9 mW                95.30 mW               ``release-7``
-static IR drop, VDD                 0.085%                  0.056%                  ``release-7``
-``clk`` skew (sign-off)             0.235 ns                0.601 ns                ``release-7``
-``clk`` latency, slow (sign-off)    1.743 ns (1.0)          2.505 ns                 ``release-7``
-flops on the chains                 20,441                  20,686 (20,456 and 230  ``release-7``
+workload power, typical             139.9 mW                95.04 mW                ``release-8``
+static IR drop, VDD                 0.085%                  0.071%                  ``release-8``
+``clk`` skew (sign-off)             0.235 ns                0.406 ns                ``release-8``
+``clk`` latency, slow (sign-off)    1.743 ns (1.0)          2.464 ns                ``release-8``
+flops on the chains                 20,441                  20,686 (20,456 and 230  ``release-8``
                                                             spare flops)
 =================================== ======================= ======================= ==========================
 
-The clock tree is longer than 1.0's, since each of the 71 clock gates stands at the middle of its registers and the tree balances the gated groups against the free ones. The chip's clock tile must balance the block's ``clk`` pin against about 0.8 ns more insertion than 1.2's at the slow corner.
+The clock tree is longer than 1.0's, since each of the 71 clock gates stands at the middle of its registers and the tree balances the gated groups against the free ones. The chip's clock tile must balance the block's ``clk`` pin against about 0.7 ns more insertion than 1.2's at the slow corner.
 
 Power
 ~~~~~
 
-Power of 1.2 and 2.0 at the typical corner on the sign-off's workload (LANNER-FBC run records, ``power-1`` and ``power-2``, the latter from run ``so-lp-rec`` on the released layout):
+Power of 1.2 and 2.0 at the typical corner on the sign-off's workload (LANNER-FBC run records, ``power-1`` and ``power-2``; 2.0's figures are from run ``so-lp-rec2`` on the released layout, broken down as in ``power-2``):
 
 ============== =========== ===========
 Kind           1.2 mW      2.0 mW
 ============== =========== ===========
-clock tree     45.05       38.33
-flops          74.81       37.72
-logic          3.99        4.05
+clock tree     45.05       38.27
+flops          74.81       37.65
+logic          3.99        3.92
 macros         16.09       15.21
 leakage        0.04        0.04
-total          139.93      95.30
+total          139.93      95.04
 ============== =========== ===========
 
-By unit, flops and their leaf clock cells: the record unit 36.2 to 4.3 mW, the count tables 10.3 to 2.6, the window 7.0 to 3.6 (its edge buffers 4.0 to 3.2), the capture unit 5.1 to 1.6, the register file 4.6 to 0.2, the fail input 1.2 to 0.4, the lanes 34.7 to 34.6. The tree's upper levels grew from 16.9 to 22.1 mW. The six planned changes saved 51.8 mW against the 46 estimated; the record unit's gates saved 31.9 against 27, the line flags 7.7 against 7, the bank masks 3.5 against 3.5, the configuration 4.5 against 4, the window's rows 3.4 against 3 and the edge buffer's reads 0.9 against 1.5.
+By unit, flops and their leaf clock cells: the record unit 36.2 to 4.1 mW, the count tables 10.3 to 2.6, the window 7.0 to 3.5 (its edge buffers 4.0 to 3.2), the capture unit 5.1 to 1.6, the register file 4.6 to 0.2, the fail input 1.2 to 0.4, the lanes 34.7 to 34.5. The tree's upper levels take 22.2 mW against 16.9. Record ``power-2`` sets each of the six planned changes of the power plan against its estimate, on the layout before this one (51.8 mW saved against 46 estimated).
 
 Clock gates, reset tree and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - 71 clock gates (``sg13g2_slgcp_1``): the scan and capture gates and the eight bank output gates of 1.2, and 61 new ones in front of 8,906 of the 20,456 registers (44%). Every gate's test enable is ``scan_en``, so shift clocks every register (``check-gate-test-enable`` on the routed netlist).
-- Clock tree: 6,340 cells, about 1,600 of them balance cells (1.2: 3,462); insertion 2.737 ns at the latest sink and skew 0.564 ns at slow by the flow's clock tree check.
-- Core reset: a planned buffer tree from the reset synchronizer's bypass cell, 3,021 cells in 8 levels to 20,341 sinks, with no repair buffer on it; recovery and removal are met at every corner (sign-off, ``release-7``).
+- Clock tree: 6,159 cells, 1,639 of them balance cells (1.2: 3,462); insertion 2.700 ns at the latest sink and skew 0.489 ns at slow by the flow's clock tree check.
+- Core reset: a planned buffer tree from the reset synchronizer's bypass cell, 3,021 cells in 8 levels to 20,341 sinks, with no repair buffer on it; recovery and removal are met at every corner (sign-off, ``release-8``).
 - Spare cells: 230 groups on a 135 um grid, each a NAND2, a NOR2, a MUX2, a scan flop, a buffer and an inverter, 1,380 cells with 460 tie cells. Their inputs are tied; the spare flops are clocked by ``clk``, take ``scan_en`` and stand on the scan chains, with their reset tied high, so the sign-off times and shifts them as any other register. They take 2.1 mW of the workload power, nearly all clock.
 
 The views are written by ``make views`` into ``build/fbc/views``:

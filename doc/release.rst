@@ -23,9 +23,9 @@ A release is a commit of this repository, named by that commit. ``make signoff``
      - ``build/fbc_eco1/``, the same ECO made by the revised ECO stage, final DEF sha256 a8adf3951fa2
      - SIGNOFF PASS, run ``release-5``, every project check passed
    * - 2.0
-     - a0d0d18
-     - ``build/fbc_lp/``, laid out afresh from ``lp/rtl`` in 1.0's outline and pins, final DEF sha256 f318bdfd7409
-     - SIGNOFF PASS, run ``release-7``; ``check-slack-correlation`` and ``lp-equiv-rtl`` open
+     - 6a7299b
+     - ``build/fbc_lp/``, laid out afresh from ``lp/rtl`` in 1.0's outline and pins, final DEF sha256 c1dc4bcfc223
+     - SIGNOFF PASS, run ``release-8`` from a clean clone; ``lp-equiv-rtl`` open
 
 Release 1.0's layout is pictured routed in ``route_1.0.png`` and placed in ``place_1.0.png`` (in this folder), from the release run ``release-1`` (the same layout as ``s5e``) without its supply straps: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the signal wires of the cells between them. The ECO layouts of 1.1 and 1.2 look the same at this scale.
 
@@ -34,25 +34,26 @@ The commits after ba078bb change only the documents, the run records, the margin
 Release 2.0
 -----------
 
-Release 2.0 carries the repair of the register port after a short ``rst_n`` pulse (record regport-1) and is the low-power implementation of 1.2's function (specification, "Release 2.0"; records power-2, lp-flow-1, lp-flow-2). It is laid out afresh from ``lp/rtl`` by ``make lp-layout`` into ``build/fbc_lp/`` (final DEF sha256 f318bdfd7409 at 8 threads), in 1.0's outline with 1.0's pins, and signed off with ``signoff/fbc_lp.toml``. ``make signoff`` builds it and runs its whole sign-off with the project's checks; ``make signoff-1.2`` rebuilds and signs off 1.0 and 1.2 as ``release-5`` did, and CI checks that 1.0's and 1.2's final DEFs keep their digests.
+Release 2.0 carries the repair of the register port after a short ``rst_n`` pulse (record regport-1) and is the low-power implementation of 1.2's function (specification, "Release 2.0"; records power-2, lp-flow-1, lp-flow-2). It is laid out afresh from ``lp/rtl`` by ``make lp-layout`` into ``build/fbc_lp/`` (final DEF sha256 c1dc4bcfc223 at 8 threads), in 1.0's outline with 1.0's pins, and signed off with ``signoff/fbc_lp.toml``. ``make signoff`` builds it and runs its whole sign-off with the project's checks; ``make signoff-1.2`` rebuilds and signs off 1.0 and 1.2 as ``release-5`` did, and CI checks that 1.0's and 1.2's final DEFs keep their digests.
 
-Run ``release-7`` (record release-7) was ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release`` in the working tree at commit a0d0d18, on the layout f318bdfd7409 that CI's clean checkout also rebuilt. It gave SIGNOFF PASS for ``fbc_lp`` (30 checks passed, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` not applicable) and every project check passed but ``check-slack-correlation`` and ``lp-equiv-rtl``, which signoff/pending lists as open.
+Run ``release-8`` (record release-8) was ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release`` on a clean clone of commit 6a7299b, with an empty ``build/`` and an empty HOME. It took 65 minutes.
 
-- Timing: setup slack +0.175, +1.503 and +2.118 ns and hold slack +0.273, +0.145 and +0.065 ns at slow, typical and fast.
-- Power and supply: workload power 95.30 mW against the goal of 119, static IR drop 0.056%, clock skew 0.601 ns and latency 2.505 ns at slow (sign-off).
-- 156,505 placed cells; bench 31.5 s of simulation; the pins are 1.0's (``check-pins``).
+- Layouts: it made 2.0's layout as in the working tree (c1dc4bcfc223) and 1.0's bit for bit (99b63adbaefb), whose abstract ``check-pins`` compares.
+- 2.0: SIGNOFF PASS, 30 checks passed (``frozen``, ``rebuilt``, ``levels`` and ``faults`` not applicable).
+- Project checks: every one passed but ``lp-equiv-rtl``, which signoff/pending lists as open. ``check-slack-correlation``: 200 of 200 endpoints within 0.3 ns, largest difference -0.183 ns.
+- Timing: setup slack +0.319, +1.692 and +2.282 ns and hold slack +0.352, +0.203 and +0.104 ns at slow, typical and fast.
+- Power and supply: workload power 95.04 mW against the goal of 119, static IR drop 0.071%, clock skew 0.406 ns and latency 2.464 ns at slow (sign-off).
+- 162,987 placed cells; bench 39.6 s of simulation; the pins are 1.0's (``check-pins``).
 
-``make lp-check-views THREADS=8`` ran in the same checkout after the sign-off, and every part passed: the abstract, the Liberty at each corner (largest difference -0.0066 ns against a tolerance of 0.010 ns), the SDC of both modes, the GDS view against the sign-off's report, and the netlist view, proved equal to 2.0's RTL.
-
-The first release run, ``release-6`` on a clean clone of 5bccf03, passed every sign-off check but ``record`` on the layout before 2.0 took 1.0's pins (record release-6).
+``make lp-check-views THREADS=8`` ran in the same checkout after the sign-off (run ``views-8``, 3 minutes), and every part passed: the abstract, the Liberty at each corner (largest difference -0.0039 ns against a tolerance of 0.010 ns), the SDC of both modes, the GDS view against the sign-off's report, and the netlist view, proved equal to 2.0's RTL.
 
 Not run or open in 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- ``check-slack-correlation``: 190 of 200 endpoints within 0.3 ns (signoff/pending).
 - ``make lp-equiv-rtl``: the ``fbc_top`` part of the sequential proof against 1.2 with the repair is undecided (record lp-equiv-2).
-- The release run of the released layout was made in the working tree, not a clean clone.
-- Mutant survivors 5, 9, 14 and 104 have no test.
+- Mutant survivors 5, 9, 14 and 104 in ``release-8``, which counts the design's own bench alone, as a release does. 5 and 104 change no output in the lockstep (design review R36). The register-port bench's tag sweep catches 9 in runs that count the extra bench (``so-tag-mut``). 14 has no test.
+- With the extra bench, the bench runs took 46 s together in ``so-tag-bench``, above the 40 s that the sign-off asks for.
+- The kit's extra DRC rule sets were not run on 2.0's GDS (``[decks] extra_rules = false``, as for 1.0).
 
 Release 1.2
 -----------
@@ -76,6 +77,51 @@ Run ``release-5`` (record release-5) was ``make signoff THREADS=8 SIGNOFF_THREAD
 
 The kit's extra DRC rule sets on the 1.2 GDS (run ``so-eco-decks4``, ``signoff/fbc_eco1_decks.toml`` with ``--only drc``, in the same checkout after the sign-offs): every set ran to the end with no marker, and the sign-off's drc check passed with 862 KLayout rules in 86 minutes. Set 0 took 76 minutes, set 1 12, set 2 30, set 3 24, set 4 41 and set 5 15.
 
+Targets of 1.2
+~~~~~~~~~~~~~~
+
+The figures are from ``release-5`` at commit ba078bb unless they name another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification or goal
+     - 1.2 measured
+     - Run
+   * - core clock
+     - 127.5 MHz (7.843 ns) at slow 1.08 V, 125 C, 5% OCV, 0.24 ns setup uncertainty
+     - setup +0.215 slow, +1.810 typical, +2.271 fast; hold +0.250, +0.157, +0.087 (1.0: +0.530, +1.813, +2.277; +0.239, +0.145, +0.087)
+     - ``release-5`` slack
+   * - stall rule
+     - first record taken by t+8 with the FIFO empty; groups without fails not held
+     - the runs ``stall_rule``, ``stall_reserve``, ``stall_backlog`` and ``stress`` pass at 4 lanes and at 8 (``make eco-lanes8``); worst latency of the stress tiles 8 cycles (1.0: 10)
+     - ``release-5`` bench, eco-1
+   * - scan cycles x lanes
+     - at most 4,300
+     - 1,040 x 4 = 4,160 at 4 lanes; 584 x 8 = 4,672 at 8 lanes (R27, not built)
+     - ``release-5`` bench, eco-1
+   * - record latency
+     - at most 10 cycles
+     - 8
+     - ``release-5`` bench
+   * - frozen layout
+     - ports, pins, pin order, outline, placement, clock tree kept
+     - passed; 336 cells removed, 2 registers and 1 clock buffer added, each by name
+     - ``release-5`` frozen
+   * - ECO size goals
+     - cells added at most 1,500, removed 400, resized 0, moved 0, nets rerouted 2,500
+     - 1,099 added, 336 removed, 0 resized, 0 moved, 2,393 nets rerouted (1.1: 995 and 2,319)
+     - ``release-5`` goals
+   * - static IR drop
+     - at most 3% on each rail
+     - 0.085% (1.02 mV); workload power 139.9 mW (1.0: 140.6)
+     - ``release-5`` ir, power
+   * - slack correlation
+     - 200 worst endpoints within 0.3 ns
+     - 1.0: 200 of 200, largest -0.099 ns; 1.2: 200 of 200, largest -0.234 ns (1.1: 190 of 200, -0.476 ns)
+     - ``release-5``, eco-3
+
 Views of 1.2
 ~~~~~~~~~~~~
 
@@ -86,6 +132,9 @@ Not run or open in 1.2
 
 - At 8 lanes the throughput tile misses the scan goal (design review R27). 1.2 is built at 4 lanes.
 - The bench's twelve entries took 43.9 s of simulation together in the ECO's sign-off, a little over the 40 s that the sign-off asks for.
+- The register port answers a held access again after a short ``rst_n`` pulse (the defect that 2.0 repairs, record regport-1). 1.0 and 1.2 keep it in their layouts.
+- The reset from ``u_core_reset_sync`` reaches the banks' read data registers through a chain of about 40 repair buffers (record closure-1).
+- The list of the sequencer's changed points rests on the equivalence checker finding no further difference in 300 s. The layout's ``rtl`` and ``equiv-routed`` checks are what show it whole.
 
 Commit 4c6db67 was the first candidate for 1.1 (ECO layout 4e6297bcac8b). Its release run ``release-3`` gave SIGNOFF FAIL on the goal ``nets_rerouted`` alone. It is not a release.
 

@@ -499,3 +499,13 @@ One row a run. Slack is at the slow corner (hold at the fast corner) with 5% OCV
      - 0
      - 95.04 mW; rows of ``fbc_lp`` in signoff.csv
      - \-
+   * - release-8
+     - 6a7299b, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``: 2.0's layout c1dc4bcfc223 and 1.0's, whole sign-off and project checks; then ``make lp-check-views`` (``views-8``)
+     - +0.319 (sign-off)
+     - 0
+     - +0.104 (sign-off)
+     - \-
+     - 0
+     - 162,987 placed cells; 95.04 mW; SIGNOFF PASS; lp-equiv-rtl open; views pass
+     - release-8
