@@ -69,6 +69,7 @@ Clock gates, reset tree and spare cells
 - 71 clock gates (``sg13g2_slgcp_1``): the scan and capture gates and the eight bank output gates of 1.2, and 61 new ones in front of 8,906 of the 20,456 registers (44%). Every gate's test enable is ``scan_en``, so shift clocks every register (``check-gate-test-enable`` on the routed netlist).
 - Clock tree: 6,159 cells, 1,639 of them balance cells (1.2: 3,462); insertion 2.700 ns at the latest sink and skew 0.489 ns at slow by the flow's clock tree check.
 - Core reset: a planned buffer tree from the reset synchronizer's bypass cell, 3,021 cells in 8 levels to 20,341 sinks, with no repair buffer on it; recovery and removal are met at every corner (sign-off, ``release-8``).
+- Output ports: each of the 99 registers that drive an output port (``rec_data``, ``reg_rdata``, ``rec_valid``, ``fail_ready``, ``reg_ack``) stands just inside the core in front of its port, so the block's part of each output budget is the register's clock to Q and a short wire.
 - Spare cells: 230 groups on a 135 um grid, each a NAND2, a NOR2, a MUX2, a scan flop, a buffer and an inverter, 1,380 cells with 460 tie cells. Their inputs are tied; the spare flops are clocked by ``clk``, take ``scan_en`` and stand on the scan chains, with their reset tied high, so the sign-off times and shifts them as any other register. They take 2.1 mW of the workload power, nearly all clock.
 
 The views are written by ``make views`` into ``build/fbc/views``:
