@@ -50,7 +50,7 @@ The test command, which CI runs:
 
     make ci
 
-It synthesizes release 1.0's block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Once the 1.0 layout is finished it makes the ECO layout of release 1.2 from it and runs `check-route` on that too, then compares both final DEFs with the signed-off digests (`check-digests`, and its broken case), and then lays out release 2.0 afresh and runs `check-route` on it. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/fbc_eco1.toml --only lock,design,bench`, `signoff run signoff/fbc_lp.toml --only lock,design,bench,mutants,coverage` and `signoff run --early` on the placed DEF, and then the register-port reset bench and the lockstep of 1.2 and 2.0, each with its failing twin. A clean-checkout run of `.ci/run` took 46 minutes at commit 9510bbd.
+It synthesizes release 1.0's block and lays it out at full size through detailed routing, the timing ECO and the finish stage. It proves the synthesized and the routed netlists equal to the RTL, and runs the floorplan check and `check-route` (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, unrouted nets, router DRC, and negative slack that `signoff/pending` does not list), each also on a broken case. Once the 1.0 layout is finished it makes the ECO layout of release 1.2 from it and runs `check-route` on that too, then compares both final DEFs with the signed-off digests (`check-digests`, and its broken case), and then lays out release 2.0 afresh and runs `check-route` on it. Beside the flow it runs `signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/fbc_eco1.toml --only lock,design,bench`, `signoff run signoff/fbc_lp.toml --only lock,design,bench,mutants,coverage` and `signoff run --early` on the placed DEF, and then the register-port reset bench and the lockstep of 1.2 and 2.0, each with its failing twin. A clean-checkout run of `.ci/run` with an empty HOME took 43 minutes at commit 6748fe2 and passed.
 
 `make signoff THREADS=8 SIGNOFF_THREADS=6` builds release 2.0 to GDS (with 1.0's layout beside it for the abstract that the pin check compares) and runs its whole sign-off (`signoff run signoff/fbc_lp.toml`) with the project's checks beside it: those of 1.x, and for 2.0 the clock gates' test enables, the register-port reset bench, the lockstep and the sequential proof against 1.2 (`lp-equiv-rtl`). The margin table and `check-pins` follow. It fails on a check that `signoff/pending` does not list; `SIGNOFF_FLAGS=--release` runs the sign-off under the release bars. `make signoff-1.2` rebuilds the 1.0 layout and the ECO layout of 1.2 and signs off both as `release-5` did, one after the other, since side by side they ran out of the build machine's 47 GB (run record release-3); `SIGNOFF_SIDE_BY_SIDE=1` runs them side by side on a larger machine. The flow is deterministic at a given thread count, and the layouts recorded in `runs/signoff.csv` were made at 8. `make views`, `make eco-views` and `make lp-views` write the hand-off views of each layout (GDS, LEF, Liberty at each corner, one session each, netlist, SPEF and SDC for each mode), and `make check-views`, `make eco-check-views` and `make lp-check-views` read each back. `make flow-signoff` tables the flow's slack against the sign-off's at the sign-off's worst endpoints.
 
