@@ -1,7 +1,7 @@
 lp-equiv-2
 ==========
 
-Release 2.0 must keep release 1.2's function, and since commit e5fc9a7 it also carries the register-port repair of issue 25. We therefore proved 2.0's RTL (``lp/rtl`` at e5fc9a7) against a new reference, 1.2's RTL as ``make eco-src`` writes it with ``lp/repair/regport_1.2.patch`` applied in a copy under the output folder. The register file and the register port now compare the repaired text on both sides. The claim, the split into parts and the read port model are those of run record lp-equiv-1: from the reset, with ``scan_en`` and ``test_mode`` low, every output and every macro pin agrees in every cycle, proved for the five gated units and the four lanes alone and for ``fbc_top`` with those nine instances as boxes.
+Release 2.0 must keep release 1.2's function, and since commit e5fc9a7 it also carries the repair of the register port after a short ``rst_n`` pulse (record regport-1). We therefore proved 2.0's RTL (``lp/rtl`` at e5fc9a7) against a new reference, 1.2's RTL as ``make eco-src`` writes it with ``lp/repair/regport_1.2.patch`` applied in a copy under the output folder. The register file and the register port now compare the repaired text on both sides. The claim, the split into parts and the read port model are those of run record lp-equiv-1: from the reset, with ``scan_en`` and ``test_mode`` low, every output and every macro pin agrees in every cycle, proved for the five gated units and the four lanes alone and for ``fbc_top`` with those nine instances as boxes.
 
 Cause
 -----
