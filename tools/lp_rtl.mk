@@ -49,7 +49,7 @@ lp-equiv-rtl: $(ECO_SRC)/patched $(TECH)
 lp-equiv-rtl-parts: $(foreach part,$(LP_EQUIV_PARTS),$(LP_EQUIV)/$(part)/status)
 
 # REFERENCE
-# 2.0 carries the register-port repair of issue 25, so the reference is 1.2's
+# 2.0 carries the register-port repair (record regport-1), so the reference is 1.2's
 # patched RTL with the same repair, in a copy of its own.
 LP_EQUIV_REFERENCE = $(LP_EQUIV)/reference
 LP_EQUIV_REPAIR := lp/repair/regport_1.2.patch
