@@ -29,7 +29,7 @@ A release is a commit of this repository, named by that commit. ``make signoff``
 
 Release 1.0's layout is pictured routed in ``route_1.0.png`` and placed in ``place_1.0.png`` (in this folder), from the release run ``release-1`` (the same layout as ``s5e``) without its supply straps: the eight bitmap banks turned along the north edge in facing pairs, the four count tables in the west band, the two edge-buffer macros along the south edge, and the signal wires of the cells between them. The ECO layouts of 1.1 and 1.2 look the same at this scale.
 
-The commits after ba078bb change neither 1.0's nor 1.2's layout or sign-off configuration, and CI checks that both final DEFs keep their digests. The commits after 6a7299b change only documents and run records.
+The commits after ba078bb change neither 1.0's nor 1.2's layout or sign-off configuration, and CI checks that both final DEFs keep their digests. The commits after 6a7299b change only documents, run records and one comment.
 
 Release 2.0
 -----------
